@@ -1,0 +1,333 @@
+Interface
+=========
+
+This page defines what is seen at the ports and registers of ``jfe``. It is written so that a testbench can be built from it alone. Constants named here are also in ``rtl/jfe_pkg.sv``. Cycle counts are in ``clk_core`` cycles unless stated.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``clk_core``
+     - in
+     - core clock, 800 MHz (1.25 ns)
+   * - ``clk_reg``
+     - in
+     - register clock, 100 MHz (10 ns), asynchronous to ``clk_core``
+   * - ``rst_core_n``
+     - in
+     - core reset, active low, asynchronous to both clocks
+   * - ``rst_reg_n``
+     - in
+     - register reset, active low, asynchronous to both clocks
+
+Each reset input passes through two ordinary flip-flops of its own domain, for assertion and for release. The output of that synchroniser is the domain's reset, and every other flip-flop of the domain resets synchronously from it. A reset pulse must last at least three cycles of its domain's clock, with the clock running. The domain's reset asserts at the second rising edge after the pin falls and releases at the second rising edge after the pin rises.
+
+Every handshake output to a neighbour (``upd_ready``, ``fill_tready``, ``flush_tvalid``, ``ack_valid``, ``ret_valid`` and ``reg_ack``) is forced low while its domain's reset is asserted. The force comes from the synchroniser's flip-flop, so these outputs change only just after a clock edge, and at every edge at which one of them is high the logic behind it is out of reset. A completion that arrives while the core is in reset is dropped.
+
+Update port (west)
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``upd_valid``
+     - in
+     - an update is offered
+   * - ``upd_ready``
+     - out
+     - the update is accepted at this edge when both are high
+   * - ``upd_data[103:0]``
+     - in
+     - {tag[7:0], old_ppa[31:0], new_ppa[31:0], lpn[31:0]}
+
+The lpn selects segment lpn[31:10], word lpn[9:2] and the 32-bit lane lpn[1:0] of that word; lane n is bits [32n+31:32n] of the 128-bit word. An old_ppa of ``32'hFFFF_FFFF`` marks a host update, which is applied whenever the segment is resident. Any other old_ppa marks a garbage-collection move, which is applied only if the entry still holds old_ppa.
+
+``upd_ready`` is high for at most one cycle in every two, so at most one update is accepted in each two-cycle window. It is low while acceptance is paused: during an epoch close, while no journal record place is free, while an update waits for a shadow slot, in the window after an update to a frozen slot whose page is being read out, and during a core reset.
+
+Acknowledge port (west)
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``ack_valid``
+     - out
+     - one acknowledge, for one accepted update; there is no ready
+   * - ``ack_tag[7:0]``
+     - out
+     - the tag of the update
+   * - ``ack_status[1:0]``
+     - out
+     - 0 applied, 1 stale, 2 miss, 3 rejected
+
+Every accepted update gets exactly one acknowledge, in acceptance order. Without contention ``ack_valid`` rises exactly five cycles after the edge that accepted the update. An update that waits for a shadow slot is acknowledged later, still in order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - status
+     - when
+     - effect
+   * - applied (0)
+     - enabled, segment resident in a slot that is not busy, and a host update or a move whose old_ppa equals the entry
+     - the entry takes new_ppa, the slot becomes dirty, a journal record {lpn, new_ppa} is written
+   * - stale (1)
+     - a move whose old_ppa differs from the entry
+     - nothing changes
+   * - miss (2)
+     - segment not resident, or its slot busy with a fill or eviction
+     - nothing changes
+   * - rejected (3)
+     - ``CONTROL.ENABLE`` is 0 in the core
+     - nothing changes
+
+An update reads its entry after every earlier accepted update to that entry has been applied, so back-to-back updates to one entry behave as if applied one at a time in acceptance order. A move that follows a host update to the same entry compares against the host update's new_ppa.
+
+Fill port (west)
+----------------
+
+AXI4-Stream, 256 bits: ``fill_tvalid``, ``fill_tready``, ``fill_tdata[255:0]``, ``fill_tlast``, ``fill_tuser[24:0]``. A packet loads one 4 KB segment into one slot in 128 beats. ``fill_tuser`` = {slot[2:0], segment[21:0]} is read on the first beat only. Beat b carries word 2b in ``fill_tdata[127:0]`` and word 2b+1 in ``fill_tdata[255:128]``. At most one beat is accepted in each two-cycle window.
+
+The first beat is held (``fill_tready`` low) until the target slot can be written:
+
+1. The slot is marked busy in the cycle after the first beat is presented. From then on, lookups of its old segment give miss.
+2. The fill waits until no accepted update to that slot remains in the pipeline (at most five cycles).
+3. A slot that is frozen, or serves as a shadow, is not taken until its page has been read out.
+4. A slot dirty in the open epoch is first written back as an eviction page. The first beat waits until that page has been read out of the slot.
+5. The beats are then accepted and written, two words a window. After ``fill_tlast`` the slot holds the new segment, clean, and is no longer busy.
+
+A packet is accepted at the normal rate and dropped, leaving the target slot as it was, when its slot number is SLOTS or more, when its segment is already resident in any slot, or when it names a free slot and taking it would leave fewer free slots than ``SHADOW_RESERVE``. A free slot is one that holds no segment and serves as no shadow. A packet whose ``fill_tlast`` does not come on beat 128 is a length error: the slot is left free (invalid) and the remaining beats up to ``fill_tlast`` are dropped. Every dropped packet counts in ``FILL_DROPS`` and sets ``IRQ_STATUS.FILL_DROP``.
+
+An update to the target segment accepted within two cycles of the first fill beat being presented can be applied or answered miss; both are correct. If it is applied, the slot is dirty and its update is in the eviction page.
+
+Flush port (east)
+-----------------
+
+AXI4-Stream, 256 bits: ``flush_tvalid``, ``flush_tready``, ``flush_tdata[255:0]``, ``flush_tlast``, ``flush_tuser``. Every page goes out as one packet: a descriptor beat, the payload beats, and a CRC beat with ``flush_tlast``. ``flush_tuser`` is high on the descriptor beat only, so the fabric can discard a packet that a core reset cut short. At most one beat is presented in each two-cycle window, and ``flush_tvalid`` stays high with the beat unchanged until ``flush_tready``.
+
+Descriptor beat (``flush_tdata[63:0]``, upper bits zero):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [63:60]
+     - kind: 1 journal page, 2 eviction page, 3 frozen segment page, 4 checkpoint
+   * - [59]
+     - failed (checkpoint only, else 0)
+   * - [58:55]
+     - zero
+   * - [54:48]
+     - write id
+   * - [47:24]
+     - epoch[23:0]
+   * - [23:0]
+     - journal: page sequence; segment pages: segment id; checkpoint: list length
+
+Payload: a journal page or a segment page has 128 beats of two 128-bit words, word 2b in bits [127:0] of payload beat b and word 2b+1 in bits [255:128]. A checkpoint has ceil(N/2) beats for a list of N entries, entry 2b in bits [127:0] and entry 2b+1 in bits [255:128], each entry {106'b0, segment[21:0]}, and a zero upper half when N is odd. An empty list gives no payload beat.
+
+CRC beat: ``flush_tdata[31:0]`` holds CRC-32C (Castagnoli, reflected, initial value and final XOR all ones) of the payload bytes, upper bits zero. Payload byte k of a beat is ``flush_tdata[8k+7:8k]``, and beats are taken in order. The CRC of an empty payload is 0.
+
+Journal page payload: word 0 is the header {magic[31:0] = ``32'h4A46_4531``, epoch[31:0], page sequence[31:0], record count[31:0]}, with the magic in bits [127:96] and the count in bits [31:0]. Words 1 to 255 hold records, two to a word: record 2k-2 in bits [63:0] of word k and record 2k-1 in bits [127:64]. A record is {lpn[31:0], new_ppa[31:0]}, lpn in the upper half. A page holds at most 510 records. Record places at or beyond the record count are sent as zeros.
+
+Segment page payload: the 256 words of the segment. For a frozen page these are the words as they were at the epoch close.
+
+Packet order. When more than one page is ready, the next packet is chosen in this order: eviction page, journal page, frozen segment pages in slot order, checkpoint. A packet is never interrupted by another. Each packet takes one write id at its descriptor beat, and no packet starts while 64 writes are outstanding or while completions are not armed.
+
+Page sequence counts journal pages within an epoch from 0. The epoch field of a journal page and of a frozen page is the epoch the page belongs to; that of an eviction page is the epoch that was open when the eviction was requested; that of a checkpoint is the closed epoch it describes.
+
+Completion port (east)
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``cpl_valid``
+     - in
+     - one completion a cycle at most; there is no ready
+   * - ``cpl_id[6:0]``
+     - in
+     - write id of the completed packet
+   * - ``cpl_error``
+     - in
+     - the write failed
+
+Write ids are given out in order. Bits [5:0] are the scoreboard entry and bit 6 is the wrap phase, which toggles each time allocation wraps from entry 63 to entry 0. After a core reset the first id is 0. A completion is dropped, counted in ``CPL_DROPS`` and logged in ``CPL_DROP_ID``, and sets ``IRQ_STATUS.CPL_DROP``, when completions are not armed, when its entry is not outstanding, when its wrap phase differs from the entry's, or when the entry is already done. Completions may arrive in any order.
+
+Completions are disarmed by a core reset and armed by ``COMMAND.ARM``. Software issues ARM once the fabric holds no write from before the reset. Until then no packet starts and every completion is dropped, so a late completion for a write sent before a reset can never match a new write.
+
+Retire port (west)
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``ret_valid``
+     - out
+     - one or more writes retired in this cycle; there is no ready
+   * - ``ret_count[2:0]``
+     - out
+     - number retired, 1 to 4
+   * - ``ret_id[6:0]``
+     - out
+     - write id of the first (oldest) retired write
+   * - ``ret_error``
+     - out
+     - at least one of them completed with an error
+
+Retire starts at the oldest outstanding write and takes up to four consecutive done writes in one cycle. A write is reported as retired no later than six cycles after the completion that makes it, and every write ahead of it, done. Every write sent is retired exactly once, in id order, unless a core reset intervenes.
+
+Epochs and checkpoints
+----------------------
+
+An epoch is closed by ``COMMAND.CLOSE``, by the open epoch's journal page count reaching ``CLOSE_PAGES`` (when not 0), or by its dirty list reaching 248 entries, which leaves room for the updates in flight. A close waits until the previous epoch's checkpoint has completed. The close then pauses acceptance, drains the pipeline, closes the open journal page if it holds a record, freezes every slot dirty in the closing epoch except one whose eviction is pending or being read out, and opens the next epoch with an empty dirty list. An eviction counts in the epoch that was open when it was requested.
+
+A segment is listed in the epoch's dirty list at the first applied update to its slot in that epoch since the slot was filled. The same segment can be listed more than once if it was evicted and filled again within the epoch.
+
+The checkpoint of a closed epoch is sent after every journal page, frozen page and eviction page of that epoch has been sent, and after every one of those writes has completed. It is marked failed if any write of the epoch completed with an error, or if the previous checkpoint was marked failed or completed with an error. A failure is thus carried to every later checkpoint until a core reset.
+
+A frozen slot keeps taking the new epoch's updates. Its frozen page still holds the words as they were at the close: on the first write to a word after the freeze, the old word is saved into a shadow slot. While a frozen slot's page is being read out, updates to that slot are accepted at most every other window. When a frozen slot needs a shadow and no slot is free, its page goes to the head of the frozen queue and updates wait until it has been read out.
+
+Register port (north)
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``reg_req``
+     - in
+     - request; held with its fields until ``reg_ack``
+   * - ``reg_ack``
+     - out
+     - rises when the access is done; falls after ``reg_req`` falls
+   * - ``reg_write``
+     - in
+     - 1 write, 0 read
+   * - ``reg_addr[15:0]``
+     - in
+     - byte address
+   * - ``reg_wdata[31:0]``
+     - in
+     - write data
+   * - ``reg_rdata[31:0]``
+     - out
+     - read data, valid while ``reg_ack`` is high
+   * - ``reg_irq``
+     - out
+     - level interrupt, high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero
+
+All signals are on ``clk_reg``. The handshake is four-phase: the master raises ``reg_req``, the block raises ``reg_ack``, the master drops ``reg_req``, and the block drops ``reg_ack``. A new request can start in the cycle after ``reg_ack`` falls. Unmapped addresses read as zero and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x0000
+     - ID
+     - RO
+     - 0x4A464501
+     - identification
+   * - 0x0004
+     - CONTROL
+     - RW
+     - 0x1
+     - [0] ENABLE: 0 answers every accepted update with rejected
+   * - 0x0008
+     - SHADOW_RESERVE
+     - RW
+     - 0x2
+     - [3:0] free slots kept for shadows
+   * - 0x000C
+     - CLOSE_PAGES
+     - RW
+     - 0x0
+     - [15:0] journal pages that close an epoch, 0 off
+   * - 0x0010
+     - EPOCH_START
+     - RW
+     - 0x0
+     - [31:0] epoch number opened when the core leaves reset
+   * - 0x0014
+     - COMMAND
+     - WO
+     - 0x0
+     - [0] CLOSE, [1] ARM; reads zero
+   * - 0x0018
+     - STATUS
+     - RO
+     -
+     - [0] CORE_RESET: the core is in reset; [1] NOT_EXECUTED: the last command was acknowledged without being run; [2] ARMED; [3] FAILED: the last checkpoint sent was marked failed
+   * - 0x001C
+     - EPOCH
+     - RO
+     -
+     - [31:0] open epoch
+   * - 0x0020
+     - IRQ_STATUS
+     - RW1C
+     - 0x0
+     - [0] ERROR: a completion with error; [1] CPL_DROP; [2] FILL_DROP
+   * - 0x0024
+     - IRQ_ENABLE
+     - RW
+     - 0x1
+     - enables for IRQ_STATUS
+   * - 0x0028
+     - FILL_DROPS
+     - RO
+     - 0x0
+     - [15:0] dropped fill packets, saturating
+   * - 0x002C
+     - CPL_DROPS
+     - RO
+     - 0x0
+     - [15:0] dropped completions, saturating
+   * - 0x0030
+     - CPL_DROP_ID
+     - RO
+     - 0x0
+     - [6:0] id of the last dropped completion
+   * - 0x0034
+     - ERRORS
+     - RO
+     - 0x0
+     - [15:0] completions with error, saturating
+   * - 0x0038
+     - CHECKPOINTS
+     - RO
+     - 0x0
+     - [15:0] checkpoints sent
+
+Configuration registers (CONTROL, SHADOW_RESERVE, CLOSE_PAGES, EPOCH_START) are copied to the core within 16 ``clk_reg`` cycles of a write, and again after either domain leaves reset. A write to COMMAND completes (``reg_ack`` rises) once the core has taken the command, or at once with STATUS.NOT_EXECUTED set if the core is in reset. A command still pending when the core leaves reset is acknowledged without being run, and STATUS.NOT_EXECUTED is set. A command that the core takes is run: CLOSE is queued until the close can start, ARM takes effect at once. Core counters and status (STATUS, EPOCH, the counts and the IRQ sources) reach the register domain within 64 ``clk_reg`` cycles of the event. Counters are cleared by a core reset. IRQ_STATUS bits are set on a change seen in the counts and cleared by writing 1.
+
+A register reset alone returns every register to its reset value and sends the defaults to the core; the core keeps running. A command pending at a register reset may already have been run, and STATUS and the counts say whether. A core reset alone empties the pipeline, invalidates every slot, clears the journal, the scoreboard, the epoch state and the core counters, and disarms completions; the register values are applied again after the release.
+
+Scan ports (north)
+------------------
+
+``scan_en`` and ``scan_in[15:0]`` are inputs and ``scan_out[15:0]`` are outputs. In functional mode ``scan_en`` is 0. The chains are stitched in the layout; in the RTL the outputs are tied low.
