@@ -48,9 +48,9 @@ Update port (west)
      - in
      - {tag[7:0], old_ppa[31:0], new_ppa[31:0], lpn[31:0]}
 
-The lpn selects segment lpn[31:10], word lpn[9:2] and the 32-bit lane lpn[1:0] of that word; lane n is bits [32n+31:32n] of the 128-bit word. An old_ppa of ``32'hFFFF_FFFF`` marks a host update, which is applied whenever the segment is resident. Any other old_ppa marks a garbage-collection move, which is applied only if the entry still holds old_ppa.
+The lpn selects segment lpn[31:10], word lpn[9:2] and the 32-bit lane lpn[1:0] of that word. Lane n is bits [32n+31:32n] of the 128-bit word. An old_ppa of ``32'hFFFF_FFFF`` marks a host update, which is applied whenever the segment is resident. Any other old_ppa marks a garbage-collection move, which is applied only if the entry still holds old_ppa.
 
-``upd_ready`` is high for at most one cycle in every two, so at most one update is accepted in each two-cycle window. It is low while acceptance is paused: during an epoch close, while no journal record place is free, while an update waits for a shadow slot, in the window after an update to a frozen slot whose page is being read out, and during a core reset.
+``upd_ready`` is high for at most one cycle in every two, so at most one update is accepted in each two-cycle window. It is low while acceptance is paused: during an epoch close, while no journal record place is free, while the dirty list holds 248 entries or more, while an update waits for a shadow slot, in the window after an update to a frozen slot whose page is being read out, during a core reset, and after a core reset until the configuration registers have reached the core.
 
 Acknowledge port (west)
 -----------------------
@@ -63,7 +63,7 @@ Acknowledge port (west)
      - description
    * - ``ack_valid``
      - out
-     - one acknowledge, for one accepted update; there is no ready
+     - one acknowledge, for one accepted update, with no ready
    * - ``ack_tag[7:0]``
      - out
      - the tag of the update
@@ -71,7 +71,7 @@ Acknowledge port (west)
      - out
      - 0 applied, 1 stale, 2 miss, 3 rejected
 
-Every accepted update gets exactly one acknowledge, in acceptance order. Without contention ``ack_valid`` rises exactly five cycles after the edge that accepted the update. An update that waits for a shadow slot is acknowledged later, still in order.
+Every accepted update gets exactly one acknowledge, in acceptance order, unless a core reset intervenes. Without contention ``ack_valid`` rises exactly five cycles after the edge that accepted the update. An update that waits for a shadow slot is acknowledged later, still in order.
 
 .. list-table::
    :header-rows: 1
@@ -92,6 +92,8 @@ Every accepted update gets exactly one acknowledge, in acceptance order. Without
      - ``CONTROL.ENABLE`` is 0 in the core
      - nothing changes
 
+Rejected takes precedence over every other outcome, and miss over stale.
+
 An update reads its entry after every earlier accepted update to that entry has been applied, so back-to-back updates to one entry behave as if applied one at a time in acceptance order. A move that follows a host update to the same entry compares against the host update's new_ppa.
 
 Fill port (west)
@@ -107,9 +109,9 @@ The first beat is held (``fill_tready`` low) until the target slot can be writte
 4. A slot dirty in the open epoch is first written back as an eviction page. The first beat waits until that page has been read out of the slot.
 5. The beats are then accepted and written, two words a window. After ``fill_tlast`` the slot holds the new segment, clean, and is no longer busy.
 
-A packet is accepted at the normal rate and dropped, leaving the target slot as it was, when its slot number is SLOTS or more, when its segment is already resident in any slot, or when it names a free slot and taking it would leave fewer free slots than ``SHADOW_RESERVE``. A free slot is one that holds no segment and serves as no shadow. A packet whose ``fill_tlast`` does not come on beat 128 is a length error: the slot is left free (invalid) and the remaining beats up to ``fill_tlast`` are dropped. Every dropped packet counts in ``FILL_DROPS`` and sets ``IRQ_STATUS.FILL_DROP``.
+A packet is accepted at the normal rate and dropped, leaving the target slot as it was, when its slot number is SLOTS or more, when its segment is already resident in any slot, or when it names a free slot and taking it would leave fewer free slots than ``SHADOW_RESERVE``. A free slot is one that holds no segment and serves as no shadow. A packet whose ``fill_tlast`` does not come on beat 128 is a length error: the slot is left free (invalid) and the remaining beats up to ``fill_tlast`` are dropped. A packet dropped for its header does not mark any slot busy. Every dropped packet counts in ``FILL_DROPS`` and sets ``IRQ_STATUS.FILL_DROP``. A fill source must restart at a packet boundary after a core reset, since the first beat seen after the release is taken as a header, and ``fill_tready`` stays low until the configuration has reached the core.
 
-An update to the target segment accepted within two cycles of the first fill beat being presented can be applied or answered miss; both are correct. If it is applied, the slot is dirty and its update is in the eviction page.
+An update to the segment held in the target slot, accepted within two cycles of the first fill beat being presented, can be applied or answered miss, and both are correct. If it is applied, the slot is dirty and its update is in the eviction page.
 
 Flush port (east)
 -----------------
@@ -134,7 +136,7 @@ Descriptor beat (``flush_tdata[63:0]``, upper bits zero):
    * - [47:24]
      - epoch[23:0]
    * - [23:0]
-     - journal: page sequence; segment pages: segment id; checkpoint: list length
+     - page sequence (journal), segment id (segment pages) or list length (checkpoint)
 
 Payload: a journal page or a segment page has 128 beats of two 128-bit words, word 2b in bits [127:0] of payload beat b and word 2b+1 in bits [255:128]. A checkpoint has ceil(N/2) beats for a list of N entries, entry 2b in bits [127:0] and entry 2b+1 in bits [255:128], each entry {106'b0, segment[21:0]}, and a zero upper half when N is odd. An empty list gives no payload beat.
 
@@ -146,7 +148,7 @@ Segment page payload: the 256 words of the segment. For a frozen page these are 
 
 Packet order. When more than one page is ready, the next packet is chosen in this order: eviction page, journal page, frozen segment pages in slot order, checkpoint. A packet is never interrupted by another. Each packet takes one write id at its descriptor beat, and no packet starts while 64 writes are outstanding or while completions are not armed.
 
-Page sequence counts journal pages within an epoch from 0. The epoch field of a journal page and of a frozen page is the epoch the page belongs to; that of an eviction page is the epoch that was open when the eviction was requested; that of a checkpoint is the closed epoch it describes.
+Page sequence counts journal pages within an epoch from 0. The epoch field of a journal page and of a frozen page is the epoch the page belongs to. That of an eviction page is the epoch that was open when the eviction was requested, and that of a checkpoint is the closed epoch it describes.
 
 Completion port (east)
 ----------------------
@@ -159,7 +161,7 @@ Completion port (east)
      - description
    * - ``cpl_valid``
      - in
-     - one completion a cycle at most; there is no ready
+     - one completion a cycle at most, with no ready
    * - ``cpl_id[6:0]``
      - in
      - write id of the completed packet
@@ -182,7 +184,7 @@ Retire port (west)
      - description
    * - ``ret_valid``
      - out
-     - one or more writes retired in this cycle; there is no ready
+     - one or more writes retired in this cycle, with no ready
    * - ``ret_count[2:0]``
      - out
      - number retired, 1 to 4
@@ -193,7 +195,7 @@ Retire port (west)
      - out
      - at least one of them completed with an error
 
-Retire starts at the oldest outstanding write and takes up to four consecutive done writes in one cycle. A write is reported as retired no later than six cycles after the completion that makes it, and every write ahead of it, done. Every write sent is retired exactly once, in id order, unless a core reset intervenes.
+Retire starts at the oldest outstanding write and takes up to four consecutive done writes in one cycle. When the oldest outstanding write becomes done, the first group is reported no later than six cycles after that completion, and the following groups of up to four in the cycles after it, one group a cycle. Every write sent is retired exactly once, in id order, unless a core reset intervenes.
 
 Epochs and checkpoints
 ----------------------
@@ -217,10 +219,10 @@ Register port (north)
      - description
    * - ``reg_req``
      - in
-     - request; held with its fields until ``reg_ack``
+     - request, held with its fields until ``reg_ack``
    * - ``reg_ack``
      - out
-     - rises when the access is done; falls after ``reg_req`` falls
+     - rises when the access is done and falls after ``reg_req`` falls
    * - ``reg_write``
      - in
      - 1 write, 0 read
@@ -323,11 +325,11 @@ All signals are on ``clk_reg``. The handshake is four-phase: the master raises `
      - 0x0
      - [15:0] checkpoints sent
 
-Configuration registers (CONTROL, SHADOW_RESERVE, CLOSE_PAGES, EPOCH_START) are copied to the core within 16 ``clk_reg`` cycles of a write, and again after either domain leaves reset. A write to COMMAND completes (``reg_ack`` rises) once the core has taken the command, or at once with STATUS.NOT_EXECUTED set if the core is in reset. A command still pending when the core leaves reset is acknowledged without being run, and STATUS.NOT_EXECUTED is set. A command that the core takes is run: CLOSE is queued until the close can start, ARM takes effect at once. Core counters and status (STATUS, EPOCH, the counts and the IRQ sources) reach the register domain within 64 ``clk_reg`` cycles of the event. Counters are cleared by a core reset. IRQ_STATUS bits are set on a change seen in the counts and cleared by writing 1.
+Configuration registers (CONTROL, SHADOW_RESERVE, CLOSE_PAGES, EPOCH_START) are copied to the core within 16 ``clk_reg`` cycles of a write, and again after either domain leaves reset. A write to COMMAND completes (``reg_ack`` rises) once the core has taken the command, or at once with STATUS.NOT_EXECUTED set if the core is in reset. A command still pending when the core leaves reset is acknowledged without being run, and STATUS.NOT_EXECUTED is set. A command that the core takes is run: CLOSE is queued until the close can start, ARM takes effect at once. Core counters and status (STATUS, EPOCH, the counts and the IRQ sources) reach the register domain within 64 ``clk_reg`` cycles of the event. Counters are cleared by a core reset. Each IRQ_STATUS bit is set by its event (an error completion, a dropped completion, a dropped fill packet), even when its count is saturated, and cleared by writing 1. A core reset sets no bit. Counters saturate at 0xFFFF. Further CLOSE commands taken while a close is queued merge with it. A register access cut by a register reset is abandoned, and the master starts it again after the release.
 
-A register reset alone returns every register to its reset value and sends the defaults to the core; the core keeps running. A command pending at a register reset may already have been run, and STATUS and the counts say whether. A core reset alone empties the pipeline, invalidates every slot, clears the journal, the scoreboard, the epoch state and the core counters, and disarms completions; the register values are applied again after the release.
+A register reset alone returns every register to its reset value and sends the defaults to the core, which keeps running. A command pending at a register reset may already have been run, and STATUS and the counts say whether. A core reset alone empties the pipeline, invalidates every slot, clears the journal, the scoreboard, the epoch state and the core counters, and disarms completions. The register values are applied again after the release.
 
 Scan ports (north)
 ------------------
 
-``scan_en`` and ``scan_in[15:0]`` are inputs and ``scan_out[15:0]`` are outputs. In functional mode ``scan_en`` is 0. The chains are stitched in the layout; in the RTL the outputs are tied low.
+``scan_en`` and ``scan_in[15:0]`` are inputs and ``scan_out[15:0]`` are outputs. In functional mode ``scan_en`` is 0. The chains are stitched in the layout, and in the RTL the outputs are tied low.

@@ -1,0 +1,10 @@
+jfe
+===
+
+.. toctree::
+   :maxdepth: 2
+
+   plan
+   interface
+   integration
+   design_review

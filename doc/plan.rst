@@ -1,0 +1,597 @@
+Design specification
+====================
+
+``jfe`` holds the logical-to-physical map segments of an SSD controller on chip and applies map updates to them. Each applied update is also recorded as a 64-bit delta in a journal page. Journal pages and segment pages are streamed to the flash fabric, each with a descriptor and a CRC-32C, and a commit scoreboard follows those writes until they complete. An epoch's checkpoint record is sent only after every write of that epoch has completed. The block is one flat ASAP7 layout closed at 800 MHz, with about 48,000 standard cells and eleven SRAM macros at the planned six segment slots.
+
+Port and register behaviour is specified in Interface and is not repeated here. Cycle counts are in ``clk_core`` cycles. A global phase bit divides time into windows of two cycles, and the block accepts at most one update and presents at most one flush beat in each window.
+
+Units
+-----
+
+The RTL has one module a file. Macros, clock gates and synchronisers are reached only through wrappers, and the top instantiates and wires the units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 15 15
+
+   * - module
+     - function
+     - macros
+     - cells (estimate)
+   * - ``jfe``
+     - top, instances and wiring only
+     -
+     - 0
+   * - ``jfe_ingest``
+     - input register, field decode, slot lookup (one 22-bit compare a slot), hazard compare against the update in the merge stage, window cadence, acknowledge
+     -
+     - 2,500
+   * - ``jfe_rmw``
+     - read issue, 6:1 read select, lane select, forwarding, old-address compare, merge, write-back, pre-image save, journal record
+     -
+     - 3,500
+   * - ``jfe_segment_slot``
+     - one per slot: segment id, valid, busy, dirty per epoch, frozen, shadow link, copy-on-write bitmap of 256 bits, port arbiter, read capture register
+     - one 256x128
+     - 3,000 each
+   * - ``jfe_fill``
+     - fill stream receiver, header checks, beat split into two words, eviction request, length and duplicate checks
+     -
+     - 1,500
+   * - ``jfe_journal``
+     - record packing, page header, page close, buffer switch
+     - two 256x128
+     - 2,500
+   * - ``jfe_epoch``
+     - epoch counter, close barrier, freeze, dirty lists, checkpoint trigger
+     - two 256x32
+     - 1,500
+   * - ``jfe_flush``
+     - page arbitration, gather from eight macros, beat assembly, descriptor and CRC beats, output register
+     -
+     - 6,000
+   * - ``jfe_crc32c``
+     - CRC-32C over 128 bits a cycle
+     -
+     - 3,000
+   * - ``jfe_scoreboard``
+     - 64 write entries, completion handling, retire of up to four a cycle, per-epoch outstanding counts
+     - one 64x64
+     - 3,500
+   * - ``jfe_regs``
+     - register file on ``clk_reg``, configuration, command and status crossings
+     -
+     - 3,000
+   * - ``jfe_sync_bit``, ``jfe_cdc_handshake``, ``jfe_reset_sync``, ``jfe_clock_gate``
+     - two-flop synchroniser, four-phase crossing, reset synchroniser, ICG (``ICGx*_ASAP7_75t_L``, SE from ``scan_en``)
+     -
+     - 500
+   * - ``jfe_sram_256x128``, ``jfe_sram_256x32``, ``jfe_rf_64x64``
+     - wrappers of ``fakeram_256x128``, ``fakeram7_256x32`` and ``fakeregfile_64x64``
+     -
+     - macros
+
+The estimates add up to 45,500 cells at six slots, and each further slot adds about 3,000 cells and one 256x128 macro. SLOTS (default 6, range 4 to 8) is a parameter of ``jfe``. It is set once, at the first synthesis, to the value whose cell count comes nearest 48,000, and it is then fixed with the outline at RTL freeze.
+
+The kit's simulation views of these macros OR a write into the old word, and the register file's view has a single port. The project therefore has its own behavioural model of each macro, with the Liberty pin names, for simulation.
+
+Update pipeline
+---------------
+
+An update is accepted only at the first edge of a window. Every update's read then falls on the first edge of a later window and its write on the second edge, so one update a window can use a single-port macro without conflict. With the update accepted at edge A, each stage's work is done in the cycle before the edge named and registered at it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 80
+
+   * - edge
+     - stage
+     - work registered at the edge
+   * - A
+     - accept
+     - ``upd_data`` captured in the input register beside the west edge
+   * - A+1
+     - lookup
+     - segment lpn[31:10] compared with every slot's id, slot state read (valid, busy, frozen, shadow), miss and rejected outcomes fixed, word lpn[9:2] and lane lpn[1:0] registered, ``upd_ready`` for the next window registered, shadow chosen for a frozen slot's first write
+   * - A+2
+     - read
+     - read issued to the slot's macro
+   * - A+3
+     - capture
+     - word captured in the slot's read capture register, in the macro channel
+   * - A+4
+     - merge
+     - 6:1 select, forwarding, lane select, old_ppa compare, merge, bitmap check of a frozen slot, outcome registered
+   * - A+5
+     - write
+     - merged word written, pre-image written to the shadow slot and bitmap bit set, journal record and dirty-list entry written, acknowledge registered
+
+``ack_valid`` is therefore high in the cycle after edge A+5, five cycles after acceptance, against the limit of seven.
+
+**Forwarding.** The update accepted at A+2 reads its word at A+4, one edge before the write of the update accepted at A lands at A+5. When both name the same slot and word, and the earlier one was applied, the merge stage takes the earlier merged word from its own output register in place of the captured word. The update accepted at A+4 reads at A+6, after that write, so the only forwarding case is from the update immediately before. Back-to-back updates to one entry thus behave as if applied one at a time, and a move that follows a host update compares against the host update's new_ppa.
+
+**Outcome.** The merge stage decides between applied, stale, miss and rejected as Interface defines them. Only an applied update writes the macro, marks its slot dirty in the open epoch, and produces a record {lpn, new_ppa}.
+
+**Record places.** A journal record place is reserved when an update is accepted and given back at the merge stage for a stale, miss or rejected outcome. ``upd_ready`` falls when no unreserved place remains in the open page and the other buffer, so the updates already in the pipeline (at most three) always find room.
+
+**Acceptance.** ``upd_ready`` is registered on the second edge of a window for the window that follows. It is low while an epoch close drains and freezes, while the dirty list holds 248 entries or more, while no record place is free, while an update waits for a shadow slot, in the window after an update to a frozen slot whose page is being read out, and while the core is in reset or waits for its configuration after a reset (see Resets).
+
+Segment pool
+------------
+
+Each slot holds one 4 KB segment of 256 words in its own 256x128 macro. Its state is kept in flops beside the macro: the segment id, valid, busy, a dirty bit for each of the two alternating epochs, frozen, the index of its shadow slot, and a bitmap of 256 bits. A slot is free when it holds no segment and serves as no shadow.
+
+**Fill.** A fill packet carries one segment in 128 beats of two words. The receiver reads ``fill_tuser`` on the first beat and checks it against the slot range, against every valid slot's segment id, and against the shadow reserve. A packet that fails a check, or whose length is wrong, is taken at the normal rate and dropped as Interface specifies. For a packet that passes, the receiver:
+
+1. marks the target slot busy in the cycle after the first beat is presented, so that later lookups give miss,
+2. waits until the slot's count of accepted updates still in the pipeline is zero (at most five cycles),
+3. waits while the slot is frozen or serves as a shadow, until its page has been read out,
+4. queues an eviction page if the slot is dirty in the open epoch, and waits until that page has been read out of the slot,
+5. accepts the beats, writing word 2b on the first edge of a window and word 2b+1 on the second, and after the last beat sets the new segment id, valid, clean and not busy.
+
+``fill_tready`` stays low for the first beat until step 5. An eviction counts in the epoch that was open when it was requested.
+
+**Macro ports.** Each 256x128 macro has one port, shared in this order of priority: update read and write, fill write, pre-image save, flush read. Updates and fills never meet on one slot, because a fill waits for the slot's updates to drain and a busy slot takes no update. Fills and pre-image saves never meet, because a shadow slot is not a fill target. Updates meet flush reads only on a frozen slot whose page is being read out, and pre-image saves meet flush reads only on that slot's shadow. A flush read that loses waits for the next free cycle of that port.
+
+Epochs and copy-on-write
+------------------------
+
+Every applied update belongs to the open epoch. Two dirty lists, one 256x32 macro each, alternate between epochs. A segment is appended to the open epoch's list at the first applied update to its slot in that epoch since the slot was filled.
+
+**Close.** An epoch close is started by ``COMMAND.CLOSE``, by the open epoch's journal page count reaching ``CLOSE_PAGES``, or by its dirty list reaching 248 of its 256 entries. The close runs as a barrier:
+
+1. The close waits until the previous epoch's checkpoint has completed. Checkpoints thus become durable in order, and the previous epoch's list and outstanding count, which the new epoch reuses, are free.
+2. Acceptance pauses, and the pipeline drains (at most five cycles).
+3. The open journal page is closed if it holds a record.
+4. Every slot dirty in the closing epoch is frozen, except a slot whose eviction is pending or being read out. The frozen slots' pages join the frozen queue in slot order.
+5. The epoch counter advances, the other list becomes the open one, and acceptance resumes.
+
+Updates are still accepted while a close waits in step 1, with one exception. A close started by a full list leaves room only for the updates in flight, so acceptance pauses from its trigger, and further updates cannot overflow the list during a long wait. In normal operation the previous checkpoint completes well before the next close, and the pause lasts only the drain.
+
+**Copy-on-write.** A frozen slot F stays live and takes the new epoch's updates. Its image at the close is kept by saving a word's old value into a shadow slot S on the first write to that word after the freeze, and setting the word's bit in F's bitmap. S is taken from the free slots at F's first write, not at the freeze. The save uses the word captured at A+3, never a forwarded word. A forwarded word comes from an earlier applied update to the same word, which has already made the save, and the drain at the close keeps updates of the closed epoch out of the pipeline.
+
+The bitmap bit is set at the same edge as the save into S (A+5). A flush read that finds the bit clear reads F, and the word in F has not yet changed. One that finds it set reads S, and the save has landed. The next update to the word checks the bit at its merge stage, after that edge, and does not save again.
+
+**Shadow reserve.** A fill into a free slot is dropped when it would leave fewer free slots than ``SHADOW_RESERVE`` (default 2). With at least as many free slots as dirty slots at a close, no update waits. When a frozen slot needs a shadow and no slot is free, its page moves to the head of the frozen queue and the update waits at the lookup stage until the page has been read out, which takes at most two packets.
+
+**Frozen read-out.** The flush reads each word of F's page from S where its bit is set and from F elsewhere. While F's page is being read out, acceptance pauses for the window after each accepted update to F. F's port is then free for a flush read in every window, so the page takes at most twice its uncontended 260 cycles, and the update stream keeps half rate on that slot.
+
+**Release.** S and F's bitmap are released only when F's page has been read out and no accepted update to F, nor a pre-image save from one, remains in the pipeline. F is then an ordinary slot again, dirty in the new epoch if it was written after the freeze.
+
+**Checkpoint.** The checkpoint of a closed epoch is queued at its close and sent once every journal, frozen and eviction page of that epoch has been sent and has completed. Each epoch has an outstanding count that rises when one of its pages is queued and falls at that page's completion, and the checkpoint waits for zero. The packet carries the epoch's dirty list. It is marked failed if a write of the epoch completed with an error, or if the previous checkpoint was marked failed or completed with an error, so that a failure is carried to every later checkpoint until a core reset. Only one checkpoint is outstanding at a time, because the next close waits for its completion.
+
+Journal
+-------
+
+The journal builder packs two 64-bit records {lpn, new_ppa} into each 128-bit word and writes a word every two records into the open buffer, one of two 256x128 macros. Words 1 to 255 hold up to 510 records. The header (magic, epoch, page sequence, record count) is written into word 0 when the page closes, at 510 records or at an epoch close. The page then joins the flush queue and the builder moves to the other buffer. If the other buffer's page has not yet been read out, the builder has no places left and acceptance pauses. Record places at or beyond the record count are masked to zero in the flush gather, so a buffer is never cleared.
+
+Flush
+-----
+
+**Arbitration.** When the flush is idle it starts the first ready page in this order: eviction page, journal page, frozen pages in queue order, checkpoint. A packet is never interrupted. No packet starts while 64 writes are outstanding or while completions are not armed.
+
+**Packet.** The descriptor beat takes the next write id and writes the descriptor into the register file at that entry. The 128 payload beats follow, each made of two words read from one macro in the two cycles of a window. A frozen page reads each word from F or S by its bitmap bit, and a checkpoint reads its list at one entry a cycle, one entry to each 128-bit half. The CRC beat closes the packet with ``flush_tlast``. A journal or segment page therefore takes 130 beats, or 260 cycles with ``flush_tready`` high.
+
+**Gather.** The read data of the eight 256x128 macros pass a first gather stage in their channels, an AND-OR select on M6 over the macro row, and the beat assembly at the north-east. The CRC and the output register follow at the east edge. Every port output comes straight from a flop of the output register. A beat that is presented stays unchanged until ``flush_tready`` is high.
+
+**CRC.** ``jfe_crc32c`` takes 128 bits a cycle, one word, so a beat's two words take one window. The data term, a linear function of the 128 data bits alone, is computed and registered one cycle ahead. The state loop then XORs it with the 32-bit state's own term, which keeps the loop to a shallow XOR tree. The register is set to all ones at the descriptor beat, and its complement forms the CRC beat.
+
+Scoreboard and retire
+---------------------
+
+The scoreboard has 64 entries, one per write id. Each entry keeps in flops its outstanding, done and error bits, its wrap phase and the parity of its epoch. The 64-bit descriptor of each write is kept in the two-port register file, written at allocation and read when its completion arrives.
+
+**Completion.** A completion is registered at the east edge, checked against its entry (armed, outstanding, same wrap phase, not yet done), and used to read the entry's descriptor, whose kind and epoch the epoch counts and the checkpoint chain need. The entry is then marked done, with its error bit if ``cpl_error`` was set, and its epoch's outstanding count falls. A completion that fails the check is dropped and counted. An error completion also raises ``IRQ_STATUS.ERROR`` and marks its epoch's checkpoint failed.
+
+**Retire.** The retire stage examines the four entries from the head and retires the leading run of done entries, up to four, in one cycle. It registers ``ret_count``, ``ret_id`` (the head's id) and ``ret_error`` (the OR of the retired entries' error bits), frees the entries and advances the head. A longer run of done entries retires four a cycle. The scoreboard stands at the east end of the block, so the retire outputs cross it to the west pins within the 590 ps inside budget of that edge.
+
+**Arming.** A core reset clears every entry and disarms completions, and the first write id after it is 0. While disarmed, no packet starts and every completion is dropped. ``COMMAND.ARM`` arms them again.
+
+Registers and crossings
+-----------------------
+
+``jfe_regs`` holds the register map on ``clk_reg``. Three paths cross between the domains, each through a four-phase handshake that holds its data stable while the request crosses:
+
+* the configuration (CONTROL, SHADOW_RESERVE, CLOSE_PAGES, EPOCH_START), sent to the core after each write and after either domain leaves reset,
+* a command (CLOSE, ARM), sent to the core on a write to COMMAND, whose ``reg_ack`` waits for the core's acknowledge,
+* a snapshot of the core's status and counters, sent continually, so that a change reaches the register domain within 64 ``clk_reg`` cycles.
+
+The core's synchronised reset also crosses to ``clk_reg`` through a two-flop synchroniser. It gives STATUS.CORE_RESET and lets a COMMAND write during a core reset be acknowledged at once. IRQ_STATUS bits are set in the register domain from event flags that the core collects between snapshots and sends with them. A saturated count therefore still raises its interrupt, and the clearing of the counts by a core reset raises none.
+
+Resets
+------
+
+Each reset pin passes through ``jfe_reset_sync``, two plain flops of its own domain, for assertion and for release. Every other flop of the domain resets synchronously from the second flop. The handshake outputs (``upd_ready``, ``fill_tready``, ``flush_tvalid``, ``ack_valid``, ``ret_valid``, ``reg_ack``) are ANDed with the synchroniser's output, which is low while the domain is in reset, so they change only just after a clock edge like any other flop output. A reset pulse must last at least three cycles of its domain's clock, with the clock running. Macro contents are not cleared, because every valid bit that describes them is in flops.
+
+**Core reset alone.** The pipeline, the slots' state, the journal builder, the flush, the scoreboard, the epoch state and the core counters are cleared. A packet being sent is cut, and the fabric discards it by the next ``flush_tuser``. Updates in the pipeline get no acknowledge, and writes outstanding are never retired. Completions are disarmed. The configuration stays in ``jfe_regs``. After the release the core holds ``upd_ready`` and ``fill_tready`` low, and opens no epoch, until the configuration sent after the release has arrived, at most 16 ``clk_reg`` cycles later. The epoch then opened is EPOCH_START. A command that was pending when the core's reset ended is acknowledged without being run, with STATUS.NOT_EXECUTED set.
+
+**Register reset alone.** Every register returns to its reset value and the defaults are sent to the core, which keeps running and takes them when they arrive. ``reg_ack`` is low during the reset. A command that was pending at the register reset may already have run, and STATUS and the counts show whether it did.
+
+**Both resets.** At power-up both domains are reset. The core starts once the register domain has left reset and its configuration has crossed. No packet is sent until software writes ``COMMAND.ARM``.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - uncertainty (setup, hold)
+     - source
+   * - ``clk_core``
+     - 1.25 ns
+     - 35 ps, 10 ps
+     - north edge, centre
+   * - ``clk_reg``
+     - 10 ns, asynchronous to ``clk_core``
+     - 35 ps, 10 ps
+     - north edge
+
+The block has two modes. In functional mode (``func``) ``scan_en`` is 0. In scan shift (``shift``) both clocks run at 10 ns from the tester and ``scan_en`` is 1. Synchronous resets act through the flops' data inputs, which the scan multiplexer bypasses while ``scan_en`` is 1, so shifting is not disturbed by them.
+
+The design is full scan. Flops are swapped to SDFH after the floorplan and stitched by location into 16 chains of balanced length after the first global placement. SDFH has only an inverted output, so a chain inverts its data. The reset synchronisers are ordinary flops without an asynchronous clear and are scanned like the rest. A chain never ends on a synchroniser's first flop, and a chain that passes from ``clk_reg`` flops to ``clk_core`` flops has a lockup latch. Clock gates are ICGs behind ``jfe_clock_gate``, with the test enable tied to ``scan_en``.
+
+Flops, clock gates and clock buffers are LVT, because the kit update bans every SLVT sequential cell and the clock tree must not change at the ECO. The rest of the logic is LVT, with SLVT allowed only where a path needs it.
+
+Throughput
+----------
+
+One update and one flush beat are taken in each window at the same time while they use different macros. They meet only on a frozen slot whose page is being read out (half rate each, above), and at an epoch close (the drain, and a wait for a shadow). The workload run has a steady phase that gives ``update_interval_cycles`` and ``flush_beat_interval_cycles``, both held to 2.0, and a close phase whose rates are printed separately as ``update_interval_close_cycles`` and ``flush_beat_interval_close_cycles``. The latency run gives ``ack_latency_cycles`` (limit 7, expected 5), and the retire run gives ``retire_per_cycle_max`` (at least 4).
+
+Floorplan
+---------
+
+**Outline.** The outline is a rectangle of 1.6:1, west to east, sized for 52% utilization of cells and macros. It is fixed at RTL freeze from the first synthesis's cell area. RTL freeze has not been reached, so the figures below are sized from the estimated cell count at SLOTS 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - item
+     - value
+     - derivation
+   * - standard cells
+     - 4,800 um² (estimate)
+     - 48,000 cells at 0.1 um² on average, between a NAND2 (0.058 um²) and a scan flop (0.36 um²)
+   * - 256x128 macros
+     - 11,236 um²
+     - 8 x 16.72 x 84 um
+   * - 256x32 macros
+     - 702 um²
+     - 2 x 8.36 x 42 um
+   * - 64x64 register file
+     - 234 um²
+     - 8.36 x 28 um
+   * - core area
+     - 32,640 um²
+     - (4,800 + 12,172) / 0.52
+   * - core
+     - 228.53 x 142.83 um
+     - 1.6:1, rounded up to 4,232 sites of 0.054 um and 529 rows of 0.27 um
+
+**Macro row.** A 256x128 macro has every pin on one 84 um edge, on M4, so two cannot stack in 142.8 um and none can turn without putting M4 pins on a horizontal edge. The eight large macros therefore stand in one row along the south edge, starting at the west edge of the core, west to east S0 S1 S2 S3 S4 S5 J0 J1. They form facing pairs, the left one mirrored (MY, pins east) and the right one unrotated (R0, pins west), with a 14 um channel between partners. Partners of neighbouring pairs stand back to back. Every macro has a placement halo of 1 um. The pair pitch is 47.44 um, the row is 189.76 um long, and the core is 2 um inside the die on every side. Positions below are from the core's south-west corner at SLOTS 6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - x (um)
+     - y (um)
+     - contents
+   * - S0 (MY), channel, S1 (R0)
+     - 0 to 47.44
+     - 0 to 84
+     - channel 16.72 to 30.72
+   * - S2 (MY), channel, S3 (R0)
+     - 47.44 to 94.88
+     - 0 to 84
+     - channel 64.16 to 78.16
+   * - S4 (MY), channel, S5 (R0)
+     - 94.88 to 142.32
+     - 0 to 84
+     - channel 111.60 to 125.60
+   * - J0 (MY), channel, J1 (R0)
+     - 142.32 to 189.76
+     - 0 to 84
+     - channel 159.04 to 173.04
+   * - east column
+     - 189.76 to 228.53
+     - 0 to 85
+     - flush output register, CRC output, completion input registers
+   * - north strip
+     - 0 to 228.53
+     - 85 to 142.83
+     - ingest and fill staging (west), RMW and slot state above the segment slots, journal builder, gather and scoreboard (east), register block under the north pins
+   * - small macros
+     - 167.45 to 208.53
+     - 100.83 to 142.83 (RF from 114.83)
+     - DL0, DL1, RF west to east, all R0, each with an 8 um pin channel on its west
+
+A channel holds only the two macros' read capture registers, write-data and address selects, the first gather stage and the macros' hold buffers. The slot state and bitmaps stand in the north strip above their macros. A partial placement blockage holds the middle 10 um of each channel to 50% density, and the 2 um beside each macro is left to the row's end caps. With about 260 um² of cells in a channel's 1,008 um² of rows (12 um inside the halos), a channel is planned at about 26% density. This includes up to five hold buffers on each of a macro's 138 inputs, which the macros' 50 ps hold time can need (estimate). The north strip is 57.8 um high. It holds about 3,700 um² of the cells in about 12,000 um² of rows, a planned density of about 31%. Wide east-west buses run on M6 over the macro row, above the macros' M1 to M4 obstructions.
+
+The two dirty-list macros and the descriptor file stand against the north edge, pins facing west, beside the scoreboard. They end 20 um short of the east edge, so the whole east edge stays free for pins and the flush output stage has room beside them.
+
+**SLOTS range.** The floorplan script finds the macros by their master and places any SLOTS from 4 to 8. With an odd count the first segment macro stands alone at the west end with its pins east, followed by its channel. The east column is whatever width the row leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SLOTS
+     - macros
+     - cells (estimate)
+     - core (um)
+     - row (um)
+     - east column (um)
+     - north strip (um)
+   * - 4
+     - 9
+     - 42,000
+     - 204.3 x 127.7
+     - 142.3
+     - 62.0
+     - 42.7
+   * - 5
+     - 10
+     - 45,000
+     - 216.8 x 135.5
+     - 173.0
+     - 43.7
+     - 50.5
+   * - 6
+     - 11
+     - 48,000
+     - 228.5 x 142.8
+     - 189.8
+     - 38.8
+     - 57.8
+   * - 7
+     - 12
+     - 51,000
+     - 239.8 x 149.9
+     - 220.5
+     - 19.3
+     - 64.9
+   * - 8
+     - 13
+     - 54,000
+     - 250.5 x 156.6
+     - 237.2
+     - 13.3
+     - 71.6
+
+The flush output register and its hold buffers need about 120 um² beside the east pins, which even the 13.3 um column of SLOTS 8 holds at about 10% density. The south part of the west edge faces the back of the first macro, 2 um away, so the pins there reach the north strip on M5 and M6 over that macro.
+
+**Pins.** Pins are placed by edge, on M4 on the west and east edges and on M5 on the north edge. The south edge has none. At SLOTS 6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - span
+     - mean pitch
+   * - west
+     - ``upd_``, ``ack_``, ``fill_``, ``ret_``
+     - 413
+     - whole edge, 146.8 um
+     - 0.36 um
+   * - east
+     - ``flush_``, ``cpl_``
+     - 269
+     - whole edge, 146.8 um
+     - 0.55 um
+   * - north
+     - ``reg_``, ``rst_core_n``, ``rst_reg_n``, ``scan_``
+     - 119
+     - a tenth to two thirds of the edge, about 130 um
+     - 1.1 um
+   * - north
+     - ``clk_core``, ``clk_reg``
+     - 2
+     - within 2 um of the edge's centre
+     -
+
+The densest edge, the west, uses one M4 track in seven, so pin access is not a constraint. The north pins stay west of the small macros. Every port is registered in a flop, which placement pulls toward its pin, or for the pins along the macro row toward the nearest edge of the north strip.
+
+Clock tree
+----------
+
+The ``clk_core`` pin is at the centre of the north edge. A trunk built on M7 and M6 with a non-default rule of double width and spacing runs south from the pin to a bar on M6 just above the macro row, at about y = 90 um. Taps on the bar feed each channel and the east column, and further taps feed the north strip. The macros' clock pins lie at the top of their pin edges (83.6 um above the macro's base), within a few microns of their channel's tap. Local trees are built below the taps with LVT buffers of the BUFx12 class. The farthest tap is about 53 um south and 95 um east or west of the root, about 150 um of trunk.
+
+The insertion delay to every register and macro clock pin must be at most 350 ps at SS. The plan aims at 300 ps, which leaves 50 ps for the ECO's extra wire capacitance. The budget below is an estimate, to be replaced by the first routed run. The sign-off notes for this kit record about 300 ps for a block of 52,000 cells with an LVT tree of this class.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - budget at SS
+   * - clock input buffer, trunk and tap buffer (about 150 um)
+     - 120 ps
+   * - local tree below a tap (two to three levels and leaf wires)
+     - 150 ps
+   * - left within the aim
+     - 30 ps
+   * - aim
+     - 300 ps
+   * - reserve for the ECO
+     - 50 ps
+   * - limit
+     - 350 ps
+
+The trunk is on M6 and M7, where the ECO raises capacitance by 6%, and the leaf wires are on M1 to M4, where it raises it by 10%. With about two fifths of the insertion delay due to wire, the ECO adds about 10 ps. Port registers are planned within 30 ps of the mean clock arrival. ``clk_reg`` has a tree of its own for the register block.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails on every row, M5 and M6 straps, M7 straps, and M8 and M9 straps. Bumps land on M9. The macros' supply pins are horizontal M4 stripes, which M5 straps cross and join, with M6 above. The M5 and M6 straps over the macro row are at half the pitch used elsewhere, because the row is the densest load. Signals use M1 to M7, and M8 and M9 carry power alone.
+
+VDD and VSS bumps each stand on a square grid of 50 um, the VSS grid offset from the VDD grid by 25 um in both directions. Each bump feeds the grid over its footprint (several M9 points under a pad of about 16 um), and the IR analysis takes those points as its sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 20 45
+
+   * - item
+     - value
+     - derivation
+   * - limit per rail
+     - 21 mV
+     - 3% of 0.7 V at the typical corner
+   * - macro power
+     - 36.5 mW
+     - 8 x 4 mW + 3 x 1.5 mW
+   * - macro row density
+     - 2.0 W/mm²
+     - 32 mW over 189.76 x 84 um
+   * - drop, pad-fed bumps (estimate)
+     - 1.6%
+     - 1.3% at 1.6 W/mm² on this kit with this bump grid, scaled to 2.0 W/mm²
+   * - drop, one point a bump (estimate)
+     - 3.4%
+     - 2.7% at 1.6 W/mm², scaled, over the limit
+   * - left for logic and local rails
+     - 1.4 points
+     - 3.0% less 1.6%
+
+The scaled figures come from the sign-off notes for this kit, not from this design. The logic's power is taken from the workload run at sign-off and is not known yet. The 3% is the block's own share, from its bumps to its cells.
+
+Timing budgets
+--------------
+
+Setup is closed at SS (0.63 V, 100 °C) and hold at FF and SS, with 5% OCV on cells and nets. The fakeram views are typical only and take a 10% derate, so every figure that involves a macro is an estimate. The frozen run aims at +40 ps of setup slack at SS, kept for the ECO.
+
+**Ports.** Every input goes straight into a flop and every output comes straight from one, so each port path is a wire, a buffer and a flop. The inside budget is the period less the outside budget and the 35 ps setup uncertainty, counted from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside (input and output)
+     - inside
+   * - ``upd_``, ``ack_``, ``fill_``, ``ret_`` (west)
+     - ``clk_core``
+     - 625 ps
+     - 590 ps
+   * - ``flush_``, ``cpl_`` (east)
+     - ``clk_core``
+     - 500 ps
+     - 715 ps
+   * - ``reg_`` (north)
+     - ``clk_reg``
+     - 4 ns of 10 ns
+     - 5.965 ns
+   * - resets and scan ports in ``func``
+     - own clock
+     - 625 ps
+     - 590 ps (``clk_core``), 9.34 ns (``clk_reg``)
+   * - every port in ``shift``
+     - both, at 10 ns
+     - 4 ns
+     - 5.965 ns
+
+The outside minimum is 0 ps, so input paths need hold delay equal to their register's clock lateness over the mean, plus the hold time and the 10 ps hold uncertainty. Hold repair pads these paths.
+
+**Core paths.** The tightest paths are internal and each has one cycle of 1,215 ps after setup uncertainty, less the derates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - path
+     - contents
+   * - macro read to capture
+     - macro clock to output (218 ps in the typical view, 240 ps with the 10% derate), channel wire, capture flop setup
+   * - capture to merge register
+     - M6 bus of up to 150 um, 6:1 select, forwarding select, lane select, 32-bit compare, merge
+   * - merge register to macro write
+     - M6 bus to the slot's channel, write-data select, macro setup (50 ps in the typical view)
+   * - flush gather
+     - channel select, 8:1 AND-OR on M6, beat assembly, pipelined over several cycles
+   * - CRC state loop
+     - 32-bit state term XOR the registered data term
+   * - retire scan
+     - four 64:1 selects from the head, leading-run count, head update, entry free
+   * - completion check
+     - entry state compare and register file read issue
+
+Every macro input has a hold time of 50 ps in the typical view, at every corner, which hold buffers at the macro pins meet.
+
+**SLVT.** SLVT cells may be at most 25% of all cells, 12,000 at 48,000. Only combinational cells may be SLVT. The flush gather and CRC (about 9,000 cells) and the retire scan compete for them, and if both were mapped wholly to SLVT they would use nearly all of the budget. Timing repair therefore starts from LVT and swaps a cell only on a path that misses. The frozen run aims at 20% at most, so that the ECO's repairs have room.
+
+Kit update ECO
+--------------
+
+After the frozen run passes sign-off, the ECO applies the kit update to its routed database at build time. Outline, pins and macro placement stay as frozen, and the RTL and the frozen scripts are left as they are.
+
+* Banned cells: the smallest-drive inverters and buffers in every Vt (INVx1, BUFx2 and the xp sizes), every SLVT sequential cell, and every AOI or OAI cell with three transistors in series in either network. The list is derived by a script from the Liberty functions, and covers among others AOI211, AOI221, AOI222, OAI211, OAI221, OAI222, every AOI or OAI with a three-input group, A2O1A1I, A2O1A1O1I and O2A1O1I.
+* Wire capacitance per unit length rises 10% on M1 to M4 and 6% on M5 to M7, in the flow's RC estimates and in the extraction rules of every corner.
+
+The ECO swaps or remaps the banned cells, repairs timing, routes incrementally and records the count of instances changed. It must leave zero banned cells and meet every target under the new capacitance.
+
+The margins for it are estimates. About half of a typical stage's delay depends on its load, and about a third of that load is wire, so a 10% rise adds about 2% to a full-cycle path, some 20 ps. A remapped complex gate adds about one gate delay (about 15 ps at SS) to the paths through it. The +40 ps setup aim covers both. The clock tree uses no banned cell, is LVT throughout, and gains about 10 ps of insertion against the 50 ps reserve. The SLVT aim of 20% leaves room for the repairs.
+
+Hand-off views
+--------------
+
+The Makefile builds these views from each routed database, for the frozen design (``jfe``) and for the ECO (``jfe_eco``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - content
+   * - database and GDS
+     - the routed layout, macros merged in the GDS
+   * - LEF
+     - abstract with pins, obstructions and supply pins
+   * - Liberty
+     - timing views at SS, TT and FF, each written in a session of its own
+   * - netlist
+     - Verilog of the routed design
+   * - SPEF
+     - extracted parasitics
+   * - SDC
+     - constraints of ``func`` and ``shift``
+   * - ECO record
+     - the count of instances changed, by kind (``jfe_eco`` only)
+
+The Liberty views' macro arcs rest on the typical-only SRAM views and are estimates.
+
+Verification
+------------
+
+The reference model is a SystemVerilog package that the self-checking testbench uses. The testbench is written from the specification by an author other than the RTL's, and its runs are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - run
+     - cases
+   * - workload
+     - steady phase with updates offered every cycle, journal and eviction pages flowing and ``flush_tready`` high, then a close phase with epoch closes under the same traffic. It gives the throughput figures and the activity for power.
+   * - latency
+     - updates without contention, giving ``ack_latency_cycles``
+   * - retire
+     - completions in any order and with errors, wrap of the 64 entries, giving ``retire_per_cycle_max``
+   * - gcmove
+     - host updates and moves, stale moves, back-to-back updates to one entry with forwarding
+   * - fill
+     - fills into clean, dirty, frozen and shadow slots, drops, length errors, a fill header in the cycle after an update to its slot
+   * - cow
+     - closes with more dirty slots than free ones, a sequential stream into a frozen slot under read-out, frozen page contents, shadow release
+   * - journal
+     - packing, headers, both buffers full with the flush held off
+   * - checkpoint
+     - checkpoint order, contents and failed marking, a dirty list filled to its limit, checkpoint completions out of order
+   * - resets
+     - each reset alone in mid-traffic, an access in the first cycle after each reset, late completions before ``COMMAND.ARM``
+   * - regs
+     - register map, handshake, commands around each reset, counters and interrupts
+
+The epoch, flush, completion and checkpoint ordering, and the update pipeline's copy-on-write, are to be model-checked in Murphi before their RTL, with one model of the messages and one of the pipeline cycle by cycle, each at two slots and two words. Neither model has been written yet, and their findings will be added to this specification.
+
+None of the runs, models or layout runs named in this document has been made yet. Every figure above is a budget or an estimate.
