@@ -1,0 +1,323 @@
+module jfe_fill
+  import jfe_pkg::*;
+#(
+  parameter int SLOTS = 6
+) (
+  input  logic                          clk,
+  input  logic                          rst,
+  input  logic                          scan_en,
+  input  logic                          phase,
+
+  // fill port
+  input  logic                          fill_tvalid,
+  output logic                          fill_tready,
+  input  logic [BEAT_BITS-1:0]          fill_tdata,
+  input  logic                          fill_tlast,
+  input  logic [24:0]                   fill_tuser,
+
+  input  logic [3:0]                    cfg_shadow_reserve,
+  input  logic                          cfg_loaded,
+  input  logic [23:0]                   epoch,
+  input  logic                          freeze,
+
+  // slot state
+  input  logic [SLOTS-1:0]              slot_valid,
+  input  logic [SLOTS-1:0][SEGMENT_BITS-1:0] slot_segment,
+  input  logic [SLOTS-1:0]              slot_dirty,
+  input  logic [SLOTS-1:0]              slot_frozen,
+  input  logic [SLOTS-1:0]              slot_shadow_valid,
+  input  logic [SLOTS-1:0]              slot_is_shadow,
+  input  logic [SLOTS-1:0]              pipe_slots,
+
+  // slot control
+  output logic [SLOTS-1:0]              fill_mark,
+  output logic [SLOTS-1:0]              fill_take,
+  output logic [SEGMENT_BITS-1:0]       fill_segment,
+  output logic [SLOTS-1:0]              fill_finish,
+  output logic [SLOTS-1:0]              fill_abort,
+  output logic [SLOTS-1:0]              fill_write,
+  output logic [WORD_ADDR_BITS-1:0]     fill_write_addr,
+  output logic [WORD_BITS-1:0]          fill_write_data,
+
+  // eviction page
+  output logic                          evict_pending,
+  output logic [2:0]                    evict_slot,
+  output logic [SEGMENT_BITS-1:0]       evict_segment,
+  output logic [23:0]                   evict_epoch,
+  output logic [SLOTS-1:0]              evict_skip,
+  input  logic                          evict_done,
+
+  output logic                          ev_fill_drop
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    CHECK,
+    WAIT,
+    EVICT,
+    LOAD,
+    LAST,
+    DROP
+  } state_t;
+
+  state_t                    state;
+  state_t                    state_next;
+  logic [2:0]                target;
+  logic [SEGMENT_BITS-1:0]   target_segment;
+  logic                      take;
+  logic                      wait_clear;
+  logic                      wait_done;
+  logic                      evict_needed;
+  logic                      evict_start;
+  logic [2:0]                header_slot;
+  logic [SEGMENT_BITS-1:0]   header_segment;
+  logic                      header_range;
+  logic                      header_resident;
+  logic                      header_free;
+  logic [3:0]                free_count;
+  logic                      header_drop;
+  logic                      beat_accept;
+  logic [6:0]                beat_count;
+  logic                      write_low;
+  logic                      write_high;
+  logic [BEAT_BITS-1:0]      beat;
+  logic                      beat_clock;
+  logic                      ready;
+  logic                      length_error;
+  logic                      drop_event;
+  logic                      target_pipe;
+  logic                      target_valid;
+  logic                      target_dirty;
+  logic                      target_locked;
+  logic [SEGMENT_BITS-1:0]   target_old_segment;
+
+  // header checks on the registered first beat
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      header_slot <= fill_tuser[24:22];
+      header_segment <= fill_tuser[21:0];
+    end
+  end
+
+  assign header_range = int'(header_slot) < SLOTS;
+
+  always_comb begin
+    header_resident = 1'b0;
+    free_count = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (slot_valid[i] && slot_segment[i] == header_segment) begin
+        header_resident = 1'b1;
+      end
+      if (!slot_valid[i] && !slot_is_shadow[i]) begin
+        free_count = free_count + 4'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    header_free = 1'b0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (header_slot == 3'(i)) begin
+        header_free = ~slot_valid[i] & ~slot_is_shadow[i];
+      end
+    end
+  end
+
+  assign header_drop = ~header_range | header_resident | (header_free & (free_count <= cfg_shadow_reserve));
+
+  // target slot state
+  always_comb begin
+    target_pipe = 1'b0;
+    target_valid = 1'b0;
+    target_dirty = 1'b0;
+    target_locked = 1'b0;
+    target_old_segment = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (target == 3'(i)) begin
+        target_pipe = pipe_slots[i];
+        target_valid = slot_valid[i];
+        target_dirty = slot_dirty[i];
+        target_locked = slot_frozen[i] | slot_shadow_valid[i] | slot_is_shadow[i];
+        target_old_segment = slot_segment[i];
+      end
+    end
+  end
+
+  // The drain is seen a cycle late, which is safe because the busy slot takes
+  // no new update. No decision is taken in the freeze cycle, which may freeze
+  // the target.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wait_clear <= 1'b0;
+    end else begin
+      wait_clear <= (state == WAIT) & ~target_pipe & ~target_locked & ~freeze;
+    end
+  end
+
+  assign wait_done = wait_clear & ~freeze;
+  assign evict_needed = target_valid & target_dirty;
+
+  // packet control
+  assign beat_accept = fill_tvalid & ready;
+  assign length_error = beat_accept & (fill_tlast ^ (beat_count == 7'(PAGE_BEATS - 1)));
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE: begin
+        if (fill_tvalid && cfg_loaded) begin
+          state_next = CHECK;
+        end
+      end
+      CHECK: begin
+        state_next = header_drop ? DROP : WAIT;
+      end
+      WAIT: begin
+        if (wait_done) begin
+          state_next = evict_needed ? EVICT : LOAD;
+        end
+      end
+      EVICT: begin
+        if (evict_done) begin
+          state_next = LOAD;
+        end
+      end
+      LOAD: begin
+        if (beat_accept) begin
+          if (length_error) begin
+            state_next = fill_tlast ? IDLE : DROP;
+          end else if (fill_tlast) begin
+            state_next = LAST;
+          end
+        end
+      end
+      LAST: begin
+        if (write_high) begin
+          state_next = IDLE;
+        end
+      end
+      DROP: begin
+        if (beat_accept && fill_tlast) begin
+          state_next = IDLE;
+        end
+      end
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= IDLE;
+    end else begin
+      state <= state_next;
+    end
+  end
+
+  // Beats are taken at the end of the second cycle of a window. Ready is set in
+  // the first cycle, which takes no beat, so the port inputs stay off this path.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= ~phase & ((state == LOAD) | (state == DROP) | take | ((state == CHECK) & header_drop));
+    end
+  end
+
+  assign fill_tready = ready;
+
+  assign target = header_slot;
+  assign target_segment = header_segment;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_count <= '0;
+    end else if (state == IDLE) begin
+      beat_count <= '0;
+    end else if (beat_accept) begin
+      beat_count <= beat_count + 7'd1;
+    end
+  end
+
+  // beat staging, low word in the first cycle and high word in the second
+  jfe_clock_gate u_beat_gate (
+    .clk     (clk),
+    .en      (beat_accept),
+    .scan_en (scan_en),
+    .gclk    (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
+    beat <= fill_tdata;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_low <= 1'b0;
+      write_high <= 1'b0;
+    end else begin
+      write_low <= (state == LOAD) & beat_accept & ~length_error;
+      write_high <= write_low;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_low) begin
+      fill_write_addr[0] <= 1'b1;
+    end else if (beat_accept) begin
+      fill_write_addr <= {beat_count, 1'b0};
+    end
+  end
+
+  assign fill_write_data = write_high ? beat[255:128] : beat[127:0];
+  assign fill_segment = target_segment;
+
+  // slot control
+  assign take = ((state == WAIT) & wait_done & ~evict_needed) | ((state == EVICT) & evict_done);
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      fill_mark[i] = (state == CHECK) & ~header_drop & (header_slot == 3'(i));
+      fill_take[i] = take & (target == 3'(i));
+      fill_finish[i] = (state == LAST) & write_high & (target == 3'(i));
+      fill_abort[i] = (state == LOAD) & length_error & (target == 3'(i));
+      fill_write[i] = (write_low | write_high) & (target == 3'(i));
+      evict_skip[i] = evict_pending & (target == 3'(i));
+    end
+  end
+
+  // eviction request
+  assign evict_start = (state == WAIT) & wait_done & evict_needed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      evict_pending <= 1'b0;
+    end else if (evict_start) begin
+      evict_pending <= 1'b1;
+    end else if (evict_done) begin
+      evict_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (evict_start) begin
+      evict_segment <= target_old_segment;
+      evict_epoch <= epoch;
+    end
+  end
+
+  assign evict_slot = target;
+
+  // drop count
+  assign drop_event = ((state == CHECK) & header_drop) | ((state == LOAD) & length_error);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ev_fill_drop <= 1'b0;
+    end else begin
+      ev_fill_drop <= drop_event;
+    end
+  end
+
+endmodule
