@@ -103,7 +103,7 @@ AXI4-Stream, 256 bits: ``fill_tvalid``, ``fill_tready``, ``fill_tdata[255:0]``, 
 
 The first beat is held (``fill_tready`` low) until the target slot can be written:
 
-1. The slot is marked busy in the cycle after the first beat is presented. From then on, lookups of its old segment give miss.
+1. The slot is marked busy two cycles after the first beat is presented. From then on, lookups of its old segment give miss.
 2. The fill waits until no accepted update to that slot remains in the pipeline (at most five cycles).
 3. A slot that is frozen, or serves as a shadow, is not taken until its page has been read out.
 4. A slot dirty in the open epoch is first written back as an eviction page. The first beat waits until that page has been read out of the slot.
@@ -111,7 +111,7 @@ The first beat is held (``fill_tready`` low) until the target slot can be writte
 
 A packet is accepted at the normal rate and dropped, leaving the target slot as it was, when its slot number is SLOTS or more, when its segment is already resident in any slot, or when it names a free slot and taking it would leave fewer free slots than ``SHADOW_RESERVE``. A free slot is one that holds no segment and serves as no shadow. A packet whose ``fill_tlast`` does not come on beat 128 is a length error: the slot is left free (invalid) and the remaining beats up to ``fill_tlast`` are dropped. A packet dropped for its header does not mark any slot busy. Every dropped packet counts in ``FILL_DROPS`` and sets ``IRQ_STATUS.FILL_DROP``. A fill source must restart at a packet boundary after a core reset, since the first beat seen after the release is taken as a header, and ``fill_tready`` stays low until the configuration has reached the core.
 
-An update to the segment held in the target slot, accepted within two cycles of the first fill beat being presented, can be applied or answered miss, and both are correct. If it is applied, the slot is dirty and its update is in the eviction page.
+An update to the segment held in the target slot, accepted within three cycles of the first fill beat being presented, can be applied or answered miss, and both are correct. If it is applied, the slot is dirty and its update is in the eviction page.
 
 Flush port (east)
 -----------------
@@ -206,7 +206,7 @@ A segment is listed in the epoch's dirty list at the first applied update to its
 
 The checkpoint of a closed epoch is sent after every journal page, frozen page and eviction page of that epoch has been sent, and after every one of those writes has completed. It is marked failed if any write of the epoch completed with an error, or if the previous checkpoint was marked failed or completed with an error. A failure is thus carried to every later checkpoint until a core reset.
 
-A frozen slot keeps taking the new epoch's updates. Its frozen page still holds the words as they were at the close: on the first write to a word after the freeze, the old word is saved into a shadow slot. While a frozen slot's page is being read out, updates to that slot are accepted at most every other window. When a frozen slot needs a shadow and no slot is free, its page goes to the head of the frozen queue and updates wait until it has been read out.
+A frozen slot keeps taking the new epoch's updates. Its frozen page still holds the words as they were at the close: on the first write to a word after the freeze, the old word is saved into a shadow slot. The shadow is taken from the free slots at the lookup of the first update to the frozen slot after the close, whatever that update's outcome. While a frozen slot's page is being read out, updates to that slot are accepted at most every other window. When a frozen slot needs a shadow and no slot is free, its page goes to the head of the frozen queue and updates wait until it has been read out.
 
 Register port (north)
 ---------------------

@@ -123,7 +123,7 @@ Each slot holds one 4 KB segment of 256 words in its own 256x128 macro. Its stat
 
 **Fill.** A fill packet carries one segment in 128 beats of two words. The receiver reads ``fill_tuser`` on the first beat and checks it against the slot range, against every valid slot's segment id, and against the shadow reserve. A packet that fails a check, or whose length is wrong, is taken at the normal rate and dropped as Interface specifies. For a packet that passes, the receiver:
 
-1. marks the target slot busy in the cycle after the first beat is presented, so that later lookups give miss,
+1. marks the target slot busy two cycles after the first beat is presented, so that later lookups give miss,
 2. waits until the slot's count of accepted updates still in the pipeline is zero (at most five cycles),
 3. waits while the slot is frozen or serves as a shadow, until its page has been read out,
 4. queues an eviction page if the slot is dirty in the open epoch, and waits until that page has been read out of the slot,
