@@ -62,9 +62,13 @@ module jfe_fill
 
   state_t                    state;
   state_t                    state_next;
+  state_t                    state_held;
+  state_t                    state_beat;
   logic [2:0]                target;
   logic [SEGMENT_BITS-1:0]   target_segment;
   logic                      take;
+  logic                      take_ready;
+  logic                      take_drop;
   logic                      wait_clear;
   logic                      wait_done;
   logic                      evict_needed;
@@ -75,6 +79,7 @@ module jfe_fill
   logic                      header_resident;
   logic                      header_free;
   logic [3:0]                free_count;
+  logic                      reserve_short;
   logic                      header_drop;
   logic                      beat_accept;
   logic [6:0]                beat_count;
@@ -84,6 +89,7 @@ module jfe_fill
   logic                      beat_clock;
   logic                      ready;
   logic                      length_error;
+  logic                      last_beat;
   logic                      drop_event;
   logic                      target_pipe;
   logic                      target_valid;
@@ -123,7 +129,8 @@ module jfe_fill
     end
   end
 
-  assign header_drop = ~header_range | header_resident | (header_free & (free_count <= cfg_shadow_reserve));
+  assign reserve_short = free_count <= cfg_shadow_reserve;
+  assign header_drop = ~header_range | header_resident | (header_free & reserve_short);
 
   // target slot state
   always_comb begin
@@ -159,52 +166,61 @@ module jfe_fill
 
   // packet control
   assign beat_accept = fill_tvalid & ready;
-  assign length_error = beat_accept & (fill_tlast ^ (beat_count == 7'(PAGE_BEATS - 1)));
+  assign last_beat = beat_count == 7'(PAGE_BEATS - 1);
+  assign length_error = beat_accept & (fill_tlast ^ last_beat);
 
+  // the beat terms come from the port, so they select between two next states built without them
   always_comb begin
-    state_next = state;
+    state_held = state;
     case (state)
-      IDLE: begin
-        if (fill_tvalid && cfg_loaded) begin
-          state_next = CHECK;
-        end
-      end
       CHECK: begin
-        state_next = header_drop ? DROP : WAIT;
+        state_held = header_drop ? DROP : WAIT;
       end
       WAIT: begin
         if (wait_done) begin
-          state_next = evict_needed ? EVICT : LOAD;
+          if (evict_needed) begin
+            state_held = EVICT;
+          end else begin
+            state_held = take_drop ? DROP : LOAD;
+          end
         end
       end
       EVICT: begin
         if (evict_done) begin
-          state_next = LOAD;
-        end
-      end
-      LOAD: begin
-        if (beat_accept) begin
-          if (length_error) begin
-            state_next = fill_tlast ? IDLE : DROP;
-          end else if (fill_tlast) begin
-            state_next = LAST;
-          end
+          state_held = LOAD;
         end
       end
       LAST: begin
         if (write_high) begin
-          state_next = IDLE;
+          state_held = IDLE;
         end
       end
-      DROP: begin
-        if (beat_accept && fill_tlast) begin
-          state_next = IDLE;
-        end
+      IDLE, LOAD, DROP: begin
+        state_held = state;
       end
       default: begin
-        state_next = IDLE;
+        state_held = IDLE;
       end
     endcase
+  end
+
+  always_comb begin
+    state_beat = state;
+    if ((state == DROP) || (fill_tlast ^ last_beat)) begin
+      state_beat = fill_tlast ? IDLE : DROP;
+    end else if (fill_tlast) begin
+      state_beat = LAST;
+    end
+  end
+
+  always_comb begin
+    if ((state == IDLE) && fill_tvalid && cfg_loaded) begin
+      state_next = CHECK;
+    end else if (beat_accept && ((state == LOAD) || (state == DROP))) begin
+      state_next = state_beat;
+    end else begin
+      state_next = state_held;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -221,7 +237,7 @@ module jfe_fill
     if (rst) begin
       ready <= 1'b0;
     end else begin
-      ready <= ~phase & ((state == LOAD) | (state == DROP) | take | ((state == CHECK) & header_drop));
+      ready <= ~phase & ((state == LOAD) | (state == DROP) | take | take_drop | ((state == CHECK) & header_drop));
     end
   end
 
@@ -274,14 +290,19 @@ module jfe_fill
   assign fill_segment = target_segment;
 
   // slot control
-  assign take = ((state == WAIT) & wait_done & ~evict_needed) | ((state == EVICT) & evict_done);
+  // The slot can turn free while the fill waits (a shadow released) and other free slots can become shadows, so
+  // the reserve is checked again when the slot is taken. A drop there clears the busy mark through fill_abort,
+  // which leaves the free slot as it was.
+  assign take_ready = (state == WAIT) & wait_done & ~evict_needed;
+  assign take_drop = take_ready & header_free & reserve_short;
+  assign take = (take_ready & ~take_drop) | ((state == EVICT) & evict_done);
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
       fill_mark[i] = (state == CHECK) & ~header_drop & (header_slot == 3'(i));
       fill_take[i] = take & (target == 3'(i));
       fill_finish[i] = (state == LAST) & write_high & (target == 3'(i));
-      fill_abort[i] = (state == LOAD) & length_error & (target == 3'(i));
+      fill_abort[i] = (((state == LOAD) & length_error) | take_drop) & (target == 3'(i));
       fill_write[i] = (write_low | write_high) & (target == 3'(i));
       evict_skip[i] = evict_pending & (target == 3'(i));
     end
@@ -310,7 +331,7 @@ module jfe_fill
   assign evict_slot = target;
 
   // drop count
-  assign drop_event = ((state == CHECK) & header_drop) | ((state == LOAD) & length_error);
+  assign drop_event = ((state == CHECK) & header_drop) | take_drop | ((state == LOAD) & length_error);
 
   always_ff @(posedge clk) begin
     if (rst) begin
