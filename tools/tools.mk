@@ -1,0 +1,73 @@
+# synthesis gatesyn, place and route laypnr (OpenROAD's commands in the stock flow), equivalence eqcheck,
+# simulation poppy
+
+SYNTH_TOOL = gatesyn
+PNR_TOOL = /usr/local/bin/laypnr
+EQUIV_TOOL = eqcheck
+THREADS ?= 4
+SLOTS ?= 6
+VTS ?= LVT
+
+# synthesis
+# The sources are copied first, so that the equivalence check reads the RTL that the netlist was made from.
+SYNTH_RTL = $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
+$(SYNTH_DIR)/jfe.v: tools/synth.tcl flow/jfe_func.sdc $(RTL_FILES) | $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/rtl && mkdir -p $(SYNTH_DIR)/rtl && cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
+	$(SYNTH_TOOL) --run-record $(SYNTH_DIR)/record.json tools/synth.tcl $(SYNTH_DIR) $(SLOTS) "$(VTS)" $(SYNTH_RTL) \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -E "FLOW-040|FLOW-046" $(SYNTH_DIR)/synth.log
+
+# the stock flow, on the router's own executable
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(abspath $(FLOW_DIR)) \
+  OPENROAD_EXE=$(PNR_TOOL) \
+  NUM_CORES=$(THREADS) \
+  JFE_SYNTH_NETLIST=$(abspath $(SYNTH_DIR)/jfe.v) \
+  ASAP7_USE_VT="$(VTS)" \
+  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* ICG* DFF*_SL SDF*_SL DLL*_SL DHL*_SL"
+ORFS_RESULTS = $(FLOW_DIR)/results/asap7/jfe/base
+ORFS_KEEP = -o $(abspath $(ORFS_RESULTS))/1_2_yosys.v -o $(abspath $(ORFS_RESULTS))/1_2_yosys.sdc
+
+# the stock flow is told to keep the copied netlist, so a new one starts it afresh
+$(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/jfe.v flow/jfe_func.sdc
+	rm -rf $(addprefix $(FLOW_DIR)/,results logs objects reports)
+	mkdir -p $(ORFS_RESULTS)
+	cp $(SYNTH_DIR)/jfe.v $(ORFS_RESULTS)/1_2_yosys.v
+	cp flow/jfe_func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+
+# placed views for the checks: laypnr's database is not OpenROAD's, so DEF and Verilog are written
+PNR_VIEWS = VIEW_DB=$(abspath $(ORFS_RESULTS))/$(1).odb VIEW_DIR=$(abspath $(PLACE_DIR)) \
+  $(PNR_TOOL) -exit -threads $(THREADS) tools/views.tcl > $(PLACE_DIR)/views.log 2>&1
+
+# placed timing at the slow corner
+PNR_REPORT = REPORT_DB=$(abspath $(ORFS_RESULTS))/$(1).odb REPORT_DIR=$(abspath $(2)) JFE_SDC=$(CURDIR)/flow/jfe_func.sdc \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SLOW_LIB_FILES="$(SLOW_LIBS)" \
+  $(PNR_TOOL) -exit -threads $(THREADS) flow/report_place.tcl > $(2)/report.log 2>&1
+
+# equivalence of a placed netlist with the RTL, in functional mode
+# eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder with the
+# inputs one below. The scan outputs leave both designs.
+EQUIV_LIBS = $(SYNTH_LIBS)
+define EQUIV_RUN
+rm -rf $(1) && mkdir -p $(1)/in
+$(SYNTH_TOOL) ref --top jfe $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
+  --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(SYNTH_RTL) > $(1)/ref.log 2>&1
+$(PYTHON) tools/strip_ports.py $(2) $(1)/in/net.v scan_out
+cp -r $(SYNTH_DIR)/stages $(1)/in/stages
+cp tools/equiv.yaml $(1)/job.yaml
+echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]" >> $(1)/job.yaml
+cd $(1) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
+endef
+
+# the placement checks on tests/cases' broken copy of the global placement
+PNR_PLACE_FAULTS = REPORT_DB=$(abspath $(ORFS_RESULTS))/3_3_place_gp.odb JFE_SDC=$(CURDIR)/tests/cases/place_unmatched.sdc \
+  FAULTS_TCL=tests/cases/place_faults.tcl SLOW_LIB_FILES="$(SLOW_LIBS)" \
+  $(PNR_TOOL) -exit -threads $(THREADS) tools/place_faults.tcl > $(1) 2>&1
+
+# the tools that the flow needs
+tools-check:
+	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(EQUIV_TOOL) openroad signoff $(PYTHON); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@test -d "$(FLOW_HOME)/platforms/asap7" || { echo "FLOW_HOME does not hold the asap7 platform"; exit 1; }
