@@ -1,0 +1,98 @@
+BUILD = build
+FLOW_DIR = $(BUILD)/flow
+SYNTH_DIR = $(FLOW_DIR)/synth
+PLACE_DIR = $(FLOW_DIR)/place
+CHECK_DIR = $(FLOW_DIR)/checks
+PYTHON ?= python3
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_LIBS = $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_LVT_SS_nldm_*.lib.gz)) \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+  $(if $(filter SLVT,$(VTS)),$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_SLVT_SS_nldm_*.lib.gz))) \
+  $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeregfile_64x64,$(LIB_DIR)/$(macro).lib)
+
+.PHONY: tools-check all synth floorplan place cts report-place equiv early check-floorplan check-floorplan-faults \
+  check-place-faults signoff-ci image model test ci clean
+all: place
+
+include tools/tools.mk
+
+# CI has no cache folder behind build/
+$(BUILD):
+	mkdir -p $(BUILD)
+$(SYNTH_DIR) $(PLACE_DIR) $(CHECK_DIR): | $(BUILD)
+	mkdir -p $@
+
+# synthesis
+synth: $(SYNTH_DIR)/jfe.v
+
+# floorplan, grid, pins and scan swap
+floorplan: $(ORFS_RESULTS)/1_2_yosys.v
+	$(ORFS) $(ORFS_KEEP) floorplan
+
+# placement: global placement with the scan stitch and the placement checks, then repair and legalisation
+place: $(PLACE_DIR)/jfe.def
+$(PLACE_DIR)/jfe.def: $(ORFS_RESULTS)/1_2_yosys.v flow/*.tcl flow/config.mk | $(PLACE_DIR)
+	$(ORFS) $(ORFS_KEEP) place
+	$(call PNR_VIEWS,3_place)
+
+# clock tree and the repair after it, outside CI
+cts: $(PLACE_DIR)/jfe.def
+	$(ORFS) $(ORFS_KEEP) cts
+	mkdir -p $(FLOW_DIR)/cts
+	CLOCK_TREE_BUILT=1 $(call PNR_REPORT,4_cts,$(FLOW_DIR)/cts)
+	cat $(FLOW_DIR)/cts/summary.txt
+
+report-place: $(PLACE_DIR)/jfe.def
+	$(call PNR_REPORT,3_place,$(PLACE_DIR))
+	cat $(PLACE_DIR)/summary.txt
+
+# the placed netlist against the RTL
+comma := ,
+space := $(subst x,,x x)
+SYNTH_LIBS = $(SLOW_LIBS)
+equiv: $(PLACE_DIR)/jfe.def
+	$(call EQUIV_RUN,$(realpath $(FLOW_DIR))/equiv,$(PLACE_DIR)/jfe.v)
+
+# sign-off's early checks on the placed layout
+early: $(PLACE_DIR)/jfe.def
+	signoff run signoff/jfe.toml --early $(PLACE_DIR)/jfe.def
+
+# floorplan and scan targets on the placed layout, and the same check on a broken copy, which must fail
+check-floorplan: $(PLACE_DIR)/jfe.def
+	PLACED_DEF=$(PLACE_DIR)/jfe.def openroad -exit -no_init scripts/check_floorplan.tcl
+
+check-floorplan-faults: $(PLACE_DIR)/jfe.def | $(CHECK_DIR)
+	! PLACED_DEF=$(PLACE_DIR)/jfe.def EDIT_TCL=tests/cases/floorplan_faults.tcl \
+	  openroad -exit -no_init scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan_faults.log 2>&1
+	for name in macro_row keep_outs pin_sides scan_chains; do \
+	  grep -q "^$$name *FAIL" $(CHECK_DIR)/floorplan_faults.log || { echo "$$name did not fail"; exit 1; }; \
+	done
+	grep FAIL $(CHECK_DIR)/floorplan_faults.log
+
+# the placement checks on a broken copy, which must fail on each kind of fault
+check-place-faults: $(PLACE_DIR)/jfe.def | $(CHECK_DIR)
+	! $(call PNR_PLACE_FAULTS,$(CHECK_DIR)/place_faults.log)
+	for kind in constraint endpoint macro supply; do \
+	  grep -q "^place check: $$kind:" $(CHECK_DIR)/place_faults.log || { echo "$$kind did not fail"; exit 1; }; \
+	done
+	grep "^place check:" $(CHECK_DIR)/place_faults.log
+
+signoff-ci:
+	signoff run signoff/jfe.toml --only lock,design,bench
+
+image: $(PLACE_DIR)/jfe.def
+	PLACED_DEF=$(PLACE_DIR)/jfe.def IMAGE=$(PLACE_DIR)/jfe_place_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init scripts/place_image.tcl
+	convert $(PLACE_DIR)/jfe_place_full.png -resize 900x -colors 64 runs/jfe_place.png
+
+model:
+	$(MAKE) -C model
+
+# what CI runs at every landing
+test: tools-check signoff-ci place check-floorplan check-floorplan-faults check-place-faults equiv early
+ci: test
+
+clean:
+	rm -rf $(FLOW_DIR)
