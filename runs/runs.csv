@@ -1,0 +1,8 @@
+run,rtl,slots,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+place-1,first full hierarchy,6,detailed placement,-940.1,-94182.6,9.9,0.098,not run,17794.7
+place-2,CRC state loop as constant XOR masks,6,detailed placement,-295.0,-850.6,9.6,0.100,not run,17170.1
+place-3,next RTL drop,6,detailed placement,-201.6,-672.3,9.8,0.100,not run,17324.7
+slots7-1,as place-3,7,detailed placement,-170.1,-649.2,9.9,0.100,not run,19163.4
+place-4,RTL drop after place-3,6,detailed placement and setup repair,262.6,0.0,11.8,0.100,not run,17355.0
+cts-1,RTL drop after place-4,6,clock tree and repair,121.4,0.0,30.9 (SS only),not routed,not run,17885.9
+place-5,RTL drop after cts-1,6,detailed placement and setup repair,259.3,0.0,11.5,0.100,not run,17363.0
