@@ -2,9 +2,9 @@ include = "signoff/jfe.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/jfe/synth/jfe.v"
-def = "build/jfe/final/jfe.def"
-gds = "build/jfe/final/jfe.gds"
+synth = "build/flow/synth/jfe.v"
+def = "build/flow/final/jfe.def"
+gds = "build/flow/final/jfe.gds"
 
 [[mode]]
 name = "func"
@@ -25,3 +25,14 @@ model = ["tb/models/fakeram7_256x32.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where the scan chain passes from clk_reg flops to clk_core flops"
