@@ -1,7 +1,7 @@
 module jfe
   import jfe_pkg::*;
 #(
-  parameter int SLOTS = 6
+  parameter int SLOTS = SLOTS_DEFAULT
 ) (
   input  logic         clk_core,
   input  logic         clk_reg,

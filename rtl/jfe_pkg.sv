@@ -1,7 +1,7 @@
 package jfe_pkg;
 
   // sizes
-  localparam int SLOTS_DEFAULT = 6;
+  localparam int SLOTS_DEFAULT = 8;
   localparam int WORDS = 256;
   localparam int WORD_BITS = 128;
   localparam int WORD_ADDR_BITS = 8;
