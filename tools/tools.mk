@@ -5,7 +5,7 @@ SYNTH_TOOL = gatesyn
 PNR_TOOL = /usr/local/bin/laypnr
 EQUIV_TOOL = eqcheck
 THREADS ?= 4
-SLOTS ?= 6
+SLOTS ?= 8
 VTS ?= LVT
 
 # synthesis
