@@ -34,7 +34,20 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=latency +seed=1",
+      "+test=retire +seed=1",
+      "+test=gcmove +seed=1",
+      "+test=fill +seed=1",
+      "+test=cow +seed=1",
+      "+test=journal +seed=1",
+      "+test=dirtylist +seed=1",
+      "+test=checkpoint +seed=1",
+      "+test=resets +seed=1",
+      "+test=regs +seed=1",
+      "+test=stress +seed=1"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/jfe_ref_pkg.sv",
