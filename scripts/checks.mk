@@ -1,0 +1,116 @@
+CHECK_THREADS = 4
+-include tools/checks.mk
+
+OWN_DIR = $(BUILD)/checks
+
+# layout for the insertion delay and Vt checks: cts, route or final, or a DEF named by CHECK_DEF
+CHECK_STAGE ?= final
+CHECK_DEF ?=
+OPENROAD_CHECK = openroad -exit -no_init -threads $(CHECK_THREADS)
+MACRO_MODELS = $(wildcard tb/models/fake*.sv)
+
+ifneq ($(CHECK_DEF),)
+STAGE_DEF = $(CHECK_DEF)
+else ifeq ($(CHECK_STAGE),final)
+STAGE_DEF = $(FINAL_DIR)/jfe.def
+else
+STAGE_DEF = $(OWN_DIR)/$(CHECK_STAGE)/jfe.def
+endif
+OUTLINE_NETLIST ?= $(ORFS_RESULTS)/1_2_yosys.v
+SCAN_NETLIST ?= $(PLACE_DIR)/jfe.v
+
+.PHONY: check-own check-own-faults check-insertion check-slvt check-outline check-xprop check-scan-shift \
+  check-insertion-faults check-slvt-faults check-outline-faults check-xprop-faults check-scan-shift-faults
+
+check-own: check-insertion check-slvt check-outline check-xprop check-scan-shift
+check-own-faults: check-insertion-faults check-slvt-faults check-outline-faults check-xprop-faults \
+  check-scan-shift-faults
+
+$(OWN_DIR):
+	mkdir -p $@
+
+# Views of the clock tree and routing databases are written when missing or older than the database. No check
+# names a flow file as a prerequisite, so that no check can start the flow.
+ifneq ($(CHECK_DEF),)
+else ifeq ($(CHECK_STAGE),cts)
+STAGE_DB = $(ORFS_RESULTS)/4_cts.odb
+else ifeq ($(CHECK_STAGE),route)
+STAGE_DB = $(ORFS_RESULTS)/5_route.odb
+endif
+define STAGE_VIEWS
+$(if $(STAGE_DB),test -f $(STAGE_DB) || { echo "no database $(STAGE_DB)"; exit 1; }; \
+  test $(STAGE_DEF) -nt $(STAGE_DB) || { $(call CHECK_VIEWS,$(basename $(notdir $(STAGE_DB))),$(OWN_DIR)/$(CHECK_STAGE)); })
+endef
+
+# openroad's banner and messages stay in the log
+SHOW_LOG = grep -v -e '^\[INFO' -e '^\[WARNING' -e '^OpenROAD ' -e '^Features included' -e '^This program is' \
+  -e '^Components of this' -e '^  [A-Za-z0-9]*_ASAP7_75t_[A-Z]*$$' $(1)
+
+# a check run on a broken input passes only if it failed with every message named
+define EXPECT_FAILURE
+for message in $(2); do \
+  grep -qF "$$message" $(1) || { echo "$(1): no failure '$$message'"; exit 1; }; \
+done
+grep -h -e ' FAIL$$' -e '^[a-z ]*: ' $(1) | grep -v '^\[' | tail -8
+endef
+
+# insertion delay from clk_core to every clock sink
+check-insertion: | $(OWN_DIR)
+	$(STAGE_VIEWS)
+	INSERTION_DEF=$(STAGE_DEF) INSERTION_SDC=flow/jfe_func.sdc \
+	  $(OPENROAD_CHECK) scripts/check_insertion.tcl > $(OWN_DIR)/insertion.log 2>&1; \
+	  status=$$?; $(call SHOW_LOG,$(OWN_DIR)/insertion.log); exit $$status
+
+check-insertion-faults: | $(OWN_DIR)
+	$(STAGE_VIEWS)
+	! INSERTION_DEF=$(STAGE_DEF) INSERTION_SDC=flow/jfe_func.sdc EDIT_TCL=tests/cases/insertion_faults.tcl \
+	  $(OPENROAD_CHECK) scripts/check_insertion.tcl > $(OWN_DIR)/insertion_faults.log 2>&1
+	$(call EXPECT_FAILURE,$(OWN_DIR)/insertion_faults.log,"(missing)" "(over)" "INSERTION FAIL")
+
+# share of SLVT cells, and no SLVT sequential cell
+check-slvt: | $(OWN_DIR)
+	$(STAGE_VIEWS)
+	SLVT_DEF=$(STAGE_DEF) $(OPENROAD_CHECK) scripts/check_slvt.tcl > $(OWN_DIR)/slvt.log 2>&1; \
+	  status=$$?; $(call SHOW_LOG,$(OWN_DIR)/slvt.log); exit $$status
+
+check-slvt-faults: | $(OWN_DIR)
+	$(STAGE_VIEWS)
+	! SLVT_DEF=$(STAGE_DEF) EDIT_TCL=tests/cases/slvt_faults.tcl \
+	  $(OPENROAD_CHECK) scripts/check_slvt.tcl > $(OWN_DIR)/slvt_faults.log 2>&1
+	$(call EXPECT_FAILURE,$(OWN_DIR)/slvt_faults.log,"SLVT share" "SLVT sequential" "SLVT FAIL")
+
+# outline and the utilisation that sized it
+check-outline: | $(OWN_DIR)
+	OUTLINE_DEF=$(PLACE_DIR)/jfe.def OUTLINE_NETLIST=$(OUTLINE_NETLIST) \
+	  $(OPENROAD_CHECK) scripts/check_outline.tcl > $(OWN_DIR)/outline.log 2>&1; \
+	  status=$$?; $(call SHOW_LOG,$(OWN_DIR)/outline.log); exit $$status
+
+check-outline-faults: | $(OWN_DIR)
+	! OUTLINE_DEF=$(PLACE_DIR)/jfe.def OUTLINE_NETLIST=$(OUTLINE_NETLIST) EDIT_TCL=tests/cases/outline_faults.tcl \
+	  $(OPENROAD_CHECK) scripts/check_outline.tcl > $(OWN_DIR)/outline_faults.log 2>&1
+	$(call EXPECT_FAILURE,$(OWN_DIR)/outline_faults.log,"core aspect" "utilisation at placement start" "OUTLINE FAIL")
+
+# four-state simulation of the RTL from reset
+check-xprop: | $(OWN_DIR)
+	scripts/check_xprop $(abspath $(OWN_DIR))/xprop $(RTL_FILES)
+
+# the same on a copy of the RTL with the reset of the ingest's window phase taken out
+check-xprop-faults: | $(OWN_DIR)
+	rm -rf $(OWN_DIR)/xprop_faults && mkdir -p $(OWN_DIR)/xprop_faults/rtl
+	cp $(RTL_FILES) $(OWN_DIR)/xprop_faults/rtl/
+	patch -s -d $(OWN_DIR)/xprop_faults -p1 < tests/cases/xprop_phase_reset_removed.patch
+	! scripts/check_xprop $(abspath $(OWN_DIR))/xprop_faults $(addprefix $(OWN_DIR)/xprop_faults/,$(RTL_FILES)) \
+	  > $(OWN_DIR)/xprop_faults.log 2>&1
+	$(call EXPECT_FAILURE,$(OWN_DIR)/xprop_faults.log,"control output unknown" "XPROP FAIL")
+
+# scan shift through every chain of the stitched netlist
+check-scan-shift: | $(OWN_DIR)
+	scripts/check_scan_shift $(abspath $(OWN_DIR))/scan_shift $(SCAN_NETLIST) $(MACRO_MODELS)
+
+check-scan-shift-faults: | $(OWN_DIR)
+	mkdir -p $(OWN_DIR)/scan_shift_faults
+	tclsh tests/cases/scan_cut.tcl $(SCAN_NETLIST) $(OWN_DIR)/scan_shift_faults/jfe_cut.v
+	! scripts/check_scan_shift $(abspath $(OWN_DIR))/scan_shift_faults $(OWN_DIR)/scan_shift_faults/jfe_cut.v \
+	  $(MACRO_MODELS) > $(OWN_DIR)/scan_shift_faults.log 2>&1
+	$(call EXPECT_FAILURE,$(OWN_DIR)/scan_shift_faults.log,"is cut after" "chains do not shift their pattern" \
+	  "SCAN SHIFT FAIL")
