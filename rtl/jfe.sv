@@ -52,13 +52,17 @@ module jfe
 
   // scan
   input  logic         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [15:0]  scan_out
 );
 
   // resets
   logic                                rst_core;
   logic                                rst_reg;
+  logic                                rst_core_ports;
+  logic                                rst_reg_ports;
 
   // configuration and status
   logic                                cfg_enable;
@@ -96,6 +100,7 @@ module jfe
   logic [SLOTS-1:0]                    shadow_take;
   logic [2:0]                          shadow_index;
   logic [SLOTS-1:0]                    shadow_wait;
+  logic [SLOTS-1:0]                    held_slots;
   logic                                lookup_valid;
   logic                                lookup_hit;
   logic [2:0]                          lookup_slot;
@@ -113,7 +118,9 @@ module jfe
   logic [SLOTS-1:0]                    save_write;
   logic [WORD_BITS-1:0]                save_data;
   logic [SLOTS-1:0]                    bitmap_set;
-  logic [WORD_ADDR_BITS-1:0]           update_bit_addr;
+  logic                                lookup_load;
+  logic [SLOTS-1:0]                    lookup_read;
+  logic [WORD_ADDR_BITS-1:0]           lookup_word_next;
   logic [SLOTS-1:0]                    dirty_set;
   logic [SLOTS-1:0]                    pipe_slots;
   logic [SLOTS-1:0]                    save_pending;
@@ -135,7 +142,8 @@ module jfe
   logic [SLOTS-1:0]                    slot_update_bit;
   logic [SLOTS-1:0]                    slot_flush_bit;
   logic [SLOTS-1:0]                    slot_flush_bit_following;
-  logic [WORD_ADDR_BITS-1:0]           flush_addr_following;
+  logic [WORD_ADDR_BITS-1:0]           flush_word_next;
+  logic [WORD_ADDR_BITS-1:0]           flush_following_next;
   logic [SLOTS-1:0]                    slot_release;
 
   // fill
@@ -206,24 +214,26 @@ module jfe
 
   // reset synchronisers
   jfe_reset_sync u_core_reset (
-    .clk      (clk_core),
-    .rst_n_in (rst_core_n),
-    .rst      (rst_core)
+    .clk       (clk_core),
+    .rst_n_in  (rst_core_n),
+    .rst       (rst_core),
+    .rst_ports (rst_core_ports)
   );
 
   jfe_reset_sync u_reg_reset (
-    .clk      (clk_reg),
-    .rst_n_in (rst_reg_n),
-    .rst      (rst_reg)
+    .clk       (clk_reg),
+    .rst_n_in  (rst_reg_n),
+    .rst       (rst_reg),
+    .rst_ports (rst_reg_ports)
   );
 
   // handshake outputs are held low in reset
-  assign upd_ready = upd_ready_raw & ~rst_core;
-  assign ack_valid = ack_valid_raw & ~rst_core;
-  assign fill_tready = fill_tready_raw & ~rst_core;
-  assign flush_tvalid = flush_tvalid_raw & ~rst_core;
-  assign ret_valid = ret_valid_raw & ~rst_core;
-  assign reg_ack = reg_ack_raw & ~rst_reg;
+  assign upd_ready = upd_ready_raw & ~rst_core_ports;
+  assign ack_valid = ack_valid_raw & ~rst_core_ports;
+  assign fill_tready = fill_tready_raw & ~rst_core_ports;
+  assign flush_tvalid = flush_tvalid_raw & ~rst_core_ports;
+  assign ret_valid = ret_valid_raw & ~rst_core_ports;
+  assign reg_ack = reg_ack_raw & ~rst_reg_ports;
 
   assign scan_out = '0;
 
@@ -283,6 +293,7 @@ module jfe
     .shadow_take       (shadow_take),
     .shadow_index      (shadow_index),
     .shadow_wait       (shadow_wait),
+    .held_slots        (held_slots),
     .lookup_valid      (lookup_valid),
     .lookup_hit        (lookup_hit),
     .lookup_slot       (lookup_slot),
@@ -291,7 +302,10 @@ module jfe
     .lookup_tag        (lookup_tag),
     .lookup_old        (lookup_old),
     .lookup_new        (lookup_new),
-    .lookup_lpn        (lookup_lpn)
+    .lookup_lpn        (lookup_lpn),
+    .lookup_load       (lookup_load),
+    .lookup_read       (lookup_read),
+    .lookup_word_next  (lookup_word_next)
   );
 
   jfe_rmw #(
@@ -301,6 +315,7 @@ module jfe
     .rst               (rst_core),
     .scan_en           (scan_en),
     .lookup_valid      (lookup_valid),
+    .lookup_read       (lookup_read),
     .lookup_hit        (lookup_hit),
     .lookup_slot       (lookup_slot),
     .lookup_frozen     (lookup_frozen),
@@ -322,7 +337,6 @@ module jfe
     .save_write        (save_write),
     .save_data         (save_data),
     .bitmap_set        (bitmap_set),
-    .update_bit_addr   (update_bit_addr),
     .dirty_set         (dirty_set),
     .pipe_slots        (pipe_slots),
     .save_pending      (save_pending),
@@ -361,7 +375,8 @@ module jfe
       .dirty_set         (dirty_set[s]),
       .bitmap_set        (bitmap_set[s]),
       .bitmap_addr       (update_write_addr),
-      .update_bit_addr   (update_bit_addr),
+      .update_word_load  (lookup_load),
+      .update_word_next  (lookup_word_next),
       .update_bit        (slot_update_bit[s]),
       .save_write        (save_write[s]),
       .save_addr         (update_write_addr),
@@ -378,7 +393,8 @@ module jfe
       .release_shadow    (slot_release[s]),
       .flush_read        (flush_read[s]),
       .flush_addr        (flush_addr),
-      .flush_addr_following (flush_addr_following),
+      .flush_word_next   (flush_word_next),
+      .flush_following_next (flush_following_next),
       .flush_grant       (flush_grant[s]),
       .flush_bit         (slot_flush_bit[s]),
       .flush_bit_following (slot_flush_bit_following[s]),
@@ -417,6 +433,7 @@ module jfe
     .slot_shadow_valid  (slot_shadow_valid),
     .slot_is_shadow     (slot_is_shadow),
     .pipe_slots         (pipe_slots),
+    .held_slots         (held_slots),
     .fill_mark          (fill_mark),
     .fill_take          (fill_take),
     .fill_segment       (fill_segment),
@@ -546,7 +563,8 @@ module jfe
     .reading_slot      (reading_slot),
     .flush_read        (flush_read),
     .flush_addr        (flush_addr),
-    .flush_addr_following (flush_addr_following),
+    .flush_word_next   (flush_word_next),
+    .flush_following_next (flush_following_next),
     .flush_grant       (flush_grant),
     .slot_capture      (slot_capture),
     .checkpoint_ready  (checkpoint_ready),

@@ -55,7 +55,8 @@ module jfe_epoch
   output logic [SEGMENT_BITS-1:0]       list_data
 );
 
-  localparam logic [8:0] LIST_CLOSE = 9'd248;
+  // room left for the updates in flight
+  localparam logic [8:0] LIST_CLOSE = 9'(LIST_ENTRIES - 8);
 
   typedef enum logic [1:0] {
     OPEN,
@@ -67,6 +68,7 @@ module jfe_epoch
   state_t                    state;
   logic                      opening;
   logic [EPOCH_BITS-1:0]     epoch_next;
+  logic                      epoch_carry;
   logic                      close_command;
   logic                      trigger;
   logic                      list_full;
@@ -96,9 +98,11 @@ module jfe_epoch
     end
   end
 
-  // the barrier lasts several cycles, so the next number is ready in time
+  // The barrier lasts several cycles, so the next number is ready in time. It
+  // takes two cycles, the upper half a cycle after the carry of the lower.
   always_ff @(posedge clk) begin
-    epoch_next <= epoch + 32'd1;
+    {epoch_carry, epoch_next[15:0]} <= {1'b0, epoch[15:0]} + 17'd1;
+    epoch_next[31:16] <= epoch[31:16] + {15'd0, epoch_carry};
   end
 
   // close triggers

@@ -28,6 +28,7 @@ module jfe_fill
   input  logic [SLOTS-1:0]              slot_shadow_valid,
   input  logic [SLOTS-1:0]              slot_is_shadow,
   input  logic [SLOTS-1:0]              pipe_slots,
+  input  logic [SLOTS-1:0]              held_slots,
 
   // slot control
   output logic [SLOTS-1:0]              fill_mark,
@@ -141,7 +142,7 @@ module jfe_fill
     target_old_segment = '0;
     for (int i = 0; i < SLOTS; i++) begin
       if (target == 3'(i)) begin
-        target_pipe = pipe_slots[i];
+        target_pipe = pipe_slots[i] | held_slots[i];
         target_valid = slot_valid[i];
         target_dirty = slot_dirty[i];
         target_locked = slot_frozen[i] | slot_shadow_valid[i] | slot_is_shadow[i];

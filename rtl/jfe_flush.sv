@@ -55,7 +55,8 @@ module jfe_flush
   // slot reads
   output logic [SLOTS-1:0]              flush_read,
   output logic [WORD_ADDR_BITS-1:0]     flush_addr,
-  output logic [WORD_ADDR_BITS-1:0]     flush_addr_following,
+  output logic [WORD_ADDR_BITS-1:0]     flush_word_next,
+  output logic [WORD_ADDR_BITS-1:0]     flush_following_next,
   input  logic [SLOTS-1:0]              flush_grant,
   input  logic [SLOTS-1:0][WORD_BITS-1:0] slot_capture,
 
@@ -89,14 +90,11 @@ module jfe_flush
   localparam logic [1:0] SOURCE_LIST = 2'd2;
   localparam logic [1:0] SOURCE_ZERO = 2'd3;
 
-  typedef enum logic [1:0] {
-    IDLE,
-    DESCRIPTOR,
-    DATA,
-    TAIL
-  } state_t;
-
-  state_t                    state;
+  // one-hot packet state
+  logic                      state_idle;
+  logic                      state_descriptor;
+  logic                      state_data;
+  logic                      state_tail;
   logic [3:0]                kind;
   logic [2:0]                packet_slot;
   logic                      packet_buffer;
@@ -125,14 +123,17 @@ module jfe_flush
   logic                      packet_bit_following;
   logic                      packet_set;
   logic                      bit_current;
-  logic                      bit_following;
+  logic                      bit_next;
   logic [8:0]                issue_following;
   logic [SLOTS-1:0]          readout_pulse;
   logic                      evict_pulse;
   logic [1:0]                page_pulse;
   logic [2:0]                packet_shadow;
   logic                      grant;
+  logic                      room;
   logic                      credit;
+  logic [7:0]                bit_word;
+  logic [7:0]                bit_following;
 
   logic                      stage1_valid;
   logic [1:0]                stage1_source;
@@ -156,7 +157,6 @@ module jfe_flush
   logic [WORD_BITS-1:0]      low_word;
   logic                      low_clock;
   logic                      crc_seen;
-  logic [31:0]               crc_held;
 
   logic                      push;
   logic                      push_user;
@@ -173,6 +173,11 @@ module jfe_flush
   logic [DEPTH-1:0]          entry_user;
   logic [DEPTH-1:0]          entry_last;
   logic                      pop;
+  logic                      next_near;
+  logic                      head_user_next;
+  logic                      head_descriptor;
+  logic [1:0]                read_following;
+  logic                      following_user;
   logic [BEAT_BITS-1:0]      head_data;
   logic                      head_user;
   logic                      head_last;
@@ -206,12 +211,13 @@ module jfe_flush
     end
   end
 
-  assign start = (state == IDLE) & alloc_ready & (evict_pending | (|page_ready) | frozen_any | checkpoint_ready);
+  assign start = state_idle & alloc_ready & (evict_pending | (|page_ready) | frozen_any | checkpoint_ready);
 
+  // the packet fields follow the sources while idle and hold from the start
   always_ff @(posedge clk) begin
     if (rst) begin
       kind <= '0;
-    end else if (start) begin
+    end else if (state_idle) begin
       if (evict_pending) begin
         kind <= KIND_EVICTION;
       end else if (|page_ready) begin
@@ -225,8 +231,9 @@ module jfe_flush
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (state_idle) begin
       packet_words <= 9'd256;
+      packet_empty <= 1'b0;
       packet_length <= checkpoint_length;
       packet_count <= page_count[page_oldest];
       packet_buffer <= page_oldest;
@@ -247,43 +254,27 @@ module jfe_flush
         packet_epoch <= checkpoint_epoch;
         packet_field <= 24'(checkpoint_length);
         packet_words <= {checkpoint_length[8:1] + 8'(checkpoint_length[0]), 1'b0};
+        packet_empty <= checkpoint_length == 9'd0;
       end
     end
   end
 
-  assign packet_empty = packet_words == 9'd0;
-
   // packet state
   assign descriptor = {kind, (kind == KIND_CHECKPOINT) & checkpoint_failed, 4'd0, alloc_id, packet_epoch, packet_field};
-  assign push_descriptor = (state == DESCRIPTOR) & alloc_ready & (fifo_count != 2'(DEPTH));
-  assign push_crc = (state == TAIL) & (crc_seen | packet_empty) & (fifo_count != 2'(DEPTH));
+  assign push_descriptor = state_descriptor & alloc_ready & (fifo_count != 2'(DEPTH));
+  assign push_crc = state_tail & (crc_valid | crc_seen | packet_empty) & (fifo_count != 2'(DEPTH));
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      state <= IDLE;
+      state_idle <= 1'b1;
+      state_descriptor <= 1'b0;
+      state_data <= 1'b0;
+      state_tail <= 1'b0;
     end else begin
-      case (state)
-        IDLE: begin
-          if (start) begin
-            state <= DESCRIPTOR;
-          end
-        end
-        DESCRIPTOR: begin
-          if (push_descriptor) begin
-            state <= packet_empty ? TAIL : DATA;
-          end
-        end
-        DATA: begin
-          if (issue_fire && issue_last) begin
-            state <= TAIL;
-          end
-        end
-        default: begin
-          if (push_crc) begin
-            state <= IDLE;
-          end
-        end
-      endcase
+      state_idle <= (state_idle & ~start) | push_crc;
+      state_descriptor <= (state_descriptor & ~push_descriptor) | start;
+      state_data <= (state_data & ~(issue_fire & issue_last)) | (push_descriptor & ~packet_empty);
+      state_tail <= (state_tail & ~push_crc) | (push_descriptor & packet_empty) | (issue_fire & issue_last);
     end
   end
 
@@ -292,7 +283,7 @@ module jfe_flush
   assign alloc_counted = kind != KIND_CHECKPOINT;
   assign checkpoint_sent = push_descriptor & (kind == KIND_CHECKPOINT);
 
-  assign flush_busy = state != IDLE;
+  assign flush_busy = ~state_idle;
   assign flush_counted = kind != KIND_CHECKPOINT;
   assign flush_parity = packet_epoch[0];
 
@@ -318,27 +309,29 @@ module jfe_flush
   // candidate words, including a bit being set at this edge. A bit set in the
   // issue cycle itself needs no care: that cycle writes the slot and its
   // shadow, so the read is refused and retried with the new bit.
-  assign bit_current = packet_bit | (packet_set & (bitmap_addr == issue_word[7:0]));
-  assign bit_following = packet_bit_following | (packet_set & (bitmap_addr == issue_following[7:0]));
+  assign bit_current = packet_bit | (packet_set & (bitmap_addr == bit_word));
+  assign bit_next = packet_bit_following | (packet_set & (bitmap_addr == bit_following));
 
   always_ff @(posedge clk) begin
     if (issue_fire) begin
-      issue_bit <= bit_following;
+      issue_bit <= bit_next;
     end else begin
       issue_bit <= bit_current;
     end
   end
-  // words read and not yet sent, two for each queued beat, so that the queue
-  // always has room for every read in flight
+  // Words read and not yet sent, two for each queued beat, so that the queue
+  // always has room for every read in flight. A read is counted a cycle late,
+  // from the stage register, to keep the slot grants off the counter.
   always_ff @(posedge clk) begin
     if (rst) begin
       occupancy <= '0;
     end else begin
-      occupancy <= occupancy + 3'(issue_fire) + (push_descriptor | push_crc ? 3'd2 : 3'd0) - (pop ? 3'd2 : 3'd0);
+      occupancy <= occupancy + 3'(stage1_valid) + (push_descriptor | push_crc ? 3'd2 : 3'd0) - (pop ? 3'd2 : 3'd0);
     end
   end
 
-  assign credit = (state == DATA) & (occupancy < 3'(2 * DEPTH));
+  assign room = ({1'b0, occupancy} + 4'(stage1_valid)) < 4'(2 * DEPTH);
+  assign credit = state_data & room;
 
   always_comb begin
     issue_source = SOURCE_SLOT;
@@ -373,7 +366,7 @@ module jfe_flush
     if (rst) begin
       issue_word <= '0;
       issue_following <= 9'd1;
-    end else if (state == IDLE) begin
+    end else if (state_idle) begin
       issue_word <= '0;
       issue_following <= 9'd1;
     end else if (issue_fire) begin
@@ -382,13 +375,31 @@ module jfe_flush
     end
   end
 
-  assign flush_addr_following = issue_following[7:0];
+  // Copies of the word pointers for the bitmap lookups only. Each slot keeps
+  // its own copy of them too, loaded from the same next values, so that the
+  // bitmap multiplexers are not driven from one register.
+  always_comb begin
+    flush_word_next = bit_word;
+    flush_following_next = bit_following;
+    if (rst || state_idle) begin
+      flush_word_next = '0;
+      flush_following_next = 8'd1;
+    end else if (issue_fire) begin
+      flush_word_next = bit_following;
+      flush_following_next = bit_following + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bit_word <= flush_word_next;
+    bit_following <= flush_following_next;
+  end
 
   // page read out, reported a cycle after its last read
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
       readout_pulse[i] = issue_fire & issue_last & (kind == KIND_FROZEN) & (packet_slot == 3'(i));
-      reading_slot[i] = (state == DATA) & (kind == KIND_FROZEN) & (packet_slot == 3'(i));
+      reading_slot[i] = state_data & (kind == KIND_FROZEN) & (packet_slot == 3'(i));
     end
     for (int b = 0; b < 2; b++) begin
       page_pulse[b] = issue_fire & issue_last & (kind == KIND_JOURNAL) & (packet_buffer == 1'(b));
@@ -503,19 +514,15 @@ module jfe_flush
   assign crc_in_last = gather_last;
   assign crc_in_data = gather_word;
 
+  // the unit holds its result until the next packet, so the beat can take it
+  // in the cycle it turns valid
   always_ff @(posedge clk) begin
     if (rst) begin
       crc_seen <= 1'b0;
-    end else if (start) begin
+    end else if (state_idle) begin
       crc_seen <= 1'b0;
     end else if (crc_valid) begin
       crc_seen <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (crc_valid) begin
-      crc_held <= crc;
     end
   end
 
@@ -543,7 +550,7 @@ module jfe_flush
     end else if (push_crc) begin
       push = 1'b1;
       push_last = 1'b1;
-      push_data = {224'd0, packet_empty ? 32'd0 : crc_held};
+      push_data = {224'd0, packet_empty ? 32'd0 : crc};
     end else if (gather_valid && gather_odd) begin
       push = 1'b1;
     end
@@ -573,9 +580,42 @@ module jfe_flush
     assign entry_last[e] = last;
   end
 
-  // a beat is loaded at the end of a window and only into an empty register,
-  // so accepted beats are always at least two cycles apart
-  assign pop = phase & (fifo_count != 2'd0) & ~flush_tvalid;
+  // A beat is loaded at the end of a window and only into an empty register,
+  // so accepted beats are always at least two cycles apart. The descriptor is
+  // held until the next beat is queued or at most two cycles away, so that the
+  // packet goes out at one beat a window.
+  assign next_near = (fifo_count >= 2'd2) | (gather_valid & gather_odd) | (stage2_valid & stage2_word[0]);
+  assign pop = phase & (fifo_count != 2'd0) & ~flush_tvalid & (~head_descriptor | next_near);
+
+  // whether the head is a descriptor, kept in a flop so that the pop does not
+  // wait for the head multiplexer
+  assign read_following = (read_pointer == 2'(DEPTH - 1)) ? 2'd0 : read_pointer + 2'd1;
+
+  always_comb begin
+    following_user = entry_user[0];
+    for (int e = 1; e < DEPTH; e++) begin
+      if (read_following == 2'(e)) begin
+        following_user = entry_user[e];
+      end
+    end
+  end
+
+  always_comb begin
+    head_user_next = head_descriptor;
+    if (pop) begin
+      head_user_next = (fifo_count >= 2'd2) ? following_user : push_user;
+    end else if (fifo_count == 2'd0) begin
+      head_user_next = push_user;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_descriptor <= 1'b0;
+    end else begin
+      head_descriptor <= head_user_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -587,7 +627,7 @@ module jfe_flush
         write_pointer <= (write_pointer == 2'(DEPTH - 1)) ? 2'd0 : write_pointer + 2'd1;
       end
       if (pop) begin
-        read_pointer <= (read_pointer == 2'(DEPTH - 1)) ? 2'd0 : read_pointer + 2'd1;
+        read_pointer <= read_following;
       end
       if (push && !pop) begin
         fifo_count <= fifo_count + 2'd1;

@@ -36,6 +36,7 @@ module jfe_ingest
   output logic [SLOTS-1:0]              shadow_take,
   output logic [2:0]                    shadow_index,
   output logic [SLOTS-1:0]              shadow_wait,
+  output logic [SLOTS-1:0]              held_slots,
 
   // lookup stage
   output logic                          lookup_valid,
@@ -46,7 +47,10 @@ module jfe_ingest
   output logic [TAG_BITS-1:0]           lookup_tag,
   output logic [PPA_BITS-1:0]           lookup_old,
   output logic [PPA_BITS-1:0]           lookup_new,
-  output logic [LPN_BITS-1:0]           lookup_lpn
+  output logic [LPN_BITS-1:0]           lookup_lpn,
+  output logic                          lookup_load,
+  output logic [SLOTS-1:0]              lookup_read,
+  output logic [WORD_ADDR_BITS-1:0]     lookup_word_next
 );
 
   logic                      held_valid;
@@ -67,6 +71,7 @@ module jfe_ingest
   logic [2:0]                reserved;
   logic                      room;
   logic                      ready_next;
+  logic                      load_ready;
 
   // window phase
   always_ff @(posedge clk) begin
@@ -90,9 +95,11 @@ module jfe_ingest
     end
   end
 
-  // the register is free whenever ready is high, so valid need not gate the load
+  // The register is free whenever ready is high, so valid need not gate the load.
+  // Its enable comes from a copy of the ready flop, which keeps the port output
+  // off this load.
   always_ff @(posedge clk) begin
-    if (upd_ready) begin
+    if (load_ready) begin
       held_data <= upd_data;
     end
   end
@@ -100,10 +107,12 @@ module jfe_ingest
   // slot lookup
   assign held_segment = held_data[31:10];
 
+  // A held update keeps the slot it found at its first lookup. A fill marks
+  // that slot busy and then waits for it, so the update must not turn into a miss.
   always_comb begin
     hit_index = '0;
     for (int i = 0; i < SLOTS; i++) begin
-      match[i] = slot_valid[i] & ~slot_busy[i] & (slot_segment[i] == held_segment);
+      match[i] = slot_valid[i] & (~slot_busy[i] | held_slots[i]) & (slot_segment[i] == held_segment);
       if (match[i]) begin
         hit_index = 3'(i);
       end
@@ -142,6 +151,16 @@ module jfe_ingest
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      held_slots <= '0;
+    end else if (held_valid && !move) begin
+      held_slots <= match;
+    end else begin
+      held_slots <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       shadow_wait <= '0;
     end else if (held_valid && stall) begin
       shadow_wait <= match;
@@ -159,8 +178,12 @@ module jfe_ingest
     end
   end
 
+  // loaded at every lookup, also one that stalls, since lookup_valid qualifies each use
+  assign lookup_load = held_valid & phase;
+  assign lookup_word_next = held_data[9:2];
+
   always_ff @(posedge clk) begin
-    if (move) begin
+    if (lookup_load) begin
       lookup_hit <= cfg_enable & hit;
       lookup_slot <= hit_index;
       lookup_frozen <= hit_frozen;
@@ -174,6 +197,17 @@ module jfe_ingest
         lookup_status <= ACK_MISS;
       end else begin
         lookup_status <= ACK_APPLIED;
+      end
+    end
+  end
+
+  // the slot read of the lookup, decoded ahead for the macro port arbiters
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lookup_read <= '0;
+    end else begin
+      for (int i = 0; i < SLOTS; i++) begin
+        lookup_read[i] <= move & cfg_enable & hit & (hit_index == 3'(i));
       end
     end
   end
@@ -197,8 +231,10 @@ module jfe_ingest
   always_ff @(posedge clk) begin
     if (rst) begin
       upd_ready <= 1'b0;
+      load_ready <= 1'b0;
     end else begin
       upd_ready <= ready_next;
+      load_ready <= ready_next;
     end
   end
 

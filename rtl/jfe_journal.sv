@@ -37,8 +37,11 @@ module jfe_journal
   logic [1:0][1:0]           buffer_state;
   logic                      current;
   logic [9:0]                count;
+  logic                      count_empty;
+  logic                      count_last;
   logic [63:0]               stash;
   logic [31:0]               sequence_count;
+  logic [31:0]               sequence_plus;
   logic                      full_close;
   logic                      close_start;
   logic                      close_busy;
@@ -65,8 +68,8 @@ module jfe_journal
   assign partial_write = close_start & count[0];
   assign record_addr = count[8:1] + 8'd1;
   assign record_word = partial_write ? {64'd0, stash} : {record, stash};
-  assign full_close = record_valid & (count == 10'(PAGE_RECORDS - 1));
-  assign close_start = close_request & ~close_busy & ~header_pending & ~close_done & (count != 10'd0);
+  assign full_close = record_valid & count_last;
+  assign close_start = close_request & ~close_busy & ~header_pending & ~close_done & ~count_empty;
 
   always_ff @(posedge clk) begin
     if (record_valid && !count[0]) begin
@@ -77,6 +80,8 @@ module jfe_journal
   always_ff @(posedge clk) begin
     if (rst) begin
       count <= '0;
+      count_empty <= 1'b1;
+      count_last <= 1'b0;
       current <= 1'b0;
       sequence_count <= '0;
       header_pending <= 1'b0;
@@ -87,9 +92,13 @@ module jfe_journal
 
       if (full_close || close_start) begin
         count <= '0;
+        count_empty <= 1'b1;
+        count_last <= 1'b0;
         current <= ~current;
       end else if (record_valid) begin
         count <= count + 10'd1;
+        count_empty <= 1'b0;
+        count_last <= count == 10'(PAGE_RECORDS - 2);
       end
 
       header_pending <= full_close | close_start;
@@ -99,14 +108,14 @@ module jfe_journal
       end else if (header_pending && close_busy) begin
         close_busy <= 1'b0;
         close_done <= 1'b1;
-      end else if (close_request && !close_busy && !header_pending && !close_done && count == 10'd0) begin
+      end else if (close_request && !close_busy && !header_pending && !close_done && count_empty) begin
         close_done <= 1'b1;
       end
 
       if (epoch_open) begin
         sequence_count <= '0;
       end else if (full_close || close_start) begin
-        sequence_count <= sequence_count + 32'd1;
+        sequence_count <= sequence_plus;
       end
     end
   end
@@ -116,6 +125,11 @@ module jfe_journal
       header_buffer <= current;
       header_word <= {JOURNAL_MAGIC, epoch, sequence_count, 22'd0, full_close ? 10'(PAGE_RECORDS) : count};
     end
+  end
+
+  // pages close at least two cycles apart, so the next number is ready in time
+  always_ff @(posedge clk) begin
+    sequence_plus <= sequence_count + 32'd1;
   end
 
   assign pages = sequence_count[15:0];

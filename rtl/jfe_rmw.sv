@@ -9,6 +9,7 @@ module jfe_rmw
 
   // lookup stage
   input  logic                          lookup_valid,
+  input  logic [SLOTS-1:0]              lookup_read,
   input  logic                          lookup_hit,
   input  logic [2:0]                    lookup_slot,
   input  logic                          lookup_frozen,
@@ -34,7 +35,6 @@ module jfe_rmw
   output logic [SLOTS-1:0]              save_write,
   output logic [WORD_BITS-1:0]          save_data,
   output logic [SLOTS-1:0]              bitmap_set,
-  output logic [WORD_ADDR_BITS-1:0]     update_bit_addr,
   output logic [SLOTS-1:0]              dirty_set,
 
   // occupancy
@@ -104,6 +104,8 @@ module jfe_rmw
   logic                      read_slot_bit;
   logic [2:0]                read_shadow_index;
   logic                      read_bit_set;
+  logic                      lookup_slot_bit;
+  logic                      lookup_bit_set;
   logic [SLOTS-1:0]          merge_select;
   logic                      merge_pending;
   logic                      merge_host;
@@ -117,7 +119,7 @@ module jfe_rmw
   // read issue
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      update_read[i] = lookup_valid & lookup_hit & (lookup_slot == 3'(i));
+      update_read[i] = lookup_read[i];
     end
   end
 
@@ -141,6 +143,7 @@ module jfe_rmw
       read_slot <= lookup_slot;
       read_frozen <= lookup_frozen;
       read_forward <= forward_match;
+      read_slot_bit <= lookup_slot_bit | lookup_bit_set;
       read_status <= lookup_status;
       read_tag <= lookup_tag;
       read_old <= lookup_old;
@@ -152,21 +155,29 @@ module jfe_rmw
   // slot state for the merge, looked up one stage early
   always_comb begin
     read_slot_frozen = 1'b0;
-    read_slot_bit = 1'b0;
     read_shadow_index = '0;
     for (int i = 0; i < SLOTS; i++) begin
       read_select[i] = read_slot == 3'(i);
       if (read_slot == 3'(i)) begin
         read_slot_frozen = slot_frozen[i];
-        read_slot_bit = slot_update_bit[i];
         read_shadow_index = slot_shadow_index[i];
       end
     end
   end
 
-  assign update_bit_addr = read_lpn[9:2];
+  // The word's copy-on-write bit is read at the lookup stage, with each bit that
+  // the write stage sets before the merge forwarded. A bitmap is cleared only
+  // while its slot is not frozen, and then the bit is not used.
+  always_comb begin
+    lookup_slot_bit = 1'b0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (lookup_slot == 3'(i)) begin
+        lookup_slot_bit = slot_update_bit[i];
+      end
+    end
+  end
 
-  // the update a window ahead may set this word's bit at this edge
+  assign lookup_bit_set = write_valid & write_save & (write_slot == lookup_slot) & (write_lpn[9:2] == lookup_lpn[9:2]);
   assign read_bit_set = write_valid & write_save & (write_slot == read_slot) & (write_lpn[9:2] == read_lpn[9:2]);
 
   // merge stage, read data in the slot capture registers
@@ -300,11 +311,11 @@ module jfe_rmw
   // occupancy
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      pipe_slots[i] = (lookup_valid & lookup_hit & (lookup_slot == 3'(i)))
+      pipe_slots[i] = lookup_read[i]
                     | (read_valid & read_hit & (read_slot == 3'(i)))
                     | (merge_valid & merge_hit & (merge_slot == 3'(i)))
                     | (write_valid & write_enable & (write_slot == 3'(i)));
-      save_pending[i] = (lookup_valid & lookup_hit & lookup_frozen & (lookup_slot == 3'(i)))
+      save_pending[i] = (lookup_read[i] & lookup_frozen)
                       | (read_valid & read_hit & read_frozen & (read_slot == 3'(i)))
                       | (merge_valid & merge_hit & merge_frozen & (merge_slot == 3'(i)))
                       | (write_valid & write_save & (write_slot == 3'(i)));

@@ -1,4 +1,6 @@
-module jfe_scoreboard (
+module jfe_scoreboard
+  import jfe_pkg::*;
+(
   input  logic        clk,
   input  logic        rst,
 
@@ -251,7 +253,7 @@ module jfe_scoreboard (
       failed <= '0;
       counted <= '0;
     end else begin
-      for (int e = 0; e < 64; e++) begin
+      for (int e = 0; e < SB_ENTRIES; e++) begin
         if (allocate && tail[5:0] == 6'(e)) begin
           done[e] <= 1'b0;
           counted[e] <= alloc_counted;

@@ -27,7 +27,8 @@ module jfe_segment_slot
   input  logic                          dirty_set,
   input  logic                          bitmap_set,
   input  logic [WORD_ADDR_BITS-1:0]     bitmap_addr,
-  input  logic [WORD_ADDR_BITS-1:0]     update_bit_addr,
+  input  logic                          update_word_load,
+  input  logic [WORD_ADDR_BITS-1:0]     update_word_next,
   output logic                          update_bit,
 
   // pre-image save into this slot as a shadow
@@ -50,7 +51,8 @@ module jfe_segment_slot
   // flush read
   input  logic                          flush_read,
   input  logic [WORD_ADDR_BITS-1:0]     flush_addr,
-  input  logic [WORD_ADDR_BITS-1:0]     flush_addr_following,
+  input  logic [WORD_ADDR_BITS-1:0]     flush_word_next,
+  input  logic [WORD_ADDR_BITS-1:0]     flush_following_next,
   output logic                          flush_grant,
   output logic                          flush_bit,
   output logic                          flush_bit_following,
@@ -78,16 +80,22 @@ module jfe_segment_slot
   logic                      bitmap_enable;
   logic [WORDS-1:0]          bitmap;
   logic                      shadow_free;
+  logic                      bitmap_reset;
+  logic [WORD_ADDR_BITS-1:0] update_word;
+  logic [WORD_ADDR_BITS-1:0] flush_word;
+  logic [WORD_ADDR_BITS-1:0] flush_following;
 
   // port schedule: update, fill, save, flush
+  // The flush address is the default, so the flush request drives only the enable.
   always_comb begin
     mem_ce = 1'b0;
     mem_we = 1'b0;
-    mem_addr = update_read_addr;
+    mem_addr = flush_addr;
     mem_wdata = update_write_data;
     flush_grant = 1'b0;
     if (update_read) begin
       mem_ce = 1'b1;
+      mem_addr = update_read_addr;
     end else if (update_write) begin
       mem_ce = 1'b1;
       mem_we = 1'b1;
@@ -104,7 +112,6 @@ module jfe_segment_slot
       mem_wdata = save_data;
     end else if (flush_read) begin
       mem_ce = 1'b1;
-      mem_addr = flush_addr;
       flush_grant = 1'b1;
     end
   end
@@ -210,8 +217,14 @@ module jfe_segment_slot
     end
   end
 
-  // copy-on-write bitmap
-  assign bitmap_enable = rst | bitmap_set | release_shadow;
+  // Copy-on-write bitmap. It is cleared by a copy of the reset one cycle late,
+  // which is still within the reset pulse, to keep the reset tree off the clock
+  // gate enable.
+  always_ff @(posedge clk) begin
+    bitmap_reset <= rst;
+  end
+
+  assign bitmap_enable = bitmap_reset | bitmap_set | release_shadow;
 
   jfe_clock_gate u_bitmap_gate (
     .clk     (clk),
@@ -221,15 +234,27 @@ module jfe_segment_slot
   );
 
   always_ff @(posedge bitmap_clock) begin
-    if (rst | release_shadow) begin
+    if (bitmap_reset | release_shadow) begin
       bitmap <= '0;
     end else if (bitmap_set) begin
       bitmap[bitmap_addr] <= 1'b1;
     end
   end
 
-  assign update_bit = bitmap[update_bit_addr];
-  assign flush_bit = bitmap[flush_addr];
-  assign flush_bit_following = bitmap[flush_addr_following];
+  // own copies of the lookup and flush word pointers
+  always_ff @(posedge clk) begin
+    if (update_word_load) begin
+      update_word <= update_word_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flush_word <= flush_word_next;
+    flush_following <= flush_following_next;
+  end
+
+  assign update_bit = bitmap[update_word];
+  assign flush_bit = bitmap[flush_word];
+  assign flush_bit_following = bitmap[flush_following];
 
 endmodule
