@@ -17,8 +17,13 @@ $(SYNTH_DIR)/jfe.v: tools/synth.tcl flow/jfe_func.sdc $(RTL_FILES) | $(SYNTH_DIR
 	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E "FLOW-040|FLOW-046" $(SYNTH_DIR)/synth.log
 
+# laypnr's tree builder spends skew on timing unless bounded, and the registers on port paths must stay within
+# 30 ps of the mean arrival
+PNR_CTS_ARGS = -max_skew 30
+
 # the stock flow, on the router's own executable
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  PNR_CTS_ARGS="$(PNR_CTS_ARGS)" \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(abspath $(FLOW_DIR)) \
   OPENROAD_EXE=$(PNR_TOOL) \
@@ -30,11 +35,11 @@ ORFS_RESULTS = $(FLOW_DIR)/results/asap7/jfe/base
 ORFS_KEEP = -o $(abspath $(ORFS_RESULTS))/1_2_yosys.v -o $(abspath $(ORFS_RESULTS))/1_2_yosys.sdc
 
 # the stock flow is told to keep the copied netlist, so a new one starts it afresh
-$(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/jfe.v flow/jfe_func.sdc
+$(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/jfe.v flow/jfe_func.sdc flow/jfe_flow.sdc
 	rm -rf $(addprefix $(FLOW_DIR)/,results logs objects reports)
 	mkdir -p $(ORFS_RESULTS)
 	cp $(SYNTH_DIR)/jfe.v $(ORFS_RESULTS)/1_2_yosys.v
-	cp flow/jfe_func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	cp flow/jfe_flow.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
 
 # placed views for the checks: laypnr's database is not OpenROAD's, so DEF and Verilog are written
 PNR_VIEWS = VIEW_DB=$(abspath $(ORFS_RESULTS))/$(1).odb VIEW_DIR=$(abspath $(PLACE_DIR)) \
