@@ -3,6 +3,9 @@ FLOW_DIR = $(BUILD)/flow
 SYNTH_DIR = $(FLOW_DIR)/synth
 PLACE_DIR = $(FLOW_DIR)/place
 CHECK_DIR = $(FLOW_DIR)/checks
+CTS_DIR = $(FLOW_DIR)/cts
+ROUTE_DIR = $(FLOW_DIR)/route
+FINAL_DIR = $(FLOW_DIR)/final
 PYTHON ?= python3
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -12,11 +15,12 @@ SLOW_LIBS = $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5
   $(if $(filter SLVT,$(VTS)),$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_SLVT_SS_nldm_*.lib.gz))) \
   $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeregfile_64x64,$(LIB_DIR)/$(macro).lib)
 
-.PHONY: tools-check all synth floorplan place cts report-place equiv early check-floorplan check-floorplan-faults \
-  check-place-faults signoff-ci image model test ci clean
+.PHONY: tools-check all synth floorplan place cts route final report-place report-cts report-route equiv early \
+  check-floorplan check-floorplan-faults check-place-faults signoff signoff-ci image route-image model test ci clean
 all: place
 
 include tools/tools.mk
+-include scripts/checks.mk
 
 # CI has no cache folder behind build/
 $(BUILD):
@@ -33,16 +37,45 @@ floorplan: $(ORFS_RESULTS)/1_2_yosys.v
 
 # placement: global placement with the scan stitch and the placement checks, then repair and legalisation
 place: $(PLACE_DIR)/jfe.def
-$(PLACE_DIR)/jfe.def: $(ORFS_RESULTS)/1_2_yosys.v flow/*.tcl flow/config.mk | $(PLACE_DIR)
+PLACE_SCRIPTS = $(addprefix flow/,floorplan.tcl pdn.tcl pins.tcl tapcell.tcl fastroute.tcl scan_swap.tcl scan_stitch.tcl \
+  place_checks.tcl place_repair.tcl)
+$(PLACE_DIR)/jfe.def: $(ORFS_RESULTS)/1_2_yosys.v $(PLACE_SCRIPTS) flow/config.mk | $(PLACE_DIR)
+	rm -f $(ORFS_RESULTS)/2_* $(ORFS_RESULTS)/3_*
 	$(ORFS) $(ORFS_KEEP) place
 	$(call PNR_VIEWS,3_place)
 
 # clock tree and the repair after it, outside CI
-cts: $(PLACE_DIR)/jfe.def
+cts: $(ORFS_RESULTS)/4_cts.odb
+$(ORFS_RESULTS)/4_cts.odb: $(PLACE_DIR)/jfe.def flow/cts_prepare.tcl flow/cts_repair.tcl
+	rm -f $(ORFS_RESULTS)/4_*
 	$(ORFS) $(ORFS_KEEP) cts
-	mkdir -p $(FLOW_DIR)/cts
-	CLOCK_TREE_BUILT=1 $(call PNR_REPORT,4_cts,$(FLOW_DIR)/cts)
-	cat $(FLOW_DIR)/cts/summary.txt
+
+report-cts: $(ORFS_RESULTS)/4_cts.odb
+	mkdir -p $(CTS_DIR)
+	CLOCK_TREE_BUILT=1 $(call PNR_REPORT,4_cts,$(CTS_DIR))
+	cat $(CTS_DIR)/summary.txt
+
+# global and detailed routing with their repairs, and fill cells
+route: $(ORFS_RESULTS)/5_route.odb
+$(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/4_cts.odb
+	rm -f $(ORFS_RESULTS)/5_*
+	$(ORFS) $(ORFS_KEEP) route
+
+report-route: $(ORFS_RESULTS)/5_route.odb
+	mkdir -p $(ROUTE_DIR)
+	CLOCK_TREE_BUILT=1 $(call PNR_REPORT,5_route,$(ROUTE_DIR))
+	cat $(ROUTE_DIR)/summary.txt
+
+# final database, DEF, netlist and the GDS merged with the cells' layouts
+final: $(FINAL_DIR)/jfe.gds
+$(FINAL_DIR)/jfe.gds: $(ORFS_RESULTS)/5_route.odb flow/final_prepare.tcl
+	rm -f $(ORFS_RESULTS)/6_*
+	$(ORFS) $(ORFS_KEEP) finish
+	mkdir -p $(FINAL_DIR)
+	cp $(ORFS_RESULTS)/6_final.def $(FINAL_DIR)/jfe.def
+	cp $(ORFS_RESULTS)/6_final.v $(FINAL_DIR)/jfe.v
+	cp $(ORFS_RESULTS)/6_final.sdc $(FINAL_DIR)/jfe.sdc
+	cp $(ORFS_RESULTS)/6_final.gds $(FINAL_DIR)/jfe.gds
 
 report-place: $(PLACE_DIR)/jfe.def
 	$(call PNR_REPORT,3_place,$(PLACE_DIR))
@@ -57,7 +90,7 @@ equiv: $(PLACE_DIR)/jfe.def
 
 # sign-off's early checks on the placed layout
 early: $(PLACE_DIR)/jfe.def
-	signoff run signoff/jfe.toml --early $(PLACE_DIR)/jfe.def
+	signoff run signoff/jfe.toml --early $(PLACE_DIR)/jfe.def --out $(FLOW_DIR)/early
 
 # floorplan and scan targets on the placed layout, and the same check on a broken copy, which must fail
 check-floorplan: $(PLACE_DIR)/jfe.def
@@ -80,12 +113,25 @@ check-place-faults: $(PLACE_DIR)/jfe.def | $(CHECK_DIR)
 	grep "^place check:" $(CHECK_DIR)/place_faults.log
 
 signoff-ci:
-	signoff run signoff/jfe.toml --only lock,design,bench
+	signoff run signoff/jfe.toml --only lock,design,bench --out $(FLOW_DIR)/signoff-ci
+
+# the whole sign-off on the final layout, then the project's own checks; all run even after a failure
+SIGNOFF_JOBS ?= 8
+signoff: final
+	status=0; \
+	signoff run signoff/jfe.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k check-insertion check-slvt check-outline check-xprop check-scan-shift || status=1; \
+	exit $$status
 
 image: $(PLACE_DIR)/jfe.def
 	PLACED_DEF=$(PLACE_DIR)/jfe.def IMAGE=$(PLACE_DIR)/jfe_place_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init scripts/place_image.tcl
 	convert $(PLACE_DIR)/jfe_place_full.png -resize 900x -colors 64 runs/jfe_place.png
+
+route-image: $(FINAL_DIR)/jfe.gds
+	PLACED_DEF=$(FINAL_DIR)/jfe.def IMAGE=$(FINAL_DIR)/jfe_route_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init scripts/place_image.tcl
+	convert $(FINAL_DIR)/jfe_route_full.png -resize 900x -colors 64 runs/jfe_route.png
 
 model:
 	$(MAKE) -C model

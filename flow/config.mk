@@ -6,8 +6,9 @@ export PLATFORM = asap7
 
 # netlist and constraints
 export SYNTH_NETLIST_FILES ?= $(JFE_SYNTH_NETLIST)
-export SDC_FILE = $(CONFIG_DIR)/jfe_func.sdc
-export JFE_SDC = $(CONFIG_DIR)/jfe_func.sdc
+export SDC_FILE = $(CONFIG_DIR)/jfe_flow.sdc
+export JFE_SDC = $(CONFIG_DIR)/jfe_flow.sdc
+export JFE_FUNC_SDC = $(CONFIG_DIR)/jfe_func.sdc
 
 # libraries: LVT first, SLVT only for logic
 export ASAP7_USE_VT ?= LVT
@@ -35,20 +36,30 @@ export PDN_TCL = $(CONFIG_DIR)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(CONFIG_DIR)/scan_swap.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(CONFIG_DIR)/fastroute.tcl
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CONFIG_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(CONFIG_DIR)/place_checks.tcl
 export POST_DETAIL_PLACE_TCL = $(CONFIG_DIR)/place_repair.tcl
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # clock tree
+# A tree of the largest LVT buffer on M5 and up keeps the insertion delay low across the macro row. The router's
+# own bound on skew, if it has one, comes from the tool include.
+export PRE_CTS_TCL = $(CONFIG_DIR)/cts_prepare.tcl
+export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -apply_ndr half $(PNR_CTS_ARGS)
+export MIN_CLK_ROUTING_LAYER = M5
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CONFIG_DIR)/cts_repair.tcl
-export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
+export CTS_SNAPSHOTS = 1
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 20
+
+# routing
+export PRE_FINAL_REPORT_TCL = $(CONFIG_DIR)/final_prepare.tcl
 
 export SKIP_REPORT_METRICS = 1
 export WRITE_ODB_AND_SDC_EACH_STAGE = 1

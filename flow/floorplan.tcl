@@ -48,6 +48,12 @@ proc keep_out {x y width height} {
   # the row ends beside the macros hold fixed end caps, so the keep-out stops short of them
   set inset 2.0
   create_blockage -region [list [expr {$x + $inset}] $y [expr {$x + $width - $inset}] [expr {$y + $height}]] -max_density 50
+
+  # Every net of a channel leaves it to the north, so its mouth is kept clear of placed logic. The blockage is
+  # soft, because taps stand in the full rows there.
+  set mouth 8.0
+  create_blockage -region [list [expr {$x + $inset}] [expr {$y + $height}] [expr {$x + $width - $inset}] \
+    [expr {$y + $height + $mouth}]] -soft
 }
 lassign [macro_size [lindex $segments 0]] row_width row_height
 set row [concat $segments $journals]
@@ -78,9 +84,31 @@ if {$x > $core_ux} {
 set east_room 20.0
 set gap 8.0
 set x [expr {$core_ux - $east_room}]
+
+# The edge of a macro's grid must not cross a pair of M7 straps of the core grid (offset 2.0 and pitch 10.8 from
+# the core's corner, 1.344 um wide), or the M6 to M7 vias of both grids meet there and break the cut spacing.
+proc clear_of_straps {x width} {
+  global core_lx
+  set halo 0.5
+  set margin 0.3
+  while 1 {
+    set clear 1
+    foreach edge [list [expr {$x - $halo}] [expr {$x + $width + $halo}]] {
+      set phase [expr {fmod($edge - $core_lx - 2.0 + 10.8 * 100, 10.8)}]
+      if {$phase > 10.8 - 0.272 - $margin || $phase < 1.072 + $margin} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      return $x
+    }
+    set x [expr {$x - 0.054}]
+  }
+}
+
 foreach name [lreverse [concat $lists $descriptors]] {
   lassign [macro_size $name] width height
-  set x [expr {$x - $width}]
+  set x [clear_of_straps [expr {$x - $width}] $width]
   set y [expr {$core_uy - $height}]
   place_macro -macro_name $name -location [list $x $y] -orientation R0
 

@@ -47,8 +47,9 @@ set_output_delay {*}$core -min 0 $core_out
 
 # resets
 # Each reset pin reaches only the first stage of its synchroniser and is asynchronous in every mode, so it is
-# bounded from the pin and has no hold check.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
+# bounded from the pin and has no hold check. The bound is one shift period, because the tester's 4 ns input
+# delay counts in it.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 
 # crossings between the clocks

@@ -54,7 +54,8 @@ foreach inst [$block getInsts] {
 
 # A flop whose output feeds only the data pin of one other flop, through at most three single gates (a
 # synchroniser stage and its reset gate, say), keeps that flop next in its chain, so that the stage still feeds
-# one flop and no chain ends on it.
+# one flop and no chain ends on it. Where the gates feed the data pins of several flops, the first of them by
+# name follows.
 proc next_stage {inst} {
   set pin [$inst findITerm QN]
   for {set depth 0} {$depth < 4} {incr depth} {
@@ -63,6 +64,12 @@ proc next_stage {inst} {
       return ""
     }
     set loads [lsearch -all -inline -not [$net getITerms] $pin]
+    set stages [lsort [lmap load $loads {expr {[string match SDFH* [[[$load getInst] getMaster] getName]] &&
+      [[$load getMTerm] getName] eq "D" ? [[$load getInst] getName] : [continue]}}]]
+    if {[llength $loads] > 1 && [llength $stages] == [llength $loads]} {
+      # a stage copied into several flops keeps the first of them next
+      return [[ord::get_db_block] findInst [lindex $stages 0]]
+    }
     if {[llength $loads] != 1} {
       return ""
     }

@@ -1,8 +1,15 @@
 Runs
 ====
 
-``runs.csv`` holds one row for each placement run that decided something, and each has a record here under
-its name. Timing is at the slow corner (SS, 0.63 V, 100 C) with the functional constraints, on wires estimated
-from the placement and with ideal clocks, so hold figures mean little before the clock tree. Overflow is the
-placement density overflow at the end of global placement, since no run has been routed yet. Area counts
-cells and macros. The SRAM views are typical only, so every figure that a macro path sets is an estimate.
+``runs.csv`` holds one row for each run that decided something, and each has a record here under its name.
+Up to cts-2, timing is the flow's own at the slow corner (SS, 0.63 V, 100 C) with the functional constraints
+on wires estimated from the placement; hold figures before the clock tree mean little. The route rows give the
+flow's figures after the repair at global route. The signoff rows give sign-off's own figures on extracted
+parasitics: the worst setup slack of the functional mode at SS and the worst hold slack over both modes and
+every corner. Overflow is the placement density overflow for placement runs and the global router's last
+overflow, in gcell edges over their adjusted capacity, for routed runs; every such edge still had free tracks.
+The DRC column counts the router's violations after detailed routing, and sign-off's DRC found none in
+signoff-1 and signoff-2. Area counts cells and macros. The SRAM views are typical only, so every figure that
+a macro path sets is an estimate.
+
+``signoff.csv`` is written by the sign-off command with ``--record`` (signoff-2 wrote it).

@@ -6,3 +6,10 @@ slots7-1,as place-3,7,detailed placement,-170.1,-649.2,9.9,0.100,not run,19163.4
 place-4,RTL drop after place-3,6,detailed placement and setup repair,262.6,0.0,11.8,0.100,not run,17355.0
 cts-1,RTL drop after place-4,6,clock tree and repair,121.4,0.0,30.9 (SS only),not routed,not run,17885.9
 place-5,RTL drop after cts-1,6,detailed placement and setup repair,259.3,0.0,11.5,0.100,not run,17363.0
+place-6,SLOTS 8 drop,8,detailed placement and setup repair,55.0,0.0,not reported,0.100,not run,20784
+cts-2,as place-6,8,clock tree and repair,74.1,0.0,5.9,not routed,not run,not reported
+route-1,as place-6,8,global route and repair (stopped in detailed route),-65.0,-230.1,5.1,6676 tracks on 5399 edges,stopped,not reported
+route-2,as place-6,8,detailed route,121.6,0.0,6.8,6 edges by 1 track,40,not reported
+route-3,next RTL drop,8,detailed route,90.6,0.0,5.7,9 edges by 1 track,0,not reported
+signoff-1,RTL drop after route-3,8,GDS and whole sign-off,177.3,0.0,5.1,4 edges by 1 track,0,21328.6
+signoff-2,RTL in the tree at 06:55,8,GDS and whole sign-off,153.5,0.0,6.6,6 edges by 1 track,0,21305.0
