@@ -233,9 +233,11 @@ module jfe_rmw
   assign applied = merge_pending & (merge_host | entry_match);
   assign save = applied & merge_first_write;
 
+  // a select for each lane keeps every part-select constant
   always_comb begin
-    merged_word = old_word;
-    merged_word[lane*32 +: 32] = merge_new;
+    for (int l = 0; l < 4; l++) begin
+      merged_word[l*32 +: 32] = lane == l ? merge_new : old_word[l*32 +: 32];
+    end
   end
 
   always_comb begin
