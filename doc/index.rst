@@ -8,3 +8,4 @@ jfe
    interface
    integration
    design_review
+   models

@@ -206,7 +206,9 @@ A segment is listed in the epoch's dirty list at the first applied update to its
 
 The checkpoint of a closed epoch is sent after every journal page, frozen page and eviction page of that epoch has been sent, and after every one of those writes has completed. It is marked failed if any write of the epoch completed with an error, or if the previous checkpoint was marked failed or completed with an error. A failure is thus carried to every later checkpoint until a core reset.
 
-A frozen slot keeps taking the new epoch's updates. Its frozen page still holds the words as they were at the close: on the first write to a word after the freeze, the old word is saved into a shadow slot. The shadow is taken from the free slots at the lookup of the first update to the frozen slot after the close, whatever that update's outcome. While a frozen slot's page is being read out, updates to that slot are accepted at most every other window. When a frozen slot needs a shadow and no slot is free, its page goes to the head of the frozen queue and updates wait until it has been read out.
+A frozen slot keeps taking the new epoch's updates. Its frozen page still holds the words as they were at the close: on the first write to a word after the freeze, the old word is saved into a shadow slot. The shadow is taken from the free slots at the lookup of the first update to the frozen slot after the close, whether that update is then applied or stale. A rejected update takes no shadow. A frozen slot is never busy with a fill, so an update to it is never answered miss. While a frozen slot's page is being read out, updates to that slot are accepted at most every other window. When a frozen slot needs a shadow and no slot is free, its page goes to the head of the frozen queue and updates wait until it has been read out.
+
+An update that waits for a shadow keeps the outcome of its first lookup. If a fill marks its slot busy while it waits, the fill waits for the update, which is applied and not answered miss. A slot that a fill has marked busy is never taken as a shadow.
 
 Register port (north)
 ---------------------

@@ -131,6 +131,8 @@ Each slot holds one 4 KB segment of 256 words in its own 256x128 macro. Its stat
 
 ``fill_tready`` stays low for the first beat until step 5. An eviction counts in the epoch that was open when it was requested.
 
+The receiver takes no decision in steps 2 to 4 in the cycle in which an epoch close freezes the slots. A choice made in that cycle would read the dirty bit that the freeze clears, and the slot could then be frozen and overwritten at once.
+
 **Macro ports.** Each 256x128 macro has one port, shared in this order of priority: update read and write, fill write, pre-image save, flush read. Updates and fills never meet on one slot, because a fill waits for the slot's updates to drain and a busy slot takes no update. Fills and pre-image saves never meet, because a shadow slot is not a fill target. Updates meet flush reads only on a frozen slot whose page is being read out, and pre-image saves meet flush reads only on that slot's shadow. A flush read that loses waits for the next free cycle of that port.
 
 Epochs and copy-on-write
@@ -152,11 +154,11 @@ Updates are still accepted while a close waits in step 1, with one exception. A 
 
 The bitmap bit is set at the same edge as the save into S (A+5). A flush read that finds the bit clear reads F, and the word in F has not yet changed. One that finds it set reads S, and the save has landed. The next update to the word checks the bit at its merge stage, after that edge, and does not save again.
 
-**Shadow reserve.** A fill into a free slot is dropped when it would leave fewer free slots than ``SHADOW_RESERVE`` (default 2). With at least as many free slots as dirty slots at a close, no update waits. When a frozen slot needs a shadow and no slot is free, its page moves to the head of the frozen queue and the update waits at the lookup stage until the page has been read out, which takes at most two packets.
+**Shadow reserve.** A fill into a free slot is dropped when it would leave fewer free slots than ``SHADOW_RESERVE`` (default 2). With no more dirty slots at a close than free slots and than ``SHADOW_RESERVE``, no update waits. Free slots beyond the reserve are not kept for shadows, so a fill can take one after the close and leave a frozen slot to wait. A slot marked busy by a fill is not taken as a shadow, even while it holds no segment, because the fill would write over the saved words. It still counts as a free slot for the reserve. When a frozen slot needs a shadow and no slot is free, its page moves to the head of the frozen queue and the update waits at the lookup stage until the page has been read out, which takes at most two packets.
 
 **Frozen read-out.** The flush reads each word of F's page from S where its bit is set and from F elsewhere. While F's page is being read out, acceptance pauses for the window after each accepted update to F. F's port is then free for a flush read in every window, so the page takes at most twice its uncontended 260 cycles, and the update stream keeps half rate on that slot.
 
-**Release.** S and F's bitmap are released only when F's page has been read out and no accepted update to F, nor a pre-image save from one, remains in the pipeline. F is then an ordinary slot again, dirty in the new epoch if it was written after the freeze.
+**Release.** S and F's bitmap are released only when F's page has been read out and no accepted update to F, nor a pre-image save from one, remains in the pipeline. F is then an ordinary slot again, dirty in the new epoch if it was written after the freeze. A release and a freeze of F can fall in one cycle, when a close starts just as the last update to F lands. The release then acts first, so F freezes with its bitmap clear and without a shadow.
 
 **Checkpoint.** The checkpoint of a closed epoch is queued at its close and sent once every journal, frozen and eviction page of that epoch has been sent and has completed. Each epoch has an outstanding count that rises when one of its pages is queued and falls at that page's completion, and the checkpoint waits for zero. The packet carries the epoch's dirty list. It is marked failed if a write of the epoch completed with an error, or if the previous checkpoint was marked failed or completed with an error, so that a failure is carried to every later checkpoint until a core reset. Only one checkpoint is outstanding at a time, because the next close waits for its completion.
 
@@ -592,6 +594,6 @@ The reference model is a SystemVerilog package that the self-checking testbench 
    * - regs
      - register map, handshake, commands around each reset, counters and interrupts
 
-The epoch, flush, completion and checkpoint ordering, and the update pipeline's copy-on-write, are to be model-checked in Murphi before their RTL, with one model of the messages and one of the pipeline cycle by cycle, each at two slots and two words. Neither model has been written yet, and their findings will be added to this specification.
+The epoch, flush, completion and checkpoint ordering, and the update pipeline's copy-on-write, are model-checked in Murphi, with one model of the messages and one of the pipeline cycle by cycle, each at two slots and two words. The models were completed after the RTL of these units, so what they settled was compared with the RTL as built. The models, their sizes and their findings are described in Models, and the behaviour they settled is written into the sections above and into Interface.
 
-None of the runs, models or layout runs named in this document has been made yet. Every figure above is a budget or an estimate.
+None of the runs or layout runs named in this document has been made yet. Every figure above is a budget or an estimate.

@@ -1,0 +1,243 @@
+Models
+======
+
+The ordering rules of the block and the copy-on-write of the update pipeline are model-checked in Murphi. ``model/jfe_messages.m`` models the messages between the epoch logic, the flush, the scoreboard and the flash fabric. ``model/jfe_pipeline.m`` models the update pipeline cycle by cycle, with the slots, the fill, the epoch close and the flush reads that share the slots' macros. Both follow Design specification and Interface. ``make model`` runs them with rumur, whose C output is compiled with ``-O2 -mcx16`` and run with four threads. It runs outside CI. A run that reports an error, does not finish within five minutes, or leaves a ``cover`` statement unreached fails. Fields that carry no information in a state (an empty pipeline stage, the link of an unlinked slot, the image of a slot that is not frozen) are undefined, so that such states are counted once.
+
+Message model
+-------------
+
+The model has two slots, a scoreboard of three entries and a flash fabric that completes writes in any order, each with or without an error. Write ids are an entry and a wrap phase bit, as in Interface, so ids run from 0 to 5. Epochs are kept by age, the open epoch and the last closed one, which is all the specification lets coexist. An update is one atomic step that makes its slot dirty, appends the slot to the dirty list at its first update in the epoch, and adds a record to the open journal page. A fill goes through its wait, its eviction and its load as steps of their own, so that closes and pages can come between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - item
+     - model
+     - design
+   * - slots
+     - 2
+     - SLOTS (4 to 8)
+   * - scoreboard entries, ids
+     - 3, ids 0 to 5
+     - 64, ids 0 to 127
+   * - writes retired a cycle
+     - 2
+     - 4
+   * - dirty list places, close limit
+     - 3, 2
+     - 256, 248
+   * - journal buffers
+     - 2, a page closes after any record
+     - 2, 510 records a page
+   * - core resets
+     - 1, at any point
+     - any
+
+The model checks:
+
+* ownership: an id is given only to a free entry, a completion matches only the write that holds its id, and a fill never overwrites a frozen slot,
+* order: retire in id order, a checkpoint only after every page of its epoch has been sent and completed and after the previous checkpoint has completed, and no journal page, eviction or write of an older epoch left at a close,
+* data: the failed mark of each checkpoint against a reference that records every error, carried on until a core reset, and the dirty list never past its places,
+* after a core reset, no completion of an old write matches a new one, with ``COMMAND.ARM`` issued only once the fabric holds no old write,
+* progress: from every state, a state can be reached in which every write has retired, every page has been sent and no checkpoint is pending or outstanding. Rumur also fails on a state with no rule enabled.
+
+Pipeline model
+--------------
+
+The model has two slots of two words each. Slot 0 starts with a segment and slot 1 starts free, so slot 1 is the one shadow when slot 0 is frozen. A word holds one map entry with two values. A host update writes its value, and a move expects a value and writes the other one, so every outcome of the old-address compare is reached. Every rising edge of ``clk_core`` is one rule, and each decision reads the state from before the edge, as a flop does. The inputs at an edge are chosen freely: an update offered at the first edge of a window, an epoch close command, the first beat of a fill naming either slot, and ``flush_tready`` for the window.
+
+The model keeps every table of the pipeline: the five stages from the input register to the write register, the write register used for forwarding, each slot's valid, busy, dirty, frozen, shadow link and bitmap, the macro contents, the fill receiver's state, the page being read and the frozen queue's head. It has the stalls and bypasses of Design specification and no others:
+
+* acceptance at the first edge of a window, with ``upd_ready`` registered at the second edge of the window before,
+* the read at A+2, the capture at A+3, the merge at A+4 with forwarding from the write register, and the write, the pre-image save, the bitmap bit and the dirty-list entry at A+5,
+* the shadow taken at the lookup of the first update to a frozen slot after the close, whatever the outcome, and the wait at the lookup when no slot is free, with that slot's page moved to the head of the queue,
+* the pause of one window after an update to a frozen slot whose page is being read out,
+* the close: it starts once no slot is frozen, pauses acceptance, waits for the pipeline to drain and freezes every dirty slot that has no eviction pending,
+* the pause at the dirty-list limit,
+* the fill: busy two cycles after the first beat, the shadow reserve at the header and again at the take, the wait for the slot's updates, for its frozen page and for its shadow role, the eviction, and the two words written on the two edges of one window,
+* the flush reads, one word an edge, last in each macro's port order, reading a frozen page from the shadow where the bitmap bit is set and from the slot elsewhere.
+
+A reference map is updated at each lookup in acceptance order and the model checks:
+
+* ownership: at most one write to a macro an edge, no read and write of one macro in one edge, a pre-image saved only into the frozen slot's own shadow, a shadow serving exactly one frozen slot, no fill write into a frozen or shadow slot, and no slot frozen while it keeps a shadow,
+* data: the outcome and the written word of each update against the reference, each slot against the reference when no update to it is in flight, each word of a frozen page against the slot's image at the close, and each word of an eviction page against the reference,
+* order: every accepted update is acknowledged once and in order (the count of accepted updates always equals the updates in the pipeline), and an update is answered miss only if a fill marked its slot before the lookup,
+* the shadow rule: an update waits for a shadow only if the close left more dirty slots than free slots or than ``SHADOW_RESERVE``,
+* the dirty list: after the limit is reached, entries come only from updates accepted before the pause took effect, at most three,
+* progress: a flush read never loses its port on more than two edges in a row, and from every state a state can be reached with the pipeline empty, the fill idle, no page being read, no frozen or linked slot and no close pending.
+
+The full run would take too long, so ``make model`` runs the pipeline in three configurations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - run
+     - configuration
+   * - ``jfe_pipeline``
+     - first fill beat on the second edge of a window, where the busy marking meets a lookup, ``SHADOW_RESERVE`` 0 or 1
+   * - ``jfe_pipeline_first``
+     - first fill beat on the first edge of a window, ``SHADOW_RESERVE`` 0
+   * - ``jfe_pipeline_progress``
+     - one value a word, first fill beat on either edge, ``SHADOW_RESERVE`` 0 or 1, with the progress property
+
+Results
+-------
+
+From ``make model`` on this machine, 22 December 2026, rumur 2025.02.02 with four threads, while other jobs were running on the machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - states
+     - rules fired
+     - time
+   * - ``jfe_messages``
+     - 2,589,168
+     - 16,836,482
+     - 49 s
+   * - ``jfe_pipeline``
+     - 6,439,383
+     - 28,457,951
+     - 102 s
+   * - ``jfe_pipeline_first``
+     - 6,345,131
+     - 30,267,183
+     - 104 s
+   * - ``jfe_pipeline_progress``
+     - 314,793
+     - 1,314,464
+     - 30 s
+
+Each run reported no error and reached every ``cover`` statement.
+
+``make -C model mutants`` checks that each model fails on a bad input. Each mutant below changes one rule of the design in a copy of the model, and each was caught in that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - mutant
+     - change
+     - caught by
+   * - messages 1
+     - updates go on after the dirty list reaches its close limit
+     - dirty list overflow
+   * - messages 2
+     - a close starts before the previous checkpoint has completed
+     - checkpoint before the previous checkpoint completed
+   * - messages 3
+     - ``COMMAND.ARM`` while the fabric still holds writes from before the reset
+     - completion from before the reset matched a new write
+   * - messages 4
+     - a slot whose eviction is pending is frozen at a close
+     - fill overwrote a frozen slot
+   * - messages 5
+     - an eviction leaves its slot dirty
+     - fill overwrote a frozen slot
+   * - messages 6
+     - the eviction page is held back while a checkpoint waits
+     - deadlock
+   * - messages 7
+     - a checkpoint waits for its pages to be sent but not completed
+     - checkpoint before every write of its epoch completed
+   * - messages 8
+     - the failed mark is not carried to later checkpoints
+     - checkpoint failed mark wrong
+   * - messages 9
+     - retire passes an entry that is not done
+     - fabric writes are outstanding
+   * - messages 10
+     - a frozen page is sent only while no fill is in progress
+     - deadlock
+   * - pipeline 1
+     - no forwarding
+     - acknowledge status differs from the reference
+   * - pipeline 2
+     - the shadow is released while an update to the frozen slot is in flight
+     - pre-image save without a shadow
+   * - pipeline 3
+     - a slot marked busy by a fill can be taken as a shadow
+     - fill wrote a shadow or frozen slot
+   * - pipeline 4
+     - every write to a frozen slot saves its pre-image, whatever the bitmap
+     - frozen page differs from the image at the close
+   * - pipeline 5
+     - no pause after an update to a slot whose page is being read out
+     - flush read starved
+   * - pipeline 6
+     - the eviction page leaves its slot dirty
+     - fill wrote a shadow or frozen slot
+   * - pipeline 7
+     - the fill decides in the cycle of a freeze
+     - fill wrote a shadow or frozen slot
+   * - pipeline 8
+     - the fill does not wait for its slot's updates
+     - fill write on a busy macro
+   * - pipeline 9
+     - an update waiting for a shadow looks its slot up again
+     - update answered miss without a fill near its acceptance
+   * - pipeline 10
+     - ``upd_ready`` ignores an update held in the input register
+     - every accepted update is in the pipeline
+   * - pipeline 11
+     - a slot whose eviction is pending is frozen at a close
+     - fill wrote a shadow or frozen slot
+   * - pipeline 12
+     - a fill does not wait while its slot serves as a shadow
+     - fill wrote a shadow or frozen slot
+
+Decisions
+---------
+
+The models follow the specification where it is explicit. The writer had to decide the points below, and each is now written into Design specification or Interface.
+
+* Write id bit 6 is taken as the scoreboard's wrap phase, as Interface gives it, and not as a generation bit toggled at each core reset. Completions from before a reset are then kept out only by the arming rule, so ``COMMAND.ARM`` must not be issued while the fabric holds such writes (messages mutant 3 shows the failure).
+* A close waits for the previous checkpoint's completion before it pauses acceptance, except that a close started by a full dirty list pauses acceptance from its trigger (messages mutants 1 and 2).
+* An update that waits for a shadow keeps the outcome of its first lookup. A fill that marks the slot busy during the wait then waits for the update. Pipeline mutant 9 shows the other reading, in which an update accepted long before the fill is answered miss.
+* A slot marked busy by a fill is not free for a shadow, though it still counts as free for the shadow reserve. Pipeline mutant 3 shows a fill writing over saved pre-images otherwise.
+* The fill takes no decision in the cycle of a freeze. Pipeline mutant 7 shows a slot that is chosen for overwrite and frozen in the same cycle.
+* A release and a freeze of the same slot can fall on one edge, when a close starts just as the last update to a read-out frozen slot lands. The release clears the bitmap and the shadow link first, and the freeze then finds the slot clean of both.
+* The dirty-list limit leaves room for the updates in flight. Because ``upd_ready`` is registered a window ahead, the update accepted in the window after the limit is also in flight. The model counts the room from the updates in flight when the limit is reached, at most three, within the eight that 248 of 256 leaves.
+
+Findings
+--------
+
+The first pipeline run that checked the plan's shadow rule failed. With ``SHADOW_RESERVE`` 0, slot 0 dirty and slot 1 free, a close froze slot 0 while a fill header named slot 1. The fill marked slot 1 busy, and the next update to slot 0 found no free slot and waited for slot 0's page, although the close had left as many free slots as dirty ones. The reserve keeps only ``SHADOW_RESERVE`` slots from fills, so the rule now reads: with no more dirty slots at a close than free slots and than ``SHADOW_RESERVE``, no update waits. The model checks the corrected rule.
+
+The first run with the freeze and the release on one edge failed the model's own check that a slot freezes with its bitmap clear. It was a fault of the check, which read the bitmap from before the edge. It now reads it after the release, and the order is written down above.
+
+The message model found no fault in the specification as it now stands.
+
+Reading ``rtl/jfe_ingest.sv`` beside the pipeline model showed that the RTL takes no shadow for a rejected update, where Interface then took the shadow whatever the outcome. A frozen slot is never busy with a fill, so a miss cannot meet a frozen slot, and rejected is the only outcome in question. Interface now states that a rejected update takes no shadow, as the RTL does. The pipeline model has no rejected outcome, so it is unchanged.
+
+Cases for the testbench
+-----------------------
+
+Each counterexample above and each decision that a mutant demonstrated is a case for the testbench, which checks it against the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - case
+     - stimulus and expected result
+   * - shadow after fill
+     - ``SHADOW_RESERVE`` 0, one dirty slot and one free slot. ``COMMAND.CLOSE``, then a fill header naming the free slot, then an update to the frozen slot. The update waits until the frozen page has been sent, is acknowledged in order, and the frozen page holds the words from the close.
+   * - busy not a shadow
+     - As above with the fill still being written when the update to the frozen slot arrives. The filled segment and the frozen page are both intact.
+   * - held lookup
+     - An update to a frozen slot that waits for a shadow, then a fill header naming that slot. The update is applied, not missed, and its new entry is in the eviction page that the fill sends.
+   * - fill at freeze
+     - A fill header naming a dirty slot, with ``COMMAND.CLOSE`` timed so that the freeze falls in each of the cycles around the end of the fill's wait. The slot is sent either as an eviction page of the closing epoch or as a frozen page, never both, and the new segment is loaded after it.
+   * - release at close
+     - A frozen page read out while an update to its slot is in flight, with ``COMMAND.CLOSE`` in the same window. The next frozen page of that slot holds the words from the second close, none from the released shadow.
+   * - late completion
+     - A core reset with writes outstanding, late completions of those ids before ``COMMAND.ARM``. Every one is dropped and counted, and no checkpoint goes out before its own writes complete.
+
+Limits of the models
+--------------------
+
+The message model leaves out timing, data and the copy-on-write. The pipeline model leaves out the journal and its record places, the rejected outcome, segment ids beyond the one that each fill replaces, the range, duplicate and length checks of the fill, the close triggered by ``CLOSE_PAGES``, and resets. Its close stands in for the checkpoint wait by starting only once no slot is frozen, and it lets the dirty list reach its limit only when the close can start at once. A full list while a close waits is covered by the message model, and at two slots a missing pause at the limit cannot be seen in the pipeline model, because at most one entry can follow the limit there. Both models run at two slots, so orders that need three slots or three frozen pages, such as the frozen queue's slot order behind a moved head, are not checked.
