@@ -244,6 +244,7 @@ package jfe_ref_pkg;
     int journal_sequence;
     int journal_count;
     page_record held_pages [$];
+    page_record segment_log [$];
     int frozen_order_check;
     int last_frozen_slot;
     logic [31:0] last_frozen_epoch;
@@ -354,6 +355,7 @@ package jfe_ref_pkg;
       journal_used = 0;
       journal_seen = 0;
       held_pages.delete();
+      segment_log.delete();
       writes.delete();
       retire_head = 0;
       retired_done_max = 0;
@@ -394,6 +396,20 @@ package jfe_ref_pkg;
           for (int l = 0; l < 4; l++)
             words[w][32*l +: 32] = seed_entry(segment, w, l);
       end
+    endfunction
+
+    // epoch whose checkpoint comes next
+    function logic [31:0] next_checkpoint_epoch();
+      return any_checkpoint ? checkpoint_epoch + 1 : first_epoch;
+    endfunction
+
+    // segment pages by segment, epoch and kind
+    function int pages_of(int segment, logic [31:0] epoch, int kind);
+      int count = 0;
+      foreach (segment_log[i])
+        if (segment_log[i].owner.segment == segment && segment_log[i].epoch == epoch && segment_log[i].kind == kind)
+          count++;
+      return count;
     endfunction
 
     function int free_slots();
@@ -876,6 +892,7 @@ package jfe_ref_pkg;
         return;
       end
       p.owner = seg_res[segment];
+      segment_log.push_back(p);
       if (p.kind == int'(KIND_EVICTION)) begin
         eviction_pages++;
         if (slot_fill[p.owner.slot] == null)

@@ -599,6 +599,25 @@ module jfe_tb;
       reg_started = 1;
   end
 
+  // handshake outputs move only at their clock's rising edge
+  realtime core_rise_time = 0;
+  realtime reg_rise_time = 0;
+
+  always @(posedge clk_core)
+    core_rise_time = $realtime;
+
+  always @(posedge clk_reg)
+    reg_rise_time = $realtime;
+
+  always @(upd_ready or fill_tready or flush_tvalid or ack_valid or ret_valid)
+    if (core_started && $realtime != core_rise_time)
+      tb_fail($sformatf("handshake output changed at %0.3f ns, between clk_core edges: upd_ready %b fill_tready %b flush_tvalid %b ack_valid %b ret_valid %b",
+                        $realtime, upd_ready, fill_tready, flush_tvalid, ack_valid, ret_valid));
+
+  always @(reg_ack)
+    if (reg_started && $realtime != reg_rise_time)
+      tb_fail($sformatf("reg_ack changed at %0.3f ns, between clk_reg edges", $realtime));
+
   // helpers for the tests
 
   task automatic wait_core(int cycles);
@@ -609,12 +628,13 @@ module jfe_tb;
     repeat (cycles) @(negedge clk_reg);
   endtask
 
-  task automatic reg_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata, output logic [31:0] rdata);
+  task automatic reg_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata, output logic [31:0] rdata, input bit at_once = 0);
     int guard = 0;
     while (reg_lock)
       @(negedge clk_reg);
     reg_lock = 1;
-    @(negedge clk_reg);
+    if (!at_once)
+      @(negedge clk_reg);
     reg_req <= 1;
     reg_write <= write;
     reg_addr <= addr;
@@ -771,6 +791,21 @@ module jfe_tb;
     end
     if (t >= limit)
       tb_fail($sformatf("checkpoint %0d not sent in time (%0d so far)", count, m.checkpoints));
+  endtask
+
+  // closed epochs checkpointed, writes retired
+  task automatic wait_closed(int limit = 40000);
+    logic [31:0] epoch;
+    int t = 0;
+    wait_reg(80);
+    reg_rd(REG_EPOCH, epoch);
+    while (m.next_checkpoint_epoch() < epoch && t < limit) begin
+      @(posedge clk_core);
+      t++;
+    end
+    if (t >= limit)
+      tb_fail($sformatf("checkpoint of epoch %0d not sent in time", m.next_checkpoint_epoch()));
+    wait_retired();
   endtask
 
   task automatic wait_retired(int limit = 40000);
@@ -1003,11 +1038,85 @@ module jfe_tb;
     drain_and_check();
   endtask
 
+  // journal page offered with the flush held
+  task automatic journal_page_held(int mask);
+    ready_mode = READY_LOW;
+    move_pct = 0;
+    bad_move_pct = 0;
+    target_slots = mask;
+    generator = GEN_RANDOM;
+    while (!(flush_tvalid === 1'b1 && flush_tuser === 1'b1 && flush_tdata[63:60] == KIND_JOURNAL) && cycle < cycle_limit)
+      @(posedge clk_core);
+    stop_updates();
+    target_slots = '1;
+  endtask
+
+  // The old segment must leave in one page of the closing epoch. That is an
+  // eviction page with the slot not frozen, or a frozen page if the freeze came first.
+  task automatic close_on_eviction(int slot, int other, int delay, bit running, output bit evicted);
+    int segment = m.slot_res[slot].segment;
+    logic [31:0] epoch;
+    int checkpoints;
+    int evictions;
+    int frozen;
+    wait_retired();
+    epoch = m.next_checkpoint_epoch();
+    checkpoints = m.checkpoints;
+    journal_page_held((1 << slot) | (1 << other));
+    push_update(lpn_of(segment, 7, 1), random_ppa(), PPA_NONE);
+    push_update(lpn_of(m.slot_res[other].segment, 7, 1), random_ppa(), PPA_NONE);
+    wait_acks();
+    hold_kinds = 1 << KIND_EVICTION;
+    if (running) begin
+      ready_mode = READY_HIGH;
+      wait_core(2 * PAGE_BEATS - 16);
+    end
+    if (delay < 0) begin
+      fork
+        close_epoch();
+      join_none
+      wait_core(-delay);
+    end
+    fill(slot, next_segment);
+    next_segment++;
+    while (!fill_noted && cycle < cycle_limit)
+      @(posedge clk_core);
+    if (delay >= 0) begin
+      wait_core(delay);
+      close_epoch();
+    end
+    wait_core(100);
+    ready_mode = READY_HIGH;
+
+    // old segment's page, checkpoint after its completion
+    while (m.pages_of(segment, epoch, KIND_EVICTION) + m.pages_of(segment, epoch, KIND_FROZEN) == 0 && cycle < cycle_limit && m.errors == 0)
+      @(posedge clk_core);
+    evicted = m.pages_of(segment, epoch, KIND_EVICTION) > 0;
+    if (evicted) begin
+      wait_core(800);
+      if (m.checkpoints != checkpoints)
+        tb_fail($sformatf("checkpoint of epoch %0d sent before the completion of its eviction page of segment %06h", epoch, segment));
+    end
+    hold_kinds = 0;
+    release_held();
+    wait_checkpoints(checkpoints + 1);
+    wait_fills();
+    wait_retired();
+    evictions = m.pages_of(segment, epoch, KIND_EVICTION);
+    frozen = m.pages_of(segment, epoch, KIND_FROZEN);
+    if (evictions + frozen != 1)
+      tb_fail($sformatf("segment %06h of slot %0d left in %0d eviction and %0d frozen pages of epoch %0d, expected one page",
+                        segment, slot, evictions, frozen, epoch));
+    if (m.checkpoint_epoch != epoch)
+      tb_fail($sformatf("bench: checkpoint of epoch %0d, expected %0d", m.checkpoint_epoch, epoch));
+  endtask
+
   task automatic test_fill();
     int bad_slot = SLOTS < 8 ? 7 : -1;
     logic [31:0] irq;
     int journal;
     int accepted;
+    int evictions;
     // every slot but the two of the reserve
     for (int k = 0; k < SLOTS - 2; k++)
       fill(k, 'h400 + k);
@@ -1117,7 +1226,102 @@ module jfe_tb;
     fill(1, 'h431);
     wait_acks();
     wait_fills();
+
+    // closes against pending and running evictions
+    wait_retired();
+    set_reserve(0);
+    for (int k = 0; k < SLOTS; k++)
+      if (m.slot_res[k] == null && m.slot_fill[k] == null)
+        fill(k, 'h440 + k);
+    wait_fills();
+    next_segment = 'h450;
+    // A close command given before the header, the last three, can freeze the
+    // slot before its eviction is requested.
+    evictions = 0;
+    for (int i = 0; i < SLOTS + 5; i++) begin
+      int slot = i < SLOTS ? (i + 6) % SLOTS : (i * 5) % SLOTS;
+      int delay = i < SLOTS + 2 ? (i * 9) % 41 : 6 * i - 90;
+      bit evicted;
+      string flush_state = i[0] ? "running" : "held";
+      string outcome;
+      close_on_eviction(slot, (slot + 3) % SLOTS, delay, i[0], evicted);
+      outcome = evicted ? "eviction page, slot not frozen" : "frozen page";
+      $display("note: fill into dirty slot %0d, close command %0d cycles after its header, flush %s: %s",
+               slot, delay, flush_state, outcome);
+      if (evicted)
+        evictions++;
+    end
+    if (evictions < SLOTS)
+      tb_fail($sformatf("bench: only %0d of %0d closes met a pending eviction", evictions, SLOTS + 5));
     drain_and_check();
+  endtask
+
+  // Every update of the stream saves a pre-image, so a save is in the pipeline
+  // when the read-out ends. A late save or a stale bitmap bit shows in the next
+  // frozen pages of both slots.
+  task automatic release_under_save(int frozen_slot, int start_delay);
+    int segment = m.slot_res[frozen_slot].segment;
+    int shadow = -1;
+    int loaded;
+    int checkpoints;
+    int frozen_before;
+    int stream_accepts;
+    logic [31:0] epoch;
+    for (int k = SLOTS - 1; k >= 0; k--)
+      if (m.slot_res[k] == null && m.slot_fill[k] == null)
+        shadow = k;
+    if (shadow < 0 || m.free_slots() != 1) begin
+      tb_fail($sformatf("bench: %0d free slots for the shadow, expected 1", m.free_slots()));
+      return;
+    end
+    wait_retired();
+    epoch = m.next_checkpoint_epoch();
+    checkpoints = m.checkpoints;
+    push_update(lpn_of(segment, 0, 0), random_ppa(), PPA_NONE);
+    wait_acks();
+    frozen_before = m.frozen_pages;
+    close_epoch();
+    wait_core(40);
+
+    // shadow taken, fill into it waiting
+    push_update(lpn_of(segment, 0, 1), random_ppa(), PPA_NONE);
+    wait_acks();
+    loaded = m.fill_loads;
+    fill(shadow, next_segment);
+    next_segment++;
+    while (!(flush_tvalid === 1'b1 && flush_tuser === 1'b1 && flush_tdata[63:60] == KIND_FROZEN && flush_tdata[23:0] == 24'(segment)) && cycle < cycle_limit)
+      @(posedge clk_core);
+    wait_core(start_delay);
+    watch_segment = segment;
+    watch_accepts.delete();
+    for (int w = 1; w < WORDS; w++)
+      push_update(lpn_of(segment, w, w % 4), random_ppa(), PPA_NONE);
+    while (m.frozen_pages == frozen_before && cycle < cycle_limit && m.errors == 0)
+      @(posedge clk_core);
+    wait_core(40);
+    update_queue.delete();
+    wait_acks();
+    wait_fills();
+    watch_segment = -1;
+    stream_accepts = 0;
+    foreach (watch_accepts[i])
+      if (watch_accepts[i] > m.last_frozen_start && watch_accepts[i] < m.last_frozen_end)
+        stream_accepts++;
+    if (m.fill_loads != loaded + 1)
+      tb_fail($sformatf("fill into released shadow slot %0d not loaded", shadow));
+    if (fill_first_beat_edge < m.last_frozen_start)
+      tb_fail($sformatf("fill into shadow slot %0d taken at edge %0d, before the page of its frozen slot started at %0d", shadow, fill_first_beat_edge, m.last_frozen_start));
+    $display("note: slot %0d read out from edge %0d to %0d with %0d updates to it, fill into its shadow slot %0d from edge %0d",
+             frozen_slot, m.last_frozen_start, m.last_frozen_end, stream_accepts, shadow, fill_first_beat_edge);
+
+    // both slots frozen at the next close
+    push_update(lpn_of(m.slot_res[shadow].segment, 5, 2), random_ppa(), PPA_NONE);
+    wait_acks();
+    close_epoch();
+    wait_checkpoints(checkpoints + 2);
+    if (m.pages_of(m.slot_res[shadow].segment, epoch + 1, KIND_FROZEN) != 1 || m.pages_of(segment, epoch + 1, KIND_FROZEN) != 1)
+      tb_fail($sformatf("bench: no frozen pages of slots %0d and %0d in epoch %0d", shadow, frozen_slot, epoch + 1));
+    wait_retired();
   endtask
 
   task automatic test_cow();
@@ -1229,6 +1433,14 @@ module jfe_tb;
     $display("note: contended frozen page %0d cycles, closest updates to it %0d cycles apart, %0d accepted",
              m.last_frozen_end - m.last_frozen_start, gap_min, watch_accepts.size());
     watch_segment = -1;
+
+    // shadow released behind a pre-image save
+    wait_closed();
+    next_segment = 'h520;
+    release_under_save(0, 0);
+    fill(2, 'h530, 90);
+    wait_fills();
+    release_under_save(3, 2);
     drain_and_check();
   endtask
 
@@ -1329,11 +1541,59 @@ module jfe_tb;
     drain_and_check();
   endtask
 
+  // The two completions come in consecutive cycles. The next close needs the
+  // checkpoint's, and the next checkpoint the eviction page's.
+  task automatic checkpoint_beside_eviction(int slot, int segment, bit checkpoint_first);
+    int checkpoints;
+    int evictions;
+    int checkpoint_write = -1;
+    int eviction_write = -1;
+    wait_closed();
+    checkpoints = m.checkpoints;
+    for (int i = 0; i < 6; i++)
+      push_update(lpn_of(m.slot_res[(slot + 1 + i % 2) % SLOTS].segment, 40 + i, i % 4), random_ppa(), PPA_NONE);
+    wait_acks();
+    hold_kinds = (1 << KIND_CHECKPOINT) | (1 << KIND_EVICTION);
+    close_epoch();
+    wait_checkpoints(checkpoints + 1);
+    push_update(lpn_of(m.slot_res[slot].segment, 3, 3), random_ppa(), PPA_NONE);
+    wait_acks();
+    evictions = m.eviction_pages;
+    fill(slot, segment);
+    while (m.eviction_pages == evictions && cycle < cycle_limit && m.errors == 0)
+      @(posedge clk_core);
+    wait_fills();
+    foreach (held_number[i])
+      if (m.writes[held_number[i]].kind == int'(KIND_CHECKPOINT))
+        checkpoint_write = held_number[i];
+      else
+        eviction_write = held_number[i];
+    if (held_number.size() != 2 || checkpoint_write < 0 || eviction_write < 0) begin
+      tb_fail($sformatf("bench: %0d writes held, expected a checkpoint and an eviction page", held_number.size()));
+      return;
+    end
+    held_number.delete();
+    held_error.delete();
+    hold_kinds = 0;
+    wait_core(50);
+    if (checkpoint_first) begin
+      complete_id(m.writes[checkpoint_write].id, 0);
+      complete_id(m.writes[eviction_write].id, 0);
+    end else begin
+      complete_id(m.writes[eviction_write].id, 0);
+      complete_id(m.writes[checkpoint_write].id, 0);
+    end
+    close_epoch();
+    wait_checkpoints(checkpoints + 2);
+    wait_retired();
+  endtask
+
   task automatic test_checkpoint();
     logic [31:0] epoch;
     logic [31:0] value;
     int frozen_before;
     int journal_before;
+    int failed;
     for (int k = 0; k < 4; k++)
       fill(k, 'h800 + k);
     wait_fills();
@@ -1449,6 +1709,34 @@ module jfe_tb;
     if (m.last_checkpoint_length != 2 * SLOTS)
       tb_fail($sformatf("checkpoint lists %0d segments, expected %0d", m.last_checkpoint_length, 2 * SLOTS));
     check_list_rate();
+
+    // checkpoint completions out of order
+    checkpoint_beside_eviction(2, 'h840, 1);
+    checkpoint_beside_eviction(5, 'h841, 0);
+
+    // error completion of a checkpoint
+    wait_closed();
+    failed = m.checkpoints_failed_seen;
+    push_update(lpn_of(m.slot_res[0].segment, 60, 2), random_ppa(), PPA_NONE);
+    wait_acks();
+    err_kind_once = 1 << KIND_CHECKPOINT;
+    close_epoch();
+    wait_checkpoints(m.checkpoints + 1);
+    wait_retired();
+    if (m.checkpoints_failed_seen != failed)
+      tb_fail("checkpoint marked failed before its own error completion");
+    for (int i = 0; i < 2; i++) begin
+      push_update(lpn_of(m.slot_res[1].segment, 60 + i, 2), random_ppa(), PPA_NONE);
+      wait_acks();
+      close_epoch();
+      wait_checkpoints(m.checkpoints + 1);
+    end
+    if (m.checkpoints_failed_seen != failed + 2)
+      tb_fail($sformatf("%0d checkpoints marked failed after an error completion of a checkpoint, expected 2", m.checkpoints_failed_seen - failed));
+    wait_reg(80);
+    reg_rd(REG_STATUS, value);
+    if (value[3] !== 1'b1)
+      tb_fail($sformatf("STATUS %08h without FAILED after an error completion of a checkpoint", value));
 
     // completions at random latency with errors now and then
     error_pct = 5;
@@ -1749,6 +2037,70 @@ module jfe_tb;
     wait_core(2000);
     close_epoch();
     wait_core(2000);
+
+    // Late completions after a register reset and two core resets. Ids restart
+    // at 0 at each core reset, so only the missing ARM keeps them from new writes.
+    hold_kinds = '1;
+    while (held_number.size() < 4 && cycle < cycle_limit)
+      @(posedge clk_core);
+    fill_traffic_on = 0;
+    generator = GEN_OFF;
+    wait_fills();
+    late_ids.delete();
+    pulse_core_reset(4);
+    hold_kinds = 0;
+    drops = late_ids.size();
+    if (drops == 0)
+      tb_fail("bench: no write outstanding at the first core reset");
+    wait_core(200);
+    while (reg_lock)
+      @(negedge clk_reg);
+    reg_lock = 1;
+    #(3.3);
+    rst_reg_n = 0;
+    wait_reg(4);
+    #(4.1);
+    rst_reg_n = 1;
+    epoch_start_cfg = 0;
+    m.reserve = 2;
+
+    // command in the first cycle after it
+    do
+      @(negedge clk_reg);
+    while (!reg_sync2);
+    reg_lock = 0;
+    reg_access(1, REG_COMMAND, 32'h1, value, 1);
+    wait_reg(80);
+    reg_rd(REG_STATUS, value);
+    if (value[1] !== 1'b0)
+      tb_fail($sformatf("STATUS %08h: command in the first cycle after a register reset not run", value));
+    reg_rd(REG_EPOCH, value);
+    if (value !== epoch_start_cfg + 1)
+      tb_fail($sformatf("EPOCH %0d after a close in the first cycle after a register reset, expected %0d", value, epoch_start_cfg + 1));
+    pulse_core_reset(5);
+    wait_reg(30);
+
+    // pages ready, nothing sent before ARM
+    for (int k = 0; k < 3; k++)
+      fill(k, 'hA30 + k);
+    wait_fills();
+    for (int i = 0; i < 12; i++)
+      push_update(lpn_of('hA30 + i % 3, i, 1), random_ppa(), PPA_NONE);
+    wait_acks();
+    close_epoch();
+    foreach (late_ids[i])
+      complete_id(late_ids[i], 0);
+    late_ids.delete();
+    wait_core(600);
+    if (m.writes.size() != 0)
+      tb_fail("packet started before ARM after two core resets");
+    wait_reg(80);
+    reg_expect(REG_CPL_DROPS, 32'(drops), "late completions after a register reset and two core resets");
+    reg_rd(REG_STATUS, value);
+    if (value[2] !== 1'b0)
+      tb_fail($sformatf("STATUS %08h armed after a register reset and two core resets", value));
+    arm();
+    wait_checkpoints(1);
     drain_and_check();
   endtask
 
@@ -1854,6 +2206,24 @@ module jfe_tb;
     if (reg_irq !== 1'b1)
       tb_fail("reg_irq low with CPL_DROP pending and enabled");
     reg_wr(REG_IRQ_STATUS, 32'h2);
+
+    // bit cleared as soon as it is seen
+    for (int i = 0; i < 3; i++) begin
+      logic [31:0] unused;
+      int guard = 0;
+      complete_id(7'h60 + 7'(i), 0);
+      while (reg_irq !== 1'b1 && guard < 200) begin
+        @(negedge clk_reg);
+        guard++;
+      end
+      if (guard >= 200)
+        tb_fail("reg_irq not raised by a dropped completion");
+      reg_access(1, REG_IRQ_STATUS, 32'h2, unused, 1);
+      wait_reg(100);
+      reg_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS cleared at once after a dropped completion");
+      if (reg_irq !== 1'b0)
+        tb_fail("reg_irq set again with no new event");
+    end
     reg_wr(REG_IRQ_ENABLE, 32'h1);
 
     // error completion
