@@ -112,8 +112,9 @@ check-place-faults: $(PLACE_DIR)/jfe.def | $(CHECK_DIR)
 	done
 	grep "^place check:" $(CHECK_DIR)/place_faults.log
 
+# coverage and mutants join the bench from RTL freeze on
 signoff-ci:
-	signoff run signoff/jfe.toml --only lock,design,bench --out $(FLOW_DIR)/signoff-ci
+	signoff run signoff/jfe.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(FLOW_DIR)/signoff-ci
 
 # the whole sign-off on the final layout, then the project's own checks; all run even after a failure
 SIGNOFF_JOBS ?= 8

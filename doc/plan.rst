@@ -1,7 +1,7 @@
 Design specification
 ====================
 
-``jfe`` holds the logical-to-physical map segments of an SSD controller on chip and applies map updates to them. Each applied update is also recorded as a 64-bit delta in a journal page. Journal pages and segment pages are streamed to the flash fabric, each with a descriptor and a CRC-32C, and a commit scoreboard follows those writes until they complete. An epoch's checkpoint record is sent only after every write of that epoch has completed. The block is one flat ASAP7 layout closed at 800 MHz, with about 48,000 standard cells and eleven SRAM macros at the planned six segment slots.
+``jfe`` holds the logical-to-physical map segments of an SSD controller on chip and applies map updates to them. Each applied update is also recorded as a 64-bit delta in a journal page. Journal pages and segment pages are streamed to the flash fabric, each with a descriptor and a CRC-32C, and a commit scoreboard follows those writes until they complete. An epoch's checkpoint record is sent only after every write of that epoch has completed. The block is one flat ASAP7 layout closed at 800 MHz, planned with about 48,000 standard cells and eleven SRAM macros at six segment slots, and built with eight slots and 13 macros (RTL freeze, below).
 
 Port and register behaviour is specified in Interface and is not repeated here. Cycle counts are in ``clk_core`` cycles. A global phase bit divides time into windows of two cycles, and the block accepts at most one update and presents at most one flush beat in each window.
 
@@ -71,7 +71,7 @@ The RTL has one module a file. Macros, clock gates and synchronisers are reached
      -
      - macros
 
-The estimates add up to 45,500 cells at six slots, and each further slot adds about 3,000 cells and one 256x128 macro. SLOTS (default 6, range 4 to 8) is a parameter of ``jfe``. It is set once, at the first synthesis, to the value whose cell count comes nearest 48,000, and it is then fixed with the outline at RTL freeze.
+The estimates add up to 45,500 cells at six slots, and each further slot adds about 3,000 cells and one 256x128 macro. SLOTS (range 4 to 8) is a parameter of ``jfe``. It was set at the first synthesis to the value whose cell count came nearest 48,000, and it is fixed with the outline at RTL freeze.
 
 The kit's simulation views of these macros OR a write into the old word, and the register file's view has a single port. The project therefore has its own behavioural model of each macro, with the Liberty pin names, for simulation.
 
@@ -241,10 +241,41 @@ Throughput
 
 One update and one flush beat are taken in each window at the same time while they use different macros. They meet only on a frozen slot whose page is being read out (half rate each, above), and at an epoch close (the drain, and a wait for a shadow). The workload run has a steady phase that gives ``update_interval_cycles`` and ``flush_beat_interval_cycles``, both held to 2.0, and a close phase whose rates are printed separately as ``update_interval_close_cycles`` and ``flush_beat_interval_close_cycles``. The latency run gives ``ack_latency_cycles`` (limit 7, expected 5), and the retire run gives ``retire_per_cycle_max`` (at least 4).
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 4c93f26. Later RTL changes need a reason from a report, a review or a failing test, given in the commit and in the run records.
+
+The first syntheses counted 23,093 cells at SLOTS 4, 28,105 at 6 and 32,788 at 8, all below 48,000, so SLOTS is 8, the default of ``jfe``. The frozen RTL synthesizes to 31,804 cells at SLOTS 8, 66% of the planned 48,000, with 8,232 flops and 13 macros: eight segment slots, two journal buffers, two dirty lists and the descriptor file.
+
+The outline is sized from that netlist and is now fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - item
+     - value
+     - derivation
+   * - standard cells
+     - 4,833.8 um²
+     - 31,804 cells after synthesis
+   * - macros
+     - 14,981.1 um²
+     - 10 x 256x128, 2 x 256x32, 1 x 64x64
+   * - core
+     - 246.834 x 153.900 um, 37,987.8 um²
+     - (4,833.8 + 14,981.1) / 0.52 = 38,105.6 um² at 1.6:1 (246.92 x 154.33 um), snapped inward to the site and row grid from (2.052, 2.160), which gives 52.16%
+   * - die
+     - 250.919 x 158.324 um, 39,726.5 um²
+     - the unsnapped core plus 2 um on each side
+
+The ratio of width to height is 1.604 for the core and 1.585 for the die.
+
 Floorplan
 ---------
 
-**Outline.** The outline is a rectangle of 1.6:1, west to east, sized for 52% utilization of cells and macros. It is fixed at RTL freeze from the first synthesis's cell area. RTL freeze has not been reached, so the figures below are sized from the estimated cell count at SLOTS 6.
+**Outline.** The outline is a rectangle of 1.6:1, west to east, sized for 52% utilization of cells and macros. The figures below were sized before synthesis from the estimated cell count at SLOTS 6. The outline fixed at RTL freeze is given under RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -596,4 +627,4 @@ The reference model is a SystemVerilog package that the self-checking testbench 
 
 The epoch, flush, completion and checkpoint ordering, and the update pipeline's copy-on-write, are model-checked in Murphi, with one model of the messages and one of the pipeline cycle by cycle, each at two slots and two words. The models were completed after the RTL of these units, so what they settled was compared with the RTL as built. The models, their sizes and their findings are described in Models, and the behaviour they settled is written into the sections above and into Interface.
 
-None of the runs or layout runs named in this document has been made yet. Every figure above is a budget or an estimate.
+The figures in this document are budgets and estimates made before the runs. Measured figures are kept with the run records.

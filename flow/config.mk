@@ -22,10 +22,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
-# The core is 1.6 times as wide as it is high, and the synthesized cells and macros fill 52% of it.
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 0.625
-export CORE_MARGIN = 2
+# The outline is fixed at RTL freeze: 52% utilization of the frozen netlist's cells and macros (19,814.9 um2) at
+# 1.6:1, with the core's corner snapped to the site and row grid.
+export DIE_AREA = 0 0 250.919 158.324
+export CORE_AREA = 2.052 2.160 248.886 156.060
 export MACRO_PLACEMENT_TCL = $(CONFIG_DIR)/floorplan.tcl
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
