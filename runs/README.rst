@@ -9,7 +9,7 @@ parasitics: the worst setup slack of the functional mode at SS and the worst hol
 every corner. Overflow is the placement density overflow for placement runs and the global router's last
 overflow, in gcell edges over their adjusted capacity, for routed runs; every such edge still had free tracks.
 The DRC column counts the router's violations after detailed routing, and sign-off's DRC found none in
-signoff-1 and signoff-2. Area counts cells and macros. The SRAM views are typical only, so every figure that
+any signoff run. Area counts cells and macros. The SRAM views are typical only, so every figure that
 a macro path sets is an estimate.
 
-``signoff.csv`` is written by the sign-off command with ``--record`` (signoff-2 wrote it).
+``signoff.csv`` is written by the sign-off command with ``--record`` (signoff-4 wrote it).
