@@ -99,7 +99,7 @@ check-floorplan: $(PLACE_DIR)/jfe.def
 check-floorplan-faults: $(PLACE_DIR)/jfe.def | $(CHECK_DIR)
 	! PLACED_DEF=$(PLACE_DIR)/jfe.def EDIT_TCL=tests/cases/floorplan_faults.tcl \
 	  openroad -exit -no_init scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan_faults.log 2>&1
-	for name in macro_row keep_outs pin_sides scan_chains; do \
+	for name in utilisation macro_row keep_outs pin_sides scan_chains; do \
 	  grep -q "^$$name *FAIL" $(CHECK_DIR)/floorplan_faults.log || { echo "$$name did not fail"; exit 1; }; \
 	done
 	grep FAIL $(CHECK_DIR)/floorplan_faults.log

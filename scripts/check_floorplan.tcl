@@ -58,9 +58,26 @@ foreach inst [$block getInsts] {
   }
 }
 set utilisation [expr {100 * ($cell_area + $macro_area) / $core_area}]
-result utilisation [expr {[setting CORE_UTILIZATION] == 52 && [setting CORE_ASPECT_RATIO] == 0.625 && $utilisation < 70}] \
-  [format "placed %.1f%% (cells %.0f um2, macros %.0f um2); outline set at %s%%, aspect %s" $utilisation $cell_area \
-    $macro_area [setting CORE_UTILIZATION] [setting CORE_ASPECT_RATIO]]
+
+# The outline is fixed at RTL freeze, so the flow's die and core must be those, and the layout must match them.
+set frozen_die {0 0 250.919 158.324}
+set frozen_core {2.052 2.160 248.886 156.060}
+proc box_of {rect} {
+  list [um [$rect xMin]] [um [$rect yMin]] [um [$rect xMax]] [um [$rect yMax]]
+}
+proc same_box {a b} {
+  foreach x $a y $b {
+    if {abs($x - $y) > 0.001} {
+      return 0
+    }
+  }
+  return 1
+}
+set outline_ok [expr {[same_box [setting DIE_AREA] $frozen_die] && [same_box [setting CORE_AREA] $frozen_core] &&
+  [same_box [box_of $die] $frozen_die] && [same_box [box_of $core] $frozen_core]}]
+result utilisation [expr {$outline_ok && $utilisation < 70}] \
+  [format "placed %.1f%% (cells %.0f um2, macros %.0f um2); die %s, core %s, frozen die %s, core %s" $utilisation \
+    $cell_area $macro_area [box_of $die] [box_of $core] $frozen_die $frozen_core]
 
 # macro row
 set row {}

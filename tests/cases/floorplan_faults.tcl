@@ -1,4 +1,5 @@
-# a placed design with a turned row macro, a pin on the wrong edge, a broken scan chain and a cell over a macro
+# a placed design with a turned row macro, a pin on the wrong edge, a broken scan chain, a cell over a macro and a
+# die wider than the frozen outline
 set block [ord::get_db_block]
 set die [$block getDieArea]
 foreach inst [$block getInsts] {
@@ -34,3 +35,4 @@ foreach inst [$block getInsts] {
     break
   }
 }
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 540}] [$die yMax]]
