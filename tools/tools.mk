@@ -76,3 +76,31 @@ tools-check:
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 	@test -d "$(FLOW_HOME)/platforms/asap7" || { echo "FLOW_HOME does not hold the asap7 platform"; exit 1; }
+
+# hand-off views of the final database
+# Each corner is loaded alone in a session of its own, because with several corners loaded the fast view takes
+# the slow corner's clock to output. A corner's SPEF is extracted in the same session as its view.
+HANDOFF_DIR = $(FLOW_DIR)/handoff
+HANDOFF_WORK = $(FLOW_DIR)/handoff-work
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_VTS = LVT $(filter SLVT,$(VTS))
+HANDOFF_LIBS = $(foreach vt,$(HANDOFF_VTS),$(foreach group,AO INVBUF OA SIMPLE,\
+  $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib.gz)) $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+  $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeregfile_64x64,$(LIB_DIR)/$(macro).lib)
+HANDOFF_VIEWS = $(HANDOFF_DIR)/jfe.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/jfe_$(corner).lib)
+HANDOFF_RUN = HANDOFF_DB=$(abspath $(ORFS_RESULTS))/6_final.odb HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
+  $(PNR_TOOL) -exit -threads $(THREADS) flow/handoff.tcl
+
+$(HANDOFF_DIR) $(HANDOFF_WORK):
+	mkdir -p $@
+
+$(HANDOFF_DIR)/jfe.lef: $(FINAL_DIR)/jfe.gds flow/handoff.tcl | $(HANDOFF_DIR) $(HANDOFF_WORK)
+	rm -f $@
+	HANDOFF_CORNER=none HANDOFF_LIBS= $(HANDOFF_RUN) > $(HANDOFF_WORK)/abstract.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
+
+$(HANDOFF_DIR)/jfe_%.lib: $(FINAL_DIR)/jfe.gds $(HANDOFF_WORK)/jfe_func_views.sdc flow/handoff.tcl | $(HANDOFF_DIR)
+	rm -f $@
+	HANDOFF_CORNER=$* HANDOFF_LIBS="$(call HANDOFF_LIBS,$*)" HANDOFF_SDC=$(abspath $(HANDOFF_WORK))/jfe_func_views.sdc \
+	  HANDOFF_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  $(HANDOFF_RUN) > $(HANDOFF_WORK)/$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/$*.log; exit 1; }
