@@ -134,6 +134,32 @@ route-image: $(FINAL_DIR)/jfe.gds
 	  openroad -exit -no_init scripts/place_image.tcl
 	convert $(FINAL_DIR)/jfe_route_full.png -resize 900x -colors 64 runs/jfe_route.png
 
+# hand-off views of the final layout, built by the tool include, with copies of the GDS and the mode SDCs
+.PHONY: handoff check-handoff check-handoff-faults
+HANDOFF_FAULTS = $(FLOW_DIR)/handoff-faults
+handoff: $(HANDOFF_VIEWS)
+	cp $(FINAL_DIR)/jfe.gds flow/jfe_func.sdc flow/jfe_shift.sdc $(HANDOFF_DIR)/
+	$(MAKE) --no-print-directory check-handoff
+
+# The timing views are written without the ports' driving cell, which would count into every arc.
+$(HANDOFF_WORK)/jfe_func_views.sdc: flow/jfe_func.sdc | $(HANDOFF_WORK)
+	grep -v '^ *set_driving_cell' $< > $@
+
+# ports, clocks and corner order in the views, and the same check on a broken copy, which must fail
+check-handoff:
+	tclsh scripts/check_handoff.tcl $(HANDOFF_DIR) $(SYNTH_DIR)/jfe.v
+
+check-handoff-faults:
+	rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)
+	tclsh tests/cases/handoff_faults.tcl $(HANDOFF_DIR) $(HANDOFF_FAULTS)
+	! tclsh scripts/check_handoff.tcl $(HANDOFF_FAULTS) $(SYNTH_DIR)/jfe.v > $(HANDOFF_FAULTS)/check.log 2>&1
+	for message in "jfe.gds is empty" "jfe.v has the wrong direction on reg_irq" "jfe.lef has no pin flush_tlast" \
+	  "jfe.lef has no ground pin" "jfe_TT.lib: clk_reg is not a clock" "not slower at SS" "no file jfe_TT.spef" \
+	  "names design 'jfe_old'" "jfe_FF.spef holds no nets" "HANDOFF FAIL"; do \
+	  grep -qF "$$message" $(HANDOFF_FAULTS)/check.log || { echo "no failure '$$message'"; exit 1; }; \
+	done
+	grep "^handoff:" $(HANDOFF_FAULTS)/check.log
+
 model:
 	$(MAKE) -C model
 

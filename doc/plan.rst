@@ -583,15 +583,27 @@ The Makefile builds these views from each routed database, for the frozen design
    * - Liberty
      - timing views at SS, TT and FF, each written in a session of its own
    * - netlist
-     - Verilog of the routed design
+     - Verilog of the routed design, without taps, fill and decaps
    * - SPEF
-     - extracted parasitics
+     - extracted parasitics, one file for each corner
    * - SDC
      - constraints of ``func`` and ``shift``
    * - ECO record
      - the count of instances changed, by kind (``jfe_eco`` only)
 
 The Liberty views' macro arcs rest on the typical-only SRAM views and are estimates.
+
+``make handoff`` writes the views of the frozen design. The timing views model ``func`` and are written from its constraints without the ports' driving cell, because a driver on the clock ports would be counted into every arc. Each corner's SPEF is extracted in the session that writes its timing view. The kit has one set of extraction rules, so the three files hold the same parasitics to within rounding. The input setup and hold checks include the block's 5% derates, while the clock-to-output arcs and the clock tree paths are written without them, so a top that derates the block's cell counts the derate twice on its input checks.
+
+The target ends with a check of what the views hold:
+
+* every port of the synthesized netlist, with its direction, in the routed netlist, the abstract and each timing view,
+* supply pins and obstructions in the abstract,
+* both clocks marked as clocks in each timing view,
+* the late ``clk_core`` to ``flush_tdata[0]`` arc slower at SS than at TT, and at TT than at FF,
+* the design's name and nets in each SPEF.
+
+``make check-handoff-faults`` runs the same check on a broken copy of the views, which must fail on each fault.
 
 Verification
 ------------
