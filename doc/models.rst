@@ -216,26 +216,39 @@ Reading ``rtl/jfe_ingest.sv`` beside the pipeline model showed that the RTL take
 Cases for the testbench
 -----------------------
 
-Each counterexample above and each decision that a mutant demonstrated is a case for the testbench, which checks it against the reference model.
+Each counterexample above and each decision that a mutant demonstrated is a case for the testbench, which checks it against the reference model. The last column names the run of ``tb/jfe_tb.sv`` that checks it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 88
+   :widths: 12 68 20
 
    * - case
      - stimulus and expected result
+     - run
    * - shadow after fill
      - ``SHADOW_RESERVE`` 0, one dirty slot and one free slot. ``COMMAND.CLOSE``, then a fill header naming the free slot, then an update to the frozen slot. The update waits until the frozen page has been sent, is acknowledged in order, and the frozen page holds the words from the close.
+     - ``cow``, lookup 2 and 4 cycles after the header
    * - busy not a shadow
      - As above with the fill still being written when the update to the frozen slot arrives. The filled segment and the frozen page are both intact.
+     - ``cow``, update after 64 fill beats
    * - held lookup
      - An update to a frozen slot that waits for a shadow, then a fill header naming that slot. The update is applied, not missed, and its new entry is in the eviction page that the fill sends.
+     - ``fill``
    * - fill at freeze
      - A fill header naming a dirty slot, with ``COMMAND.CLOSE`` timed so that the freeze falls in each of the cycles around the end of the fill's wait. The slot is sent either as an eviction page of the closing epoch or as a frozen page, never both, and the new segment is loaded after it.
+     - ``fill``, command 14 to 34 cycles ahead of the header
    * - release at close
      - A frozen page read out while an update to its slot is in flight, with ``COMMAND.CLOSE`` in the same window. The next frozen page of that slot holds the words from the second close, none from the released shadow.
+     - ``cow``, close queued during the page
    * - late completion
      - A core reset with writes outstanding, late completions of those ids before ``COMMAND.ARM``. Every one is dropped and counted, and no checkpoint goes out before its own writes complete.
+     - ``resets``
+
+In the ``cow`` run the fill header follows the acceptance of a carrier update to a clean slot by one cycle, so the lookup of the frozen slot comes an exact number of cycles after the header. At two cycles the lookup meets the busy marking, and either outcome is correct: the update waits, or it takes the slot as its shadow and the fill then waits for the frozen page. At four cycles the update must wait.
+
+In the ``fill`` run the close command is started on a ``clk_reg`` edge, so the freeze falls at a fixed distance from it, and the fill header follows it by 14 to 34 core cycles, one cycle a step. In the ``fill`` runs with seeds 1, 2 and 3 the outcome turned from an eviction page to a frozen page between 27 and 28 cycles, so the freeze passes through every cycle around the fill's decision.
+
+The release and the freeze cannot fall on one edge at the ports. A close waits for the checkpoint of the epoch whose page is being read out, and that checkpoint follows the page's completion, while the shadow is released within a few cycles of the read-out. The ``cow`` run therefore queues the second ``COMMAND.CLOSE`` while the page is read out beside a stream of updates to its slot, with completions returned within three cycles, so the close starts as soon as the checkpoint completes and the stream is still running at the freeze.
 
 Limits of the models
 --------------------

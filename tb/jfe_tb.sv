@@ -25,6 +25,10 @@ module jfe_tb;
   // a frozen page read out beside an update stream takes at most twice its time
   localparam int CONTENDED_PAGE_MAX = 2 * 2 * (PAGE_BEATS + 2);
 
+  // A page's 256 words are read one an edge, the first few possibly ahead of
+  // its descriptor beat, so nothing that waits for the read-out comes sooner.
+  localparam int READOUT_MIN = 2 * PAGE_BEATS - 8;
+
   // ports
   logic clk_core = 0;
   logic clk_reg = 0;
@@ -1051,6 +1055,8 @@ module jfe_tb;
     target_slots = '1;
   endtask
 
+  int freeze_fill_gap = 0;
+
   // The old segment must leave in one page of the closing epoch. That is an
   // eviction page with the slot not frozen, or a frozen page if the freeze came first.
   task automatic close_on_eviction(int slot, int other, int delay, bit running, output bit evicted);
@@ -1059,6 +1065,9 @@ module jfe_tb;
     int checkpoints;
     int evictions;
     int frozen;
+    int loaded;
+    int new_segment;
+    longint page_start;
     wait_retired();
     epoch = m.next_checkpoint_epoch();
     checkpoints = m.checkpoints;
@@ -1071,12 +1080,17 @@ module jfe_tb;
       ready_mode = READY_HIGH;
       wait_core(2 * PAGE_BEATS - 16);
     end
+    // The command starts on a clk_reg edge, so the freeze falls at a fixed
+    // distance from here and the delay alone sets it against the header.
     if (delay < 0) begin
+      @(negedge clk_reg);
       fork
         close_epoch();
       join_none
       wait_core(-delay);
     end
+    loaded = m.fill_loads;
+    new_segment = next_segment;
     fill(slot, next_segment);
     next_segment++;
     while (!fill_noted && cycle < cycle_limit)
@@ -1107,6 +1121,18 @@ module jfe_tb;
     if (evictions + frozen != 1)
       tb_fail($sformatf("segment %06h of slot %0d left in %0d eviction and %0d frozen pages of epoch %0d, expected one page",
                         segment, slot, evictions, frozen, epoch));
+
+    // new segment loaded behind the page
+    page_start = -1;
+    foreach (m.segment_log[i])
+      if (m.segment_log[i].owner.segment == segment && m.segment_log[i].epoch == epoch)
+        page_start = m.writes[m.segment_log[i].number].desc_edge;
+    if (m.fill_loads != loaded + 1 || m.slot_res[slot] == null || m.slot_res[slot].segment != new_segment)
+      tb_fail($sformatf("fill of segment %06h into slot %0d not loaded after the page of segment %06h", new_segment, slot, segment));
+    else if (fill_first_beat_edge < page_start + READOUT_MIN)
+      tb_fail($sformatf("fill into slot %0d took its first beat at edge %0d, before the page of segment %06h from edge %0d could be read out",
+                        slot, fill_first_beat_edge, segment, page_start));
+    freeze_fill_gap = int'(fill_first_beat_edge - page_start);
     if (m.checkpoint_epoch != epoch)
       tb_fail($sformatf("bench: checkpoint of epoch %0d, expected %0d", m.checkpoint_epoch, epoch));
   endtask
@@ -1117,6 +1143,8 @@ module jfe_tb;
     int journal;
     int accepted;
     int evictions;
+    int held_segment;
+    logic [31:0] held_epoch;
     // every slot but the two of the reserve
     for (int k = 0; k < SLOTS - 2; k++)
       fill(k, 'h400 + k);
@@ -1222,10 +1250,17 @@ module jfe_tb;
       @(posedge clk_core);
     wait_core(10);
     if (m.pending.size() == 0)
-      $display("note: update to a frozen slot without a shadow did not wait");
+      tb_fail("update to a frozen slot with no free slot for its shadow did not wait");
+    held_segment = m.slot_res[1].segment;
+    held_epoch = m.journal_epoch + 1;
     fill(1, 'h431);
     wait_acks();
     wait_fills();
+    if (m.last_status != ACK_APPLIED)
+      tb_fail($sformatf("update held for a shadow answered %0d, expected applied", m.last_status));
+    if (m.pages_of(held_segment, held_epoch, KIND_EVICTION) != 1)
+      tb_fail($sformatf("segment %06h updated while held for a shadow left in %0d eviction pages of epoch %0d, expected 1",
+                        held_segment, m.pages_of(held_segment, held_epoch, KIND_EVICTION), held_epoch));
 
     // closes against pending and running evictions
     wait_retired();
@@ -1246,13 +1281,29 @@ module jfe_tb;
       string outcome;
       close_on_eviction(slot, (slot + 3) % SLOTS, delay, i[0], evicted);
       outcome = evicted ? "eviction page, slot not frozen" : "frozen page";
-      $display("note: fill into dirty slot %0d, close command %0d cycles after its header, flush %s: %s",
-               slot, delay, flush_state, outcome);
+      $display("note: fill into dirty slot %0d, close command %0d cycles after its header, flush %s: %s, first beat %0d cycles after the page",
+               slot, delay, flush_state, outcome, freeze_fill_gap);
       if (evicted)
         evictions++;
     end
     if (evictions < SLOTS)
       tb_fail($sformatf("bench: only %0d of %0d closes met a pending eviction", evictions, SLOTS + 5));
+
+    // freeze swept one cycle at a time across the fill's decision
+    begin
+      int outcomes [2];
+      for (int delay = 14; delay <= 34; delay++) begin
+        bit evicted;
+        string outcome;
+        close_on_eviction(delay % SLOTS, (delay + 3) % SLOTS, -delay, 0, evicted);
+        outcome = evicted ? "eviction page" : "frozen page";
+        $display("note: close command %0d cycles before the header of a fill into dirty slot %0d: %s, first beat %0d cycles after the page",
+                 delay, delay % SLOTS, outcome, freeze_fill_gap);
+        outcomes[evicted]++;
+      end
+      if (outcomes[0] == 0 || outcomes[1] == 0)
+        tb_fail($sformatf("bench: freeze sweep gave %0d eviction and %0d frozen pages, expected both", outcomes[1], outcomes[0]));
+    end
     drain_and_check();
   endtask
 
@@ -1321,6 +1372,158 @@ module jfe_tb;
     wait_checkpoints(checkpoints + 2);
     if (m.pages_of(m.slot_res[shadow].segment, epoch + 1, KIND_FROZEN) != 1 || m.pages_of(segment, epoch + 1, KIND_FROZEN) != 1)
       tb_fail($sformatf("bench: no frozen pages of slots %0d and %0d in epoch %0d", shadow, frozen_slot, epoch + 1));
+    wait_retired();
+  endtask
+
+  // exactly one free slot, every held segment clean and no page waiting
+  task automatic one_free_slot(output int free_slot);
+    wait_closed();
+    set_reserve(0);
+    if (m.free_slots() == 0) begin
+      fill(SLOTS - 1, next_segment, 90);
+      next_segment++;
+      wait_fills();
+    end
+    for (int k = 0; k < SLOTS; k++)
+      if (m.slot_res[k] == null && m.slot_fill[k] == null && m.free_slots() > 1) begin
+        fill(k, next_segment);
+        next_segment++;
+        wait_fills();
+      end
+    free_slot = -1;
+    for (int k = 0; k < SLOTS; k++)
+      if (m.slot_res[k] == null && m.slot_fill[k] == null)
+        free_slot = k;
+    if (m.free_slots() != 1)
+      tb_fail($sformatf("bench: %0d free slots, expected 1", m.free_slots()));
+  endtask
+
+  // SHADOW_RESERVE 0 lets a fill take the one free slot after the close. The
+  // busy slot is no shadow, so the first update to the frozen slot waits for
+  // its page, and then neither the fill nor the pre-images are overwritten.
+  // Carrier updates to a clean slot place the fill header in the cycle after
+  // an acceptance, so the frozen slot's lookup comes 2 * carriers cycles after
+  // the header. At two cycles the lookup meets the busy marking and may still
+  // take the slot, and then the fill must wait for the frozen page instead.
+  task automatic shadow_behind_fill(int frozen_slot, int carriers, int beats_first);
+    int free_slot;
+    int segment;
+    int carrier_segment;
+    int filled;
+    int loaded;
+    int checkpoints;
+    int accepted;
+    int beats;
+    bit waited;
+    longint ack_edge;
+    logic [31:0] epoch;
+    one_free_slot(free_slot);
+    segment = m.slot_res[frozen_slot].segment;
+    for (int k = SLOTS - 1; k >= 0; k--)
+      if (k != frozen_slot && m.slot_res[k] != null)
+        carrier_segment = m.slot_res[k].segment;
+    epoch = m.next_checkpoint_epoch();
+    checkpoints = m.checkpoints;
+    push_update(lpn_of(segment, 9, 2), random_ppa(), PPA_NONE);
+    push_update(lpn_of(segment, 10, 0), random_ppa(), PPA_NONE);
+    wait_acks();
+    ready_mode = READY_LOW;
+    close_epoch();
+    wait_core(60);
+
+    // fill header, then the update while the slot is busy
+    loaded = m.fill_loads;
+    filled = next_segment;
+    accepted = update_accepts;
+    if (carriers > 0) begin
+      fill(free_slot, next_segment, PAGE_BEATS, 1);
+      for (int c = 0; c < carriers; c++)
+        push_update(lpn_of(carrier_segment, 20 + c, c), random_ppa(), PPA_NONE);
+    end else begin
+      fill(free_slot, next_segment);
+      while (!fill_noted && cycle < cycle_limit)
+        @(posedge clk_core);
+      beats = fill_beats_taken;
+      wait_core(4);
+      while (fill_beats_taken < beats + beats_first && cycle < cycle_limit)
+        @(posedge clk_core);
+    end
+    next_segment++;
+    push_update(lpn_of(segment, 9, 2), random_ppa(), PPA_NONE);
+    push_update(lpn_of(segment, 11, 3), random_ppa(), PPA_NONE);
+    while (update_accepts <= accepted + carriers && cycle < cycle_limit)
+      @(posedge clk_core);
+    wait_core(100);
+    waited = m.pending.size() > 0;
+    if (!waited && carriers != 1)
+      tb_fail($sformatf("update to frozen slot %0d did not wait although the only free slot %0d was busy with a fill", frozen_slot, free_slot));
+    ready_mode = READY_HIGH;
+    wait_acks();
+    ack_edge = m.last_ack_edge;
+    wait_fills();
+    if (m.fill_loads != loaded + 1)
+      tb_fail($sformatf("fill into slot %0d not loaded beside a frozen slot", free_slot));
+    if (m.pages_of(segment, epoch, KIND_FROZEN) != 1)
+      tb_fail($sformatf("%0d frozen pages of segment %06h in epoch %0d, expected 1", m.pages_of(segment, epoch, KIND_FROZEN), segment, epoch));
+    else if (waited && ack_edge < m.last_frozen_start + READOUT_MIN)
+      tb_fail($sformatf("update waiting for a shadow acknowledged at edge %0d, before its frozen page from edge %0d could be read out", ack_edge, m.last_frozen_start));
+    else if (!waited && fill_first_beat_edge < m.last_frozen_start + READOUT_MIN)
+      tb_fail($sformatf("fill into slot %0d took its first beat at edge %0d while the slot was the shadow of the frozen page from edge %0d",
+                        free_slot, fill_first_beat_edge, m.last_frozen_start));
+    if (waited)
+      $display("note: fill into free slot %0d, lookup of frozen slot %0d %0d cycles after the header and %0d beats: update acknowledged %0d cycles after its frozen page started",
+               free_slot, frozen_slot, 2 * carriers, beats_first, ack_edge - m.last_frozen_start);
+    else
+      $display("note: fill into free slot %0d, lookup of frozen slot %0d %0d cycles after the header: slot taken as the shadow, first fill beat %0d cycles after the frozen page started",
+               free_slot, frozen_slot, 2 * carriers, fill_first_beat_edge - m.last_frozen_start);
+
+    // both slots go out as frozen pages of the next epoch
+    push_update(lpn_of(filled, 3, 1), random_ppa(), PPA_NONE);
+    push_update(lpn_of(segment, 12, 1), random_ppa(), PPA_NONE);
+    wait_acks();
+    close_epoch();
+    wait_checkpoints(checkpoints + 2);
+    if (m.pages_of(filled, epoch + 1, KIND_FROZEN) != 1 || m.pages_of(segment, epoch + 1, KIND_FROZEN) != 1)
+      tb_fail($sformatf("bench: no frozen pages of segments %06h and %06h in epoch %0d", filled, segment, epoch + 1));
+    wait_retired();
+  endtask
+
+  // The close is queued while the frozen page is read out beside a stream of
+  // updates to its slot, so it starts as soon as the checkpoint completes. A
+  // bitmap bit or shadow link left from the first close shows in the second
+  // frozen page.
+  task automatic release_at_close(int frozen_slot);
+    int free_slot;
+    int segment;
+    int checkpoints;
+    logic [31:0] epoch;
+    one_free_slot(free_slot);
+    segment = m.slot_res[frozen_slot].segment;
+    epoch = m.next_checkpoint_epoch();
+    checkpoints = m.checkpoints;
+    push_update(lpn_of(segment, 0, 0), random_ppa(), PPA_NONE);
+    wait_acks();
+    fabric_latency_min = 1;
+    fabric_latency_max = 3;
+    close_epoch();
+    wait_core(40);
+    target_segment = segment;
+    next_lpn = 0;
+    generator = GEN_SEQUENTIAL;
+    while (!(flush_tvalid === 1'b1 && flush_tuser === 1'b1 && flush_tdata[63:60] == KIND_FROZEN && flush_tdata[23:0] == 24'(segment)) && cycle < cycle_limit)
+      @(posedge clk_core);
+    close_epoch();
+    wait_checkpoints(checkpoints + 1);
+    wait_core(400);
+    stop_updates();
+    fabric_latency_min = 8;
+    fabric_latency_max = 100;
+    wait_checkpoints(checkpoints + 2);
+    if (m.pages_of(segment, epoch, KIND_FROZEN) != 1 || m.pages_of(segment, epoch + 1, KIND_FROZEN) != 1)
+      tb_fail($sformatf("bench: frozen pages of segment %06h in epochs %0d and %0d: %0d and %0d, expected one each", segment, epoch, epoch + 1,
+                        m.pages_of(segment, epoch, KIND_FROZEN), m.pages_of(segment, epoch + 1, KIND_FROZEN)));
+    $display("note: second close queued during the page of slot %0d, checkpoint at edge %0d, %0d updates to the slot",
+             frozen_slot, m.last_checkpoint_end, next_lpn);
     wait_retired();
   endtask
 
@@ -1441,6 +1644,12 @@ module jfe_tb;
     fill(2, 'h530, 90);
     wait_fills();
     release_under_save(3, 2);
+
+    // cases from the pipeline model
+    shadow_behind_fill(1, 1, 0);
+    shadow_behind_fill(3, 2, 0);
+    shadow_behind_fill(2, 0, 64);
+    release_at_close(4);
     drain_and_check();
   endtask
 
