@@ -33,3 +33,8 @@ The fixed outline reproduced the layout of signoff-3 exactly, so every layout fi
 Every figure that a macro path or macro power sets rests on the typical-only SRAM views and is an estimate.
 The latest clock sinks, in the second journal buffer's capture register, stay 22 ps above the plan's 300 ps
 aim for the insertion delay; the limit is 350 ps.
+
+After this run the testbench gained the six cases of the Murphi models (commit 2f819c6). The lock, design,
+bench, gate-level, coverage and mutants checks were run again on that commit and all passed: 12 runs, 24
+gate-level runs on the synthesized and final netlists, 99.8% of lines and 99.4% of branches, and 27 of 30 and
+17 of 20 mutants. The layout and the recorded figures are unchanged by it.
