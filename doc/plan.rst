@@ -455,6 +455,8 @@ The insertion delay to every register and macro clock pin must be at most 350 ps
 
 The trunk is on M6 and M7, where the ECO raises capacitance by 6%, and the leaf wires are on M1 to M4, where it raises it by 10%. With about two fifths of the insertion delay due to wire, the ECO adds about 10 ps. Port registers are planned within 30 ps of the mean clock arrival. ``clk_reg`` has a tree of its own for the register block.
 
+**As built.** The tree is the router's own, not the trunk and bar above. Its root buffer stands at the ``clk_core`` pin, the upper levels carry the non-default rule, and seven levels of ``BUFx12`` on M5 and above reach 7,830 register pins, with the skew bounded at 30 ps. The SRAMs' clock pins are taken off before the tree is built and hung on the register tree after it. On the signoff-4 layout the insertion delay at SS is 244 to 322 ps to the registers and 251 to 310 ps to the macros, so the 350 ps limit is met and the 300 ps aim is missed by 22 ps at the second journal buffer's capture register, the sinks farthest from the pin. That leaves 28 ps for the ECO's extra capacitance, against the 10 ps estimated above.
+
 Power grid
 ----------
 
