@@ -110,3 +110,9 @@ max = 7
 [[goal]]
 figure = "bench_retire_per_cycle_max"
 min = 4
+
+# outline fixed at RTL freeze: 52% starting utilization at 1.6:1, die 250.919 x 158.324 um
+[[goal]]
+figure = "die_area_um2"
+min = 39720
+max = 39730

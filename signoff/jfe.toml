@@ -316,12 +316,7 @@ from = ["u_regs.u_command_cdc.result"]
 to = ["u_regs.u_command_cdc.src_result"]
 reason = "held by the destination while it acknowledges, and captured on the synchronised acknowledge"
 
-# outline fixed at RTL freeze: die 250.919 x 158.324 um, core 246.834 x 153.900 um
-[[goal]]
-figure = "die_area_um2"
-min = 39720
-max = 39730
-
+# core of the outline fixed at RTL freeze (246.834 x 153.900 um); the die's bounds are locked
 [[goal]]
 figure = "core_area_um2"
 min = 37980
