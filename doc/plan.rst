@@ -559,14 +559,84 @@ Every macro input has a hold time of 50 ps in the typical view, at every corner,
 Kit update ECO
 --------------
 
-After the frozen run passes sign-off, the ECO applies the kit update to its routed database at build time. Outline, pins and macro placement stay as frozen, and the RTL and the frozen scripts are left as they are.
+After the frozen run passes sign-off, the kit update is applied to its routed database by a scripted stage,
+``make eco``. The frozen design's RTL, constraints and scripts are left as they are, so ``make`` still
+rebuilds the frozen database, and the ECO starts from that database. No RTL or testbench change is expected. A
+change that proves necessary is kept as a patch in ``eco/`` that make applies to a copy.
 
-* Banned cells: the smallest-drive inverters and buffers in every Vt (INVx1, BUFx2 and the xp sizes), every SLVT sequential cell, and every AOI or OAI cell with three transistors in series in either network. The list is derived by a script from the Liberty functions, and covers among others AOI211, AOI221, AOI222, OAI211, OAI221, OAI222, every AOI or OAI with a three-input group, A2O1A1I, A2O1A1O1I and O2A1O1I.
-* Wire capacitance per unit length rises 10% on M1 to M4 and 6% on M5 to M7, in the flow's RC estimates and in the extraction rules of every corner.
+The update has two parts.
 
-The ECO swaps or remaps the banned cells, repairs timing, routes incrementally and records the count of instances changed. It must leave zero banned cells and meet every target under the new capacitance.
+* Banned cells, in every Vt: the smallest-drive inverters and buffers (``INVx1``, ``BUFx2``, and every
+  inverter or buffer of an xp size, the ``HB`` hold buffers included), every SLVT sequential cell, and every
+  inverting complex gate with three transistors in series in either network. A complex gate is one whose
+  Liberty function is the complement of an AND-OR expression that uses both operators, each input once. In the
+  pull-down network an AND puts its inputs in series and an OR in parallel, and the pull-up network is the
+  dual, so the longest series chain of each network follows from the expression. This bans, among others,
+  AOI211, AOI221, AOI222, OAI211, OAI221, OAI222, every AOI or OAI with a three-input group (AOI31, AOI33,
+  OAI31, OAI333), A2O1A1I, A2O1A1O1I and O2A1O1I, while AOI21, AOI22, OAI21 and OAI22 stay allowed. NAND3 and
+  NOR3 are not complex gates and stay allowed.
+* Wire capacitance per unit length rises 10% on M1 to M4 and 6% on M5 to M7. Resistance and the vias are
+  unchanged.
 
-The margins for it are estimates. About half of a typical stage's delay depends on its load, and about a third of that load is wire, so a 10% rise adds about 2% to a full-cycle path, some 20 ps. A remapped complex gate adds about one gate delay (about 15 ps at SS) to the paths through it. The +40 ps setup aim covers both. The clock tree uses no banned cell, is LVT throughout, and gains about 10 ps of insertion against the 50 ps reserve. The SLVT aim of 20% leaves room for the repairs.
+Both are derived at build time from the kit's own files, and none of the results is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file under ``build/eco/``
+     - derived from
+   * - ``banned_cells.txt``
+     - cell names and functions in every Liberty file of the kit (all Vts, the SS corner's files), by
+       ``scripts/banned_cells.py``
+   * - ``layer_rc.tcl``
+     - the platform's ``set_layer_rc`` and ``set_wire_rc`` values, capacitance scaled per layer
+   * - ``rcx_eco.rules``
+     - the kit's extraction rules, every capacitance of a wire on M1 to M7 scaled by its layer's factor
+
+The ECO's estimates use ``layer_rc.tcl``. Sign-off extracts every corner of ``jfe_eco`` with
+``rcx_eco.rules``, which ``signoff/jfe_eco.toml`` names as the corner's extraction rules.
+
+ECO steps
+~~~~~~~~~
+
+The stage reads the frozen routed database and the frozen constraints, loads the scaled RC values, and puts the
+banned cells on the don't-use list. It then works in rounds:
+
+#. Swap each banned inverter or buffer to the next allowed drive of the same function and Vt (``INVx1`` to
+   ``INVx2``, ``BUFx2`` to ``BUFx3``). Swap each SLVT sequential cell to its LVT twin, which has the same pins.
+   The frozen design has none, since flops, latches and clock gates are LVT.
+#. Remap each banned complex gate to allowed cells of the same function. A two-level form is used: the gate's
+   last input is split off, so ``!(F & c)`` becomes a NAND2 of ``c`` and the non-inverting cell for ``F``, and
+   ``!(F | c)`` a NOR2 of them. The replacement for each banned master is found once by synthesis of its
+   Liberty function with the banned list as don't-use, and the netlist checks it.
+#. Legalise only the new and resized cells, with every other cell held in place.
+#. Repair slew, capacitance and fanout, then setup and hold at SS and FF under the scaled capacitance, with the
+   same margins as the frozen run. Repair may resize and add buffers, never from the banned list.
+#. Route incrementally: the wires of every net whose pins changed are removed, and global and detailed routing
+   rebuild them. Fill is replaced, and the GDS is written.
+
+The outline, the pins and their order, the macro placement and the clock tree stay as frozen. The clock tree
+uses only ``BUFx12`` in LVT, which is allowed, so it is not touched. It is timed again under the new
+capacitance.
+
+The stage writes its database, DEF, netlist, GDS and a list of every changed instance with its class (banned
+swap, remap, repair buffer, resize, removal) under ``build/eco/``.
+
+Checks and margins
+~~~~~~~~~~~~~~~~~~
+
+``jfe_eco`` has its own sign-off configuration with the same limits as ``jfe``. Its ``[frozen]`` table starts
+from the frozen routed database and keeps the ports, the pins, the pin order, the outline and the clock tree.
+The project's own checks run on the ECO layout too: the count of banned cells in the ECO netlist, which must be
+0, the insertion delay at SS with the scaled rules, the SLVT share, the outline, the macro placement against the
+frozen one, the four-state run and the scan shift through every chain.
+
+The margins are estimates. About half of a typical stage's delay depends on its load, and about a third of that
+load is wire, so a 10% rise adds about 2% to a full-cycle path, some 20 ps at SS. A remapped complex gate adds
+about one gate delay (about 15 ps at SS) to the paths through it. The frozen run's setup aim of +40 ps covers
+both. The clock tree's wires are mostly on M5 to M7, so its insertion delay rises by about 10 ps, within the
+50 ps reserve. Hold gains a little, since slower wires only delay the data.
 
 Hand-off views
 --------------
