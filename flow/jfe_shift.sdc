@@ -53,10 +53,15 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 
 # crossings between the clocks
-# While scan_en is high only the scan path is captured, and it crosses from the register clock to the core clock
-# once, through a lockup latch that holds the data for half a cycle. The functional paths between the clocks are
-# asynchronous crossings that are not captured in this mode. All are bounded as in function, without hold checks.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
-set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+# In shift both clocks come from the tester in phase. The one path captured from one clock to the other is the
+# first chain's pass from the register clock to the core clock, through the lockup latch, which opens when
+# clk_reg falls and so holds its data for half a cycle past the core flop's edge. That path is timed as a
+# synchronous path, setup and hold, with no exception.
+# The functional crossings end on flop D pins, which are not captured while scan_en is high. They keep the
+# asynchronous bound of the functional mode, without hold checks.
+set core_data [get_pins -of_objects [all_registers -clock clk_core -cells] -filter "lib_pin_name == D"]
+set reg_data [get_pins -of_objects [all_registers -clock clk_reg -cells] -filter "lib_pin_name == D"]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_reg] -to $core_data
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_core] -to $reg_data
+set_false_path -hold -from [get_clocks clk_reg] -to $core_data
+set_false_path -hold -from [get_clocks clk_core] -to $reg_data
