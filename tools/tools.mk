@@ -77,30 +77,50 @@ tools-check:
 	done
 	@test -d "$(FLOW_HOME)/platforms/asap7" || { echo "FLOW_HOME does not hold the asap7 platform"; exit 1; }
 
-# hand-off views of the final database
+# hand-off views of one routed database, $(1) being its configuration (jfe or jfe_eco)
 # Each corner is loaded alone in a session of its own, because with several corners loaded the fast view takes
-# the slow corner's clock to output. A corner's SPEF is extracted in the same session as its view.
-HANDOFF_DIR = $(FLOW_DIR)/handoff
-HANDOFF_WORK = $(FLOW_DIR)/handoff-work
+# the slow corner's clock to output. A corner's SPEF is extracted in the same session as its view, and each
+# mode's stand-alone SDC is written in a session of its own from that SPEF.
 HANDOFF_CORNERS = SS TT FF
+HANDOFF_MODES = func shift
 HANDOFF_VTS = LVT $(filter SLVT,$(VTS))
 HANDOFF_LIBS = $(foreach vt,$(HANDOFF_VTS),$(foreach group,AO INVBUF OA SIMPLE,\
   $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib.gz)) $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
   $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeregfile_64x64,$(LIB_DIR)/$(macro).lib)
-HANDOFF_VIEWS = $(HANDOFF_DIR)/jfe.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/jfe_$(corner).lib)
-HANDOFF_RUN = HANDOFF_DB=$(abspath $(ORFS_RESULTS))/6_final.odb HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
-  $(PNR_TOOL) -exit -threads $(THREADS) flow/handoff.tcl
+HANDOFF_FILES = $(addprefix $(HANDOFF_ROOT)/$(1)/,jfe.gds jfe.lef jfe.v \
+  $(foreach corner,$(HANDOFF_CORNERS),jfe_$(corner).lib jfe_$(corner).spef $(foreach mode,$(HANDOFF_MODES),jfe_$(mode)_$(corner).sdc)))
+HANDOFF_RUN = HANDOFF_NAME=$(1) HANDOFF_DB=$(abspath $(HANDOFF_DB_$(1))) HANDOFF_DIR=$(abspath $(HANDOFF_ROOT)/$(1)) \
+  $(PNR_TOOL) -exit -threads $(THREADS)
 
-$(HANDOFF_DIR) $(HANDOFF_WORK):
-	mkdir -p $@
+define HANDOFF_VIEW_RULES
+handoff-$(1): $(call HANDOFF_FILES,$(1))
 
-$(HANDOFF_DIR)/jfe.lef: $(FINAL_DIR)/jfe.gds flow/handoff.tcl | $(HANDOFF_DIR) $(HANDOFF_WORK)
-	rm -f $@
-	HANDOFF_CORNER=none HANDOFF_LIBS= $(HANDOFF_RUN) > $(HANDOFF_WORK)/abstract.log 2>&1 \
-	  || { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
+$(HANDOFF_ROOT)/$(1) $(HANDOFF_WORK)/$(1):
+	mkdir -p $$@
 
-$(HANDOFF_DIR)/jfe_%.lib: $(FINAL_DIR)/jfe.gds $(HANDOFF_WORK)/jfe_func_views.sdc flow/handoff.tcl | $(HANDOFF_DIR)
-	rm -f $@
-	HANDOFF_CORNER=$* HANDOFF_LIBS="$(call HANDOFF_LIBS,$*)" HANDOFF_SDC=$(abspath $(HANDOFF_WORK))/jfe_func_views.sdc \
-	  HANDOFF_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
-	  $(HANDOFF_RUN) > $(HANDOFF_WORK)/$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/$*.log; exit 1; }
+$(HANDOFF_ROOT)/$(1)/jfe.gds: $(HANDOFF_GDS_$(1)) | $(HANDOFF_ROOT)/$(1)
+	cp $$< $$@
+
+$(HANDOFF_ROOT)/$(1)/jfe.lef $(HANDOFF_ROOT)/$(1)/jfe.v &: $(HANDOFF_GDS_$(1)) flow/handoff.tcl | $(HANDOFF_ROOT)/$(1) $(HANDOFF_WORK)/$(1)
+	rm -f $(HANDOFF_ROOT)/$(1)/jfe.lef $(HANDOFF_ROOT)/$(1)/jfe.v
+	HANDOFF_CORNER=none HANDOFF_LIBS= $(call HANDOFF_RUN,$(1)) flow/handoff.tcl > $(HANDOFF_WORK)/$(1)/abstract.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/$(1)/abstract.log; exit 1; }
+
+$(HANDOFF_ROOT)/$(1)/jfe_%.lib $(HANDOFF_ROOT)/$(1)/jfe_%.spef: $(HANDOFF_GDS_$(1)) $(HANDOFF_RULES_$(1)) \
+  $(HANDOFF_WORK)/jfe_func_views.sdc flow/handoff.tcl | $(HANDOFF_ROOT)/$(1) $(HANDOFF_WORK)/$(1)
+	rm -f $(HANDOFF_ROOT)/$(1)/jfe_$$*.lib $(HANDOFF_ROOT)/$(1)/jfe_$$*.spef
+	HANDOFF_CORNER=$$* HANDOFF_LIBS="$$(call HANDOFF_LIBS,$$*)" HANDOFF_SDC=$(abspath $(HANDOFF_WORK))/jfe_func_views.sdc \
+	  HANDOFF_RULES=$(abspath $(HANDOFF_RULES_$(1))) \
+	  $(call HANDOFF_RUN,$(1)) flow/handoff.tcl > $(HANDOFF_WORK)/$(1)/$$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/$(1)/$$*.log; exit 1; }
+
+# the stem is the mode and the corner, as in func_SS
+$(HANDOFF_ROOT)/$(1)/jfe_%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ROOT)/$(1)/jfe_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),flow/jfe_$(mode).sdc) flow/handoff_sdc.tcl | $(HANDOFF_WORK)/$(1)
+	rm -f $$@
+	HANDOFF_MODE_SDC=flow/jfe_$$(firstword $$(subst _, ,$$*)).sdc HANDOFF_CORNER=$$(lastword $$(subst _, ,$$*)) \
+	  HANDOFF_LIBS="$$(call HANDOFF_LIBS,$$(lastword $$(subst _, ,$$*)))" \
+	  HANDOFF_SPEF=$(abspath $(HANDOFF_ROOT)/$(1))/jfe_$$(lastword $$(subst _, ,$$*)).spef HANDOFF_OUT=$$(abspath $$@) \
+	  $(call HANDOFF_RUN,$(1)) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)/sdc_$$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/$(1)/sdc_$$*.log; exit 1; }
+endef
