@@ -134,28 +134,51 @@ route-image: $(FINAL_DIR)/jfe.gds
 	  openroad -exit -no_init scripts/place_image.tcl
 	convert $(FINAL_DIR)/jfe_route_full.png -resize 900x -colors 64 runs/jfe_route.png
 
-# hand-off views of the final layout, built by the tool include, with copies of the GDS and the mode SDCs
-.PHONY: handoff check-handoff check-handoff-faults
-HANDOFF_FAULTS = $(FLOW_DIR)/handoff-faults
-handoff: $(HANDOFF_VIEWS)
-	cp $(FINAL_DIR)/jfe.gds flow/jfe_func.sdc flow/jfe_shift.sdc $(HANDOFF_DIR)/
+# hand-off views of the frozen design and of the kit-update ECO, each from its own routed database
+ECO_DIR = $(BUILD)/eco
+HANDOFF_ROOT = $(BUILD)/handoff
+HANDOFF_WORK = $(BUILD)/handoff-work
+HANDOFF_FAULTS = $(HANDOFF_WORK)/faults
+HANDOFF_NAMES = jfe jfe_eco
+HANDOFF_DB_jfe = $(ORFS_RESULTS)/6_final.odb
+HANDOFF_GDS_jfe = $(FINAL_DIR)/jfe.gds
+HANDOFF_RULES_jfe = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+HANDOFF_DB_jfe_eco = $(ECO_DIR)/jfe.odb
+HANDOFF_GDS_jfe_eco = $(ECO_DIR)/jfe.gds
+HANDOFF_RULES_jfe_eco = $(ECO_DIR)/rcx_eco.rules
+$(foreach name,$(HANDOFF_NAMES),$(eval $(call HANDOFF_VIEW_RULES,$(name))))
+.PHONY: handoff check-handoff check-handoff-faults $(addprefix handoff-,$(HANDOFF_NAMES))
+
+handoff: $(foreach name,$(HANDOFF_NAMES),$(call HANDOFF_FILES,$(name)))
 	$(MAKE) --no-print-directory check-handoff
+
+$(HANDOFF_WORK):
+	mkdir -p $@
 
 # The timing views are written without the ports' driving cell, which would count into every arc.
 $(HANDOFF_WORK)/jfe_func_views.sdc: flow/jfe_func.sdc | $(HANDOFF_WORK)
 	grep -v '^ *set_driving_cell' $< > $@
 
-# ports, clocks and corner order in the views, and the same check on a broken copy, which must fail
+# views of both databases, their stand-alone SDCs and the ECO's parasitics, and the same check on a broken copy,
+# which must fail on each fault
 check-handoff:
-	tclsh scripts/check_handoff.tcl $(HANDOFF_DIR) $(SYNTH_DIR)/jfe.v
+	tclsh scripts/check_handoff.tcl $(HANDOFF_ROOT) $(SYNTH_DIR)/jfe.v
 
+HANDOFF_FAULT_MESSAGES = "jfe/jfe.gds is empty" "jfe/jfe.v has the wrong direction on reg_irq" \
+  "jfe/jfe.lef has no pin flush_tlast" "jfe/jfe.lef has no ground pin" "jfe/jfe_TT.lib: clk_reg is not a clock" \
+  "jfe: clk_core to flush_tdata[0] is not slower at SS" "jfe/jfe_TT.spef: no file" "names design 'jfe_old'" \
+  "jfe/jfe_FF.spef holds no nets" "jfe/jfe_func_SS.sdc sources a file" "jfe/jfe_func_TT.sdc has a variable" \
+  "jfe/jfe_func_FF.sdc is not marked as generated" "jfe/jfe_shift_SS.sdc runs expr, which is not an SDC command" \
+  "jfe/jfe_shift_TT.sdc has a delay that is not a number" "jfe/jfe_shift_FF.sdc has a delay against a reference pin" \
+  "jfe_eco/jfe.lef has no pin upd_valid" "jfe_eco/jfe_FF.lib: clk_core is not a clock" \
+  "jfe_eco/jfe_SS.spef is not above jfe/jfe_SS.spef" "jfe_eco/jfe_TT.spef: no load compared" \
+  "jfe_eco/jfe_func_SS.sdc has no clock clk_reg" "jfe_eco/jfe_shift_SS.sdc has no output delay -min on reg_irq" \
+  "jfe_eco/jfe_shift_FF.sdc has no input delay -max on cpl_error" "HANDOFF FAIL"
 check-handoff-faults:
 	rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)
-	tclsh tests/cases/handoff_faults.tcl $(HANDOFF_DIR) $(HANDOFF_FAULTS)
+	tclsh tests/cases/handoff_faults.tcl $(HANDOFF_ROOT) $(HANDOFF_FAULTS)
 	! tclsh scripts/check_handoff.tcl $(HANDOFF_FAULTS) $(SYNTH_DIR)/jfe.v > $(HANDOFF_FAULTS)/check.log 2>&1
-	for message in "jfe.gds is empty" "jfe.v has the wrong direction on reg_irq" "jfe.lef has no pin flush_tlast" \
-	  "jfe.lef has no ground pin" "jfe_TT.lib: clk_reg is not a clock" "not slower at SS" "no file jfe_TT.spef" \
-	  "names design 'jfe_old'" "jfe_FF.spef holds no nets" "HANDOFF FAIL"; do \
+	for message in $(HANDOFF_FAULT_MESSAGES); do \
 	  grep -qF "$$message" $(HANDOFF_FAULTS)/check.log || { echo "no failure '$$message'"; exit 1; }; \
 	done
 	grep "^handoff:" $(HANDOFF_FAULTS)/check.log
@@ -168,4 +191,4 @@ test: tools-check signoff-ci place check-floorplan check-floorplan-faults check-
 ci: test
 
 clean:
-	rm -rf $(FLOW_DIR)
+	rm -rf $(FLOW_DIR) $(HANDOFF_ROOT) $(HANDOFF_WORK)

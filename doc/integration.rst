@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``jfe`` is delivered as one hard block with eleven SRAM macros inside. The FTL complex connects on the west edge, the flash fabric on the east edge, and the register bus, clocks, resets and scan on the north edge. Port behaviour is specified in Interface, and the internal design and floorplan in the Design specification. These notes collect what the chip team needs to place, clock, power and bring up the block.
+``jfe`` is delivered as one hard block of 250.919 x 158.324 um with 13 SRAM macros inside (SLOTS 8). The FTL complex connects on the west edge, the flash fabric on the east edge, and the register bus, clocks, resets and scan on the north edge. Port behaviour is specified in Interface, and the internal design and floorplan in the Design specification. These notes collect what the chip team needs to place, clock, power and bring up the block, and describe the views it is delivered with.
 
 Clocks
 ------
@@ -19,7 +19,27 @@ Clocks
      - 10 ns (100 MHz)
      - asynchronous to ``clk_core``
 
-Both clock pins are on the north edge, ``clk_core`` at its centre. Both clocks are timed with 35 ps of setup and 10 ps of hold uncertainty. In scan shift both clocks come from the tester at 10 ns and ``scan_en`` is 1. The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. In functional mode ``scan_en`` must be held at 0.
+Both clock pins are on the north edge, ``clk_core`` at its centre. Both clocks are timed with 35 ps of setup and 10 ps of hold uncertainty. In functional mode ``scan_en`` must be held at 0.
+
+The chip balances its own clock tree against the block's mean arrival at its registers, which the routed tree gives as follows. Each stand-alone SDC repeats its corner's figures in its header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk_core`` mean arrival
+     - ``clk_reg`` mean arrival
+   * - SS
+     - 267 ps
+     - 106 ps
+   * - TT
+     - 197 ps
+     - 78 ps
+   * - FF
+     - 157 ps
+     - 62 ps
+
+These figures come from ``make handoff`` on the frozen layout (``make final`` at 2 threads). Every register and macro clock pin of ``clk_core`` lies between 244 and 322 ps at SS in sign-off run signoff-4, within the 350 ps limit. The ECO's SDC headers give its own figures.
 
 Resets
 ------
@@ -72,23 +92,23 @@ Every port is registered inside the block, near its pin. The budgets below are t
    :header-rows: 1
 
    * - ports
-     - edge
+     - edge and pin layer
      - clock
      - outside budget, input and output
    * - ``upd_``, ``ack_``, ``fill_``, ``ret_``
-     - west
+     - west, M4
      - ``clk_core``
      - 625 ps
    * - ``flush_``, ``cpl_``
-     - east
+     - east, M4
      - ``clk_core``
      - 500 ps
    * - ``reg_``
-     - north
+     - north, M5
      - ``clk_reg``
      - 4 ns
    * - resets, ``scan_en``, ``scan_in``, ``scan_out`` (functional mode)
-     - north
+     - north, M5
      - own clock
      - 625 ps
    * - every port, scan shift
@@ -110,6 +130,11 @@ Flush packets
 
 Each flush packet is a descriptor beat, the payload beats and a CRC beat with ``flush_tlast``, as Interface specifies. ``flush_tuser`` is high on the descriptor beat alone. A core reset can cut a packet, which then has no ``flush_tlast``. The fabric must discard a packet that has not seen ``flush_tlast`` when a beat with ``flush_tuser`` arrives. The cut packet's write id belongs to the time before the reset, so any completion for it must come before software writes ``COMMAND.ARM``. Completions may return in any order, one a cycle at most, and ``cpl_`` has no back-pressure.
 
+Scan
+----
+
+The block is full scan with 16 chains of 513 to 518 flops on ``scan_in[15:0]`` and ``scan_out[15:0]``. The scan flops have only an inverted output, so a chain inverts its data. Chain 0 starts with the ``clk_reg`` flops and passes to ``clk_core`` flops through a lockup latch, so ``scan_in[0]`` belongs to ``clk_reg`` and the other scan inputs to ``clk_core``. Clock gates open while ``scan_en`` is 1. In shift both clocks come from the tester at 10 ns, and every port has a budget of 4 ns outside the block.
+
 SLOTS
 -----
 
@@ -118,48 +143,68 @@ SLOTS
 Power
 -----
 
-The block's grid reaches M9, where it is fed by VDD and VSS bumps on a square grid of 50 um per rail, the two grids offset by 25 um. The block's static IR drop budget is 3% per rail, from its bumps to its cells, at 4 mW per 256x128 macro and 1.5 mW per smaller macro. Drop in the package and in the chip's feed to the bumps comes on top of it and is the chip's to budget. Signals use M1 to M7, and M8 and M9 over the block carry its power alone.
+The block's grid reaches M9, and its supply pins ``VDD`` and ``VSS`` are 31 straps each on M9, 1.6 um wide, running south to north. The block is fed by bumps placed directly over these straps, on a grid of at most 50 um per rail, the ``VSS`` grid offset from the ``VDD`` grid by half a pitch in both directions. Each bump must reach every strap of its rail under its pad. The bump positions that the block was analysed with are the power sources of its sign-off configuration. The chip routes no signal and no supply over the block, because M8 and M9 carry the block's power alone and signals use M1 to M7.
 
-Hand-off views
---------------
+The static IR drop limit of 3% per rail is the block's own share, from its bumps to its cells, at 4 mW per 256x128 macro and 1.5 mW per smaller macro. Sign-off run signoff-4 read 1.31% on ``VDD`` and 1.36% on ``VSS``, an estimate because the macro power is assumed. Drop in the package and in the chip's feed to the bumps comes on top of it and is the chip's to budget.
+
+Abstract
+--------
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - frozen (``jfe``)
-     - ECO (``jfe_eco``)
-   * - GDS and routed database
-     - yes
-     - yes
-   * - LEF
-     - yes
-     - yes, same outline, pins and macro placement
-   * - Liberty, at SS, TT and FF
-     - yes
-     - yes
-   * - Verilog netlist
-     - yes
-     - yes
-   * - SPEF
-     - yes
-     - yes
-   * - SDC, functional and shift
-     - yes
-     - yes
-   * - ECO record, instances changed
-     -
-     - yes
+   * - item
+     - content
+   * - outline
+     - 250.919 x 158.324 um, class BLOCK, no site
+   * - signal pins
+     - 682 on M4 on the west and east edges, 121 on M5 on the north edge, none on the south edge
+   * - supply pins
+     - ``VDD`` and ``VSS``, each 31 straps on M9
+   * - obstructions
+     - M1 to M9 and the Vt layers over the whole outline
 
-The macros' timing views are typical only, so the macro arcs in the block's Liberty views are estimates. The ECO view uses none of the cells the kit update bans.
+The whole outline is blocked on every metal, so the chip reaches the block only at its pin edges and its bumps. The pins stand at the die edge, and a wire meets each pin from outside the outline on the pin's own layer.
 
-Not yet available
------------------
+Hand-off views
+--------------
 
-The block has not reached RTL freeze. At present:
+``make handoff`` writes the views of the frozen design into ``build/handoff/jfe`` and those of the kit-update ECO into ``build/handoff/jfe_eco``. Both databases give the same files, and the cell is named ``jfe`` in both.
 
-* the RTL units, the reference model, the testbench and the Murphi models are not complete, and none of them has run,
-* SLOTS is planned at 6 and is set by the first synthesis, which has not run,
-* the outline, pin positions and bump grid are planned but not frozen,
-* no netlist, layout, timing, power or IR figure exists, and every figure in the Design specification is a budget or an estimate,
-* none of the hand-off views exists, for the frozen design or for the ECO.
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+     - use
+   * - ``jfe.gds``
+     - the routed layout with the cells and macros merged
+     - the chip's GDS merge
+   * - ``jfe.lef``
+     - the abstract above
+     - floorplan and routing of the chip
+   * - ``jfe_SS.lib``, ``jfe_TT.lib``, ``jfe_FF.lib``
+     - timing views in functional mode, library ``jfe_SS`` (``jfe_eco_SS`` for the ECO) and so on
+     - the chip's timing with the block as one cell
+   * - ``jfe.v``
+     - netlist of the routed layout, without taps, fill and decaps
+     - flat timing, simulation and LVS of the chip
+   * - ``jfe_SS.spef``, ``jfe_TT.spef``, ``jfe_FF.spef``
+     - extracted parasitics of the corner
+     - flat timing, with ``jfe.v``
+   * - ``jfe_func_SS.sdc``, ``jfe_shift_SS.sdc`` and so on
+     - the block's constraints of each mode at each corner
+     - timing the block alone, or its ports in flat timing
+
+**Timing views.** Every arc of a timing view is the block's own delay without its 5% derates. The chip applies its own derate to ``jfe`` as to any other cell, so input checks, clock-to-output arcs and clock paths carry the same derate, once. No port path passes through a macro, so the extra derate of the typical-only macro views enters no arc. The views are written without a driving cell on the ports and at the block's own loads. They model functional mode only: the chip times scan shift with the netlist, the SPEF and ``jfe_shift_*.sdc``, or gives the block the 4 ns budgets of the table above.
+
+**Stand-alone SDC.** Each SDC holds the constraints of one mode at one corner and sources nothing. Port delays are numbers that include the clock arrival at the register that stands for the mean, late for an input's ``-max`` and an output's ``-min`` and early otherwise, so each port keeps its outside budget of the table above at that corner. The header names that register and its arrivals, and the clocks must be propagated. An input is timed exactly as in sign-off. An output gets no credit for the clock path that it shares with its reference register, so its slack reads lower than in sign-off, by up to 21 ps on the frozen layout, which errs on the safe side.
+
+**SPEF.** The frozen views are extracted with the kit's rules and the ECO's with its scaled rules. The kit has one set of rules, so the three files of one database hold the same parasitics to within rounding.
+
+No arc of the timing views passes through a macro, but every figure that a macro path or macro power sets inside the block rests on the typical-only SRAM views and is an estimate. ``make handoff`` ends with a check of the views of both databases (ports and directions in the netlist, the abstract and each timing view, supply pins and obstructions, both clocks, corner order of a clock-to-output arc, the SPEFs' design and nets, the SDCs above, and the ECO's higher wire capacitance).
+
+Kit-update ECO
+--------------
+
+The ECO record in ``runs/`` gives the instances changed and the ECO's figures. The ECO keeps the outline, the pins and the macro placement, so the abstract does not change. It removes the cells that the kit update bans (the smallest inverters and buffers, SLVT sequential cells and AOI or OAI cells with three devices in series) and raises wire capacitance by 10% on M1 to M4 and 6% on M5 to M7. Its timing views, SPEF and SDCs therefore differ from the frozen ones, and the ECO's views replace the frozen ones in the chip once the ECO has passed sign-off.

@@ -56,5 +56,9 @@ if {$corner eq "none"} {
   set_propagated_clock [all_clocks]
   read_spef $out/jfe_$corner.spef
 
-  write_timing_model -library_name jfe_$corner -cell_name jfe $out/jfe_$corner.lib
+  # The model would take the block's 5% derates into its input checks but not into its clock-to-output arcs,
+  # so every derate is dropped and each arc is the block's undisturbed delay. The top applies its own derate to
+  # the block as to any cell. No port path passes through a macro, so the macros' extra derate is not needed.
+  unset_timing_derate
+  write_timing_model -library_name $::env(HANDOFF_NAME)_$corner -cell_name jfe $out/jfe_$corner.lib
 }
