@@ -157,7 +157,38 @@ A testbench run is named by its ``+test`` value (workload, latency, retire, gcmo
      - A shadow slot was released once its frozen slot's page had been read out. An update to the frozen slot accepted just before still had its pre-image save in the pipeline, and the save landed in the released slot, over a word of a segment newly filled into it.
      - serious
      - A shadow slot and the frozen slot's bitmap are released only when the page has been read out and no accepted update to the frozen slot, nor a pre-image save from one, remains in the pipeline.
-     - cow (fill waiting for a shadow slot whose frozen slot is read out under a stream of pre-image saves, then both slots' next frozen pages), pipeline model
-     - passes (cow); pipeline model passes. The cow case also passes on RTL whose release does not wait for the save, because the frozen slot's update has priority on its port and the last save lands first, so the wait itself is shown only by the pipeline model.
+     - cow (fill waiting for a shadow slot whose frozen slot is read out under a stream of pre-image saves, pages whose last words are read from the shadow slot in the lookup cycle of an update that still saves its pre-image, then the slots' next frozen pages), shadow check bound into every slot in the cow run (``make check-shadow-release``), pipeline model
+     - passes (cow, shadow check); pipeline model passes. On a copy of the RTL whose release does not wait for the save (``make check-shadow-release-fault``), the shadow check reports a save written into a slot that serves as no shadow, and the cow run also fails at the flush port, on a later frozen page of the slot.
 
-The status column gives the result of the twelve testbench runs as the sign-off bench check ran them on the frozen RTL, where all twelve pass, of the two Murphi models (``make model``, every model and every planted fault), and of the layout checks on the signoff-3 layout.
+The status column gives the result of the twelve testbench runs as the sign-off bench check ran them on the frozen RTL, where all twelve pass, of the shadow check, which reaches inside the design and so runs outside the sign-off bench, of the two Murphi models (``make model``, every model and every planted fault), and of the layout checks on the signoff-3 layout.
+
+Surviving mutants
+-----------------
+
+The sign-off mutants check catches 27 of 30 mutants over all modules and 18 of 20 in control logic (run of the
+testbench's last cases, with the 16-bit drop counter now driven to saturation by the regs run). The five
+survivors change nothing that the Interface specification fixes at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - mutant
+     - why no test at the ports can see it
+   * - fill pipeline occupancy (``jfe_rmw``): one bit of the write stage's slot number read as 0
+     - A fill then takes its slot up to one cycle earlier, or waits one cycle longer, but still after the
+       update's write edge, so slot contents, dirty bits, evictions and the journal are unchanged. Only the
+       cycle in which ``fill_tready`` rises moves, and the specification bounds the fill's wait without fixing
+       its cycle.
+   * - command result reset value (``jfe_cdc_handshake``)
+     - It differs only when a core reset falls between the core taking a command and ``reg_ack`` rising. The
+       Interface specification leaves STATUS.NOT_EXECUTED free in that window, because the reset clears the
+       command's effect either way.
+   * - status snapshot acknowledge (``jfe_cdc_handshake``): dropped one register cycle early
+     - The core withdraws its request within three core cycles, under one register cycle, so no snapshot is
+       taken twice or lost. Status arrives sooner, within the 64-cycle bound of the specification.
+   * - journal read gating (``jfe_flush``, ``jfe_journal``): two mutants that read a journal buffer in more cycles
+     - The frozen RTL reads a journal buffer only for a journal packet, and the gather uses every word it reads.
+       The mutants add reads whose data no register or output takes, since the capture register is used only
+       two edges after its own read. The gating serves the function of saving read power, so it stays. That
+       finding rests on reading the RTL and on every bench run passing with each mutant, not on a proof.

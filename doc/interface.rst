@@ -327,7 +327,7 @@ All signals are on ``clk_reg``. The handshake is four-phase: the master raises `
      - 0x0
      - [15:0] checkpoints sent
 
-Configuration registers (CONTROL, SHADOW_RESERVE, CLOSE_PAGES, EPOCH_START) are copied to the core within 16 ``clk_reg`` cycles of a write, and again after either domain leaves reset. A write to COMMAND completes (``reg_ack`` rises) once the core has taken the command, or at once with STATUS.NOT_EXECUTED set if the core is in reset. A command still pending when the core leaves reset is acknowledged without being run, and STATUS.NOT_EXECUTED is set. A command that the core takes is run: CLOSE is queued until the close can start, ARM takes effect at once. Core counters and status (STATUS, EPOCH, the counts and the IRQ sources) reach the register domain within 64 ``clk_reg`` cycles of the event. Counters are cleared by a core reset. Each IRQ_STATUS bit is set by its event (an error completion, a dropped completion, a dropped fill packet), even when its count is saturated, and cleared by writing 1. A core reset sets no bit. Counters saturate at 0xFFFF. Further CLOSE commands taken while a close is queued merge with it. A register access cut by a register reset is abandoned, and the master starts it again after the release.
+Configuration registers (CONTROL, SHADOW_RESERVE, CLOSE_PAGES, EPOCH_START) are copied to the core within 16 ``clk_reg`` cycles of a write, and again after either domain leaves reset. A write to COMMAND completes (``reg_ack`` rises) once the core has taken the command, or at once with STATUS.NOT_EXECUTED set if the core is in reset. A command still pending when the core leaves reset is acknowledged without being run, and STATUS.NOT_EXECUTED is set. A core reset that falls between the core taking a command and ``reg_ack`` rising may leave STATUS.NOT_EXECUTED set or clear, because the command's effect is cleared by the reset in either case. A command that the core takes is run: CLOSE is queued until the close can start, ARM takes effect at once. Core counters and status (STATUS, EPOCH, the counts and the IRQ sources) reach the register domain within 64 ``clk_reg`` cycles of the event. Counters are cleared by a core reset. Each IRQ_STATUS bit is set by its event (an error completion, a dropped completion, a dropped fill packet), even when its count is saturated, and cleared by writing 1. A core reset sets no bit. Counters saturate at 0xFFFF. Further CLOSE commands taken while a close is queued merge with it. A register access cut by a register reset is abandoned, and the master starts it again after the release.
 
 A register reset alone returns every register to its reset value and sends the defaults to the core, which keeps running. A command pending at a register reset may already have been run, and STATUS and the counts say whether. A core reset alone empties the pipeline, invalidates every slot, clears the journal, the scoreboard, the epoch state and the core counters, and disarms completions. The register values are applied again after the release.
 

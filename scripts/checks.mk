@@ -8,6 +8,7 @@ CHECK_STAGE ?= final
 CHECK_DEF ?=
 OPENROAD_CHECK = openroad -exit -no_init -threads $(CHECK_THREADS)
 MACRO_MODELS = $(wildcard tb/models/fake*.sv)
+BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
 ifneq ($(CHECK_DEF),)
 STAGE_DEF = $(CHECK_DEF)
@@ -19,12 +20,13 @@ endif
 OUTLINE_NETLIST ?= $(ORFS_RESULTS)/1_2_yosys.v
 SCAN_NETLIST ?= $(PLACE_DIR)/jfe.v
 
-.PHONY: check-own check-own-faults check-insertion check-slvt check-outline check-xprop check-scan-shift \
-  check-insertion-faults check-slvt-faults check-outline-faults check-xprop-faults check-scan-shift-faults
+.PHONY: check-own check-own-faults check-insertion check-slvt check-outline check-xprop check-scan-shift check-shadow-release \
+  check-insertion-faults check-slvt-faults check-outline-faults check-xprop-faults check-scan-shift-faults \
+  check-shadow-release-fault
 
-check-own: check-insertion check-slvt check-outline check-xprop check-scan-shift
+check-own: check-insertion check-slvt check-outline check-xprop check-scan-shift check-shadow-release
 check-own-faults: check-insertion-faults check-slvt-faults check-outline-faults check-xprop-faults \
-  check-scan-shift-faults
+  check-scan-shift-faults check-shadow-release-fault
 
 $(OWN_DIR):
 	mkdir -p $@
@@ -114,3 +116,27 @@ check-scan-shift-faults: | $(OWN_DIR)
 	  $(MACRO_MODELS) > $(OWN_DIR)/scan_shift_faults.log 2>&1
 	$(call EXPECT_FAILURE,$(OWN_DIR)/scan_shift_faults.log,"is cut after" "chains do not shift their pattern" \
 	  "SCAN SHIFT FAIL")
+
+# The cow run with the shadow check bound into every slot, on the RTL and on a copy whose shadow release does not
+# wait for the pre-image saves in the pipeline. The check reaches inside the design, which the sign-off bench must
+# not, so it runs here.
+SHADOW_FILES = $(abspath $(wildcard tb/models/*.sv) $(filter-out tb/jfe_tb.sv,$(BENCH_FILES)) tb/jfe_shadow_check.sv tb/jfe_tb.sv)
+SHADOW_RUN = $(subst {top},jfe_tb,$(subst {files},$(1)/files.f,$(SIMULATE_RTL))) +test=cow +seed=1 > $(1)/simulation.log 2>&1
+
+check-shadow-release: | $(OWN_DIR)
+	rm -rf $(OWN_DIR)/shadow_release && mkdir -p $(OWN_DIR)/shadow_release
+	printf '%s\n' $(abspath $(RTL_FILES)) $(SHADOW_FILES) > $(OWN_DIR)/shadow_release/files.f
+	$(call SHADOW_RUN,$(OWN_DIR)/shadow_release) || { grep -F 'shadow check:' $(OWN_DIR)/shadow_release/simulation.log; \
+	  echo "SHADOW RELEASE FAIL"; exit 1; }
+	tail -n 1 $(OWN_DIR)/shadow_release/simulation.log | grep -x 'BENCH PASS' || { echo "SHADOW RELEASE FAIL"; exit 1; }
+	@echo "SHADOW RELEASE PASS"
+
+SHADOW_FAULT_DIR = $(OWN_DIR)/shadow_release_fault
+check-shadow-release-fault: | $(OWN_DIR)
+	rm -rf $(SHADOW_FAULT_DIR) && mkdir -p $(SHADOW_FAULT_DIR)/rtl
+	cp $(RTL_FILES) $(SHADOW_FAULT_DIR)/rtl/
+	patch -s -d $(SHADOW_FAULT_DIR) -p1 < tests/cases/shadow_release_save_wait_removed.patch
+	printf '%s\n' $(abspath $(addprefix $(SHADOW_FAULT_DIR)/,$(RTL_FILES))) $(SHADOW_FILES) > $(SHADOW_FAULT_DIR)/files.f
+	! $(call SHADOW_RUN,$(SHADOW_FAULT_DIR))
+	$(call EXPECT_FAILURE,$(SHADOW_FAULT_DIR)/simulation.log,"shadow check: pre-image save written into slot")
+	grep -m 1 -F 'shadow check:' $(SHADOW_FAULT_DIR)/simulation.log

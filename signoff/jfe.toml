@@ -285,6 +285,11 @@ sources.VSS = [
   ["M9", 224.752, 156.000],
 ]
 
+# review row L5: the shadow release waits for the pre-image saves still in the pipeline
+[[fault]]
+patch = "tests/cases/shadow_release_save_wait_removed.patch"
+fails = "bench"
+
 # clock-domain crossings
 [[crossing]]
 scheme = "reset"

@@ -845,12 +845,16 @@ module jfe_tb;
     rst_core_n = 1;
   endtask
 
+  function automatic logic [31:0] saturated(int count);
+    return count > 'hFFFF ? 32'hFFFF : 32'(count);
+  endfunction
+
   task automatic check_counters(string what);
     wait_reg(80);
-    reg_expect(REG_FILL_DROPS, 32'(m.fill_drops), {what, ", FILL_DROPS"});
-    reg_expect(REG_CPL_DROPS, 32'(m.cpl_drops), {what, ", CPL_DROPS"});
-    reg_expect(REG_ERROR_COUNT, 32'(m.cpl_errors), {what, ", ERRORS"});
-    reg_expect(REG_CHECKPOINTS, 32'(m.checkpoints), {what, ", CHECKPOINTS"});
+    reg_expect(REG_FILL_DROPS, saturated(m.fill_drops), {what, ", FILL_DROPS"});
+    reg_expect(REG_CPL_DROPS, saturated(m.cpl_drops), {what, ", CPL_DROPS"});
+    reg_expect(REG_ERROR_COUNT, saturated(m.cpl_errors), {what, ", ERRORS"});
+    reg_expect(REG_CHECKPOINTS, saturated(m.checkpoints), {what, ", CHECKPOINTS"});
     if (m.cpl_drops > 0)
       reg_expect(REG_CPL_DROP_ID, 32'(m.last_drop_id), {what, ", CPL_DROP_ID"});
   endtask
@@ -1375,6 +1379,54 @@ module jfe_tb;
     wait_retired();
   endtask
 
+  // The last words are written before the read-out, so the page ends with
+  // reads of the shadow slot, which the frozen slot's own updates do not hold
+  // off. The last read can then fall in the lookup cycle of an update whose
+  // pre-image save is still to come, and the release must wait for that save
+  // (shadow check). Under the update stream the reads of the frozen slot keep
+  // a fixed phase, and a word written ahead in the middle of the page moves
+  // the end of the read-out by one cycle against it.
+  task automatic release_at_shadow_read(int frozen_slot, int shadow_words, int middle_word);
+    int segment = m.slot_res[frozen_slot].segment;
+    int frozen_before;
+    if (m.free_slots() != 1) begin
+      tb_fail($sformatf("bench: %0d free slots for the shadow, expected 1", m.free_slots()));
+      return;
+    end
+
+    // every other slot clean, this one dirty
+    close_epoch();
+    wait_closed();
+    push_update(lpn_of(segment, 0, 3), random_ppa(), PPA_NONE);
+    wait_acks();
+    frozen_before = m.frozen_pages;
+    close_epoch();
+    wait_core(40);
+
+    // words saved ahead of the read-out, then a stream over the rest
+    if (middle_word >= 0)
+      push_update(lpn_of(segment, middle_word, 1), random_ppa(), PPA_NONE);
+    for (int w = WORDS - shadow_words; w < WORDS; w++)
+      push_update(lpn_of(segment, w, 2), random_ppa(), PPA_NONE);
+    wait_acks();
+    while (!(flush_tvalid === 1'b1 && flush_tuser === 1'b1 && flush_tdata[63:60] == KIND_FROZEN && flush_tdata[23:0] == 24'(segment)) && cycle < cycle_limit)
+      @(posedge clk_core);
+    for (int w = 1; w < WORDS - shadow_words; w++)
+      if (w != middle_word)
+        push_update(lpn_of(segment, w, w % 4), random_ppa(), PPA_NONE);
+    while (m.frozen_pages == frozen_before && cycle < cycle_limit && m.errors == 0)
+      @(posedge clk_core);
+    wait_core(40);
+    update_queue.delete();
+    wait_acks();
+    if (m.frozen_pages != frozen_before + 1 || m.last_frozen_segment != segment)
+      tb_fail($sformatf("bench: %0d frozen pages after the close, the last of segment %06h, expected one of segment %06h",
+                        m.frozen_pages - frozen_before, m.last_frozen_segment, segment));
+    $display("note: slot %0d read out from edge %0d to %0d, the last %0d words%s from its shadow",
+             frozen_slot, m.last_frozen_start, m.last_frozen_end, shadow_words,
+             middle_word >= 0 ? $sformatf(" and word %0d", middle_word) : "");
+  endtask
+
   // exactly one free slot, every held segment clean and no page waiting
   task automatic one_free_slot(output int free_slot);
     wait_closed();
@@ -1528,6 +1580,7 @@ module jfe_tb;
   endtask
 
   task automatic test_cow();
+    int free_slot;
     int sent;
     longint start;
     int beats;
@@ -1650,6 +1703,12 @@ module jfe_tb;
     shadow_behind_fill(3, 2, 0);
     shadow_behind_fill(2, 0, 64);
     release_at_close(4);
+
+    // release held for a save behind the last, shadow-read word
+    one_free_slot(free_slot);
+    for (int words = 1; words <= 2; words++)
+      for (int middle = -1; middle <= 128; middle += 129)
+        release_at_shadow_read(free_slot == 5 ? 6 : 5, words, middle);
     drain_and_check();
   endtask
 
@@ -2463,6 +2522,39 @@ module jfe_tb;
       tb_fail($sformatf("%0d updates rejected of 8 with ENABLE off", m.rejected));
     set_enable(1);
 
+    // The status crossing must deliver each event once. A dropped completion's
+    // bit is cleared as soon as it is seen, and a core reset then stops the
+    // core side of the crossing at a different point in each round, which must
+    // not set the bit again.
+    reg_wr(REG_IRQ_ENABLE, 32'h2);
+    for (int round = 0; round < 12; round++) begin
+      logic [31:0] unused;
+      int guard = 0;
+      complete_id(7'h70 + 7'(round), 0);
+      do begin
+        @(posedge clk_reg);
+        #0.1;
+        guard++;
+      end while (reg_irq !== 1'b1 && guard < 200);
+      if (guard >= 200)
+        tb_fail("reg_irq not raised by a dropped completion");
+      fork
+        reg_access(1, REG_IRQ_STATUS, 32'h2, unused, 1);
+        begin
+          #(2.0 + core_period * round);
+          rst_core_n = 0;
+          wait_core(4);
+          #(core_period * 0.4);
+          rst_core_n = 1;
+        end
+      join
+      wait_reg(100);
+      reg_expect(REG_IRQ_STATUS, 32'h0, $sformatf("IRQ_STATUS after a core reset %0.2f ns after CPL_DROP was seen and cleared", 2.1 + core_period * round));
+      if (reg_irq !== 1'b0)
+        tb_fail("reg_irq set again by a dropped completion that was already seen and cleared");
+    end
+    reg_wr(REG_IRQ_ENABLE, 32'h1);
+
     // EPOCH_START wider than the descriptor field, and no interrupt bit from
     // the counts that a core reset clears
     epoch_start_cfg = 32'h0100_00FE;
@@ -2479,6 +2571,21 @@ module jfe_tb;
     for (int k = 0; k < 4; k++)
       fill(k, 'hB20 + k);
     wait_fills();
+
+    // FILL_DROPS stops at its top value, and a drop still sets its bit
+    for (int i = 0; i < 'hFFFF + 4; i++)
+      fill(0, 'hB21, 1);
+    wait_fills(400000);
+    wait_reg(80);
+    reg_expect(REG_FILL_DROPS, 32'hFFFF, "FILL_DROPS after 65,539 dropped fills");
+    reg_wr(REG_IRQ_STATUS, 32'h4);
+    reg_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing FILL_DROP");
+    fill(0, 'hB21, 1);
+    wait_fills();
+    wait_reg(80);
+    reg_expect(REG_FILL_DROPS, 32'hFFFF, "FILL_DROPS saturated");
+    reg_expect(REG_IRQ_STATUS, 32'h4, "IRQ_STATUS after a dropped fill with FILL_DROPS saturated");
+    reg_wr(REG_IRQ_STATUS, 32'h4);
 
     // traffic under random flush stalls, with closes
     ready_mode = READY_RANDOM;
@@ -2605,7 +2712,7 @@ module jfe_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
-    cycle_limit = test_name == "dirtylist" ? 600000 : 400000;
+    cycle_limit = test_name == "dirtylist" || test_name == "regs" ? 600000 : 400000;
     if (crc_string("123456789") !== 32'hE306_9283)
       tb_fail("bench CRC-32C check value wrong");
     $display("note: test %s seed %0d, %0d slots", test_name, seed, SLOTS);
