@@ -17,6 +17,8 @@ $(SYNTH_DIR)/jfe.v: tools/synth.tcl flow/jfe_func.sdc $(RTL_FILES) | $(SYNTH_DIR
 	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E "FLOW-040|FLOW-046" $(SYNTH_DIR)/synth.log
 
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* ICG* DFF*_SL SDF*_SL DLL*_SL DHL*_SL
+
 # laypnr's tree builder spends skew on timing unless bounded, and the registers on port paths must stay within
 # 30 ps of the mean arrival
 PNR_CTS_ARGS = -max_skew 30
@@ -30,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(THREADS) \
   JFE_SYNTH_NETLIST=$(abspath $(SYNTH_DIR)/jfe.v) \
   ASAP7_USE_VT="$(VTS)" \
-  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* ICG* DFF*_SL SDF*_SL DLL*_SL DHL*_SL"
+  DONT_USE_CELLS="$(FLOW_DONT_USE)"
 ORFS_RESULTS = $(FLOW_DIR)/results/asap7/jfe/base
 ORFS_KEEP = -o $(abspath $(ORFS_RESULTS))/1_2_yosys.v -o $(abspath $(ORFS_RESULTS))/1_2_yosys.sdc
 
@@ -124,3 +126,37 @@ $(HANDOFF_ROOT)/$(1)/jfe_%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RO
 	  $(call HANDOFF_RUN,$(1)) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)/sdc_$$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/$(1)/sdc_$$*.log; exit 1; }
 endef
+
+# kit-update ECO
+# Each banned complex gate is synthesized alone from its Liberty function, in its own Vt, with the banned cells
+# and the flow's don't-use list as don't-use.
+$(ECO_DIR)/remap.tcl: $(ECO_DIR)/banned_cells.txt scripts/remap_cells.py scripts/banned_cells.py
+	rm -rf $(ECO_DIR)/remap && mkdir -p $(ECO_DIR)/remap
+	$(PYTHON) scripts/remap_cells.py modules --banned $< --libs "$(ECO_KIT_LIBS)" --out-dir $(ECO_DIR)/remap
+	for module in $(ECO_DIR)/remap/*.v; do \
+	  master=$$(basename $$module .v); vt=$$(cat $(ECO_DIR)/remap/$$master.vt); \
+	  libs=""; for group in AO INVBUF OA SIMPLE; do libs="$$libs $$(ls $(LIB_DIR)/asap7sc7p5t_$${group}_$${vt}_SS_nldm_*.lib.gz | head -1)"; done; \
+	  $(SYNTH_TOOL) --top remap_$$master $$(for lib in $$libs; do echo --lib $$lib; done) \
+	    $$(awk '{print "--dont-use", $$1}' $<) $(foreach pattern,$(FLOW_DONT_USE),--dont-use '$(pattern)') \
+	    -o $(ECO_DIR)/remap/$${master}_net.v $$module > $(ECO_DIR)/remap/$$master.log 2>&1 \
+	    || { tail -5 $(ECO_DIR)/remap/$$master.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/remap_cells.py templates --banned $< --libs "$(ECO_KIT_LIBS)" --dir $(ECO_DIR)/remap --out $@
+
+# the ECO stage on a copy of the frozen routed database, then the GDS merge of the stock flow's final stage
+# laypnr's repair would otherwise move placed cells for shorter wires, which the ECO holds in place.
+ECO_REPAIR_ARGS = -skip_cell_moves
+ECO_RESULTS = $(FLOW_DIR)/results/asap7/jfe/eco
+ECO_LOGS = $(FLOW_DIR)/logs/asap7/jfe/eco
+ECO_RUN = ECO_START=$(abspath $(ECO_DIR))/frozen.odb ECO_DIR=$(abspath $(ECO_DIR)) ECO_RESULTS=$(abspath $(ECO_RESULTS)) \
+  ECO_ROUNDS=$(ECO_ROUNDS) ECO_SLOW_LIBS="$(SLOW_LIBS)" ECO_FAST_LIBS="$(FAST_LIBS)" \
+  JFE_SDC=$(CURDIR)/flow/jfe_flow.sdc JFE_FUNC_SDC=$(CURDIR)/flow/jfe_func.sdc \
+  ECO_LAYER_RC=$(abspath $(ECO_DIR))/layer_rc.tcl ECO_RULES=$(abspath $(ECO_DIR))/rcx_eco.rules \
+  ECO_KIT_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_FASTROUTE=$(CURDIR)/flow/fastroute.tcl \
+  MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
+  MIN_CLK_ROUTING_LAYER=$(call flow_setting,MIN_CLK_ROUTING_LAYER) \
+  ECO_SETUP_MARGIN=$(call flow_setting,SETUP_SLACK_MARGIN) ECO_HOLD_MARGIN=$(call flow_setting,HOLD_SLACK_MARGIN) \
+  ECO_BANNED=$(abspath $(ECO_DIR))/banned_cells.txt ECO_SWAP=$(abspath $(ECO_DIR))/swap.tcl \
+  ECO_REMAP=$(abspath $(ECO_DIR))/remap.tcl ECO_DONT_USE="$(FLOW_DONT_USE)" ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" \
+  $(PNR_TOOL) -exit -threads $(THREADS) flow/eco.tcl
+ECO_GDS = $(ORFS) FLOW_VARIANT=eco do-gds
