@@ -6,6 +6,7 @@ CHECK_DIR = $(FLOW_DIR)/checks
 CTS_DIR = $(FLOW_DIR)/cts
 ROUTE_DIR = $(FLOW_DIR)/route
 FINAL_DIR = $(FLOW_DIR)/final
+ECO_DIR = $(BUILD)/eco
 PYTHON ?= python3
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -135,7 +136,6 @@ route-image: $(FINAL_DIR)/jfe.gds
 	convert $(FINAL_DIR)/jfe_route_full.png -resize 900x -colors 64 runs/jfe_route.png
 
 # hand-off views of the frozen design and of the kit-update ECO, each from its own routed database
-ECO_DIR = $(BUILD)/eco
 HANDOFF_ROOT = $(BUILD)/handoff
 HANDOFF_WORK = $(BUILD)/handoff-work
 HANDOFF_FAULTS = $(HANDOFF_WORK)/faults
@@ -185,6 +185,68 @@ check-handoff-faults:
 
 model:
 	$(MAKE) -C model
+
+# kit-update ECO
+# The kit's banned cells, scaled wire values and extraction rules are derived here at build time. The stage
+# starts from a copy of the frozen routed database taken when it runs, so a later frozen rebuild leaves the
+# start of a finished ECO as it was.
+.PHONY: eco eco-inputs check-eco-generator-faults
+ECO_ROUNDS ?= 3
+ECO_KIT_LIBS = $(LIB_DIR)/asap7sc7p5t_*_SS_*.lib*
+FAST_LIBS = $(foreach vt,LVT $(filter SLVT,$(VTS)),$(foreach group,AO INVBUF OA SIMPLE,\
+  $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib.gz)) $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib) \
+  $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeregfile_64x64,$(LIB_DIR)/$(macro).lib)
+flow_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
+
+$(ECO_DIR):
+	mkdir -p $@
+
+$(ECO_DIR)/banned_cells.txt: scripts/banned_cells.py | $(ECO_DIR)
+	$(PYTHON) scripts/banned_cells.py --libs "$(ECO_KIT_LIBS)" --out $@
+
+$(ECO_DIR)/swap.tcl: $(ECO_DIR)/banned_cells.txt scripts/remap_cells.py
+	$(PYTHON) scripts/remap_cells.py swaps --banned $< --libs "$(ECO_KIT_LIBS)" \
+	  --dont-use $(foreach pattern,$(FLOW_DONT_USE),'$(pattern)') --out $@
+
+$(ECO_DIR)/layer_rc.tcl: scripts/scale_rc.py | $(ECO_DIR)
+	$(PYTHON) scripts/scale_rc.py layer_rc $(FLOW_HOME)/platforms/asap7/setRC.tcl $@
+
+$(ECO_DIR)/rcx_eco.rules: scripts/scale_rc.py | $(ECO_DIR)
+	$(PYTHON) scripts/scale_rc.py rules $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules $@
+
+ECO_INPUTS = $(addprefix $(ECO_DIR)/,banned_cells.txt swap.tcl remap.tcl layer_rc.tcl rcx_eco.rules)
+eco-inputs: $(ECO_INPUTS)
+
+eco: $(ECO_DIR)/jfe.gds
+$(ECO_DIR)/jfe.gds: $(FINAL_DIR)/jfe.gds $(ECO_INPUTS) flow/eco.tcl flow/jfe_flow.sdc flow/jfe_func.sdc
+	cp $(FINAL_DIR)/jfe.def $(ECO_DIR)/frozen.def
+	cp $(ORFS_RESULTS)/6_final.odb $(ECO_DIR)/frozen.odb
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) && mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	$(ECO_RUN) > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
+	grep -e "^eco" $(ECO_DIR)/eco.log
+	$(ECO_GDS) > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_DIR)/jfe.odb
+	cp $(ECO_RESULTS)/6_final.def $(ECO_DIR)/jfe.def
+	cp $(ECO_RESULTS)/6_final.v $(ECO_DIR)/jfe.v
+	cp $(ECO_RESULTS)/6_final.sdc $(ECO_DIR)/jfe.sdc
+	cp $(ECO_RESULTS)/6_final.gds $@
+
+# each generator on a broken input, which must fail with its message
+ECO_FAULTS = $(ECO_DIR)/faults
+check-eco-generator-faults:
+	rm -rf $(ECO_FAULTS) && mkdir -p $(ECO_FAULTS)
+	! $(PYTHON) scripts/banned_cells.py --libs tests/cases/banned_bad_function_LVT_SS.lib --out $(ECO_FAULTS)/banned.txt \
+	  > $(ECO_FAULTS)/function.log 2>&1
+	grep -F "unknown symbol '#'" $(ECO_FAULTS)/function.log
+	! $(PYTHON) scripts/banned_cells.py --libs $(ECO_FAULTS)/missing_SS.lib --out $(ECO_FAULTS)/banned.txt \
+	  > $(ECO_FAULTS)/missing.log 2>&1
+	grep -F "no Liberty file matches" $(ECO_FAULTS)/missing.log
+	! $(PYTHON) scripts/scale_rc.py layer_rc tests/cases/setrc_no_capacitance.tcl $(ECO_FAULTS)/layer_rc.tcl \
+	  > $(ECO_FAULTS)/layer_rc.log 2>&1
+	grep -F "no -capacitance" $(ECO_FAULTS)/layer_rc.log
+	! $(PYTHON) scripts/scale_rc.py rules tests/cases/rcx_short_row.rules $(ECO_FAULTS)/rcx.rules \
+	  > $(ECO_FAULTS)/rules.log 2>&1
+	grep -F "DIST row is not four numbers" $(ECO_FAULTS)/rules.log
 
 # what CI runs at every landing
 test: tools-check signoff-ci place check-floorplan check-floorplan-faults check-place-faults equiv early

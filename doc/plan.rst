@@ -561,24 +561,31 @@ Kit update ECO
 
 After the frozen run passes sign-off, the kit update is applied to its routed database by a scripted stage,
 ``make eco``. The frozen design's RTL, constraints and scripts are left as they are, so ``make`` still
-rebuilds the frozen database, and the ECO starts from that database. No RTL or testbench change is expected. A
-change that proves necessary is kept as a patch in ``eco/`` that make applies to a copy.
+rebuilds the frozen database, and the ECO starts from a copy of that database taken when the stage runs. No RTL
+or testbench change is expected. A change that proves necessary is kept as a patch in ``eco/`` that make
+applies to a copy.
 
 The update has two parts.
 
-* Banned cells, in every Vt: the smallest-drive inverters and buffers (``INVx1``, ``BUFx2``, and every
-  inverter or buffer of an xp size, the ``HB`` hold buffers included), every SLVT sequential cell, and every
-  inverting complex gate with three transistors in series in either network. A complex gate is one whose
-  Liberty function is the complement of an AND-OR expression that uses both operators, each input once. In the
-  pull-down network an AND puts its inputs in series and an OR in parallel, and the pull-up network is the
-  dual, so the longest series chain of each network follows from the expression. This bans, among others,
-  AOI211, AOI221, AOI222, OAI211, OAI221, OAI222, every AOI or OAI with a three-input group (AOI31, AOI33,
-  OAI31, OAI333), A2O1A1I, A2O1A1O1I and O2A1O1I, while AOI21, AOI22, OAI21 and OAI22 stay allowed. NAND3 and
-  NOR3 are not complex gates and stay allowed.
+* Banned cells, in every Vt. The requirement's smallest-drive inverters and buffers are read as every inverter
+  and buffer whose drive is at most the smallest whole drive of its function (``INVx1`` and ``BUFx2``),
+  together with every fractional (xp) size, the ``HB`` hold buffers included. The clock inverters
+  (``CKINVDC``, x5p33 and up) are larger and stay allowed. Every SLVT sequential cell is banned, and so is
+  every inverting complex gate with three transistors in series in either network.
 * Wire capacitance per unit length rises 10% on M1 to M4 and 6% on M5 to M7. Resistance and the vias are
   unchanged.
 
-Both are derived at build time from the kit's own files, and none of the results is committed.
+A cell is sequential if its Liberty view has an ``ff``, ``ff_bank``, ``latch``, ``latch_bank`` or
+``statetable`` group or a ``clock_gating_integrated_cell`` attribute. A complex gate is one whose output
+function is the complement of an AND-OR expression that uses both operators, each input once. The kit writes
+every such function as an expanded sum of products, in which inputs repeat, so the script complements the
+function, builds its truth table and factors it into a read-once AND-OR tree. A function that has no such tree
+(MAJI, the full adder) is not a complex gate. In the pull-down network an AND puts its inputs in series and an
+OR in parallel, and the pull-up network is the dual, so the longest series chain of each network follows from
+the tree. AOI21, AOI22, OAI21 and OAI22 have chains of two and stay allowed, and NAND3 and NOR3 are not
+complex gates.
+
+Both parts are derived at build time from the kit's own files, and none of the results is committed.
 
 .. list-table::
    :header-rows: 1
@@ -587,56 +594,139 @@ Both are derived at build time from the kit's own files, and none of the results
    * - file under ``build/eco/``
      - derived from
    * - ``banned_cells.txt``
-     - cell names and functions in every Liberty file of the kit (all Vts, the SS corner's files), by
-       ``scripts/banned_cells.py``
+     - cell names and functions in every Liberty file of the kit at the SS corner (LVT, RVT, SLVT and SRAM), by
+       ``scripts/banned_cells.py``, one cell a line with the rule that banned it
+   * - ``swap.tcl``, ``remap.tcl``
+     - the replacement of each banned master, by ``scripts/remap_cells.py`` and, for the complex gates,
+       synthesis
    * - ``layer_rc.tcl``
-     - the platform's ``set_layer_rc`` and ``set_wire_rc`` values, capacitance scaled per layer
+     - the platform's ``set_layer_rc`` and ``set_wire_rc`` values, by ``scripts/scale_rc.py``
    * - ``rcx_eco.rules``
-     - the kit's extraction rules, every capacitance of a wire on M1 to M7 scaled by its layer's factor
+     - the kit's extraction rules, by ``scripts/scale_rc.py``
 
-The ECO's estimates use ``layer_rc.tcl``. Sign-off extracts every corner of ``jfe_eco`` with
-``rcx_eco.rules``, which ``signoff/jfe_eco.toml`` names as the corner's extraction rules.
+``layer_rc.tcl`` scales each layer's capacitance by its factor. ``set_wire_rc`` names no layer, so the signal
+value takes the larger factor, 1.10, as a bound, and the clock value takes 1.06, because the clock tree is
+routed on M5 to M7 and its wires are estimated as M5. The platform gives M1 a capacitance of 1e-10, so M1
+rises in extraction only.
+
+In ``rcx_eco.rules`` each table starts with ``Metal N`` and its kind, and each row of a ``DIST`` block holds
+four numbers. In the ``OVER``, ``UNDER``, ``DIAGUNDER`` and ``OVERUNDER`` tables of Metal 1 to Metal 7 they
+are spacing, coupling, fringe and resistance, and coupling and fringe are scaled by the layer's factor, since
+together they are the wire's capacitance per unit length. A coupling to another layer belongs to the table of
+the wire's own layer. The spacing and resistance columns, every ``RESOVER`` table (two spacings, a zero and
+resistance) and the tables of Metal 8 to 10 are left as they are.
+
+The ECO's estimates use ``layer_rc.tcl``, and its own timing extracts with ``rcx_eco.rules``. Sign-off
+extracts every corner of ``jfe_eco`` with ``rcx_eco.rules``, which ``signoff/jfe_eco.toml`` names as the
+corners' extraction rules.
+
+Banned cells
+~~~~~~~~~~~~
+
+The list below is copied from the output of ``scripts/banned_cells.py`` on the kit installed with the flow.
+The script is the source, and ``make check-banned-list`` compares its output with these families.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 64 18
+
+   * - rule
+     - cells (each in LVT, RVT, SLVT and SRAM unless named)
+     - count
+   * - smallest drive
+     - ``INVx1``, ``INVxp33``, ``INVxp67``, ``BUFx2``, ``HB1xp67``, ``HB2xp67``, ``HB3xp67``, ``HB4xp67``
+     - 8 a Vt, 32
+   * - three in series
+     - ``A2O1A1Ixp33``, ``A2O1A1O1Ixp25``, ``AOI211x1``, ``AOI211xp5``, ``AOI221x1``, ``AOI221xp5``,
+       ``AOI222xp33``, ``AOI311xp33``, ``AOI31xp33``, ``AOI31xp67``, ``AOI321xp33``, ``AOI322xp5``,
+       ``AOI32xp33``, ``AOI331xp33``, ``AOI332xp33``, ``AOI333xp33``, ``AOI33xp33``, ``O2A1O1Ixp33``,
+       ``O2A1O1Ixp5``, ``OAI211xp5``, ``OAI221xp5``, ``OAI222xp33``, ``OAI311xp33``, ``OAI31xp33``,
+       ``OAI31xp67``, ``OAI321xp33``, ``OAI322xp33``, ``OAI32xp33``, ``OAI331xp33``, ``OAI332xp33``,
+       ``OAI333xp33``, ``OAI33xp33``
+     - 32 a Vt, 128
+   * - SLVT sequential
+     - SLVT only: ``DFFASRHQNx1``, ``DFFHQNx1`` to ``x3``, ``DFFHQNV2Xx1`` to ``x3``, ``DFFHQNH2V2Xx1`` to
+       ``x3``, ``DFFHQNV4Xx1`` to ``x3``, ``DFFHQx4``, ``DFFLQNx1`` to ``x3``, ``DFFLQx4``, ``DHLx1`` to
+       ``x3``, ``DLLx1`` to ``x3``, ``ICGx1``, ``ICGx2``, ``ICGx2p67DC``, ``ICGx3``, ``ICGx4``, ``ICGx4DC``,
+       ``ICGx5``, ``ICGx5p33DC``, ``ICGx6p67DC``, ``ICGx8DC``, ``SDFHx1`` to ``x4``, ``SDFLx1`` to ``x4``
+     - 42
+   * - all
+     -
+     - 202
 
 ECO steps
 ~~~~~~~~~
 
-The stage reads the frozen routed database and the frozen constraints, loads the scaled RC values, and puts the
-banned cells on the don't-use list. It then works in rounds:
+The stage reads the frozen routed database and the frozen constraints, as the frozen flow read them after its
+clock tree, loads the scaled RC values, and puts the banned cells and the flow's own don't-use list on the
+don't-use list. The clock tree is found from the clock ports down to the registers and macros, and its cells
+and nets are marked don't-touch. It then works as follows:
 
-#. Swap each banned inverter or buffer to the next allowed drive of the same function and Vt (``INVx1`` to
-   ``INVx2``, ``BUFx2`` to ``BUFx3``). Swap each SLVT sequential cell to its LVT twin, which has the same pins.
-   The frozen design has none, since flops, latches and clock gates are LVT.
-#. Remap each banned complex gate to allowed cells of the same function. A two-level form is used: the gate's
-   last input is split off, so ``!(F & c)`` becomes a NAND2 of ``c`` and the non-inverting cell for ``F``, and
-   ``!(F | c)`` a NOR2 of them. The replacement for each banned master is found once by synthesis of its
-   Liberty function with the banned list as don't-use, and the netlist checks it.
-#. Legalise only the new and resized cells, with every other cell held in place.
-#. Repair slew, capacitance and fanout, then setup and hold at SS and FF under the scaled capacitance, with the
-   same margins as the frozen run. Repair may resize and add buffers, never from the banned list.
-#. Route incrementally: the wires of every net whose pins changed are removed, and global and detailed routing
-   rebuild them. Fill is replaced, and the GDS is written.
+#. Extract the frozen layout with the kit's rules and with the scaled rules, and time both corners, which
+   gives the loss from wire capacitance alone.
+#. Remove the fill, so that grown and new cells find free sites.
+#. Swap each banned inverter or buffer to the smallest allowed drive of the same function, pins and Vt
+   (``INVxp33``, ``INVxp67`` and ``INVx1`` to ``INVx2``, ``BUFx2`` and the ``HB`` cells to ``BUFx3``). Swap
+   each SLVT sequential cell to its LVT twin, which has the same pins. The frozen design has none, since
+   flops, latches and clock gates are LVT.
+#. Replace each banned complex gate with allowed cells of the same function. The replacement of each banned
+   master is found once, by synthesis of its Liberty function in its own Vt with the banned cells and the
+   flow's don't-use list as don't-use, and ``scripts/remap_cells.py`` proves it equal to the master on every
+   input vector. For most masters it is the non-inverting AND-OR cell and an inverter, or a two-input NOR or
+   NAND after an AND-OR cell, and for AOI333 and OAI333 it is three cells. The cell that drives the output keeps the instance's name.
+#. Legalise the new and swapped cells, with every other cell locked in place.
+#. Repair slew, capacitance and fanout, then setup and hold at SS and FF, with the frozen run's margins
+   (``SETUP_SLACK_MARGIN`` and ``HOLD_SLACK_MARGIN`` of the flow's settings). Timing uses the wires extracted
+   with the scaled rules, and nets without wires are estimated. The flow's constraints leave ``scan_en`` free,
+   so the paths of both modes are repaired. Repair moves no placed cell, never touches the clock tree and never uses
+   a banned cell. The ``HB`` cells that became ``BUFx3`` lose part of their delay, and hold repair at FF puts
+   it back.
+#. Legalise again, then remove the wires of every net with a pin on a changed or moved instance, and route
+   those nets by incremental global routing and detailed routing.
+#. Extract with the scaled rules and time both corners. If an endpoint still misses setup or hold, the next
+   round repairs on the new wires and routes again, up to three rounds. Each round's database is saved.
+#. Put the fill back, join the supplies, and write the database, DEF, netlist (without fill and taps), SDC and
+   GDS, the GDS merged with the cells' layouts by the stock flow's final stage.
 
 The outline, the pins and their order, the macro placement and the clock tree stay as frozen. The clock tree
-uses only ``BUFx12`` in LVT, which is allowed, so it is not touched. It is timed again under the new
-capacitance.
+holds only ``BUFx12`` buffers and LVT clock gates, which are allowed, so it is not touched. It is timed again
+under the new capacitance.
 
-The stage writes its database, DEF, netlist, GDS and a list of every changed instance with its class (banned
-swap, remap, repair buffer, resize, removal) under ``build/eco/``.
+The stage writes ``build/eco/changes.csv`` with every changed instance, its class (banned swap, remap, repair
+buffer, resize, removal), and its old and new master, and ``build/eco/timing_rounds.txt`` with the worst
+slack at each corner after each step.
 
 Checks and margins
 ~~~~~~~~~~~~~~~~~~
 
 ``jfe_eco`` has its own sign-off configuration with the same limits as ``jfe``. Its ``[frozen]`` table starts
-from the frozen routed database and keeps the ports, the pins, the pin order, the outline and the clock tree.
-The project's own checks run on the ECO layout too: the count of banned cells in the ECO netlist, which must be
-0, the insertion delay at SS with the scaled rules, the SLVT share, the outline, the macro placement against the
-frozen one, the four-state run and the scan shift through every chain.
+from the frozen routed layout and keeps the ports, the pins, the pin order, the outline and the clock tree. The
+configuration has no key for the macros alone, so a check of the project's own holds them. Sign-off's
+equivalence checks prove the ECO netlist equal to the synthesized netlist and to the RTL, which also covers
+every replacement in place.
 
-The margins are estimates. About half of a typical stage's delay depends on its load, and about a third of that
-load is wire, so a 10% rise adds about 2% to a full-cycle path, some 20 ps at SS. A remapped complex gate adds
-about one gate delay (about 15 ps at SS) to the paths through it. The frozen run's setup aim of +40 ps covers
-both. The clock tree's wires are mostly on M5 to M7, so its insertion delay rises by about 10 ps, within the
-50 ps reserve. Hold gains a little, since slower wires only delay the data.
+The project's own checks run on the ECO layout too (``make check-eco-own``):
+
+* the count of banned cells in the ECO netlist, which must be 0 (``check-banned``),
+* the derived list against the families above (``check-banned-list``),
+* the macros' names, places and orientations against the frozen start (``check-macros-frozen``),
+* the insertion delay at SS with the scaled rules, the SLVT share, the outline and the scan shift through
+  every chain, on the ECO's DEF and netlist, and the four-state run, whose RTL is unchanged.
+
+``make check-eco-rc`` extracts one long net of the frozen layout on every layer it uses, once with the kit's
+rules and once with the scaled rules, each layer with the others' capacitance set to zero. The ratio on each
+layer must equal its factor within 0.5%.
+
+The margins are estimates, judged against measured figures. About half of a typical stage's delay depends on
+its load, and about a third of that load is wire, so a 10% rise adds about 1.7% to an average full-cycle path,
+some 20 ps at SS. On paths where wire is two thirds of the load, such as the flush gather and the west inputs,
+it adds about 3.3%, some 40 ps. A remapped complex gate adds about one gate delay (about 15 ps at SS) to the
+paths through it, and the swapped inverters and buffers load their drivers more (``INVxp33`` to ``INVx2``
+raises the input capacitance from 0.27 to 1.15 fF). The frozen layout has 142 ps of setup slack at SS
+(signoff-4), which covers the worst of these. The clock tree's wires are mostly on M5 to M7, so its insertion
+delay rises by about 10 ps, within the 50 ps reserve. Hold is not expected to gain, because the capture
+clocks' wires slow as well and the hold buffers lose delay at their swap, so hold is repaired at FF in every
+round.
 
 Hand-off views
 --------------

@@ -61,7 +61,22 @@ if {[info exists ::env(EDIT_TCL)] && $::env(EDIT_TCL) ne ""} {
 }
 read_sdc $::env(INSERTION_SDC)
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+# the kit's wire values and rules unless a scaled set is named
+set layer_rc $platform/setRC.tcl
+if {[info exists ::env(INSERTION_LAYER_RC)] && $::env(INSERTION_LAYER_RC) ne ""} {
+  set layer_rc $::env(INSERTION_LAYER_RC)
+}
+set rules $platform/rcx_patterns.rules
+if {[info exists ::env(INSERTION_RULES)] && $::env(INSERTION_RULES) ne ""} {
+  set rules $::env(INSERTION_RULES)
+}
+foreach file [list $layer_rc $rules] {
+  if {![file readable $file]} {
+    fail "no readable file $file"
+    finish
+  }
+}
+source $layer_rc
 if {[info exists ::env(INSERTION_CLOCK_LAYER)] && $::env(INSERTION_CLOCK_LAYER) ne ""} {
   set_wire_rc -clock -layer $::env(INSERTION_CLOCK_LAYER)
 }
@@ -80,12 +95,12 @@ if {$spef ne ""} {
   # The extracted network is written and read back, because the timer gave 15% less delay on it in memory
   # than on the same network read as SPEF, which is what sign-off reads.
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_parasitics -ext_model_file $rules
   close [file tempfile extracted .spef]
   write_spef $extracted
   read_spef $extracted
   file delete $extracted
-  set parasitics "extracted from the routed wires"
+  set parasitics "extracted from the routed wires with [file tail $rules]"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from the placement"

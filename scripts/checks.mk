@@ -17,8 +17,12 @@ STAGE_DEF = $(FINAL_DIR)/jfe.def
 else
 STAGE_DEF = $(OWN_DIR)/$(CHECK_STAGE)/jfe.def
 endif
+OUTLINE_DEF ?= $(PLACE_DIR)/jfe.def
 OUTLINE_NETLIST ?= $(ORFS_RESULTS)/1_2_yosys.v
 SCAN_NETLIST ?= $(PLACE_DIR)/jfe.v
+# extraction rules and wire values of the insertion check; the kit's unless named
+INSERTION_RULES ?=
+INSERTION_LAYER_RC ?=
 
 .PHONY: check-own check-own-faults check-insertion check-slvt check-outline check-xprop check-scan-shift check-shadow-release \
   check-insertion-faults check-slvt-faults check-outline-faults check-xprop-faults check-scan-shift-faults \
@@ -59,8 +63,8 @@ endef
 # insertion delay from clk_core to every clock sink
 check-insertion: | $(OWN_DIR)
 	$(STAGE_VIEWS)
-	INSERTION_DEF=$(STAGE_DEF) INSERTION_SDC=flow/jfe_func.sdc \
-	  $(OPENROAD_CHECK) scripts/check_insertion.tcl > $(OWN_DIR)/insertion.log 2>&1; \
+	INSERTION_DEF=$(STAGE_DEF) INSERTION_SDC=flow/jfe_func.sdc INSERTION_RULES=$(INSERTION_RULES) \
+	  INSERTION_LAYER_RC=$(INSERTION_LAYER_RC) $(OPENROAD_CHECK) scripts/check_insertion.tcl > $(OWN_DIR)/insertion.log 2>&1; \
 	  status=$$?; $(call SHOW_LOG,$(OWN_DIR)/insertion.log); exit $$status
 
 check-insertion-faults: | $(OWN_DIR)
@@ -83,7 +87,7 @@ check-slvt-faults: | $(OWN_DIR)
 
 # outline and the utilisation that sized it
 check-outline: | $(OWN_DIR)
-	OUTLINE_DEF=$(PLACE_DIR)/jfe.def OUTLINE_NETLIST=$(OUTLINE_NETLIST) \
+	OUTLINE_DEF=$(OUTLINE_DEF) OUTLINE_NETLIST=$(OUTLINE_NETLIST) \
 	  $(OPENROAD_CHECK) scripts/check_outline.tcl > $(OWN_DIR)/outline.log 2>&1; \
 	  status=$$?; $(call SHOW_LOG,$(OWN_DIR)/outline.log); exit $$status
 
@@ -140,3 +144,67 @@ check-shadow-release-fault: | $(OWN_DIR)
 	! $(call SHADOW_RUN,$(SHADOW_FAULT_DIR))
 	$(call EXPECT_FAILURE,$(SHADOW_FAULT_DIR)/simulation.log,"shadow check: pre-image save written into slot")
 	grep -m 1 -F 'shadow check:' $(SHADOW_FAULT_DIR)/simulation.log
+
+# kit-update ECO: banned cells in the ECO netlist, the derived list against the specification's families, and
+# the macros against the frozen start
+.PHONY: check-banned check-banned-list check-banned-faults check-macros-frozen check-macros-frozen-faults check-eco-own
+ECO_NETLIST ?= $(ECO_DIR)/jfe.v
+ECO_DEF ?= $(ECO_DIR)/jfe.def
+MACRO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fake*.lef
+
+check-banned:
+	$(PYTHON) scripts/check_banned.py netlist --banned $(ECO_DIR)/banned_cells.txt --netlist $(ECO_NETLIST)
+
+check-banned-list:
+	$(PYTHON) scripts/check_banned.py list --banned $(ECO_DIR)/banned_cells.txt --expected tests/cases/banned_expected.txt
+
+# an ECO netlist with an INVx1 and a hold buffer put back, and a list that misses OAI211
+check-banned-faults: | $(OWN_DIR)
+	sed -f tests/cases/banned_put_back.sed $(ECO_NETLIST) > $(OWN_DIR)/banned_put_back.v
+	! $(PYTHON) scripts/check_banned.py netlist --banned $(ECO_DIR)/banned_cells.txt \
+	  --netlist $(OWN_DIR)/banned_put_back.v > $(OWN_DIR)/banned_faults.log 2>&1
+	grep -v '^OAI211xp5_' $(ECO_DIR)/banned_cells.txt > $(OWN_DIR)/banned_short.txt
+	! $(PYTHON) scripts/check_banned.py list --banned $(OWN_DIR)/banned_short.txt \
+	  --expected tests/cases/banned_expected.txt >> $(OWN_DIR)/banned_faults.log 2>&1
+	$(call EXPECT_FAILURE,$(OWN_DIR)/banned_faults.log,"INVx1_ASAP7_75t_L (smallest_drive)" \
+	  "HB1xp67_ASAP7_75t_L (smallest_drive)" "BANNED FAIL" "OAI211xp5_ASAP7_75t_L (series_stack) is not banned" \
+	  "BANNED LIST FAIL")
+
+check-macros-frozen:
+	$(PYTHON) scripts/check_macros_frozen.py $(ECO_DIR)/frozen.def $(ECO_DEF) --lef "$(MACRO_LEFS)"
+
+# an ECO layout with one macro moved and another turned
+check-macros-frozen-faults: | $(OWN_DIR)
+	sed -f tests/cases/macro_moved.sed $(ECO_DEF) > $(OWN_DIR)/macro_moved.def
+	! $(PYTHON) scripts/check_macros_frozen.py $(ECO_DIR)/frozen.def $(OWN_DIR)/macro_moved.def \
+	  --lef "$(MACRO_LEFS)" > $(OWN_DIR)/macros_faults.log 2>&1
+	$(call EXPECT_FAILURE,$(OWN_DIR)/macros_faults.log,"fakeram_256x128 999" "fakeram7_256x32 187212 114048 FN" \
+	  "MACROS FAIL")
+
+# the project's own checks on the ECO layout, insertion delay with the scaled rules; all run after a failure
+ECO_OWN_DIR = $(BUILD)/checks-eco
+check-eco-own:
+	status=0; \
+	$(MAKE) --no-print-directory -k check-banned check-banned-list check-macros-frozen || status=1; \
+	$(MAKE) --no-print-directory -k check-insertion check-slvt check-outline check-scan-shift check-xprop \
+	  OWN_DIR=$(ECO_OWN_DIR) CHECK_DEF=$(ECO_DEF) OUTLINE_DEF=$(ECO_DEF) SCAN_NETLIST=$(ECO_NETLIST) \
+	  INSERTION_RULES=$(ECO_DIR)/rcx_eco.rules INSERTION_LAYER_RC=$(ECO_DIR)/layer_rc.tcl || status=1; \
+	exit $$status
+
+# each layer's capacitance on one long net of the frozen layout, kit rules against scaled rules
+ECO_RC_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram7_256x32.lef \
+  fakeregfile_64x64.lef)
+LAYER_CAP = $(PYTHON) scripts/layer_cap.py --def $(ECO_DIR)/frozen.def --lefs $(ECO_RC_LEFS) \
+  --kit-rules $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules --threads $(CHECK_THREADS)
+.PHONY: check-eco-rc check-eco-rc-faults
+check-eco-rc:
+	$(LAYER_CAP) --eco-rules $(ECO_DIR)/rcx_eco.rules --work $(ECO_OWN_DIR)/layer_cap
+
+# the kit's rules named as the scaled ones, which must fail on every layer
+check-eco-rc-faults:
+	mkdir -p $(ECO_OWN_DIR)
+	! $(LAYER_CAP) --eco-rules $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules --work $(ECO_OWN_DIR)/layer_cap_faults \
+	  > $(ECO_OWN_DIR)/layer_cap_faults.log 2>&1
+	$(call EXPECT_FAILURE,$(ECO_OWN_DIR)/layer_cap_faults.log,"M4: scaled over kit 1.0000" \
+	  "M6: scaled over kit 1.0000" "LAYER CAP FAIL")
