@@ -440,22 +440,29 @@ The insertion delay to every register and macro clock pin must be at most 350 ps
 
    * - part
      - budget at SS
+     - as built, latest register (cts-4)
    * - clock input buffer, trunk and tap buffer (about 150 um)
      - 120 ps
+     - 151 ps, pin to the clock gate (driver and three levels)
    * - local tree below a tap (two to three levels and leaf wires)
      - 150 ps
+     - 127 ps, the gate and two levels below it
    * - left within the aim
      - 30 ps
+     - 23 ps
    * - aim
      - 300 ps
+     - 277 ps
    * - reserve for the ECO
      - 50 ps
+     - 73 ps
    * - limit
+     - 350 ps
      - 350 ps
 
 The trunk is on M6 and M7, where the ECO raises capacitance by 6%, and the leaf wires are on M1 to M4, where it raises it by 10%. With about two fifths of the insertion delay due to wire, the ECO adds about 10 ps. Port registers are planned within 30 ps of the mean clock arrival. ``clk_reg`` has a tree of its own for the register block.
 
-**As built.** The tree is the router's own, not the trunk and bar above. Its root buffer stands at the ``clk_core`` pin, the upper levels carry the non-default rule, and seven levels of ``BUFx12`` on M5 and above reach 7,830 register pins, with the skew bounded at 30 ps. The SRAMs' clock pins are taken off before the tree is built and hung on the register tree after it. On the signoff-4 layout the insertion delay at SS is 244 to 322 ps to the registers and 251 to 310 ps to the macros, so the 350 ps limit is met and the 300 ps aim is missed by 22 ps at the second journal buffer's capture register, the sinks farthest from the pin. That leaves 28 ps for the ECO's extra capacitance, against the 10 ps estimated above.
+**As built.** The tree is the router's own from the ``clk_core`` pin, not the trunk and bar above. A trunk of that shape was built and judged (run record cts-3): one trunk net to ten taps carried 43 ps of wire to its far taps, the tree builder added a level of its own below every tap, and the taps had to be padded to balance against each other, so it reached 327 ps where the router's tree reached 322 ps. In the tree as built, the upper levels carry the non-default rule, ``BUFx12`` buffers on M5 and above reach 7,830 register pins with the skew bounded at 30 ps, and 5,128 of those registers lie behind the 26 clock gates. Before the tree is built, each gate is moved to the middle of its registers and sized to ``ICGx5``, so that it drives the root of its own tree directly. The SRAMs' clock pins are taken off before the tree is built and hung on the register tree after it. On the layout of run cts-4 the insertion delay at SS is 207 to 277 ps to the registers and 219 to 272 ps to the macros, and the port registers lie within 25 ps of the mean arrival (sign-off's timing group). The latest registers, in the flush gather, are 23 ps inside the aim, which leaves 73 ps for the ECO's extra capacitance. Wire is about an eighth of their insertion delay (37 of 277 ps), less than the two fifths assumed above, so the ECO's rise in capacitance should add less than the 10 ps estimated.
 
 Power grid
 ----------
@@ -528,6 +535,8 @@ Setup is closed at SS (0.63 V, 100 °C) and hold at FF and SS, with 5% OCV on ce
      - 5.965 ns
 
 The outside minimum is 0 ps, so input paths need hold delay equal to their register's clock lateness over the mean, plus the hold time and the 10 ps hold uncertainty. Hold repair pads these paths.
+
+The scan chains wire each flop's QN straight to the next flop's SI, so the hold slack of a link is a flop's clock-to-output less the clock skew between the two leaves, the hold time and the 10 ps uncertainty. Hold repair pads every end to 14 ps in the flow's own timing, because sign-off read the closest of these links up to 2.5 ps lower (run cts-4). Sign-off then finds at least 10 ps of hold at every corner in both modes.
 
 **Core paths.** The tightest paths are internal and each has one cycle of 1,215 ps after setup uncertainty, less the derates.
 

@@ -55,7 +55,9 @@ export MIN_CLK_ROUTING_LAYER = M5
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CONFIG_DIR)/cts_repair.tcl
 export CTS_SNAPSHOTS = 1
-export HOLD_SLACK_MARGIN = 5
+# The closest hold ends at FF are scan links from QN straight to SI between leaves 15 to 21 ps apart. Sign-off
+# reads them up to 2.5 ps below the repair's own figure, so the repair pads to 14 ps for 10 ps at sign-off.
+export HOLD_SLACK_MARGIN = 14
 export SETUP_SLACK_MARGIN = 20
 
 # routing

@@ -6,8 +6,10 @@ Up to cts-2, timing is the flow's own at the slow corner (SS, 0.63 V, 100 C) wit
 on wires estimated from the placement; hold figures before the clock tree mean little. The route rows give the
 flow's figures after the repair at global route. The signoff rows give sign-off's own figures on extracted
 parasitics: the worst setup slack of the functional mode at SS and the worst hold slack over both modes and
-every corner. Overflow is the placement density overflow for placement runs and the global router's last
-overflow, in gcell edges over their adjusted capacity, for routed runs; every such edge still had free tracks.
+every corner. The cts-3 row gives the flow's figures after the tree's repair, and the cts-4 row sign-off's
+timing figures, as the signoff rows do. Overflow is the placement density overflow for placement runs and the
+global router's last overflow, in gcell edges over their adjusted capacity, for routed runs; every such edge
+still had free tracks.
 The DRC column counts the router's violations after detailed routing, and sign-off's DRC found none in
 any signoff run. Area counts cells and macros. The SRAM views are typical only, so every figure that
 a macro path sets is an estimate.
