@@ -17,7 +17,7 @@ SLOW_LIBS = $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5
   $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeregfile_64x64,$(LIB_DIR)/$(macro).lib)
 
 .PHONY: tools-check all synth floorplan place cts route final report-place report-cts report-route equiv early \
-  check-floorplan check-floorplan-faults check-place-faults signoff signoff-ci image route-image model test ci clean
+  check-floorplan check-floorplan-faults check-place-faults signoff release signoff-ci image route-image model test ci clean
 all: place
 
 include tools/tools.mk
@@ -119,11 +119,21 @@ signoff-ci:
 
 # the whole sign-off on the final layout, then the project's own checks; all run even after a failure
 SIGNOFF_JOBS ?= 8
-signoff: final
+# The frozen design first, then the ECO on its routed database, each followed by the project's own checks.
+# SIGNOFF_FLAGS="--release --record" makes the release run.
+SIGNOFF_FLAGS ?=
+signoff: final eco
 	status=0; \
-	signoff run signoff/jfe.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) -k check-insertion check-slvt check-outline check-xprop check-scan-shift || status=1; \
+	signoff run signoff/jfe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k check-insertion check-slvt check-outline check-xprop check-scan-shift check-shadow-release || status=1; \
+	signoff run signoff/jfe_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k check-eco-own check-eco-rc || status=1; \
 	exit $$status
+
+# release: both sign-off runs with the release bars, recorded, then the hand-off views of both databases
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"
+	$(MAKE) handoff
 
 image: $(PLACE_DIR)/jfe.def
 	PLACED_DEF=$(PLACE_DIR)/jfe.def IMAGE=$(PLACE_DIR)/jfe_place_full.png QT_QPA_PLATFORM=offscreen \
