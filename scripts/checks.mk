@@ -208,3 +208,19 @@ check-eco-rc-faults:
 	  > $(ECO_OWN_DIR)/layer_cap_faults.log 2>&1
 	$(call EXPECT_FAILURE,$(ECO_OWN_DIR)/layer_cap_faults.log,"M4: scaled over kit 1.0000" \
 	  "M6: scaled over kit 1.0000" "LAYER CAP FAIL")
+
+# setup and hold of the scan chain's pass through the lockup latch in shift, at SS and FF, on sign-off's
+# extracted parasitics of the named configuration (a report for the run record, not a check)
+LOCKUP_NAME ?= jfe
+LOCKUP_NETLIST ?= $(FINAL_DIR)/jfe.v
+LOCKUP_LIBS = $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_LVT_$(1)_nldm_*.lib.gz)) \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_$(1)_nldm_220123.lib $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeregfile_64x64,$(LIB_DIR)/$(macro).lib)
+LOCKUP_RUN = LOCKUP_CORNER=$(1) LOCKUP_DIR=$(OWN_DIR) LOCKUP_LIBS="$(call LOCKUP_LIBS,$(1))" LOCKUP_NETLIST=$(LOCKUP_NETLIST) \
+  LOCKUP_SPEF=$(BUILD)/signoff/$(LOCKUP_NAME)/parasitics/$(1).spef LOCKUP_SDC=flow/jfe_shift.sdc \
+  sta -no_init -exit -threads $(CHECK_THREADS) scripts/report_lockup.tcl > $(OWN_DIR)/lockup_$(LOCKUP_NAME)_$(1).log 2>&1 \
+  || { tail -5 $(OWN_DIR)/lockup_$(LOCKUP_NAME)_$(1).log; exit 1; }
+.PHONY: report-lockup
+report-lockup: | $(OWN_DIR)
+	$(call LOCKUP_RUN,SS)
+	$(call LOCKUP_RUN,FF)
+	grep -h '^lockup ' $(OWN_DIR)/lockup_$(LOCKUP_NAME)_SS.log $(OWN_DIR)/lockup_$(LOCKUP_NAME)_FF.log
