@@ -120,7 +120,8 @@ signoff-ci:
 # the whole sign-off on the final layout, then the project's own checks; all run even after a failure
 SIGNOFF_JOBS ?= 8
 # The frozen design first, then the ECO on its routed database, each followed by the project's own checks.
-# SIGNOFF_FLAGS="--release --record" makes the release run.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures. A release run compares
+# with that record, so it cannot write it.
 SIGNOFF_FLAGS ?=
 signoff: final eco
 	status=0; \
@@ -130,9 +131,9 @@ signoff: final eco
 	$(MAKE) -k check-eco-own check-eco-rc || status=1; \
 	exit $$status
 
-# release: both sign-off runs with the release bars, recorded, then the hand-off views of both databases
+# release: both sign-off runs with the release bars, then the hand-off views of both databases
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 	$(MAKE) handoff
 
 image: $(PLACE_DIR)/jfe.def
