@@ -5,16 +5,36 @@ jfe,bench_flush_beat_interval_cycles,2
 jfe,bench_retire_per_cycle_max,4
 jfe,bench_update_interval_close_cycles,2.325
 jfe,bench_update_interval_cycles,2
-jfe,cell_area_um2,6319.34
+jfe,cell_area_um2,6415.17
 jfe,core_area_um2,37987.8
 jfe,die_area_um2,39726.5
-jfe,excepted_endpoints,700
+jfe,excepted_endpoints,698
 jfe,exceptions,14
-jfe,hold_slack_ns,0.005317
+jfe,hold_slack_ns,0.011558
 jfe,max_delays_ns,11.25
 jfe,period_ns,1.25
-jfe,power_mw,86.4483
-jfe,setup_slack_ns,0.142279
+jfe,power_mw,86.4111
+jfe,setup_slack_ns,0.186192
 jfe,synth_cells,31804
 jfe,timed_endpoints,36686
-jfe,wire_length_um,746993
+jfe,wire_length_um,744602
+jfe_eco,bench_ack_latency_cycles,5
+jfe_eco,bench_flush_beat_interval_close_cycles,2.127
+jfe_eco,bench_flush_beat_interval_cycles,2
+jfe_eco,bench_retire_per_cycle_max,4
+jfe_eco,bench_update_interval_close_cycles,2.325
+jfe_eco,bench_update_interval_cycles,2
+jfe_eco,cell_area_um2,6755.56
+jfe_eco,core_area_um2,37987.8
+jfe_eco,die_area_um2,39726.5
+jfe_eco,eco_cells_changed,14854
+jfe_eco,excepted_endpoints,698
+jfe_eco,exceptions,14
+jfe_eco,hold_slack_ns,0.003676
+jfe_eco,max_delays_ns,11.25
+jfe_eco,period_ns,1.25
+jfe_eco,power_mw,86.9957
+jfe_eco,setup_slack_ns,0.1862
+jfe_eco,synth_cells,31804
+jfe_eco,timed_endpoints,36686
+jfe_eco,wire_length_um,754453
