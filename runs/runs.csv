@@ -18,3 +18,5 @@ signoff-4,568776a,8,GDS and whole sign-off,142.3,0.0,5.3,5 edges by 1 track,0,21
 cts-3,as signoff-4,8,clock tree and repair (own trunk and taps),119.9,0.0,23.4,not reported,not run,not reported
 cts-4,as signoff-4,8,GDS with sign-off timing and layout groups,186.2,0.0,11.6,10 edges by 1 track,0,21396.3
 eco-1,568776a,8,ECO to GDS; sign-off logic timing layout decks,161.0,0.0,5.5,471 edges by 484 tracks,0,21541.0
+signoff-5,288c4f6,8,GDS and whole sign-off,186.2,0.0,11.6,not reported,0,21396.3
+eco-2,288c4f6,8,ECO to GDS and whole sign-off of jfe_eco,186.2,0.0,3.7,not reported,0,21736.7
