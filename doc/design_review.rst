@@ -164,87 +164,87 @@ A testbench run is named by its ``+test`` value (workload, latency, retire, gcmo
      - serious
      - The script complements the function, builds its truth table and factors it into a read-once AND-OR tree before it counts the series chains. A list check typed from the specification's families, independent of the script, fails on any difference.
      - ``check-banned-list`` (202 of 202), ``check-banned-faults`` (a list without OAI211 fails)
-     - passes (eco-1)
+     - passes (eco-1, eco-2)
    * - E2
      - The two-level remap splits off the gate's last input, but in AOI33, AOI32, AOI222 and eleven others the last input sits inside an AND or OR group, OAI321 needs an OA32 that the kit lacks, and A2O1A1O1I needs a non-inverting cell for ``(A1 A2 + B) C`` that does not exist. The section also named synthesis as the source, which contradicts the fixed form.
      - moderate
      - Synthesis of each banned master's function, with the banned cells as don't-use, is the method, and the two-level form is gone. Each replacement is proved equal to its master on every input vector, and sign-off proves the ECO netlist equal to the synthesized netlist and the RTL.
      - ``remap_cells.py`` (128 replacements), sign-off ``equiv`` and ``rtl`` on the ECO layout
-     - passes (eco-1)
+     - passes (eco-1, eco-2)
    * - E3
      - Legalisation came before repair, so repair's new and resized cells were never legalised, and the frozen database has fill in every free site until step 5, so an ``INVxp33`` grown to ``INVx2`` with every other cell held found no free site.
      - serious
      - Fill is removed first, the rows are legalised after the swaps and remaps and again after repair, with ``check_placement`` each time, and fill is placed again after routing.
      - ECO stage, sign-off ``placement``
-     - passes (eco-1)
+     - passes (eco-1, eco-2)
    * - E4
      - Repair ran on estimates, sign-off extracts with the scaled rules, and after the incremental route nothing extracted or timed again. The rounds had no exit condition.
      - moderate
      - After each route the stage extracts with the scaled rules and times SS and FF. An endpoint that misses setup or hold starts another round, up to three, and each round's database and timing are saved.
      - ECO stage (``timing_rounds.txt``), sign-off ``slack``
-     - passes (eco-1, one round)
+     - passes (eco-1, eco-2, one round each)
    * - E5
      - ``set_wire_rc`` names no layer, so a per-layer factor gave its signal and clock values none, and the platform's M1 capacitance of 1e-10 makes the rise on M1 empty in estimation.
      - moderate
      - Signal wires take 1.10 as a bound, clock wires 1.06 because the tree is routed on M5 to M7 and estimated as M5, and the specification states that M1 rises in extraction only.
      - ``scale_rc.py`` output, ``check-eco-generator-faults``
-     - passes (eco-1)
+     - passes (eco-1, eco-2)
    * - E6
      - The rules' rows hold four numbers whose meaning depends on the table, and "every capacitance of a wire" did not say which. Scaling columns 2 and 3 of a ``RESOVER`` row moves its spacing keys, and scaling column 4 changes resistance.
      - moderate
      - Coupling and fringe (columns 2 and 3) of the ``OVER``, ``UNDER``, ``DIAGUNDER`` and ``OVERUNDER`` tables of Metal 1 to 7 are scaled, and everything else is left as it is.
      - ``check-eco-rc`` (each layer's ratio on one long net)
-     - passes (eco-1)
+     - passes (eco-1, eco-2)
    * - E7
      - The ``HB`` hold buffers go to ``BUFx3``, which at FF is up to 22 ps faster than ``HB4xp67``, while the capture clocks' wires slow too, so hold could fail at FF, and the section claimed that hold gains.
      - moderate
      - The swapped hold buffers are handed to hold repair at FF in every round, and the claim is removed. The frozen netlist has 787 ``HB`` cells.
      - ECO stage (FF hold before and after repair), sign-off ``slack``
-     - passes (eco-1, FF hold +5.5 ps)
+     - passes (eco-1, FF hold +5.5 ps; eco-2, +3.7 ps)
    * - E8
      - The setup margin was an average (about 21 ps), while wire-dominated paths such as the flush gather and the west inputs lose about 42 ps, and the margin rested on the +40 ps aim rather than a measured slack.
      - moderate
      - The frozen layout is extracted with the scaled rules before any cell changes, which gives the loss from wire alone, and the margin is judged against the measured frozen slack of 142 ps. The banned masters on near-critical paths were not counted.
      - ECO stage (frozen timing with both rule sets), sign-off ``slack``
-     - passes (eco-1, SS setup +161 ps)
+     - passes (eco-1, SS setup +161 ps; eco-2, +186 ps)
    * - E9
      - The section banned ``INVxp67``, ``INVx1`` and every ``HB`` cell beyond the narrowest reading of "smallest drive", left ``CKINVDCx5p33`` allowed, and ignored the extra input load of the upsized cells.
      - minor
      - The reading (every drive up to the smallest whole drive of its function, with the xp sizes) is stated and tied to the requirement, and the upsizing load is part of the margin estimate.
      - ``check-banned-list``, sign-off ``slack``
-     - passes (eco-1)
+     - passes (eco-1, eco-2)
    * - E10
      - Clock gates have only ``statetable`` and ``clock_gating_integrated_cell``, and the ``DFFHQNV2X`` family uses ``ff_bank``, so a detector that looks for ``ff`` or ``latch`` misses 19 of the 42 SLVT sequential cells.
      - minor
      - A cell is sequential with any of ``ff``, ``ff_bank``, ``latch``, ``latch_bank``, ``statetable`` or ``clock_gating_integrated_cell``, and the total of 42 is checked.
      - ``check-banned-list``
-     - passes (eco-1)
+     - passes (eco-1, eco-2)
    * - E11
      - A remapped SLVT gate becomes two SLVT cells and raises the share where the retire scan and the flush path already compete for it.
      - minor
      - Each replacement is synthesized in its master's Vt, and the share is measured on the ECO layout. The frozen layout has no SLVT cell.
      - ``check-eco-own`` (SLVT share)
-     - passes (eco-1, 0.0%)
+     - passes (eco-1, eco-2, 0.0%)
    * - E12
      - Nothing showed that the scaling took effect, the remap was not checked against the frozen netlist, the stage wrote no LEF, Liberty, SPEF or SDC for the hand-off, and repair named corners but not modes.
      - moderate
-     - ``check-eco-rc`` holds each layer to its factor. Sign-off proves the ECO netlist equal to the synthesized netlist, as it does the frozen one. The stage writes its SDC, and repair times the flow's constraints, which leave ``scan_en`` free so that both modes' paths are repaired. No change for LEF, Liberty and SPEF here: the hand-off target builds those views from a routed database and does not yet take the ECO's.
-     - ``check-eco-rc``, sign-off ``equiv``, ``slack`` (both modes)
-     - passes (eco-1); ECO hand-off views not built
+     - ``check-eco-rc`` holds each layer to its factor. Sign-off proves the ECO netlist equal to the synthesized netlist, as it does the frozen one. The stage writes its SDC, and repair times the flow's constraints, which leave ``scan_en`` free so that both modes' paths are repaired. The hand-off target builds LEF, Liberty, SPEF and stand-alone SDCs from the ECO's database as from the frozen one, and its check holds the ECO's wire capacitance above the frozen one's.
+     - ``check-eco-rc``, sign-off ``equiv``, ``slack`` (both modes), ``make handoff``
+     - passes (eco-1, eco-2)
    * - E13
      - The ``[frozen]`` table keeps ports, pins, pin order, outline and clock tree, but not the macro placement that the requirement also freezes.
      - minor
      - No change: the configuration has no key for macros alone, and ``placement`` fails on every moved cell. The project's own check compares the macros with the frozen start.
      - ``check-macros-frozen``, ``check-macros-frozen-faults``
-     - passes (eco-1)
+     - passes (eco-1, eco-2)
    * - E14
      - Only nets whose pins changed were rerouted, but a resized cell's pin shapes move and new cells land under other nets' wires in former fill sites.
      - minor
      - The wires of every net with a pin on a changed or moved instance are removed and routed again, and the router's violations and sign-off's DRC are counted.
      - ECO stage (router violations), sign-off ``routing`` and ``drc``
-     - passes (eco-1, 0 router violations, DRC clean)
+     - passes (eco-1, eco-2; DRC clean)
 
-The status column gives the result of the twelve testbench runs as the sign-off bench check ran them on the frozen RTL, where all twelve pass, of the shadow check, which reaches inside the design and so runs outside the sign-off bench, of the two Murphi models (``make model``, every model and every planted fault), and of the layout checks on the signoff-3 layout. For rows E1 to E14 it gives the result of the ECO stage, of sign-off's logic, timing, layout and decks checks on ``jfe_eco`` and of the project's own ECO checks, all in run eco-1.
+The status column gives the result of the twelve testbench runs as the sign-off bench check ran them on the frozen RTL, where all twelve pass, of the shadow check, which reaches inside the design and so runs outside the sign-off bench, of the two Murphi models (``make model``, every model and every planted fault), and of the layout checks on the signoff-5 layout. For rows E1 to E14 it gives the result of the ECO stage, of sign-off's logic, timing, layout and decks checks on ``jfe_eco`` and of the project's own ECO checks, in runs eco-1 and eco-2.
 
 Surviving mutants
 -----------------
