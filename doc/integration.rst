@@ -27,19 +27,29 @@ The chip balances its own clock tree against the block's mean arrival at its reg
    :header-rows: 1
 
    * - corner
-     - ``clk_core`` mean arrival
-     - ``clk_reg`` mean arrival
+     - ``clk_core`` mean arrival, frozen
+     - ``clk_reg`` mean arrival, frozen
+     - ``clk_core`` mean arrival, ECO
+     - ``clk_reg`` mean arrival, ECO
    * - SS
-     - 267 ps
-     - 106 ps
+     - 232 ps
+     - 90 ps
+     - 237 ps
+     - 91 ps
    * - TT
-     - 197 ps
-     - 78 ps
+     - 170 ps
+     - 66 ps
+     - 174 ps
+     - 67 ps
    * - FF
-     - 157 ps
-     - 62 ps
+     - 135 ps
+     - 52 ps
+     - 138 ps
+     - 53 ps
 
-These figures come from ``make handoff`` on the frozen layout (``make final`` at 2 threads). Every register and macro clock pin of ``clk_core`` lies between 244 and 322 ps at SS in sign-off run signoff-4, within the 350 ps limit. The ECO's SDC headers give its own figures.
+These figures come from ``make release`` on commit 288c4f6 (run release-1), as the stand-alone SDCs' headers
+give them. Every register and macro clock pin of ``clk_core`` lies between 207 and 277 ps at SS in the frozen
+design and between 212 and 284 ps in the ECO (scaled rules), within the 350 ps limit.
 
 Resets
 ------
@@ -207,4 +217,4 @@ No arc of the timing views passes through a macro, but every figure that a macro
 Kit-update ECO
 --------------
 
-The ECO record in ``runs/`` gives the instances changed and the ECO's figures. The ECO keeps the outline, the pins and the macro placement, so the abstract does not change. It removes the cells that the kit update bans (the smallest inverters and buffers, SLVT sequential cells and AOI or OAI cells with three devices in series) and raises wire capacitance by 10% on M1 to M4 and 6% on M5 to M7. Its timing views, SPEF and SDCs therefore differ from the frozen ones, and the ECO's views replace the frozen ones in the chip once the ECO has passed sign-off.
+The ECO record (run eco-2) gives the instances changed and the ECO's figures: 14,854 instances, of which 13,359 banned inverters and buffers were swapped, 35 complex gates were remapped into 70 cells and 1,425 hold buffers were added. The clock tree is unchanged. The ECO keeps the outline, the pins and the macro placement, so the abstract does not change. It removes the cells that the kit update bans (the smallest inverters and buffers, SLVT sequential cells and AOI or OAI cells with three devices in series) and raises wire capacitance by 10% on M1 to M4 and 6% on M5 to M7. Its timing views, SPEF and SDCs therefore differ from the frozen ones, and the ECO's views replace the frozen ones in the chip. Both databases passed sign-off with the same limits (release-1). The ECO's hold slack at FF is +3.7 ps, against +11.6 ps in the frozen design, which a top that adds hold skew at the block's ports should allow for.

@@ -20,3 +20,4 @@ cts-4,as signoff-4,8,GDS with sign-off timing and layout groups,186.2,0.0,11.6,1
 eco-1,568776a,8,ECO to GDS; sign-off logic timing layout decks,161.0,0.0,5.5,471 edges by 484 tracks,0,21541.0
 signoff-5,288c4f6,8,GDS and whole sign-off,186.2,0.0,11.6,not reported,0,21396.3
 eco-2,288c4f6,8,ECO to GDS and whole sign-off of jfe_eco,186.2,0.0,3.7,not reported,0,21736.7
+release-1,288c4f6,8,clean checkout: GDS and ECO with both whole sign-offs (--release) and hand-off,186.2,0.0,3.7,not reported,0,21396.3 and 21736.7
