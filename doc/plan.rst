@@ -737,6 +737,241 @@ delay rises by about 10 ps, within the 50 ps reserve. Hold is not expected to ga
 clocks' wires slow as well and the hold buffers lose delay at their swap, so hold is repaired at FF in every
 round.
 
+1.0 GHz speed grade
+-------------------
+
+``jfe_1g`` is ``jfe`` with ``clk_core`` at 1.0 GHz. It is built from RTL on the updated kit and placed in the
+outline and pins of ``jfe``, so that it drops into the same place on the die. It is cycle for cycle the block that
+``jfe`` is. Every port acts in the cycle in which the port of ``jfe`` does, the acknowledge follows acceptance by
+5 cycles, and Interface applies unchanged. ``clk_reg``, the shift mode, the port budgets in picoseconds, the
+insertion cap, the SLVT share and the cycle targets are those of ``jfe``. For the IR analysis the SRAM powers scale
+with the clock, to 5.0 mW for each 256x128 macro and 1.875 mW for each smaller one.
+
+The grade is selected by its own file list, ``design_1g.json``, which has the format of ``design.json``, the same
+testbench and ``clk_core`` at 1.0 ns. It names the unchanged files of ``jfe``, the grade package ``jfe_1g_pkg`` and
+the grade's versions of the changed units. These are kept under ``rtl/jfe_1g/`` with their module names, so the
+testbench's ``jfe`` is the grade. The package holds what only the changed units use. ``design.json`` and the files
+it names are not changed, and ``jfe`` and ``jfe_eco`` build as released.
+
+Clock and budgets
+~~~~~~~~~~~~~~~~~
+
+``clk_core`` has a period of 1.0 ns, with an uncertainty of 35 ps for setup and 10 ps for hold. Setup is closed at
+SS and hold at FF and SS, with 5% OCV on cells and nets and the 10% derate on the SRAM views, as for ``jfe``. Every
+figure that involves a macro is therefore an estimate. A path between registers of ``clk_core`` has 965 ps after
+the setup uncertainty, less the derates.
+
+The outside budgets of the ports stay in picoseconds, so the inside budgets lose the whole 250 ps by which the
+period shrinks. As for ``jfe``, the inside budget is counted from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 14 20 20
+
+   * - ports
+     - clock
+     - outside
+     - inside
+     - derivation (ps)
+   * - ``upd_``, ``ack_``, ``fill_``, ``ret_`` (west)
+     - ``clk_core``, 1.0 ns
+     - 625 ps
+     - 340 ps
+     - 1,000 - 625 - 35
+   * - ``flush_``, ``cpl_`` (east)
+     - ``clk_core``, 1.0 ns
+     - 500 ps
+     - 465 ps
+     - 1,000 - 500 - 35
+   * - ``reg_`` (north)
+     - ``clk_reg``, 10 ns
+     - 4 ns
+     - 5.965 ns
+     - 10,000 - 4,000 - 35
+   * - resets and scan ports in ``func``
+     - own clock
+     - 625 ps
+     - 340 ps (``clk_core``), 9.34 ns (``clk_reg``)
+     - period - 625 - 35
+   * - every port in ``shift``
+     - both, at 10 ns
+     - 4 ns
+     - 5.965 ns
+     - 10,000 - 4,000 - 35
+   * - reset pins and crossings between the clocks
+     - maximum delay
+     -
+     - 1.0 ns
+     - one ``clk_core`` period
+
+In release 1.0 the west inputs listed below pass up to nine cells (up to 289 ps) before their registers, which
+fits the 590 ps that 1.25 ns left inside but not the 340 ps of the grade. A port input of the grade therefore
+enters only the last gates before its register, and every other input of that logic is formed from registers.
+
+RTL changes
+~~~~~~~~~~~
+
+The changes were chosen from release 1.0's routed layout (run release-1), timed at SS with ``clk_core`` at 1.0 ns
+and the budgets above, once with sign-off's parasitics and once extracted with the scaled rules. This is a proxy,
+because the grade is synthesised and placed by its own flow. With the kit's rules 62 endpoints fail, the worst by
+63.8 ps and by 1,346.8 ps in total. With the scaled rules 93 fail, the worst by 69.0 ps and by 2,323.7 ps in total.
+Hold does not depend on the period. Cells take at least four fifths of the delay inside the block on every failing
+path, and the wires' own delay is at most 87 ps on any of them. The scaled rules lower the slack by 5 to 34 ps,
+mostly through the cells' larger loads. Slack at a macro pin rests on the typical-only SRAM views and is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 36 28
+
+   * - change
+     - path at 1.0 ns, slack with the kit's rules and with the scaled rules
+     - cycle at the ports
+   * - **Completion window** (``jfe_scoreboard``). ``cpl_near[i]`` compares ``cpl_id`` with ``head + i``, which is
+       formed from the head register early in the cycle, in place of comparing ``cpl_id - head`` with i. Only a
+       7-bit equality follows the port.
+     - ``cpl_id[0]`` to ``u_scoreboard.cpl_near[8]``, -63.8 ps and -69.0 ps, 11 of the 12 bits failing. After the
+       500 ps input delay the port passes 11 cells with an adder chain (446 ps).
+     - ``cpl_near`` takes the same value at the same edge, because (cpl_id - head) mod 128 equals i exactly when
+       cpl_id equals (head + i) mod 128.
+   * - **Fill port** (``jfe_fill``). The clock gate of the beat register is enabled by a copy of the ready flop
+       alone, in place of ``fill_tvalid`` and ready. Every other register that ``fill_tvalid`` or ``fill_tlast``
+       reaches (the state, the beat count, ``write_low``, the write address, the drop event, and each slot's busy
+       and valid through ``fill_abort``) has its next value for each case formed from registers, and the port
+       selects between them. The length check is the XOR of ``fill_tlast`` with a registered last-beat flag, and
+       the target slot is held one-hot beside ``header_slot``.
+     - ``fill_tvalid`` to the enable of ``u_fill.u_beat_gate``, -46.6 ps and -57.5 ps (the gate's clock is 113 ps
+       ahead of the mean, and its setup is 62 ps), to ``g_slot[2].u_slot.busy``, -41.3 ps and -48.8 ps, to
+       ``u_fill.ev_fill_drop``, -23.8 ps and -31.5 ps, to ``g_slot[1].u_slot.valid``, -23.3 ps and -29.8 ps, and to
+       ``u_fill.beat_count[6]``, -0.7 ps and -6.5 ps. ``fill_tlast`` to ``u_fill.state[1]``, -12.6 ps and -17.7 ps.
+       After the 625 ps input delay the ports pass 3 to 9 cells (172 to 289 ps).
+     - Every register but the beat register takes the same value at the same edge. The beat register also loads in
+       a ready cycle without a beat, but only a beat that sets ``write_low`` is used, and its second word is
+       written before the register can load again.
+   * - **Slot write ports** (``jfe_rmw``, ``jfe_fill``). The update write, pre-image save and bitmap set reach the
+       slots from one-hot copies of ``write_slot`` and of the save slot, loaded with them, and the fill write from
+       the one-hot target. The fill's write word is a 128-bit register, loaded with the low word of the port
+       together with the beat register and with the beat's high word when ``write_low`` is set, in place of the
+       word select behind the beat register.
+     - ``u_rmw.write_slot[0]`` to ``wd_in[5]`` of the macro of slot 7, -1.5 ps and -27.1 ps, with 17 macro inputs
+       failing with the scaled rules. ``u_fill.write_high`` to ``wd_in[99]`` of slot 1, +19.2 ps and -14.9 ps.
+       ``u_fill.header_slot[1]`` to the macro of slot 3, +10.6 ps and -12.6 ps. The slot decode and the fan-out of
+       the 128-bit word select take 11 to 13 cells ahead of the macro pins.
+     - The one-hot copies equal the decode of their registers at every edge, so every macro input carries the
+       same value in every cycle.
+   * - **Update reservation** (``jfe_ingest``). The next values of the reservation count with and without an
+       acceptance are formed from ``reserved`` and ``retire``, and ``upd_valid`` with the copy of the ready flop
+       selects between them.
+     - ``upd_valid`` to ``u_ingest.reserved[2]``, -25.1 ps and -33.7 ps. After the 625 ps input delay the port
+       passes 7 cells (271 ps).
+     - ``reserved`` takes the same value at the same edge.
+   * - **Flush page issue** (``jfe_flush``). The packet kind is also held as one-hot flags in flops of their own,
+       loaded with ``kind``, for the issue logic. The slot that a read goes to is held one-hot, as the packet's slot
+       registered at its start or, for a word saved in the shadow, decoded from the shadow index. The grant is an
+       AND-OR of these and the slots' grants. The kind register keeps its other loads, among them three hold
+       buffers (81 ps) that the issue path no longer passes.
+     - ``u_flush.kind[2]`` to ``g_slot[4].u_slot.flush_following[5]``, -21.2 ps and -36.5 ps, with 20 and 22 of
+       the 64 pointer bits failing. ``g_slot[4].u_slot.flush_word[0]`` to ``u_flush.issue_bit``, +4.7 ps and
+       -16.1 ps. The kind decode, the read grant and the next word pointers sent to eight slots take 22 cells
+       (903 ps).
+     - The flags equal the decode of ``kind`` in every cycle, reset included, so every read, grant and pointer
+       step falls in the same cycle.
+   * - **Update outcome** (``jfe_rmw``). The old-address compare is made for each slot, on the lane that lpn[1:0]
+       picks in its capture register, and a copy of ``merge_select`` picks one of the eight results. The 128-bit
+       select of the captured words then feeds only the merged word.
+     - ``u_rmw.merge_select[2]`` to ``u_rmw.write_status[0]``, -16.1 ps and -44.0 ps, to ``u_rmw.write_enable``,
+       -13.0 ps and -41.1 ps, and to ``u_rmw.write_save``, -7.7 ps and -35.4 ps. The select's fan-out over 128
+       bits, the AND-OR of eight words, the compare and the outcome take 18 to 19 cells (889 to 903 ps).
+     - The compare on the selected slot's lane is the compare on the selected word's lane, so the outcome, the
+       write and the acknowledge status are those of the same cycle.
+   * - **Journal sequence** (``jfe_journal``). ``sequence_plus`` is formed as two 16-bit increments. The upper
+       half takes a carry flag, registered from the lower half of the value that ``sequence_count`` loads.
+     - ``u_journal.sequence_count[2]`` to ``u_journal.sequence_plus[30]``, -4.7 ps and -17.3 ps. The 32-bit
+       increment is built as a chain of 22 cells.
+     - ``sequence_plus`` takes the same value at every edge.
+   * - **CRC data term** (``jfe_crc32c``). The data term is registered as two 32-bit halves, each the parity over
+       one half of the word, and the state loop XORs both with the state term. The loop has 138.4 ps of slack with
+       the scaled rules, which holds the extra XOR.
+     - ``u_flush.gather_word[103]`` to ``u_crc.data_term[14]``, -3.1 ps and -20.6 ps, with 1 and 4 bits failing.
+       The parity takes 14 cells, four of them full adders used as XORs.
+     - The XOR is associative, so the state, ``crc`` and ``crc_valid`` change at the same edges with the same
+       values.
+
+The flow keeps registers that equal others, so the copies above survive synthesis. The twelve testbench runs on
+the grade's RTL and netlists, which are exact about cycles, check every change.
+
+The reset gates of ``flush_tvalid`` and ``ack_valid`` fail with the scaled rules alone, by 7.1 ps and 2.8 ps
+(+1.3 ps and +8.4 ps with the kit's rules), because in release 1.0 they hang five levels down the buffer tree of
+the synchronous reset. They are not changed in RTL. The first flop of a synchroniser must feed its second flop
+alone, so the second flop cannot be duplicated for the ports. Instead, the flow gives the five gates of
+``clk_core`` a branch of their own at the synchroniser's output when it buffers that net, and places them beside
+their pins.
+
+The closest paths left as they are have +19.3 ps and +13.7 ps (``cpl_id`` to ``u_scoreboard.cpl_offset``) and
++22.2 ps and +5.6 ps (the gather stage to ``u_flush.gather_word``). Placed timing of the grade itself, on its own
+netlist and layout, confirms this list or extends it. A further change names the report and path that call for
+it in the run records, and stays inside the cycle as these do.
+
+Kit rules
+~~~~~~~~~
+
+The grade is built on the updated kit from its first run and has no ECO stage.
+
+* The banned cells are derived at build time from the Liberty functions of the kit by
+  ``scripts/banned_cells.py``, as in Kit update ECO. Together with the flow's own don't-use list they are
+  don't-use in synthesis, in the clock tree and in every repair, and the banned-cell check must find none in the
+  grade's netlist.
+* Every estimate uses the scaled layer RC from ``scripts/scale_rc.py layer_rc``, with capacitance multiplied by
+  1.10 on M2 to M4 and by 1.06 on M5 to M7, and the wire RC factors given in Kit update ECO. This covers
+  placement, the clock tree, global routing and every repair.
+* Extraction uses the scaled rules from ``scripts/scale_rc.py rules``, in the flow's own timing and at sign-off,
+  where ``signoff/jfe_1g.toml`` names them as ``rcx`` on every corner.
+
+Floorplan
+~~~~~~~~~
+
+The grade keeps the outline of ``jfe``, a die of 250.919 x 158.324 um with the core fixed at RTL freeze. The
+outline is not sized again from the grade's netlist, and the outline check holds die and core equal to those of
+``jfe``. The macro row, its channels, the small macros and their halos are those of Floorplan. They stay unless a
+path report of the grade shows that one must move.
+
+Port names, pin layers and edges are those of ``jfe``. The flow places the pins of ``jfe`` after global placement,
+from the cells that they connect to, so pins placed that way would land elsewhere for the grade. Its pins are
+instead placed where release 1.0's routed layout has them, taken from the routed DEF of ``jfe``, and the pin
+placement step is skipped. The ``[frozen]`` table of ``signoff/jfe_1g.toml`` starts from that DEF and keeps the
+ports, the pins, their order and the outline.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built as the tree of ``jfe`` (Clock tree, as built). It is the router's own tree from the ``clk_core``
+pin, with ``BUFx12`` buffers on M5 and above, the upper levels on the non-default rule and the skew bounded at
+30 ps. The clock gates are moved to the middle of their registers and sized to ``ICGx5`` before it is built, and
+the SRAM clock pins are hung on the register tree after it. The insertion delay to every register and macro clock
+pin must be at most 350 ps at SS with the scaled RC, and the aim is 300 ps. On the tree of ``jfe``, the scaled
+rules gave 211.8 to 284.0 ps (run eco-2). The tree holds only LVT buffers and clock gates, none of them banned.
+A clock gate's clock arrives well ahead of the mean, so after the fill port change no gate takes its enable from
+a port.
+
+SLVT
+~~~~
+
+Synthesis maps to LVT alone. Timing repair may swap a combinational cell to SLVT only on a path that misses
+without it, and never a flop, latch, clock gate or clock buffer, because the kit bans SLVT sequential cells and
+the tree stays LVT. SLVT cells may be at most 25% of all cells. The project's SLVT check counts them on the grade's
+routed layout, and the run records say where they went.
+
+Hold
+~~~~
+
+Hold must be at least +10 ps at FF in both modes at sign-off. This is the project's own bar, above sign-off's bar
+of zero, and the grade's sign-off record shows the figure. The ECO's repair asked for 14 ps of hold, and sign-off
+found +3.7 ps, so the repair's estimate and sign-off's extraction disagree. The grade's hold margin is set from the
+cause of that gap, not from a larger margin.
+
+**[To be completed with the cause of the gap between the ECO repair's hold estimate and sign-off's extraction,
+and with the hold margin that the flow of the grade takes from it.]**
+
 Hand-off views
 --------------
 
