@@ -20,7 +20,19 @@ read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
 read_lef -library $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 
 # DFFHQx4 has no scan twin, and the fractional drives are barred by the platform
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFLQN* DHL* DLL*}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFLQN* DHL* DLL*}
+
+# the grade also bars the cells that the kit update bans, one name a line in KIT_BANNED_CELLS
+if {[info exists ::env(KIT_BANNED_CELLS)]} {
+  set handle [open $::env(KIT_BANNED_CELLS)]
+  set banned [regexp -all -inline -line {^\S+} [read $handle]]
+  close $handle
+  if {![llength $banned]} {
+    error "synthesis: no banned cell in $::env(KIT_BANNED_CELLS)"
+  }
+  lappend dont_use {*}$banned
+}
+set_dont_use $dont_use
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 set_register_policy keep
@@ -29,7 +41,11 @@ set_design_rules -same_polarity
 
 read_rtl -top jfe -parameter SLOTS=$slots {*}$rtl
 link_design jfe
-read_sdc -read_dir /opt/signoff flow/jfe_func.sdc
+set sdc flow/jfe_func.sdc
+if {[info exists ::env(JFE_FUNC_SDC)]} {
+  set sdc $::env(JFE_FUNC_SDC)
+}
+read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -stages $out/stages
 

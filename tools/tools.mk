@@ -7,13 +7,16 @@ EQUIV_TOOL = eqcheck
 THREADS ?= 4
 SLOTS ?= 8
 VTS ?= LVT
+SYNTH_VTS ?= $(VTS)
 
 # synthesis
 # The sources are copied first, so that the equivalence check reads the RTL that the netlist was made from.
+# The grade names its constraints and the kit's banned cells to the script.
 SYNTH_RTL = $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
-$(SYNTH_DIR)/jfe.v: tools/synth.tcl flow/jfe_func.sdc $(RTL_FILES) | $(SYNTH_DIR)
+SYNTH_GRADE = $(if $(GRADE),JFE_FUNC_SDC=$(FUNC_SDC) KIT_BANNED_CELLS=$(KIT_BANNED) )
+$(SYNTH_DIR)/jfe.v: tools/synth.tcl $(FUNC_SDC) $(RTL_FILES) $(KIT_BANNED) | $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/rtl && mkdir -p $(SYNTH_DIR)/rtl && cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
-	$(SYNTH_TOOL) --run-record $(SYNTH_DIR)/record.json tools/synth.tcl $(SYNTH_DIR) $(SLOTS) "$(VTS)" $(SYNTH_RTL) \
+	$(SYNTH_GRADE)$(SYNTH_TOOL) --run-record $(SYNTH_DIR)/record.json tools/synth.tcl $(SYNTH_DIR) $(SLOTS) "$(SYNTH_VTS)" $(SYNTH_RTL) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E "FLOW-040|FLOW-046" $(SYNTH_DIR)/synth.log
 
@@ -24,32 +27,37 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* ICG* DFF*_SL SDF
 PNR_CTS_ARGS = -max_skew 30
 
 # the stock flow, on the router's own executable
+# The platform's settings overwrite the don't-use list, the wire values and the extraction rules, so the grade
+# gives its kit rules on the command line. The stock scripts read wire values from LAYER_PARASITICS_FILE alone,
+# and SET_RC_TCL names the same file.
+ORFS_GRADE = $(if $(GRADE), SET_RC_TCL=$(abspath $(KIT_LAYER_RC)) LAYER_PARASITICS_FILE=$(abspath $(KIT_LAYER_RC)) \
+  RCX_RULES=$(abspath $(KIT_RULES)) JFE_PIN_DEF=$(abspath $(PIN_DEF)))
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   PNR_CTS_ARGS="$(PNR_CTS_ARGS)" \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
   WORK_HOME=$(abspath $(FLOW_DIR)) \
   OPENROAD_EXE=$(PNR_TOOL) \
   NUM_CORES=$(THREADS) \
   JFE_SYNTH_NETLIST=$(abspath $(SYNTH_DIR)/jfe.v) \
   ASAP7_USE_VT="$(VTS)" \
-  DONT_USE_CELLS="$(FLOW_DONT_USE)"
+  DONT_USE_CELLS="$(FLOW_DONT_USE)$(if $(KIT_BANNED), $(shell cut -d ' ' -f 1 $(KIT_BANNED)))"$(ORFS_GRADE)
 ORFS_RESULTS = $(FLOW_DIR)/results/asap7/jfe/base
 ORFS_KEEP = -o $(abspath $(ORFS_RESULTS))/1_2_yosys.v -o $(abspath $(ORFS_RESULTS))/1_2_yosys.sdc
 
 # the stock flow is told to keep the copied netlist, so a new one starts it afresh
-$(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/jfe.v flow/jfe_func.sdc flow/jfe_flow.sdc
+$(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/jfe.v $(FUNC_SDC) $(FLOW_SDC)
 	rm -rf $(addprefix $(FLOW_DIR)/,results logs objects reports)
 	mkdir -p $(ORFS_RESULTS)
 	cp $(SYNTH_DIR)/jfe.v $(ORFS_RESULTS)/1_2_yosys.v
-	cp flow/jfe_flow.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	cp $(FLOW_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
 
 # placed views for the checks: laypnr's database is not OpenROAD's, so DEF and Verilog are written
 PNR_VIEWS = VIEW_DB=$(abspath $(ORFS_RESULTS))/$(1).odb VIEW_DIR=$(abspath $(PLACE_DIR)) \
   $(PNR_TOOL) -exit -threads $(THREADS) tools/views.tcl > $(PLACE_DIR)/views.log 2>&1
 
-# placed timing at the slow corner
-PNR_REPORT = REPORT_DB=$(abspath $(ORFS_RESULTS))/$(1).odb REPORT_DIR=$(abspath $(2)) JFE_SDC=$(CURDIR)/flow/jfe_func.sdc \
-  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SLOW_LIB_FILES="$(SLOW_LIBS)" \
+# placed timing at the slow corner, with the grade's scaled wire values
+PNR_REPORT = REPORT_DB=$(abspath $(ORFS_RESULTS))/$(1).odb REPORT_DIR=$(abspath $(2)) JFE_SDC=$(CURDIR)/$(FUNC_SDC) \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SLOW_LIB_FILES="$(SLOW_LIBS)"$(if $(GRADE), LAYER_PARASITICS_FILE=$(abspath $(KIT_LAYER_RC))) \
   $(PNR_TOOL) -exit -threads $(THREADS) flow/report_place.tcl > $(2)/report.log 2>&1
 
 # equivalence of a placed netlist with the RTL, in functional mode
