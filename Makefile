@@ -1,5 +1,26 @@
 BUILD = build
+
+# GRADE=1g builds the 1.0 GHz grade jfe_1g in a configuration and build folder of its own. Without it, jfe and
+# its ECO are built.
+GRADE ?=
+ifeq ($(GRADE),1g)
+CONFIG_NAME = jfe_1g
+DESIGN_JSON = design_1g.json
+FLOW_CONFIG = flow/config_1g.mk
+FUNC_SDC = flow/jfe_1g_func.sdc
+FLOW_SDC = flow/jfe_1g_flow.sdc
+FLOW_DIR = $(BUILD)/flow_1g
+else ifeq ($(GRADE),)
+CONFIG_NAME = jfe
+DESIGN_JSON = design.json
+FLOW_CONFIG = flow/config.mk
+FUNC_SDC = flow/jfe_func.sdc
+FLOW_SDC = flow/jfe_flow.sdc
 FLOW_DIR = $(BUILD)/flow
+else
+$(error GRADE is 1g or empty, not '$(GRADE)')
+endif
+
 SYNTH_DIR = $(FLOW_DIR)/synth
 PLACE_DIR = $(FLOW_DIR)/place
 CHECK_DIR = $(FLOW_DIR)/checks
@@ -8,7 +29,23 @@ ROUTE_DIR = $(FLOW_DIR)/route
 FINAL_DIR = $(FLOW_DIR)/final
 ECO_DIR = $(BUILD)/eco
 PYTHON ?= python3
-RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+
+# The grade is built on the updated kit from its first run: the kit's banned cells are never used, and every
+# estimate and extraction takes the raised wire capacitance. Synthesis maps to LVT, and repair may swap a cell on
+# a failing path to SLVT. The pins stand where jfe's routed layout has them.
+ifeq ($(GRADE),1g)
+VTS = LVT SLVT
+SYNTH_VTS = LVT
+KIT_BANNED = $(ECO_DIR)/banned_cells.txt
+KIT_LAYER_RC = $(ECO_DIR)/layer_rc.tcl
+KIT_RULES = $(ECO_DIR)/rcx_eco.rules
+PIN_DEF = $(BUILD)/flow/final/jfe.def
+GRADE_INPUTS = $(KIT_BANNED) $(KIT_LAYER_RC) $(KIT_RULES) $(PIN_DEF) flow/config.mk
+GRADE_SCRIPTS = $(addprefix flow/,pins_from_def.tcl kit_rules.tcl scan_place.tcl)
+OWN_DIR = $(BUILD)/checks_1g
+GRADE_PIN_CHECK = $(MAKE) --no-print-directory check-pins
+endif
 
 LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SLOW_LIBS = $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_LVT_SS_nldm_*.lib.gz)) \
@@ -33,17 +70,18 @@ $(SYNTH_DIR) $(PLACE_DIR) $(CHECK_DIR): | $(BUILD)
 synth: $(SYNTH_DIR)/jfe.v
 
 # floorplan, grid, pins and scan swap
-floorplan: $(ORFS_RESULTS)/1_2_yosys.v
+floorplan: $(ORFS_RESULTS)/1_2_yosys.v $(GRADE_INPUTS)
 	$(ORFS) $(ORFS_KEEP) floorplan
 
 # placement: global placement with the scan stitch and the placement checks, then repair and legalisation
 place: $(PLACE_DIR)/jfe.def
 PLACE_SCRIPTS = $(addprefix flow/,floorplan.tcl pdn.tcl pins.tcl tapcell.tcl fastroute.tcl scan_swap.tcl scan_stitch.tcl \
   place_checks.tcl place_repair.tcl)
-$(PLACE_DIR)/jfe.def: $(ORFS_RESULTS)/1_2_yosys.v $(PLACE_SCRIPTS) flow/config.mk | $(PLACE_DIR)
+$(PLACE_DIR)/jfe.def: $(ORFS_RESULTS)/1_2_yosys.v $(PLACE_SCRIPTS) $(FLOW_CONFIG) $(GRADE_INPUTS) $(GRADE_SCRIPTS) | $(PLACE_DIR)
 	rm -f $(ORFS_RESULTS)/2_* $(ORFS_RESULTS)/3_*
 	$(ORFS) $(ORFS_KEEP) place
 	$(call PNR_VIEWS,3_place)
+	$(GRADE_PIN_CHECK)
 
 # clock tree and the repair after it, outside CI
 cts: $(ORFS_RESULTS)/4_cts.odb
@@ -91,7 +129,7 @@ equiv: $(PLACE_DIR)/jfe.def
 
 # sign-off's early checks on the placed layout
 early: $(PLACE_DIR)/jfe.def
-	signoff run signoff/jfe.toml --early $(PLACE_DIR)/jfe.def --out $(FLOW_DIR)/early
+	signoff run signoff/$(CONFIG_NAME).toml --early $(PLACE_DIR)/jfe.def --out $(FLOW_DIR)/early
 
 # floorplan and scan targets on the placed layout, and the same check on a broken copy, which must fail
 check-floorplan: $(PLACE_DIR)/jfe.def
@@ -258,6 +296,43 @@ check-eco-generator-faults:
 	! $(PYTHON) scripts/scale_rc.py rules tests/cases/rcx_short_row.rules $(ECO_FAULTS)/rcx.rules \
 	  > $(ECO_FAULTS)/rules.log 2>&1
 	grep -F "DIST row is not four numbers" $(ECO_FAULTS)/rules.log
+
+# speed grade
+# jfe's routed DEF gives the grade's pins, so jfe is brought up to date first.
+ifeq ($(GRADE),1g)
+.PHONY: check-pins check-pins-faults report-vt FORCE
+FORCE:
+$(PIN_DEF): FORCE
+	$(MAKE) --no-print-directory GRADE= final
+
+# every pin after the floorplan and after placement against jfe's routed DEF
+PIN_CHECK = $(PYTHON) scripts/check_pins.py --reference $(PIN_DEF)
+check-pins:
+	$(call CHECK_VIEWS,2_floorplan,$(OWN_DIR)/floorplan)
+	$(PIN_CHECK) --layout $(OWN_DIR)/floorplan/jfe.def
+	$(PIN_CHECK) --layout $(PLACE_DIR)/jfe.def
+
+# a placed DEF with one pin moved by a track, one on another layer and one taken out, which must fail
+check-pins-faults:
+	mkdir -p $(OWN_DIR)
+	sed -f tests/cases/pins_moved.sed $(PLACE_DIR)/jfe.def > $(OWN_DIR)/pins_moved.def
+	! $(PIN_CHECK) --layout $(OWN_DIR)/pins_moved.def > $(OWN_DIR)/pins_faults.log 2>&1
+	for message in "cpl_id[3]: place" "flush_tdata[17]: layer" "reg_irq: missing" "PINS FAIL"; do \
+	  grep -qF "$$message" $(OWN_DIR)/pins_faults.log || { echo "no failure '$$message'"; exit 1; }; \
+	done
+	grep -v PASS $(OWN_DIR)/pins_faults.log
+
+# cells by threshold voltage after each stage that has run
+VT_STAGES = 2_floorplan 3_3_place_gp 3_4_place_resized 3_place 4_cts 5_route 6_final
+report-vt:
+	for stage in $(VT_STAGES); do \
+	  test -f $(ORFS_RESULTS)/$$stage.odb || continue; \
+	  $(call CHECK_VIEWS,$$stage,$(OWN_DIR)/vt/$$stage) || exit 1; \
+	  SLVT_DEF=$(OWN_DIR)/vt/$$stage/jfe.def $(OPENROAD_CHECK) scripts/check_slvt.tcl \
+	    > $(OWN_DIR)/vt/$$stage/slvt.log 2>&1; \
+	  echo "$$stage: $$(grep -e '^SLVT ' -e '^all ' -e 'SLVT seq' $(OWN_DIR)/vt/$$stage/slvt.log | tr -s ' ' | paste -sd,)"; \
+	done
+endif
 
 # what CI runs at every landing
 test: tools-check signoff-ci place check-floorplan check-floorplan-faults check-place-faults equiv early

@@ -303,7 +303,7 @@ proc scan_load {net} {
       if {$pin eq "D" && [string match DLL* $master] && [string match scan_lockup* [$inst getName]]} {
         return [list $iterm $ports]
       }
-      if {[regexp {^(BUF|HB|INV)} $master]} {
+      if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
         set out [[$inst findITerm Y] getNet]
         if {$out ne "NULL"} {
           lappend nets $out

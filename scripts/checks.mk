@@ -1,7 +1,7 @@
 CHECK_THREADS = 4
 -include tools/checks.mk
 
-OWN_DIR = $(BUILD)/checks
+OWN_DIR ?= $(BUILD)/checks
 
 # layout for the insertion delay and Vt checks: cts, route or final, or a DEF named by CHECK_DEF
 CHECK_STAGE ?= final
@@ -63,7 +63,7 @@ endef
 # insertion delay from clk_core to every clock sink
 check-insertion: | $(OWN_DIR)
 	$(STAGE_VIEWS)
-	INSERTION_DEF=$(STAGE_DEF) INSERTION_SDC=flow/jfe_func.sdc INSERTION_RULES=$(INSERTION_RULES) \
+	INSERTION_DEF=$(STAGE_DEF) INSERTION_SDC=$(FUNC_SDC) INSERTION_RULES=$(INSERTION_RULES) \
 	  INSERTION_LAYER_RC=$(INSERTION_LAYER_RC) $(OPENROAD_CHECK) scripts/check_insertion.tcl > $(OWN_DIR)/insertion.log 2>&1; \
 	  status=$$?; $(call SHOW_LOG,$(OWN_DIR)/insertion.log); exit $$status
 
