@@ -54,7 +54,8 @@ SLOW_LIBS = $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5
   $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeregfile_64x64,$(LIB_DIR)/$(macro).lib)
 
 .PHONY: tools-check all synth floorplan place cts route final report-place report-cts report-route equiv early \
-  check-floorplan check-floorplan-faults check-place-faults signoff release signoff-ci image route-image model test ci clean
+  check-floorplan check-floorplan-faults check-place-faults final-1g signoff release signoff-ci image route-image \
+  model test ci clean
 all: place
 
 include tools/tools.mk
@@ -155,21 +156,31 @@ check-place-faults: $(PLACE_DIR)/jfe.def | $(CHECK_DIR)
 signoff-ci:
 	signoff run signoff/jfe.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(FLOW_DIR)/signoff-ci
 
+# the speed grade's database, by its own make run, after jfe's routed layout (which gives the grade's pins) and
+# the kit's derived inputs that the ECO shares
+final-1g: final $(addprefix $(ECO_DIR)/,banned_cells.txt layer_rc.tcl rcx_eco.rules)
+	$(MAKE) GRADE=1g final
+
 # the whole sign-off on the final layout, then the project's own checks; all run even after a failure
 SIGNOFF_JOBS ?= 8
-# The frozen design first, then the ECO on its routed database, each followed by the project's own checks.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures. A release run compares
-# with that record, so it cannot write it.
+# The frozen design first, then the ECO on its routed database, then the speed grade, each followed by the
+# project's own checks. SIGNOFF_FLAGS=--record renews the figures of all three in runs/signoff.csv after a
+# change that moves them. A release run compares with that record, so it cannot write it. The grade takes
+# GRADE_SIGNOFF_FLAGS, which are the same unless named, so that a grade with open items can run without the
+# release bars.
 SIGNOFF_FLAGS ?=
-signoff: final eco
+GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+signoff: final eco final-1g
 	status=0; \
 	signoff run signoff/jfe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k check-insertion check-slvt check-outline check-xprop check-scan-shift check-shadow-release || status=1; \
 	signoff run signoff/jfe_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k check-eco-own check-eco-rc || status=1; \
+	signoff run signoff/jfe_1g.toml -j $(SIGNOFF_JOBS) $(GRADE_SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) GRADE=1g -k $(GRADE_OWN_CHECKS) || status=1; \
 	exit $$status
 
-# release: both sign-off runs with the release bars, then the hand-off views of both databases
+# release: the three sign-off runs with the release bars, then the hand-off views of the three databases
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 	$(MAKE) handoff
@@ -184,18 +195,29 @@ route-image: $(FINAL_DIR)/jfe.gds
 	  openroad -exit -no_init scripts/place_image.tcl
 	convert $(FINAL_DIR)/jfe_route_full.png -resize 900x -colors 64 runs/jfe_route.png
 
-# hand-off views of the frozen design and of the kit-update ECO, each from its own routed database
+# hand-off views of the frozen design, the kit-update ECO and the speed grade, each from its own routed database
 HANDOFF_ROOT = $(BUILD)/handoff
 HANDOFF_WORK = $(BUILD)/handoff-work
 HANDOFF_FAULTS = $(HANDOFF_WORK)/faults
-HANDOFF_NAMES = jfe jfe_eco
+HANDOFF_NAMES = jfe jfe_eco jfe_1g
 HANDOFF_DB_jfe = $(ORFS_RESULTS)/6_final.odb
 HANDOFF_GDS_jfe = $(FINAL_DIR)/jfe.gds
 HANDOFF_RULES_jfe = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+HANDOFF_FUNC_SDC_jfe = flow/jfe_func.sdc
 HANDOFF_DB_jfe_eco = $(ECO_DIR)/jfe.odb
 HANDOFF_GDS_jfe_eco = $(ECO_DIR)/jfe.gds
 HANDOFF_RULES_jfe_eco = $(ECO_DIR)/rcx_eco.rules
+HANDOFF_FUNC_SDC_jfe_eco = flow/jfe_func.sdc
+# the grade's views are made in a make run without GRADE, so its database is named by its own folder
+HANDOFF_DB_jfe_1g = $(BUILD)/flow_1g/results/asap7/jfe/base/6_final.odb
+HANDOFF_GDS_jfe_1g = $(BUILD)/flow_1g/final/jfe.gds
+HANDOFF_RULES_jfe_1g = $(ECO_DIR)/rcx_eco.rules
+HANDOFF_FUNC_SDC_jfe_1g = flow/jfe_1g_func.sdc
+HANDOFF_VTS_jfe_1g = LVT SLVT
 $(foreach name,$(HANDOFF_NAMES),$(eval $(call HANDOFF_VIEW_RULES,$(name))))
+ifneq ($(GRADE),1g)
+$(HANDOFF_GDS_jfe_1g): final-1g
+endif
 .PHONY: handoff check-handoff check-handoff-faults $(addprefix handoff-,$(HANDOFF_NAMES))
 
 handoff: $(foreach name,$(HANDOFF_NAMES),$(call HANDOFF_FILES,$(name)))
@@ -205,11 +227,11 @@ $(HANDOFF_WORK):
 	mkdir -p $@
 
 # The timing views are written without the ports' driving cell, which would count into every arc.
-$(HANDOFF_WORK)/jfe_func_views.sdc: flow/jfe_func.sdc | $(HANDOFF_WORK)
+$(HANDOFF_WORK)/%_views.sdc: flow/%.sdc | $(HANDOFF_WORK)
 	grep -v '^ *set_driving_cell' $< > $@
 
-# views of both databases, their stand-alone SDCs and the ECO's parasitics, and the same check on a broken copy,
-# which must fail on each fault
+# views of the three databases, their stand-alone SDCs, the ECO's parasitics and the grade's abstract against
+# jfe's, and the same check on a broken copy, which must fail on each fault
 check-handoff:
 	tclsh scripts/check_handoff.tcl $(HANDOFF_ROOT) $(SYNTH_DIR)/jfe.v
 
@@ -222,7 +244,9 @@ HANDOFF_FAULT_MESSAGES = "jfe/jfe.gds is empty" "jfe/jfe.v has the wrong directi
   "jfe_eco/jfe.lef has no pin upd_valid" "jfe_eco/jfe_FF.lib: clk_core is not a clock" \
   "jfe_eco/jfe_SS.spef is not above jfe/jfe_SS.spef" "jfe_eco/jfe_TT.spef: no load compared" \
   "jfe_eco/jfe_func_SS.sdc has no clock clk_reg" "jfe_eco/jfe_shift_SS.sdc has no output delay -min on reg_irq" \
-  "jfe_eco/jfe_shift_FF.sdc has no input delay -max on cpl_error" "HANDOFF FAIL"
+  "jfe_eco/jfe_shift_FF.sdc has no input delay -max on cpl_error" "jfe_1g/jfe_TT.lib: clk_core is not a clock" \
+  "jfe_1g/jfe.lef has pin flush_tvalid elsewhere than jfe/jfe.lef" \
+  "jfe_1g/jfe_func_FF.sdc gives clk_core a period of 1250, not 1000" "jfe_1g/jfe_shift_TT.sdc: no file" "HANDOFF FAIL"
 check-handoff-faults:
 	rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)
 	tclsh tests/cases/handoff_faults.tcl $(HANDOFF_ROOT) $(HANDOFF_FAULTS)

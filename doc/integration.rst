@@ -179,7 +179,7 @@ The whole outline is blocked on every metal, so the chip reaches the block only 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the frozen design into ``build/handoff/jfe`` and those of the kit-update ECO into ``build/handoff/jfe_eco``. Both databases give the same files, and the cell is named ``jfe`` in both.
+``make handoff`` writes the views of the frozen design into ``build/handoff/jfe``, those of the kit-update ECO into ``build/handoff/jfe_eco`` and those of the speed grade into ``build/handoff/jfe_1g``. The three databases give the same files, and the cell is named ``jfe`` in all of them.
 
 .. list-table::
    :header-rows: 1
@@ -194,7 +194,7 @@ Hand-off views
      - the abstract above
      - floorplan and routing of the chip
    * - ``jfe_SS.lib``, ``jfe_TT.lib``, ``jfe_FF.lib``
-     - timing views in functional mode, library ``jfe_SS`` (``jfe_eco_SS`` for the ECO) and so on
+     - timing views in functional mode, library ``jfe_SS`` (``jfe_eco_SS`` for the ECO, ``jfe_1g_SS`` for the speed grade) and so on
      - the chip's timing with the block as one cell
    * - ``jfe.v``
      - netlist of the routed layout, without taps, fill and decaps
@@ -210,11 +210,75 @@ Hand-off views
 
 **Stand-alone SDC.** Each SDC holds the constraints of one mode at one corner and sources nothing. Port delays are numbers that include the clock arrival at the register that stands for the mean, late for an input's ``-max`` and an output's ``-min`` and early otherwise, so each port keeps its outside budget of the table above at that corner. The header names that register and its arrivals, and the clocks must be propagated. An input is timed exactly as in sign-off. An output gets no credit for the clock path that it shares with its reference register, so its slack reads lower than in sign-off, by up to 21 ps on the frozen layout, which errs on the safe side.
 
-**SPEF.** The frozen views are extracted with the kit's rules and the ECO's with its scaled rules. The kit has one set of rules, so the three files of one database hold the same parasitics to within rounding.
+**SPEF.** The frozen views are extracted with the kit's rules, and the ECO's and the speed grade's with the scaled rules. The kit has one set of rules, so the three files of one database hold the same parasitics to within rounding.
 
-No arc of the timing views passes through a macro, but every figure that a macro path or macro power sets inside the block rests on the typical-only SRAM views and is an estimate. ``make handoff`` ends with a check of the views of both databases (ports and directions in the netlist, the abstract and each timing view, supply pins and obstructions, both clocks, corner order of a clock-to-output arc, the SPEFs' design and nets, the SDCs above, and the ECO's higher wire capacitance).
+No arc of the timing views passes through a macro, but every figure that a macro path or macro power sets inside the block rests on the typical-only SRAM views and is an estimate. ``make handoff`` ends with a check of the views of the three databases (ports and directions in the netlist, the abstract and each timing view, supply pins and obstructions, both clocks, corner order of a clock-to-output arc, the SPEFs' design and nets, the SDCs above with each clock's period, the ECO's higher wire capacitance, and the speed grade's abstract against the frozen one).
 
 Kit-update ECO
 --------------
 
 The ECO record (run eco-2) gives the instances changed and the ECO's figures: 14,854 instances, of which 13,359 banned inverters and buffers were swapped, 35 complex gates were remapped into 70 cells and 1,425 hold buffers were added. The clock tree is unchanged. The ECO keeps the outline, the pins and the macro placement, so the abstract does not change. It removes the cells that the kit update bans (the smallest inverters and buffers, SLVT sequential cells and AOI or OAI cells with three devices in series) and raises wire capacitance by 10% on M1 to M4 and 6% on M5 to M7. Its timing views, SPEF and SDCs therefore differ from the frozen ones, and the ECO's views replace the frozen ones in the chip. Both databases passed sign-off with the same limits (release-1). The ECO's hold slack at FF is +3.7 ps, against +11.6 ps in the frozen design, which a top that adds hold skew at the block's ports should allow for.
+
+Speed grade jfe_1g
+------------------
+
+``jfe_1g`` is the same block with ``clk_core`` at 1.0 GHz. It is built from RTL on the updated kit, so it holds none of the cells that the kit update bans, and its wires are estimated and extracted with the raised capacitance of the kit update. It works cycle for cycle as ``jfe`` does, so Interface applies to it unchanged, and it takes the place of ``jfe`` on the die.
+
+The following stay exactly as in ``jfe``:
+
+* the outline of 250.919 x 158.324 um and the core inside it,
+* every port's name, pin layer, edge, place and order, and the supply straps on M9, so the bumps and the chip's routing to the block are unchanged,
+* ``clk_reg`` at 10 ns, scan shift at 10 ns on 16 chains, the resets' behaviour and the outside port budgets in ps (625 ps west, 500 ps east, 4 ns on the register port and in shift),
+* the 350 ps limit on ``clk_core`` insertion delay at SS and the 3% static IR drop limit per rail.
+
+Sign-off compares the grade's ports, pin shapes, pin order, die and core with the routed layout of ``jfe``, and the hand-off check compares the grade's abstract with that of ``jfe``, pin by pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``jfe``
+     - ``jfe_1g``
+   * - ``clk_core`` period
+     - 1.25 ns (800 MHz)
+     - 1.0 ns (1.0 GHz)
+   * - minimum ``rst_core_n`` pulse, 3 cycles
+     - 3.75 ns
+     - 3 ns
+   * - banned cells of the kit update
+     - removed by the ECO (``jfe_eco``)
+     - never used
+   * - extraction rules of the SPEF and timing views
+     - the kit's (``jfe``), scaled (``jfe_eco``)
+     - scaled, at every corner
+   * - SRAM power assumed for IR drop
+     - 4 mW per 256x128 macro, 1.5 mW per smaller macro
+     - 5 mW and 1.875 mW, scaled with the clock
+   * - hand-off views
+     - ``build/handoff/jfe``, libraries ``jfe_SS``, ``jfe_TT``, ``jfe_FF``
+     - ``build/handoff/jfe_1g``, libraries ``jfe_1g_SS``, ``jfe_1g_TT``, ``jfe_1g_FF``
+   * - stand-alone SDCs of ``func``
+     - ``clk_core`` at 1250 ps
+     - ``clk_core`` at 1000 ps
+
+The port budgets keep their values in ps, so the chip's paths to the grade's ports have exactly the time that they have to those of ``jfe``. The time left inside the block on a port path is 250 ps shorter than in ``jfe``, 340 ps on a west port and 465 ps on an east one after the 35 ps of setup uncertainty. The grade is built to keep at least 10 ps of hold slack at FF in both modes, above sign-off's bar of 0.
+
+The figures below depend on the grade's routed layout and are not yet measured. They are filled in from the grade's signed-off run. Until then the chip cannot balance its clock tree for the grade, and the figures of ``jfe`` do not stand in for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``jfe_1g``
+   * - ``clk_core`` mean arrival at SS, TT and FF
+     - not yet measured
+   * - ``clk_reg`` mean arrival at SS, TT and FF
+     - not yet measured
+   * - ``clk_core`` insertion delay range at SS, scaled rules
+     - not yet measured
+   * - hold slack at FF, ``func`` and ``shift``
+     - not yet measured
+   * - scan chain lengths
+     - not yet measured
+   * - static IR drop, ``VDD`` and ``VSS``
+     - not yet measured

@@ -1,9 +1,16 @@
 lassign $argv root reference
-set configurations {jfe jfe_eco}
+set configurations {jfe jfe_eco jfe_1g}
 set corners {SS TT FF}
 set modes {func shift}
 set clocks {clk_core clk_reg}
 set failures {}
+
+# clock periods in ps of each configuration's modes
+set shift_periods {clk_core 10000 clk_reg 10000}
+set periods [dict create \
+  jfe [dict create func {clk_core 1250 clk_reg 10000} shift $shift_periods] \
+  jfe_eco [dict create func {clk_core 1250 clk_reg 10000} shift $shift_periods] \
+  jfe_1g [dict create func {clk_core 1000 clk_reg 10000} shift $shift_periods]]
 
 proc contents {path} {
   set channel [open $path]
@@ -53,6 +60,29 @@ proc compare {view found expected} {
   }
 }
 
+# {pin shapes} of an abstract, each shape as its layer and rectangle
+proc pin_shapes {text} {
+  set shapes {}
+  set pin ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^  PIN (\S+)$} $line -> name]} {
+      set pin $name
+      set layer ""
+      dict set shapes $pin {}
+    } elseif {$pin eq ""} {
+      continue
+    } elseif {[regexp {^  END (\S+)$} $line -> name] && $name eq $pin} {
+      dict set shapes $pin [lsort [dict get $shapes $pin]]
+      set pin ""
+    } elseif {[regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
+      continue
+    } elseif {[regexp {^\s+RECT\s+(.*\S)\s*;$} $line -> box]} {
+      dict lappend shapes $pin "$layer [join $box]"
+    }
+  }
+  return $shapes
+}
+
 # {net capacitance} of a SPEF, with the names of its name map
 proc net_loads {text} {
   set start [string first "\n*NAME_MAP" $text]
@@ -92,9 +122,10 @@ proc match_ports {expected patterns} {
 
 # An SDC is run in an interpreter that has no Tcl commands at all, only SDC commands that note what they set.
 # A variable, a sourced file or any other command therefore stops the statement and is reported.
-proc check_sdc {view path expected} {
+proc check_sdc {view path expected periods} {
   set ::sdc_faults {}
   set ::sdc_clocks {}
+  set ::sdc_periods {}
   set ::sdc_delays {}
   set ::sdc_cases {}
   set text [contents $path]
@@ -128,6 +159,7 @@ proc check_sdc {view path expected} {
       lappend ::sdc_faults "gives $name a period that is not a number"
     }
     dict set ::sdc_clocks $name [lindex $args end]
+    dict set ::sdc_periods $name $period
   }}
   interp alias $child set_case_analysis {} apply {{value ports} {
     lappend ::sdc_cases {*}$ports
@@ -179,10 +211,14 @@ proc check_sdc {view path expected} {
   }
   interp delete $child
 
-  # both clocks on their ports, and every other port with both delays or held by case analysis
+  # both clocks on their ports with the mode's periods, and every other port with both delays or held by case
+  # analysis
   foreach clock $::clocks {
     if {![dict exists $::sdc_clocks $clock] || [dict get $::sdc_clocks $clock] ne $clock} {
       lappend ::sdc_faults "has no clock $clock on its port"
+    } elseif {[string is double -strict [dict get $::sdc_periods $clock]] &&
+              [dict get $::sdc_periods $clock] != [dict get $periods $clock]} {
+      lappend ::sdc_faults "gives $clock a period of [dict get $::sdc_periods $clock], not [dict get $periods $clock]"
     }
   }
   dict for {port direction} $expected {
@@ -218,6 +254,7 @@ if {![dict size $expected]} {
 puts "$reference: [dict size $expected] ports"
 
 set loads {}
+set abstracts {}
 foreach configuration $configurations {
   set folder $root/$configuration
 
@@ -268,6 +305,9 @@ foreach configuration $configurations {
     if {![regexp {\n  OBS\n} $text]} {
       lappend failures "$configuration/jfe.lef has no obstructions"
     }
+    regexp {\n  SIZE ([^;]*\S) ;} $text -> size
+    dict set abstracts $configuration [list [expr {[info exists size] ? $size : ""}] [pin_shapes $text]]
+    unset -nocomplain size
     puts [format "%s/jfe.lef: %d signal pins, supply pins %s" $configuration [dict size $pins] [concat {*}[dict values $uses]]]
   }
 
@@ -341,7 +381,7 @@ foreach configuration $configurations {
     foreach mode $modes {
       set view jfe_${mode}_$corner.sdc
       if {$view ni $present} continue
-      check_sdc $configuration/$view $folder/$view $expected
+      check_sdc $configuration/$view $folder/$view $expected [dict get $periods $configuration $mode]
     }
   }
 }
@@ -372,6 +412,34 @@ foreach corner $corners {
   } elseif {$median > 1.11} {
     lappend failures [format "jfe_eco/jfe_%s.spef is above jfe/jfe_%s.spef by more than the ECO's factors (median %.4f)" $corner $corner $median]
   }
+}
+
+# The grade drops into the place of jfe, so its abstract has jfe's size and every pin, supply pins included, in
+# jfe's shapes.
+if {[dict exists $abstracts jfe] && [dict exists $abstracts jfe_1g]} {
+  lassign [dict get $abstracts jfe] size shapes
+  lassign [dict get $abstracts jfe_1g] grade_size grade_shapes
+  if {$grade_size ne $size} {
+    lappend failures "jfe_1g/jfe.lef has size $grade_size, not jfe/jfe.lef's $size"
+  }
+  set moved {}
+  dict for {pin boxes} $shapes {
+    if {[dict exists $grade_shapes $pin] && [dict get $grade_shapes $pin] ne $boxes} {
+      lappend moved $pin
+    }
+  }
+  # a missing signal pin is already reported against the synthesized netlist's ports
+  set missing [lmap pin [dict keys $shapes] {
+    expr {[dict exists $grade_shapes $pin] || [dict exists $expected $pin] ? [continue] : $pin}
+  }]
+  foreach {pins text} [list $moved "has pin %s elsewhere than jfe/jfe.lef" $missing "has no supply pin %s of jfe/jfe.lef"] {
+    if {[llength $pins]} {
+      lappend failures "jfe_1g/jfe.lef [format $text [join [lrange $pins 0 4] {, }]] ([llength $pins] in all)"
+    }
+  }
+  puts "jfe_1g/jfe.lef: size $grade_size, [dict size $grade_shapes] pins, [llength $moved] placed elsewhere than in jfe/jfe.lef"
+} else {
+  lappend failures "jfe_1g/jfe.lef: no abstract compared with jfe/jfe.lef"
 }
 
 foreach text $failures {

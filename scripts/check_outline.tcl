@@ -5,7 +5,15 @@ set utilisation_target 52.0
 set utilisation_tolerance 1.0
 set failures {}
 
-foreach name {OUTLINE_DEF OUTLINE_NETLIST} {
+# A layout that takes another's outline names that layout's DEF as OUTLINE_REFERENCE. Its die and core must then
+# equal the reference's, and the utilisation is shown but not judged.
+set inputs {OUTLINE_DEF OUTLINE_NETLIST}
+set reference ""
+if {[info exists ::env(OUTLINE_REFERENCE)]} {
+  set reference $::env(OUTLINE_REFERENCE)
+  lappend inputs OUTLINE_REFERENCE
+}
+foreach name $inputs {
   if {![info exists ::env($name)] || ![file readable $::env($name)]} {
     puts "outline: no readable file in $name"
     puts "OUTLINE FAIL"
@@ -29,6 +37,28 @@ set block [ord::get_db_block]
 
 proc um {value} {
   ord::dbu_to_microns $value
+}
+proc corners {box} {
+  format "%.3f %.3f %.3f %.3f" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+}
+
+# reference outline, read into a database of its own
+if {$reference ne ""} {
+  set reference_db [odb::dbDatabase_create]
+  odb::read_lef $reference_db $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    odb::read_lef $reference_db $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64} {
+    odb::read_lef $reference_db $platform/lef/$macro.lef
+  }
+  set reference_chip [odb::read_def [$reference_db getTech] $reference]
+  if {$reference_chip eq "NULL"} {
+    puts "outline: $reference could not be read"
+    puts "OUTLINE FAIL"
+    exit 1
+  }
+  set reference_block [$reference_chip getBlock]
 }
 proc area_of {master} {
   expr {[um [$master getWidth]] * [um [$master getHeight]]}
@@ -95,6 +125,18 @@ puts [format "%-22s %8s %11.1f %7.2f%%" "at placement start" "" [expr {$cell_are
 puts [format "%-22s %8d %11.1f %7.2f%%" "placed cells, macros" $placed_cells [expr {$placed_area + $macro_area}] $placed]
 puts [format "%-22s %8s %11.1f %7.2f%%" "taps" "" $tap_area [expr {100.0 * $tap_area / $core_area}]]
 
+if {$reference ne ""} {
+  puts ""
+  puts [format "%-10s %-31s %s" "" "this layout (um)" "reference [file tail $reference] (um)"]
+  foreach {name box reference_box} [list die $die [$reference_block getDieArea] core $core [$reference_block getCoreArea]] {
+    puts [format "%-10s %-31s %s" $name [corners $box] [corners $reference_box]]
+    if {[$box xMin] != [$reference_box xMin] || [$box yMin] != [$reference_box yMin] ||
+        [$box xMax] != [$reference_box xMax] || [$box yMax] != [$reference_box yMax]} {
+      lappend failures "$name differs from the reference: [corners $box] um against [corners $reference_box] um"
+    }
+  }
+}
+
 # verdict
 if {[llength $unknown]} {
   lappend failures "[llength $unknown] netlist instances of unknown cells, first [lrange [lsort -unique $unknown] 0 4]"
@@ -108,7 +150,9 @@ foreach {name ratio} [list die $die_aspect core $core_aspect] {
       [expr {100 * $aspect_tolerance}] $aspect_target]
   }
 }
-if {abs($start - $utilisation_target) > $utilisation_tolerance} {
+if {$reference ne ""} {
+  puts "utilisation at placement start is not judged, because the outline is the reference's"
+} elseif {abs($start - $utilisation_target) > $utilisation_tolerance} {
   lappend failures [format "utilisation at placement start %.2f%% is not within %.0f points of %.0f%%" $start \
     $utilisation_tolerance $utilisation_target]
 }

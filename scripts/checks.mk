@@ -1,14 +1,34 @@
 CHECK_THREADS = 4
 -include tools/checks.mk
 
-OWN_DIR ?= $(BUILD)/checks
+OWN_DIR = $(BUILD)/checks
+BENCH_JSON = design.json
+
+# The speed grade (make GRADE=1g) is checked on its final layout and netlist. Its outline is jfe's routed
+# outline, its wires are estimated and extracted with the scaled values of the kit update, and its netlist must
+# hold no banned cell.
+ifeq ($(GRADE),1g)
+OWN_DIR = $(BUILD)/checks_1g
+BENCH_JSON = $(DESIGN_JSON)
+OUTLINE_DEF ?= $(FINAL_DIR)/jfe.def
+OUTLINE_REFERENCE ?= $(BUILD)/flow/final/jfe.def
+SCAN_NETLIST ?= $(FINAL_DIR)/jfe.v
+INSERTION_SDC ?= $(FUNC_SDC)
+INSERTION_RULES ?= $(ECO_DIR)/rcx_eco.rules
+INSERTION_LAYER_RC ?= $(ECO_DIR)/layer_rc.tcl
+BANNED_NETLIST ?= $(FINAL_DIR)/jfe.v
+LAYER_CAP_DEF ?= $(FINAL_DIR)/jfe.def
+LAYER_CAP_DIR ?= $(OWN_DIR)
+endif
+GRADE_OWN_CHECKS = check-insertion check-slvt check-outline check-xprop check-scan-shift check-shadow-release \
+  check-shadow-release-fault check-banned check-banned-list check-eco-rc
 
 # layout for the insertion delay and Vt checks: cts, route or final, or a DEF named by CHECK_DEF
 CHECK_STAGE ?= final
 CHECK_DEF ?=
 OPENROAD_CHECK = openroad -exit -no_init -threads $(CHECK_THREADS)
 MACRO_MODELS = $(wildcard tb/models/fake*.sv)
-BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(BENCH_JSON)"))["bench"]["files"]))')
 
 ifneq ($(CHECK_DEF),)
 STAGE_DEF = $(CHECK_DEF)
@@ -20,7 +40,8 @@ endif
 OUTLINE_DEF ?= $(PLACE_DIR)/jfe.def
 OUTLINE_NETLIST ?= $(ORFS_RESULTS)/1_2_yosys.v
 SCAN_NETLIST ?= $(PLACE_DIR)/jfe.v
-# extraction rules and wire values of the insertion check; the kit's unless named
+# constraints, extraction rules and wire values of the insertion check; the kit's rules and values unless named
+INSERTION_SDC ?= flow/jfe_func.sdc
 INSERTION_RULES ?=
 INSERTION_LAYER_RC ?=
 
@@ -31,6 +52,10 @@ INSERTION_LAYER_RC ?=
 check-own: check-insertion check-slvt check-outline check-xprop check-scan-shift check-shadow-release
 check-own-faults: check-insertion-faults check-slvt-faults check-outline-faults check-xprop-faults \
   check-scan-shift-faults check-shadow-release-fault
+ifeq ($(GRADE),1g)
+check-own: $(GRADE_OWN_CHECKS)
+check-own-faults: check-banned-faults check-eco-rc-faults
+endif
 
 $(OWN_DIR):
 	mkdir -p $@
@@ -63,13 +88,13 @@ endef
 # insertion delay from clk_core to every clock sink
 check-insertion: | $(OWN_DIR)
 	$(STAGE_VIEWS)
-	INSERTION_DEF=$(STAGE_DEF) INSERTION_SDC=$(FUNC_SDC) INSERTION_RULES=$(INSERTION_RULES) \
+	INSERTION_DEF=$(STAGE_DEF) INSERTION_SDC=$(INSERTION_SDC) INSERTION_RULES=$(INSERTION_RULES) \
 	  INSERTION_LAYER_RC=$(INSERTION_LAYER_RC) $(OPENROAD_CHECK) scripts/check_insertion.tcl > $(OWN_DIR)/insertion.log 2>&1; \
 	  status=$$?; $(call SHOW_LOG,$(OWN_DIR)/insertion.log); exit $$status
 
 check-insertion-faults: | $(OWN_DIR)
 	$(STAGE_VIEWS)
-	! INSERTION_DEF=$(STAGE_DEF) INSERTION_SDC=flow/jfe_func.sdc EDIT_TCL=tests/cases/insertion_faults.tcl \
+	! INSERTION_DEF=$(STAGE_DEF) INSERTION_SDC=$(INSERTION_SDC) EDIT_TCL=tests/cases/insertion_faults.tcl \
 	  $(OPENROAD_CHECK) scripts/check_insertion.tcl > $(OWN_DIR)/insertion_faults.log 2>&1
 	$(call EXPECT_FAILURE,$(OWN_DIR)/insertion_faults.log,"(missing)" "(over)" "INSERTION FAIL")
 
@@ -85,6 +110,20 @@ check-slvt-faults: | $(OWN_DIR)
 	  $(OPENROAD_CHECK) scripts/check_slvt.tcl > $(OWN_DIR)/slvt_faults.log 2>&1
 	$(call EXPECT_FAILURE,$(OWN_DIR)/slvt_faults.log,"SLVT share" "SLVT sequential" "SLVT FAIL")
 
+ifeq ($(GRADE),1g)
+# die and core equal to jfe's routed layout, and the same check on a copy with both moved
+check-outline: | $(OWN_DIR)
+	OUTLINE_DEF=$(OUTLINE_DEF) OUTLINE_NETLIST=$(OUTLINE_NETLIST) OUTLINE_REFERENCE=$(OUTLINE_REFERENCE) \
+	  $(OPENROAD_CHECK) scripts/check_outline.tcl > $(OWN_DIR)/outline.log 2>&1; \
+	  status=$$?; $(call SHOW_LOG,$(OWN_DIR)/outline.log); exit $$status
+
+check-outline-faults: | $(OWN_DIR)
+	! OUTLINE_DEF=$(OUTLINE_DEF) OUTLINE_NETLIST=$(OUTLINE_NETLIST) OUTLINE_REFERENCE=$(OUTLINE_REFERENCE) \
+	  EDIT_TCL=tests/cases/outline_moved.tcl \
+	  $(OPENROAD_CHECK) scripts/check_outline.tcl > $(OWN_DIR)/outline_faults.log 2>&1
+	$(call EXPECT_FAILURE,$(OWN_DIR)/outline_faults.log,"die differs from the reference" \
+	  "core differs from the reference" "OUTLINE FAIL")
+else
 # outline and the utilisation that sized it
 check-outline: | $(OWN_DIR)
 	OUTLINE_DEF=$(OUTLINE_DEF) OUTLINE_NETLIST=$(OUTLINE_NETLIST) \
@@ -95,16 +134,31 @@ check-outline-faults: | $(OWN_DIR)
 	! OUTLINE_DEF=$(PLACE_DIR)/jfe.def OUTLINE_NETLIST=$(OUTLINE_NETLIST) EDIT_TCL=tests/cases/outline_faults.tcl \
 	  $(OPENROAD_CHECK) scripts/check_outline.tcl > $(OWN_DIR)/outline_faults.log 2>&1
 	$(call EXPECT_FAILURE,$(OWN_DIR)/outline_faults.log,"core aspect" "utilisation at placement start" "OUTLINE FAIL")
+endif
 
 # four-state simulation of the RTL from reset
 check-xprop: | $(OWN_DIR)
 	scripts/check_xprop $(abspath $(OWN_DIR))/xprop $(RTL_FILES)
 
+# The grade's RTL has files of its own, so a fault's patch is applied to the one file of the list that holds the
+# patched module, in a copy that keeps the list's paths: $(call PATCHED_RTL,FOLDER,MODULE,PATCH)
+define PATCHED_RTL
+rm -rf $(1) && mkdir -p $(1)
+for file in $(RTL_FILES); do mkdir -p $(1)/$$(dirname $$file) && cp $$file $(1)/$$file || exit 1; done
+found=$$(grep -l -E '^\s*module\s+$(2)\b' $(addprefix $(1)/,$(RTL_FILES))); \
+  test $$(echo $$found | wc -w) -eq 1 || { echo "module $(2) is not in exactly one RTL file: $$found"; exit 1; }; \
+  patch -s $$found < $(3)
+endef
+
 # the same on a copy of the RTL with the reset of the ingest's window phase taken out
 check-xprop-faults: | $(OWN_DIR)
+ifeq ($(GRADE),1g)
+	$(call PATCHED_RTL,$(OWN_DIR)/xprop_faults,jfe_ingest,tests/cases/xprop_phase_reset_removed.patch)
+else
 	rm -rf $(OWN_DIR)/xprop_faults && mkdir -p $(OWN_DIR)/xprop_faults/rtl
 	cp $(RTL_FILES) $(OWN_DIR)/xprop_faults/rtl/
 	patch -s -d $(OWN_DIR)/xprop_faults -p1 < tests/cases/xprop_phase_reset_removed.patch
+endif
 	! scripts/check_xprop $(abspath $(OWN_DIR))/xprop_faults $(addprefix $(OWN_DIR)/xprop_faults/,$(RTL_FILES)) \
 	  > $(OWN_DIR)/xprop_faults.log 2>&1
 	$(call EXPECT_FAILURE,$(OWN_DIR)/xprop_faults.log,"control output unknown" "XPROP FAIL")
@@ -123,7 +177,8 @@ check-scan-shift-faults: | $(OWN_DIR)
 
 # The cow run with the shadow check bound into every slot, on the RTL and on a copy whose shadow release does not
 # wait for the pre-image saves in the pipeline. The check reaches inside the design, which the sign-off bench must
-# not, so it runs here.
+# not, so it runs here. A bind whose module is missing is only a warning, so the grade, whose RTL is not jfe's,
+# also runs the broken copy, which shows that the check is bound.
 SHADOW_FILES = $(abspath $(wildcard tb/models/*.sv) $(filter-out tb/jfe_tb.sv,$(BENCH_FILES)) tb/jfe_shadow_check.sv tb/jfe_tb.sv)
 SHADOW_RUN = $(subst {top},jfe_tb,$(subst {files},$(1)/files.f,$(SIMULATE_RTL))) +test=cow +seed=1 > $(1)/simulation.log 2>&1
 
@@ -137,30 +192,35 @@ check-shadow-release: | $(OWN_DIR)
 
 SHADOW_FAULT_DIR = $(OWN_DIR)/shadow_release_fault
 check-shadow-release-fault: | $(OWN_DIR)
+ifeq ($(GRADE),1g)
+	$(call PATCHED_RTL,$(SHADOW_FAULT_DIR),jfe_segment_slot,tests/cases/shadow_release_save_wait_removed.patch)
+else
 	rm -rf $(SHADOW_FAULT_DIR) && mkdir -p $(SHADOW_FAULT_DIR)/rtl
 	cp $(RTL_FILES) $(SHADOW_FAULT_DIR)/rtl/
 	patch -s -d $(SHADOW_FAULT_DIR) -p1 < tests/cases/shadow_release_save_wait_removed.patch
+endif
 	printf '%s\n' $(abspath $(addprefix $(SHADOW_FAULT_DIR)/,$(RTL_FILES))) $(SHADOW_FILES) > $(SHADOW_FAULT_DIR)/files.f
 	! $(call SHADOW_RUN,$(SHADOW_FAULT_DIR))
 	$(call EXPECT_FAILURE,$(SHADOW_FAULT_DIR)/simulation.log,"shadow check: pre-image save written into slot")
 	grep -m 1 -F 'shadow check:' $(SHADOW_FAULT_DIR)/simulation.log
 
-# kit-update ECO: banned cells in the ECO netlist, the derived list against the specification's families, and
-# the macros against the frozen start
+# kit-update ECO: banned cells in the ECO netlist (in the grade's, with GRADE=1g), the derived list against the
+# specification's families, and the macros against the frozen start
 .PHONY: check-banned check-banned-list check-banned-faults check-macros-frozen check-macros-frozen-faults check-eco-own
 ECO_NETLIST ?= $(ECO_DIR)/jfe.v
+BANNED_NETLIST ?= $(ECO_NETLIST)
 ECO_DEF ?= $(ECO_DIR)/jfe.def
 MACRO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fake*.lef
 
 check-banned:
-	$(PYTHON) scripts/check_banned.py netlist --banned $(ECO_DIR)/banned_cells.txt --netlist $(ECO_NETLIST)
+	$(PYTHON) scripts/check_banned.py netlist --banned $(ECO_DIR)/banned_cells.txt --netlist $(BANNED_NETLIST)
 
 check-banned-list:
 	$(PYTHON) scripts/check_banned.py list --banned $(ECO_DIR)/banned_cells.txt --expected tests/cases/banned_expected.txt
 
-# an ECO netlist with an INVx1 and a hold buffer put back, and a list that misses OAI211
+# the netlist with an INVx1 and a hold buffer put back, and a list that misses OAI211
 check-banned-faults: | $(OWN_DIR)
-	sed -f tests/cases/banned_put_back.sed $(ECO_NETLIST) > $(OWN_DIR)/banned_put_back.v
+	sed -f tests/cases/banned_put_back.sed $(BANNED_NETLIST) > $(OWN_DIR)/banned_put_back.v
 	! $(PYTHON) scripts/check_banned.py netlist --banned $(ECO_DIR)/banned_cells.txt \
 	  --netlist $(OWN_DIR)/banned_put_back.v > $(OWN_DIR)/banned_faults.log 2>&1
 	grep -v '^OAI211xp5_' $(ECO_DIR)/banned_cells.txt > $(OWN_DIR)/banned_short.txt
@@ -191,22 +251,25 @@ check-eco-own:
 	  INSERTION_RULES=$(ECO_DIR)/rcx_eco.rules INSERTION_LAYER_RC=$(ECO_DIR)/layer_rc.tcl || status=1; \
 	exit $$status
 
-# each layer's capacitance on one long net of the frozen layout, kit rules against scaled rules
+# each layer's capacitance on one long net of the frozen layout (of the grade's layout, with GRADE=1g), kit rules
+# against scaled rules
+LAYER_CAP_DEF ?= $(ECO_DIR)/frozen.def
+LAYER_CAP_DIR ?= $(ECO_OWN_DIR)
 ECO_RC_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram7_256x32.lef \
   fakeregfile_64x64.lef)
-LAYER_CAP = $(PYTHON) scripts/layer_cap.py --def $(ECO_DIR)/frozen.def --lefs $(ECO_RC_LEFS) \
+LAYER_CAP = $(PYTHON) scripts/layer_cap.py --def $(LAYER_CAP_DEF) --lefs $(ECO_RC_LEFS) \
   --kit-rules $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules --threads $(CHECK_THREADS)
 .PHONY: check-eco-rc check-eco-rc-faults
 check-eco-rc:
-	$(LAYER_CAP) --eco-rules $(ECO_DIR)/rcx_eco.rules --work $(ECO_OWN_DIR)/layer_cap
+	$(LAYER_CAP) --eco-rules $(ECO_DIR)/rcx_eco.rules --work $(LAYER_CAP_DIR)/layer_cap
 
 # the kit's rules named as the scaled ones, which must fail on every layer
 check-eco-rc-faults:
-	mkdir -p $(ECO_OWN_DIR)
-	! $(LAYER_CAP) --eco-rules $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules --work $(ECO_OWN_DIR)/layer_cap_faults \
-	  > $(ECO_OWN_DIR)/layer_cap_faults.log 2>&1
-	$(call EXPECT_FAILURE,$(ECO_OWN_DIR)/layer_cap_faults.log,"M4: scaled over kit 1.0000" \
+	mkdir -p $(LAYER_CAP_DIR)
+	! $(LAYER_CAP) --eco-rules $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules --work $(LAYER_CAP_DIR)/layer_cap_faults \
+	  > $(LAYER_CAP_DIR)/layer_cap_faults.log 2>&1
+	$(call EXPECT_FAILURE,$(LAYER_CAP_DIR)/layer_cap_faults.log,"M4: scaled over kit 1.0000" \
 	  "M6: scaled over kit 1.0000" "LAYER CAP FAIL")
 
 # setup and hold of the scan chain's pass through the lockup latch in shift, at SS and FF, on sign-off's

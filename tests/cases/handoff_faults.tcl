@@ -1,4 +1,4 @@
-# broken copy of the hand-off views of both databases, one fault or more in most files
+# broken copy of the hand-off views of the three databases, one fault or more in most files
 lassign $argv good broken
 
 proc copy {from to {edit {}}} {
@@ -17,7 +17,7 @@ proc copy {from to {edit {}}} {
   close $channel
 }
 
-foreach configuration {jfe jfe_eco} {
+foreach configuration {jfe jfe_eco jfe_1g} {
   file mkdir $broken/$configuration
   foreach name [glob -tails -directory $good/$configuration *] {
     copy $good/$configuration/$name $broken/$configuration/$name
@@ -58,3 +58,10 @@ copy $good/jfe_eco/jfe_shift_SS.sdc $broken/jfe_eco/jfe_shift_SS.sdc \
   [list {(set_output_delay -clock clk_reg -min [-0-9.]+ \[get_ports \{reg_ack reg_rdata\[\*\]) reg_irq} {\1}]
 copy $good/jfe_eco/jfe_shift_FF.sdc $broken/jfe_eco/jfe_shift_FF.sdc \
   [list {(set_input_delay -clock clk_core -max [^\n]*) cpl_error} {\1}]
+
+# speed grade: a timing view, a pin moved off jfe's place, the frozen design's period and a missing constraint
+copy $good/jfe_1g/jfe_TT.lib $broken/jfe_1g/jfe_TT.lib [list {(pin\("clk_core"\) \{\s*direction : input;)\s*clock : true;} {\1}]
+copy $good/jfe_1g/jfe.lef $broken/jfe_1g/jfe.lef \
+  [list {(\n  PIN flush_tvalid\n(?:    [^\n]*\n)*?        RECT  )[^;\n]*;} {\1250.835 10.000 250.919 10.024 ;}]
+copy $good/jfe_1g/jfe_func_FF.sdc $broken/jfe_1g/jfe_func_FF.sdc [list {(create_clock -name clk_core -period )1000} {\11250}]
+file delete $broken/jfe_1g/jfe_shift_TT.sdc

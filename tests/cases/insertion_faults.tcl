@@ -1,5 +1,12 @@
 # one flop left without a clock, and one leaf clock buffer moved to the far corner of the die
+# The routed wires are removed first, because a moved pin no longer meets them and the extracted net would be
+# cut off its driver. The check then estimates every net from the placement.
 set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] ne "NULL"} {
     [$inst findITerm CLK] disconnect
