@@ -21,3 +21,4 @@ eco-1,568776a,8,ECO to GDS; sign-off logic timing layout decks,161.0,0.0,5.5,471
 signoff-5,288c4f6,8,GDS and whole sign-off,186.2,0.0,11.6,not reported,0,21396.3
 eco-2,288c4f6,8,ECO to GDS and whole sign-off of jfe_eco,186.2,0.0,3.7,not reported,0,21736.7
 release-1,288c4f6,8,clean checkout: GDS and ECO with both whole sign-offs (--release) and hand-off,186.2,0.0,3.7,not reported,0,21396.3 and 21736.7
+eco-3,288c4f6,ECO hold at FF timed again as the repair and as sign-off; scratch post-route hold rounds on the eco-2 database,186.2,0.0,3.7 (11.17 after a fast-corner round on extracted wires),not reported,0,21736.7
