@@ -1,5 +1,5 @@
 eco-3: hold at FF, the ECO's repair against sign-off
-==================================================
+====================================================
 
 The kit-update ECO asks its hold repair for 14 ps, and its repair reported 14.18 ps at the fast corner, yet
 sign-off run eco-2 reads +3.68 ps at FF in both modes. The frozen design, repaired with the same margin before
