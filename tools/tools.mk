@@ -28,10 +28,12 @@ PNR_CTS_ARGS = -max_skew 30
 
 # the stock flow, on the router's own executable
 # The platform's settings overwrite the don't-use list, the wire values and the extraction rules, so the grade
-# gives its kit rules on the command line. The stock scripts read wire values from LAYER_PARASITICS_FILE alone,
-# and SET_RC_TCL names the same file.
+# gives its kit rules and its bar on SLVT on the command line. The stock scripts read wire values from
+# LAYER_PARASITICS_FILE alone, and SET_RC_TCL names the same file. The grade's floorplan hook sources the
+# router's own settings from PNR_SETTINGS_TCL.
 ORFS_GRADE = $(if $(GRADE), SET_RC_TCL=$(abspath $(KIT_LAYER_RC)) LAYER_PARASITICS_FILE=$(abspath $(KIT_LAYER_RC)) \
-  RCX_RULES=$(abspath $(KIT_RULES)) JFE_PIN_DEF=$(abspath $(PIN_DEF)))
+  RCX_RULES=$(abspath $(KIT_RULES)) JFE_PIN_DEF=$(abspath $(PIN_DEF)) SLVT_CELLS="$(SLVT_CELLS)" \
+  PNR_SETTINGS_TCL=$(CURDIR)/tools/pnr_settings.tcl)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   PNR_CTS_ARGS="$(PNR_CTS_ARGS)" \
   DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
@@ -40,7 +42,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(THREADS) \
   JFE_SYNTH_NETLIST=$(abspath $(SYNTH_DIR)/jfe.v) \
   ASAP7_USE_VT="$(VTS)" \
-  DONT_USE_CELLS="$(FLOW_DONT_USE)$(if $(KIT_BANNED), $(shell cut -d ' ' -f 1 $(KIT_BANNED)))"$(ORFS_GRADE)
+  DONT_USE_CELLS="$(FLOW_DONT_USE)$(if $(KIT_BANNED), $(shell cut -d ' ' -f 1 $(KIT_BANNED)))$(if $(SLVT_CELLS), $(SLVT_CELLS))"$(ORFS_GRADE)
 ORFS_RESULTS = $(FLOW_DIR)/results/asap7/jfe/base
 ORFS_KEEP = -o $(abspath $(ORFS_RESULTS))/1_2_yosys.v -o $(abspath $(ORFS_RESULTS))/1_2_yosys.sdc
 
