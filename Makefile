@@ -32,17 +32,22 @@ PYTHON ?= python3
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 # The grade is built on the updated kit from its first run: the kit's banned cells are never used, and every
-# estimate and extraction takes the raised wire capacitance. Synthesis maps to LVT, and repair may swap a cell on
-# a failing path to SLVT. The pins stand where jfe's routed layout has them.
+# estimate and extraction takes the raised wire capacitance. Synthesis maps to LVT, and SLVT cells are don't-use in
+# every step but the swap that follows each setup repair, on the paths that miss without them. The pins stand
+# where jfe's routed layout has them.
 ifeq ($(GRADE),1g)
 VTS = LVT SLVT
 SYNTH_VTS = LVT
+SLVT_CELLS = *_ASAP7_75t_SL
 KIT_BANNED = $(ECO_DIR)/banned_cells.txt
 KIT_LAYER_RC = $(ECO_DIR)/layer_rc.tcl
 KIT_RULES = $(ECO_DIR)/rcx_eco.rules
 PIN_DEF = $(BUILD)/flow/final/jfe.def
-GRADE_INPUTS = $(KIT_BANNED) $(KIT_LAYER_RC) $(KIT_RULES) $(PIN_DEF) flow/config.mk
-GRADE_SCRIPTS = $(addprefix flow/,pins_from_def.tcl kit_rules.tcl scan_place.tcl)
+GRADE_INPUTS = $(KIT_BANNED) $(KIT_LAYER_RC) $(KIT_RULES) $(PIN_DEF) flow/config.mk tools/pnr_settings.tcl
+GRADE_SCRIPTS = $(addprefix flow/,floorplan_1g.tcl pins_from_def.tcl kit_rules.tcl scan_place.tcl slvt_swap.tcl \
+  place_slvt.tcl)
+GRADE_CTS_SCRIPTS = flow/cts_slvt.tcl
+GRADE_ROUTE_SCRIPTS = flow/route_slvt.tcl
 OWN_DIR = $(BUILD)/checks_1g
 GRADE_PIN_CHECK = $(MAKE) --no-print-directory check-pins
 endif
@@ -86,7 +91,7 @@ $(PLACE_DIR)/jfe.def: $(ORFS_RESULTS)/1_2_yosys.v $(PLACE_SCRIPTS) $(FLOW_CONFIG
 
 # clock tree and the repair after it, outside CI
 cts: $(ORFS_RESULTS)/4_cts.odb
-$(ORFS_RESULTS)/4_cts.odb: $(PLACE_DIR)/jfe.def flow/cts_prepare.tcl flow/cts_repair.tcl
+$(ORFS_RESULTS)/4_cts.odb: $(PLACE_DIR)/jfe.def flow/cts_prepare.tcl flow/cts_repair.tcl $(GRADE_CTS_SCRIPTS)
 	rm -f $(ORFS_RESULTS)/4_*
 	$(ORFS) $(ORFS_KEEP) cts
 
@@ -97,7 +102,7 @@ report-cts: $(ORFS_RESULTS)/4_cts.odb
 
 # global and detailed routing with their repairs, and fill cells
 route: $(ORFS_RESULTS)/5_route.odb
-$(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/4_cts.odb
+$(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/4_cts.odb $(GRADE_ROUTE_SCRIPTS)
 	rm -f $(ORFS_RESULTS)/5_*
 	$(ORFS) $(ORFS_KEEP) route
 
@@ -346,8 +351,10 @@ check-pins-faults:
 	done
 	grep -v PASS $(OWN_DIR)/pins_faults.log
 
-# cells by threshold voltage after each stage that has run
+# cells by threshold voltage after each stage that has run, and the SLVT cells that each swap kept, by the register
+# at the end of their worst path
 VT_STAGES = 2_floorplan 3_3_place_gp 3_4_place_resized 3_place 4_cts 5_route 6_final
+SLVT_REPORTS = $(FLOW_DIR)/reports/asap7/jfe/base
 report-vt:
 	for stage in $(VT_STAGES); do \
 	  test -f $(ORFS_RESULTS)/$$stage.odb || continue; \
@@ -355,6 +362,10 @@ report-vt:
 	  SLVT_DEF=$(OWN_DIR)/vt/$$stage/jfe.def $(OPENROAD_CHECK) scripts/check_slvt.tcl \
 	    > $(OWN_DIR)/vt/$$stage/slvt.log 2>&1; \
 	  echo "$$stage: $$(grep -e '^SLVT ' -e '^all ' -e 'SLVT seq' $(OWN_DIR)/vt/$$stage/slvt.log | tr -s ' ' | paste -sd,)"; \
+	done
+	for stage in place cts route; do \
+	  test -f $(SLVT_REPORTS)/slvt_$$stage.rpt || continue; \
+	  echo "kept at $$stage:"; sed -n '/^endpoint/,$$p' $(SLVT_REPORTS)/slvt_$$stage.rpt; \
 	done
 endif
 

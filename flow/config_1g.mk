@@ -9,7 +9,7 @@ export JFE_FUNC_SDC = $(CONFIG_DIR)/jfe_1g_func.sdc
 # The floorplan and detailed placement stages repair timing without the don't-use list, and detailed placement
 # reads the platform's wire values again, so both stages source the kit rules before they repair.
 export KIT_RULES_TCL = $(CONFIG_DIR)/kit_rules.tcl
-export PRE_FLOORPLAN_TCL = $(KIT_RULES_TCL)
+export PRE_FLOORPLAN_TCL = $(CONFIG_DIR)/floorplan_1g.tcl
 
 # pins
 # Every pin is fixed at the floorplan where jfe's routed layout has it. The stock pin placement then finds no pin
@@ -17,3 +17,12 @@ export PRE_FLOORPLAN_TCL = $(KIT_RULES_TCL)
 # hook instead.
 export IO_CONSTRAINTS = $(CONFIG_DIR)/pins_from_def.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CONFIG_DIR)/scan_place.tcl
+
+# SLVT
+# SLVT cells are don't-use in every step. After each setup repair, the paths that still miss may swap cells to
+# SLVT, and every SLVT cell goes back to LVT where the setup margin allows.
+export SLVT_SWAP_TCL = $(CONFIG_DIR)/slvt_swap.tcl
+export POST_DETAIL_PLACE_TCL = $(CONFIG_DIR)/place_slvt.tcl
+export PLACE_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+export POST_CTS_TCL = $(CONFIG_DIR)/cts_slvt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(CONFIG_DIR)/route_slvt.tcl

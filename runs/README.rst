@@ -14,4 +14,8 @@ The DRC column counts the router's violations after detailed routing, and sign-o
 any signoff run. Area counts cells and macros. The SRAM views are typical only, so every figure that
 a macro path sets is an estimate.
 
+The rows named 1g are of the 1.0 GHz grade ``jfe_1g``, with ``clk_core`` at 1.0 ns and the scaled wire values.
+Their placement and tree rows give the flow's figures at SS as above, and the 1g-route-1 row gives sign-off's
+timing figures as the signoff rows do, with the area of cells and macros alone.
+
 ``signoff.csv`` is written by the sign-off command with ``--record`` (signoff-4 wrote it).

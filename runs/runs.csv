@@ -21,4 +21,9 @@ eco-1,568776a,8,ECO to GDS; sign-off logic timing layout decks,161.0,0.0,5.5,471
 signoff-5,288c4f6,8,GDS and whole sign-off,186.2,0.0,11.6,not reported,0,21396.3
 eco-2,288c4f6,8,ECO to GDS and whole sign-off of jfe_eco,186.2,0.0,3.7,not reported,0,21736.7
 release-1,288c4f6,8,clean checkout: GDS and ECO with both whole sign-offs (--release) and hand-off,186.2,0.0,3.7,not reported,0,21396.3 and 21736.7
-eco-3,288c4f6,ECO hold at FF timed again as the repair and as sign-off; scratch post-route hold rounds on the eco-2 database,186.2,0.0,3.7 (11.17 after a fast-corner round on extracted wires),not reported,0,21736.7
+eco-3,288c4f6,8,ECO hold at FF timed again as the repair and as sign-off; scratch post-route hold rounds on the eco-2 database,186.2,0.0,3.7 (11.17 after a fast-corner round on extracted wires),not reported,0,21736.7
+1g-place-1,frozen RTL as jfe_1g with scan_en at 625 ps in the flow (run 1),8,detailed placement and setup repair,-11.3,-34.9,8.4,not reported,not run,21274.4
+1g-place-1,frozen RTL as jfe_1g with scan_en free in the flow (run 2),8,detailed placement and setup repair,30.0,0.0,8.3,not reported,not run,21239.5
+1g-place-2,frozen RTL as jfe_1g; a5dd212 with changes (SLVT only by the swap),8,detailed placement and setup repair,61.8,0.0,8.5,0.098,not run,21194.5
+1g-cts-1,as 1g-place-2,8,clock tree and repair,21.7,0.0,31.2,not routed,not run,21715.2
+1g-route-1,as 1g-place-2,8,GDS with sign-off timing (draft configuration),41.2,0.0,10.9,2 edges by 2 tracks,0,21658.5
