@@ -175,14 +175,17 @@ SIGNOFF_JOBS ?= 8
 # release bars.
 SIGNOFF_FLAGS ?=
 GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+# The checks' make is named through a variable, because make -n runs every recipe line that names $(MAKE), and
+# here that line holds the sign-off runs too.
+CHECKS_MAKE = $(MAKE)
 signoff: final eco final-1g
 	status=0; \
 	signoff run signoff/jfe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k check-insertion check-slvt check-outline check-xprop check-scan-shift check-shadow-release || status=1; \
+	$(CHECKS_MAKE) -k check-insertion check-slvt check-outline check-xprop check-scan-shift check-shadow-release || status=1; \
 	signoff run signoff/jfe_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k check-eco-own check-eco-rc || status=1; \
+	$(CHECKS_MAKE) -k check-eco-own check-eco-rc || status=1; \
 	signoff run signoff/jfe_1g.toml -j $(SIGNOFF_JOBS) $(GRADE_SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) GRADE=1g -k $(GRADE_OWN_CHECKS) || status=1; \
+	$(CHECKS_MAKE) GRADE=1g -k $(GRADE_OWN_CHECKS) || status=1; \
 	exit $$status
 
 # release: the three sign-off runs with the release bars, then the hand-off views of the three databases
