@@ -196,12 +196,12 @@ release:
 image: $(PLACE_DIR)/jfe.def
 	PLACED_DEF=$(PLACE_DIR)/jfe.def IMAGE=$(PLACE_DIR)/jfe_place_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init scripts/place_image.tcl
-	convert $(PLACE_DIR)/jfe_place_full.png -resize 900x -colors 64 runs/jfe_place.png
+	convert $(PLACE_DIR)/jfe_place_full.png -resize 900x -colors 64 runs/$(CONFIG_NAME)_place.png
 
 route-image: $(FINAL_DIR)/jfe.gds
 	PLACED_DEF=$(FINAL_DIR)/jfe.def IMAGE=$(FINAL_DIR)/jfe_route_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init scripts/place_image.tcl
-	convert $(FINAL_DIR)/jfe_route_full.png -resize 900x -colors 64 runs/jfe_route.png
+	convert $(FINAL_DIR)/jfe_route_full.png -resize 900x -colors 64 runs/$(CONFIG_NAME)_route.png
 
 # hand-off views of the frozen design, the kit-update ECO and the speed grade, each from its own routed database
 HANDOFF_ROOT = $(BUILD)/handoff

@@ -18,6 +18,25 @@ jfe,setup_slack_ns,0.186192
 jfe,synth_cells,31804
 jfe,timed_endpoints,36686
 jfe,wire_length_um,744602
+jfe_1g,bench_ack_latency_cycles,5
+jfe_1g,bench_flush_beat_interval_close_cycles,2.155
+jfe_1g,bench_flush_beat_interval_cycles,2
+jfe_1g,bench_retire_per_cycle_max,4
+jfe_1g,bench_update_interval_close_cycles,2.432
+jfe_1g,bench_update_interval_cycles,2
+jfe_1g,cell_area_um2,6677.33
+jfe_1g,core_area_um2,37987.8
+jfe_1g,die_area_um2,39726.5
+jfe_1g,excepted_endpoints,698
+jfe_1g,exceptions,14
+jfe_1g,hold_slack_ns,0.010884
+jfe_1g,max_delays_ns,12.25
+jfe_1g,period_ns,1
+jfe_1g,power_mw,108.414
+jfe_1g,setup_slack_ns,0.0412
+jfe_1g,synth_cells,31317
+jfe_1g,timed_endpoints,36686
+jfe_1g,wire_length_um,772293
 jfe_eco,bench_ack_latency_cycles,5
 jfe_eco,bench_flush_beat_interval_close_cycles,2.127
 jfe_eco,bench_flush_beat_interval_cycles,2
