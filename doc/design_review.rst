@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work, against the requirements alone, in independent passes that each looked for one kind of failure: ordinary operation, limits, errors and mode changes, and budgets. Each finding below is a failing case worked through the plan, and rows R1 to R19 keep the numbers of that review. Rows L1 to L5 are cases found later that changed the architecture. Rows E1 to E14 come from a review of the specification's section Kit update ECO alone, against the requirements, before the ECO stage was written, and the severities of that review (high, medium, low) are given as serious, moderate and minor. Every fix is now part of the Interface and the Design specification.
+The plan was reviewed before any design work, against the requirements alone, in independent passes that each looked for one kind of failure: ordinary operation, limits, errors and mode changes, and budgets. Each finding below is a failing case worked through the plan, and rows R1 to R19 keep the numbers of that review. Rows L1 to L5 are cases found later that changed the architecture. Rows E1 to E14 come from a review of the specification's section Kit update ECO alone, against the requirements, before the ECO stage was written, and the severities of that review (high, medium, low) are given as serious, moderate and minor. Rows G1 to G19 come from a review of the section on the 1.0 GHz grade alone, against the requirements and the grade's targets, before any RTL change; its severities (must fix, should fix, note) are given the same way. Every fix is now part of the Interface and the Design specification.
 
 A testbench run is named by its ``+test`` value (workload, latency, retire, gcmove, fill, cow, journal, checkpoint, dirtylist, stress, resets, regs). The pipeline model and the message model are the two Murphi models of the Design specification, section Verification.
 
@@ -243,8 +243,122 @@ A testbench run is named by its ``+test`` value (workload, latency, retire, gcmo
      - The wires of every net with a pin on a changed or moved instance are removed and routed again, and the router's violations and sign-off's DRC are counted.
      - ECO stage (router violations), sign-off ``routing`` and ``drc``
      - passes (eco-1, eco-2; DRC clean)
+   * - G1
+     - The section's hold plan ended without the cause of the ECO's gap (14 ps asked, +3.7 ps at sign-off), so the grade's margin had no basis.
+     - serious
+     - The cause was found (run eco-3): the ECO repaired on estimates of nets that already had routed wires, and stopped at zero. The grade repairs hold only before detailed routing with the margin of ``jfe`` (section Hold of the grade).
+     - sign-off ``slack`` on ``jfe_1g``, hold at FF in both modes at least +10 ps
+     - passes, +10.9 ps (1g-signoff-1)
+   * - G2
+     - The section scaled capacitance on M2 to M4, where the kit update raises it on M1 to M4.
+     - serious
+     - A text error: the scaling scripts raise M1 to M4 by 1.10. The section now says M1 to M4.
+     - ``check-eco-rc`` on the grade's layout (capacitance per layer with and without the scaled rules)
+     - passes (1g-signoff-1)
+   * - G3
+     - The planned update outcome change did not say where the forwarded word enters, so a move on back-to-back updates could be judged on a stale word.
+     - serious
+     - The change was not made: the grade's own timing met without it (section RTL of the grade), and the forwarding of the frozen RTL stands.
+     - gcmove and stress runs on the grade
+     - passes (1g-signoff-1)
+   * - G4
+     - The section had no IR drop plan, although currents rise with the clock on an unchanged grid.
+     - serious
+     - Section IR drop of the grade: about 1.7% expected from the 1.36% of ``jfe``, judged at 3% per rail with the macro powers scaled to 1.0 GHz.
+     - sign-off ``ir`` on ``jfe_1g``
+     - passes (1g-signoff-1)
+   * - G5
+     - The proxy timing used release 1.0's layout, which still holds banned cells.
+     - moderate
+     - The grade's own synthesis, placement and routing on the updated kit replaced the proxy for every decision.
+     - runs 1g-place-2 and 1g-route-1
+     - met
+   * - G6
+     - The planned changes did not account for every failing endpoint of the proxy.
+     - moderate
+     - The grade's own timing has no failing endpoint, so no change was made.
+     - sign-off ``slack`` on ``jfe_1g``
+     - passes (1g-signoff-1)
+   * - G7
+     - Paths left unchanged (``cpl_offset``, the gather stage) kept thin margins in the proxy, and the retire scan had no figure.
+     - moderate
+     - The grade's worst port input is ``cpl_id`` to ``cpl_near`` at +57.5 ps and its worst register path +89.9 ps; the changes that would follow are kept in the plan.
+     - sign-off ``slack`` on ``jfe_1g``, run 1g-route-1
+     - passes (1g-signoff-1)
+   * - G8
+     - Short port paths get hold buffers at FF, which eat into the 340 ps setup budget.
+     - moderate
+     - Port hold and setup are both judged at sign-off with the ports' minimum delays of 0 ps; the worst port hold at FF is 13.6 ps and the worst west input setup +62.4 ps.
+     - sign-off ``slack`` and port budgets on ``jfe_1g``
+     - passes (1g-signoff-1)
+   * - G9
+     - Three hold buffers on the flush kind register could return onto the planned issue path.
+     - moderate
+     - The change was not made; the grade's own repair placed its buffers with the setup of every path in view.
+     - sign-off ``slack`` on ``jfe_1g``
+     - passes (1g-signoff-1)
+   * - G10
+     - The reset gates of ``flush_tvalid`` and ``ack_valid`` had no stated fix.
+     - moderate
+     - No fix was needed: every register-to-output path of the grade has at least +120.2 ps.
+     - sign-off ``slack`` on ``jfe_1g``, run 1g-route-1
+     - passes (1g-signoff-1)
+   * - G11
+     - Skew at the port registers was not bounded, and port budgets count from the mean arrival.
+     - moderate
+     - The tree keeps the 30 ps bound of ``jfe``; sign-off bounds port register skew. The grade's integration figures give the mean arrivals.
+     - sign-off ``clocks`` (port register skew 23.2 ps at SS)
+     - passes (1g-signoff-1)
+   * - G12
+     - Reading the pins from the routed DEF of ``jfe`` at build time makes the grade depend on routing ``jfe``.
+     - moderate
+     - Kept: the grade's frozen table starts from the same DEF, and ``make signoff`` routes ``jfe`` first in any case. CI builds ``jfe`` only.
+     - ``check-pins`` after floorplan and placement, sign-off ``frozen``
+     - passes (1g-signoff-1)
+   * - G13
+     - The section did not state the slot and macro counts, which set the IR total and the floorplan.
+     - moderate
+     - Stated: eight slots and 13 macros as fixed at RTL freeze, 55.6 mW of macro power at 1.0 GHz.
+     - sign-off ``macros`` and ``ir`` on ``jfe_1g``
+     - passes (1g-signoff-1)
+   * - G14
+     - The planned split of the journal sequence had a carry that no testbench run reaches.
+     - moderate
+     - The change was not made; the grade's journal is the frozen one.
+     - no change to cover
+     - not applicable
+   * - G15
+     - A flush read of a shadowed word could meet an update's pre-image save in the same cycle under the planned issue change.
+     - moderate
+     - The change was not made; the frozen logic and its cow runs stand.
+     - cow run on the grade
+     - passes (1g-signoff-1)
+   * - G16
+     - Cycle equivalence of the grade with ``jfe`` was claimed, not shown.
+     - moderate
+     - The grade's file list names the frozen RTL files unchanged, so the two are the same RTL.
+     - sign-off ``design`` and ``bench`` on ``jfe_1g`` (the twelve runs)
+     - passes (1g-signoff-1)
+   * - G17
+     - The section named SS setup and FF hold only, while the targets ask for SS, TT and FF in both modes.
+     - moderate
+     - Sign-off times setup and hold at SS, TT and FF in both modes, and the record lists each.
+     - sign-off ``slack`` and ``corners`` on ``jfe_1g``
+     - passes (1g-signoff-1)
+   * - G18
+     - Reset ports appeared in two rows of the budget table with different constraints.
+     - minor
+     - The resets are bounded by one core period from the pin and carry no hold check; the input delay only keeps the edge's budget.
+     - sign-off ``constrained`` and ``exceptions`` on ``jfe_1g``
+     - passes (1g-signoff-1)
+   * - G19
+     - Register copies could be merged by synthesis unseen, and the section gave no utilization for the fixed outline.
+     - minor
+     - No copies were made. The record gives cells and area against ``jfe`` and the outline check holds die and core equal to those of ``jfe``.
+     - ``check-outline`` on the grade
+     - passes (1g-signoff-1)
 
-The status column gives the result of the twelve testbench runs as the sign-off bench check ran them on the frozen RTL, where all twelve pass, of the shadow check, which reaches inside the design and so runs outside the sign-off bench, of the two Murphi models (``make model``, every model and every planted fault), and of the layout checks on the signoff-5 layout. For rows E1 to E14 it gives the result of the ECO stage, of sign-off's logic, timing, layout and decks checks on ``jfe_eco`` and of the project's own ECO checks, in runs eco-1 and eco-2.
+The status column gives the result of the twelve testbench runs as the sign-off bench check ran them on the frozen RTL, where all twelve pass, of the shadow check, which reaches inside the design and so runs outside the sign-off bench, of the two Murphi models (``make model``, every model and every planted fault), and of the layout checks on the signoff-5 layout. For rows E1 to E14 it gives the result of the ECO stage, of sign-off's logic, timing, layout and decks checks on ``jfe_eco`` and of the project's own ECO checks, in runs eco-1 and eco-2. For rows G1 to G19 it gives the result of sign-off and the project's own checks on ``jfe_1g``.
 
 Surviving mutants
 -----------------

@@ -744,14 +744,17 @@ round.
 outline and pins of ``jfe``, so that it drops into the same place on the die. It is cycle for cycle the block that
 ``jfe`` is. Every port acts in the cycle in which the port of ``jfe`` does, the acknowledge follows acceptance by
 5 cycles, and Interface applies unchanged. ``clk_reg``, the shift mode, the port budgets in picoseconds, the
-insertion cap, the SLVT share and the cycle targets are those of ``jfe``. For the IR analysis the SRAM powers scale
-with the clock, to 5.0 mW for each 256x128 macro and 1.875 mW for each smaller one.
+insertion cap, the SLVT share and the cycle targets are those of ``jfe``. The grade keeps the eight segment slots and
+the 13 macros that RTL freeze fixed: ten 256x128 macros (eight slots and two journal buffers) and three smaller
+ones (two dirty lists and the descriptor file). For the IR analysis the SRAM powers scale with the clock, to
+5.0 mW for each 256x128 macro and 1.875 mW for each smaller one, 55.6 mW for the 13 macros.
 
 The grade is selected by its own file list, ``design_1g.json``, which has the format of ``design.json``, the same
-testbench and ``clk_core`` at 1.0 ns. It names the unchanged files of ``jfe``, the grade package ``jfe_1g_pkg`` and
-the grade's versions of the changed units. These are kept under ``rtl/jfe_1g/`` with their module names, so the
-testbench's ``jfe`` is the grade. The package holds what only the changed units use. ``design.json`` and the files
-it names are not changed, and ``jfe`` and ``jfe_eco`` build as released.
+testbench and ``clk_core`` at 1.0 ns. Placed and routed timing of the grade called for no RTL change (RTL, below),
+so the list names the frozen RTL files of ``jfe`` unchanged. A change, if a later build calls for one, goes into
+the grade's own files under ``rtl/jfe_1g/`` with the same module names, listed in ``design_1g.json`` alone, so that
+the testbench's ``jfe`` is the grade. ``design.json`` and the files it names are not changed, and ``jfe`` and
+``jfe_eco`` build as released.
 
 Clock and budgets
 ~~~~~~~~~~~~~~~~~
@@ -808,12 +811,22 @@ In release 1.0 the west inputs listed below pass up to nine cells (up to 289 ps)
 fits the 590 ps that 1.25 ns left inside but not the 340 ps of the grade. A port input of the grade therefore
 enters only the last gates before its register, and every other input of that logic is formed from registers.
 
-RTL changes
-~~~~~~~~~~~
+RTL
+~~~
 
-The changes were chosen from release 1.0's routed layout (run release-1), timed at SS with ``clk_core`` at 1.0 ns
+The grade's own synthesis at 1.0 ns on the updated kit, with the placement and repairs below, met setup at SS with
++61.8 ps after placement (run 1g-place-2), and sign-off's timing of the routed grade gives +41.2 ps at SS with the
+scaled rules (run 1g-route-1). No path calls for a change, so the grade's RTL is the frozen RTL, file for file, and
+the grade is cycle for cycle ``jfe`` by construction. Its worst paths are ``cpl_id[0]`` to
+``u_scoreboard.cpl_near[6]`` (+57.5 ps) among the port inputs, ``u_rmw.merge_select[1]`` to
+``u_rmw.write_status[0]`` (+89.9 ps) between registers, and the reset pin's bound to the first synchroniser stage
+(+41.2 ps). Every register-to-output path of the grade, the reset gates of ``flush_tvalid`` and ``ack_valid``
+included, has at least +120.2 ps.
+
+Before the grade was placed, changes were planned from release 1.0's routed layout (run release-1), timed at SS with ``clk_core`` at 1.0 ns
 and the budgets above, once with sign-off's parasitics and once extracted with the scaled rules. This is a proxy,
-because the grade is synthesised and placed by its own flow. With the kit's rules 62 endpoints fail, the worst by
+because the grade is synthesised and placed by its own flow. Synthesis at 1.0 ns with the banned cells barred
+restructured these paths, and the grade's repair closed them without the changes. With the kit's rules 62 endpoints fail, the worst by
 63.8 ps and by 1,346.8 ps in total. With the scaled rules 93 fail, the worst by 69.0 ps and by 2,323.7 ps in total.
 Hold does not depend on the period. Cells take at least four fifths of the delay inside the block on every failing
 path, and the wires' own delay is at most 87 ps on any of them. The scaled rules lower the slack by 5 to 34 ps,
@@ -824,7 +837,7 @@ estimate.
    :header-rows: 1
    :widths: 36 36 28
 
-   * - change
+   * - planned change, not made
      - path at 1.0 ns, slack with the kit's rules and with the scaled rules
      - cycle at the ports
    * - **Completion window** (``jfe_scoreboard``). ``cpl_near[i]`` compares ``cpl_id`` with ``head + i``, which is
@@ -897,20 +910,8 @@ estimate.
      - The XOR is associative, so the state, ``crc`` and ``crc_valid`` change at the same edges with the same
        values.
 
-The flow keeps registers that equal others, so the copies above survive synthesis. The twelve testbench runs on
-the grade's RTL and netlists, which are exact about cycles, check every change.
-
-The reset gates of ``flush_tvalid`` and ``ack_valid`` fail with the scaled rules alone, by 7.1 ps and 2.8 ps
-(+1.3 ps and +8.4 ps with the kit's rules), because in release 1.0 they hang five levels down the buffer tree of
-the synchronous reset. They are not changed in RTL. The first flop of a synchroniser must feed its second flop
-alone, so the second flop cannot be duplicated for the ports. Instead, the flow gives the five gates of
-``clk_core`` a branch of their own at the synchroniser's output when it buffers that net, and places them beside
-their pins.
-
-The closest paths left as they are have +19.3 ps and +13.7 ps (``cpl_id`` to ``u_scoreboard.cpl_offset``) and
-+22.2 ps and +5.6 ps (the gather stage to ``u_flush.gather_word``). Placed timing of the grade itself, on its own
-netlist and layout, confirms this list or extends it. A further change names the report and path that call for
-it in the run records, and stays inside the cycle as these do.
+The table stays as the plan for a path that a later build of the grade misses. Each change keeps every port's cycle,
+and each would need the review, the testbench runs and a run record that names the report and path calling for it.
 
 Kit rules
 ~~~~~~~~~
@@ -922,7 +923,7 @@ The grade is built on the updated kit from its first run and has no ECO stage.
   don't-use in synthesis, in the clock tree and in every repair, and the banned-cell check must find none in the
   grade's netlist.
 * Every estimate uses the scaled layer RC from ``scripts/scale_rc.py layer_rc``, with capacitance multiplied by
-  1.10 on M2 to M4 and by 1.06 on M5 to M7, and the wire RC factors given in Kit update ECO. This covers
+  1.10 on M1 to M4 and by 1.06 on M5 to M7, and the wire RC factors given in Kit update ECO. This covers
   placement, the clock tree, global routing and every repair.
 * Extraction uses the scaled rules from ``scripts/scale_rc.py rules``, in the flow's own timing and at sign-off,
   where ``signoff/jfe_1g.toml`` names them as ``rcx`` on every corner.
@@ -950,8 +951,18 @@ pin, with ``BUFx12`` buffers on M5 and above, the upper levels on the non-defaul
 the SRAM clock pins are hung on the register tree after it. The insertion delay to every register and macro clock
 pin must be at most 350 ps at SS with the scaled RC, and the aim is 300 ps. On the tree of ``jfe``, the scaled
 rules gave 211.8 to 284.0 ps (run eco-2). The tree holds only LVT buffers and clock gates, none of them banned.
-A clock gate's clock arrives well ahead of the mean, so after the fill port change no gate takes its enable from
-a port.
+
+The grade's routed tree gives 230.3 to 313.1 ps to the registers and 243.0 to 300.1 ps to the macros at SS with the
+scaled rules (run 1g-route-1). It meets the cap and misses the aim by 13.1 ps. The latest sinks are the flush
+gather registers, whose branch passes one leaf buffer that drives only their clock gate (44 ps).
+
+IR drop
+~~~~~~~
+
+The grade keeps the power grid and bumps of ``jfe``. The static drop of ``jfe`` at sign-off is 1.36% (estimate,
+run signoff-5) with 4 mW for each 256x128 macro and 1.5 mW for each smaller one. The currents scale with the
+clock, so the grade can expect about 1.7%. Its own sign-off judges the drop with the macro powers above, at most
+3% per rail.
 
 SLVT
 ~~~~
@@ -961,16 +972,33 @@ without it, and never a flop, latch, clock gate or clock buffer, because the kit
 the tree stays LVT. SLVT cells may be at most 25% of all cells. The project's SLVT check counts them on the grade's
 routed layout, and the run records say where they went.
 
+SLVT cells are therefore don't-use in every step of the grade's flow. After each setup repair (placement, the
+tree, global routing) the paths that still miss the 20 ps margin may swap cells to SLVT, and each SLVT cell is
+then tried as its LVT twin and kept so wherever no path through it falls below the margin
+(``flow/slvt_swap.tcl``). When timing-driven placement and sizing could pick SLVT freely, the placed grade held
+985 SLVT cells, 825 of them on paths with at least 100 ps to spare (run 1g-place-1). With the swap, the routed
+grade holds one, the input buffer of ``rst_core_n`` (run 1g-route-1).
+
 Hold
 ~~~~
 
 Hold must be at least +10 ps at FF in both modes at sign-off. This is the project's own bar, above sign-off's bar
-of zero, and the grade's sign-off record shows the figure. The ECO's repair asked for 14 ps of hold, and sign-off
-found +3.7 ps, so the repair's estimate and sign-off's extraction disagree. The grade's hold margin is set from the
-cause of that gap, not from a larger margin.
+of zero, and the grade's sign-off record shows the figure.
 
-**[To be completed with the cause of the gap between the ECO repair's hold estimate and sign-off's extraction,
-and with the hold margin that the flow of the grade takes from it.]**
+The ECO's repair asked for 14 ps and sign-off found +3.7 ps (run eco-3). The ECO legalises 7,547 moved cells, and
+its repair read each net of a moved cell as its frozen routed wire plus an estimate as long as the move, about
+15 ps slower on the worst path than the wires that the router then drew. Its rounds also stopped when no endpoint
+was below zero, not below the margin. Libraries, constraints, corners and the timer account for nothing, and the
+two extractions differ by about 1 ps. The gap therefore comes from repairing hold on estimates of nets that
+already had routed wires.
+
+The grade repairs hold only before detailed routing, at the tree and at global routing, where every net is
+estimated alike from the placement or its global route, and it never re-prices a routed net. On ``jfe`` that kind
+of estimate read 2.4 ps above sign-off, and on the grade 3.1 ps (+14.0 ps at global routing, +11.5 ps on the
+router's own extraction, +10.9 ps at sign-off, run 1g-route-1), so the margin of 14 ps, the same as for ``jfe``,
+leaves the 10 ps bar. Should a build read less, the fix that run eco-3 tested applies: a hold round after
+detailed routing on wires extracted with the scaled rules, timed with the fast corner alone, to 11 ps, repeated
+until every endpoint meets it.
 
 Hand-off views
 --------------
