@@ -263,7 +263,8 @@ Sign-off compares the grade's ports, pin shapes, pin order, die and core with th
 
 The port budgets keep their values in ps, so the chip's paths to the grade's ports have exactly the time that they have to those of ``jfe``. The time left inside the block on a port path is 250 ps shorter than in ``jfe``, 340 ps on a west port and 465 ps on an east one after the 35 ps of setup uncertainty. The grade is built to keep at least 10 ps of hold slack at FF in both modes, above sign-off's bar of 0.
 
-The figures below depend on the grade's routed layout and are not yet measured. They are filled in from the grade's signed-off run. Until then the chip cannot balance its clock tree for the grade, and the figures of ``jfe`` do not stand in for them.
+The grade's own figures come from its sign-off run 1g-signoff-1 and its own checks. The chip balances its clock tree
+to the grade with these, not with those of ``jfe``.
 
 .. list-table::
    :header-rows: 1
@@ -271,14 +272,14 @@ The figures below depend on the grade's routed layout and are not yet measured. 
    * - figure
      - ``jfe_1g``
    * - ``clk_core`` mean arrival at SS, TT and FF
-     - not yet measured
+     - 260.8 ps, 192.1 ps, 153.2 ps
    * - ``clk_reg`` mean arrival at SS, TT and FF
-     - not yet measured
+     - 91.0 ps, 66.6 ps, 52.7 ps
    * - ``clk_core`` insertion delay range at SS, scaled rules
-     - not yet measured
+     - 230.3 to 313.1 ps to registers, 243.0 to 300.1 ps to macros
    * - hold slack at FF, ``func`` and ``shift``
-     - not yet measured
+     - +10.9 ps in both
    * - scan chain lengths
-     - not yet measured
+     - 513 to 515 flops
    * - static IR drop, ``VDD`` and ``VSS``
-     - not yet measured
+     - 1.63% and 1.69% (estimate)

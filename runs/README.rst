@@ -16,6 +16,8 @@ a macro path sets is an estimate.
 
 The rows named 1g are of the 1.0 GHz grade ``jfe_1g``, with ``clk_core`` at 1.0 ns and the scaled wire values.
 Their placement and tree rows give the flow's figures at SS as above, and the 1g-route-1 row gives sign-off's
-timing figures as the signoff rows do, with the area of cells and macros alone.
+timing figures as the signoff rows do, with the area of cells and macros alone. 1g-signoff-1 is the grade's whole
+sign-off, whose figures are sign-off's own.
 
-``signoff.csv`` is written by the sign-off command with ``--record`` (signoff-4 wrote it).
+``signoff.csv`` is written by the sign-off command with ``--record`` (signoff-5 wrote the rows of ``jfe``, eco-2
+those of ``jfe_eco`` and 1g-signoff-1 those of ``jfe_1g``).

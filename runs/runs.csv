@@ -27,3 +27,4 @@ eco-3,288c4f6,8,ECO hold at FF timed again as the repair and as sign-off; scratc
 1g-place-2,frozen RTL as jfe_1g; a5dd212 with changes (SLVT only by the swap),8,detailed placement and setup repair,61.8,0.0,8.5,0.098,not run,21194.5
 1g-cts-1,as 1g-place-2,8,clock tree and repair,21.7,0.0,31.2,not routed,not run,21715.2
 1g-route-1,as 1g-place-2,8,GDS with sign-off timing (draft configuration),41.2,0.0,10.9,2 edges by 2 tracks,0,21658.5
+1g-signoff-1,d7f7b08 (frozen RTL),8,GDS and whole sign-off of jfe_1g (--record) with own checks,41.2,0.0,10.9,2 edges by 2 tracks,0,21658.5
