@@ -204,6 +204,46 @@ endif
 	$(call EXPECT_FAILURE,$(SHADOW_FAULT_DIR)/simulation.log,"shadow check: pre-image save written into slot")
 	grep -m 1 -F 'shadow check:' $(SHADOW_FAULT_DIR)/simulation.log
 
+# The shadowfill run is kept as a patch for the next renewal of the locked bench, so it runs on a patched copy. It
+# must pass on the RTL, as must every run of the bench, and fail at the fill into slot 6 on a copy of the RTL whose
+# slot 6 ignores the release of slot 5. The bench gives its verdict in its last line and exits 0 after a failure.
+BENCH_PATCH_DIR = $(OWN_DIR)/bench_patch
+BENCH_PATCH_TB = $(abspath $(addprefix $(BENCH_PATCH_DIR)/,$(wildcard tb/models/*.sv) $(BENCH_FILES)))
+BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("$(BENCH_JSON)"))["bench"]["plusargs"]))')
+BENCH_PATCH_RUN = $(subst {top},jfe_tb,$(subst {files},$(1)/files.f,$(SIMULATE_RTL))) $(2) > $(1)/$(3).log 2>&1
+
+.PHONY: check-bench-patch
+check-bench-patch: | $(OWN_DIR)
+	rm -rf $(BENCH_PATCH_DIR) && mkdir -p $(BENCH_PATCH_DIR)/rtl
+	cp -r tb $(BENCH_PATCH_DIR)/
+	patch -s --fuzz=0 -d $(BENCH_PATCH_DIR) -p1 < tests/cases/tb_shadow_release_fill.patch
+	printf '%s\n' $(abspath $(RTL_FILES)) $(BENCH_PATCH_TB) > $(BENCH_PATCH_DIR)/rtl/files.f
+	status=0; \
+	for run in +test=shadowfill,+seed=1 $(BENCH_RUNS); do \
+	  name=$$(echo $$run | sed -e 's/^+test=//' -e 's/,.*//'); \
+	  plusargs=$$(echo $$run | tr '$(comma)' ' '); \
+	  $(call BENCH_PATCH_RUN,$(BENCH_PATCH_DIR)/rtl,$$plusargs,$$name); \
+	  code=$$?; \
+	  result=$$(tail -n 1 $(BENCH_PATCH_DIR)/rtl/$$name.log); \
+	  echo "$$name: $$result (exit $$code)"; \
+	  test $$code -eq 0 -a "$$result" = "BENCH PASS" || { grep -m 3 '^ERROR' $(BENCH_PATCH_DIR)/rtl/$$name.log; status=1; }; \
+	done; \
+	test $$status -eq 0 || { echo "BENCH PATCH FAIL"; exit 1; }
+ifeq ($(GRADE),1g)
+	$(call PATCHED_RTL,$(BENCH_PATCH_DIR)/mutant,jfe_segment_slot,tests/cases/mutant_shadow_free_release.patch)
+else
+	mkdir -p $(BENCH_PATCH_DIR)/mutant/rtl
+	cp $(RTL_FILES) $(BENCH_PATCH_DIR)/mutant/rtl/
+	patch -s --fuzz=0 -d $(BENCH_PATCH_DIR)/mutant -p1 < tests/cases/mutant_shadow_free_release.patch
+endif
+	printf '%s\n' $(abspath $(addprefix $(BENCH_PATCH_DIR)/mutant/,$(RTL_FILES))) $(BENCH_PATCH_TB) > $(BENCH_PATCH_DIR)/mutant/files.f
+	$(call BENCH_PATCH_RUN,$(BENCH_PATCH_DIR)/mutant,+test=shadowfill +seed=1,shadowfill) || true
+	$(call EXPECT_FAILURE,$(BENCH_PATCH_DIR)/mutant/shadowfill.log,"fill into slot 6$(comma) the shadow of frozen slot 5$(comma) not taken" \
+	  "BENCH FAIL")
+	tail -n 1 $(BENCH_PATCH_DIR)/mutant/shadowfill.log | grep '^BENCH FAIL' || { echo "BENCH PATCH FAIL"; exit 1; }
+	grep -m 1 '^ERROR' $(BENCH_PATCH_DIR)/mutant/shadowfill.log
+	@echo "BENCH PATCH PASS"
+
 # kit-update ECO: banned cells in the ECO netlist (in the grade's, with GRADE=1g), the derived list against the
 # specification's families, and the macros against the frozen start
 .PHONY: check-banned check-banned-list check-banned-faults check-macros-frozen check-macros-frozen-faults check-eco-own
