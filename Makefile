@@ -372,6 +372,24 @@ report-vt:
 	done
 endif
 
+# functional ECO of release 1.2
+# The early-completion correction is kept as patches in eco/, applied to copies of the RTL and the testbench, so
+# rtl/ and tb/ stay as released and jfe and jfe_eco build as before. jfe_eco2 and the grade name the copies.
+ECO2_DIR = $(BUILD)/eco2
+ECO2_SRC = $(ECO2_DIR)/src
+ECO2_PATCHES = eco/jfe_eco2_rtl.patch eco/jfe_eco2_tb.patch
+.PHONY: eco2-sources
+eco2-sources: $(ECO2_SRC)/patched
+$(ECO2_SRC)/patched: $(ECO2_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
+	rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
+	cp -r rtl tb $(ECO2_SRC)/
+	for patch in $(ECO2_PATCHES); do \
+	  patch -s --fuzz=0 --no-backup-if-mismatch -d $(ECO2_SRC) -p1 < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	touch $@
+$(ECO2_SRC)/rtl/%.sv: $(ECO2_SRC)/patched ;
+$(ECO2_SRC)/tb/%.sv: $(ECO2_SRC)/patched ;
+
 # what CI runs at every landing
 test: tools-check signoff-ci place check-floorplan check-floorplan-faults check-place-faults equiv early
 ci: test
