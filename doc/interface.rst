@@ -146,7 +146,7 @@ Journal page payload: word 0 is the header {magic[31:0] = ``32'h4A46_4531``, epo
 
 Segment page payload: the 256 words of the segment. For a frozen page these are the words as they were at the epoch close.
 
-Packet order. When more than one page is ready, the next packet is chosen in this order: eviction page, journal page, frozen segment pages in slot order, checkpoint. A packet is never interrupted by another. Each packet takes one write id at its descriptor beat, and no packet starts while 64 writes are outstanding or while completions are not armed.
+Packet order. When more than one page is ready, the next packet is chosen in this order: eviction page, journal page, frozen segment pages in slot order, checkpoint. A packet is never interrupted by another. Each packet takes one write id at its descriptor beat, and no packet starts while 64 writes are outstanding or while completions are not armed. The write is done when its completion has arrived and its CRC beat has been accepted, in either order (Completion port). The dirty list that a checkpoint reads is kept until the checkpoint is done.
 
 Page sequence counts journal pages within an epoch from 0. The epoch field of a journal page and of a frozen page is the epoch the page belongs to. That of an eviction page is the epoch that was open when the eviction was requested, and that of a checkpoint is the closed epoch it describes.
 
@@ -168,6 +168,10 @@ Completion port (east)
    * - ``cpl_error``
      - in
      - the write failed
+
+The fabric may complete a write in any cycle after the packet's descriptor beat has been accepted, before or after its CRC beat. A write is done when both its completion has arrived and its CRC beat has been accepted. A completion that arrives before the CRC beat is accepted is taken, checked and counted as any other: it sets the entry's error bit, marks its epoch's checkpoint failed if ``cpl_error`` is set, and makes a second completion of the same id a drop. Retire and the checkpoint's done wait for the CRC beat. A packet cut short by a core reset is never retired.
+
+Erratum: ``jfe`` and ``jfe_eco``, and ``jfe_1g`` of release 1.1, need every completion to arrive in or after the cycle in which its packet's CRC beat is accepted. An earlier completion retires the write at once, and a checkpoint completed early releases its dirty list while the list is still being read. ``jfe_eco2`` and ``jfe_1g`` of release 1.2 take completions as this section states.
 
 Write ids are given out in order. Bits [5:0] are the scoreboard entry and bit 6 is the wrap phase, which toggles each time allocation wraps from entry 63 to entry 0. After a core reset the first id is 0. A completion is dropped, counted in ``CPL_DROPS`` and logged in ``CPL_DROP_ID``, and sets ``IRQ_STATUS.CPL_DROP``, when completions are not armed, when its entry is not outstanding, when its wrap phase differs from the entry's, or when the entry is already done. Completions may arrive in any order.
 
@@ -195,12 +199,12 @@ Retire port (west)
      - out
      - at least one of them completed with an error
 
-Retire starts at the oldest outstanding write and takes up to four consecutive done writes in one cycle. When the oldest outstanding write becomes done, the first group is reported no later than six cycles after that completion, and the following groups of up to four in the cycles after it, one group a cycle. Every write sent is retired exactly once, in id order, unless a core reset intervenes.
+Retire starts at the oldest outstanding write and takes up to four consecutive done writes in one cycle. A write becomes done at the later of its completion and the acceptance of its CRC beat. When the oldest outstanding write becomes done, the first group is reported no later than six cycles after that event, and the following groups of up to four in the cycles after it, one group a cycle. Every write sent is retired exactly once, in id order, unless a core reset intervenes. A write whose packet a core reset cut short is never retired.
 
 Epochs and checkpoints
 ----------------------
 
-An epoch is closed by ``COMMAND.CLOSE``, by the open epoch's journal page count reaching ``CLOSE_PAGES`` (when not 0), or by its dirty list reaching 248 entries, which leaves room for the updates in flight. A close waits until the previous epoch's checkpoint has completed. The close then pauses acceptance, drains the pipeline, closes the open journal page if it holds a record, freezes every slot dirty in the closing epoch except one whose eviction is pending or being read out, and opens the next epoch with an empty dirty list. An eviction counts in the epoch that was open when it was requested.
+An epoch is closed by ``COMMAND.CLOSE``, by the open epoch's journal page count reaching ``CLOSE_PAGES`` (when not 0), or by its dirty list reaching 248 entries, which leaves room for the updates in flight. A close waits until the previous epoch's checkpoint is done, that is, completed and sent up to its CRC beat. The close then pauses acceptance, drains the pipeline, closes the open journal page if it holds a record, freezes every slot dirty in the closing epoch except one whose eviction is pending or being read out, and opens the next epoch with an empty dirty list. An eviction counts in the epoch that was open when it was requested.
 
 A segment is listed in the epoch's dirty list at the first applied update to its slot in that epoch since the slot was filled. The same segment can be listed more than once if it was evicted and filled again within the epoch.
 

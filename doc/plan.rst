@@ -1000,6 +1000,155 @@ leaves the 10 ps bar. Should a build read less, the fix that run eco-3 tested ap
 detailed routing on wires extracted with the scaled rules, timed with the fast corner alone, to 11 ps, repeated
 until every endpoint meets it.
 
+Early completion (release 1.2)
+------------------------------
+
+The Interface of release 1.1 did not say when the fabric may complete a write. A packet takes its write id at its
+descriptor beat, and the released RTL takes a completion that arrives before the packet's last beat as any other.
+The write is then retired at once, and for a checkpoint the scoreboard reports the checkpoint done while its
+payload is still being read from the closed epoch's dirty list. A close that waits behind the checkpoint then
+starts, swaps the dirty lists at its freeze, and the remaining beats are read from the other list. A core reset that cuts such a packet leaves a retired write that the
+fabric discards, because the descriptor beat of the cut packet tells the fabric to drop it. A random lockstep run
+found the fault. ``jfe``, ``jfe_eco`` and ``jfe_1g`` as released in 1.1 all have it.
+
+The fabric may complete a write in any cycle after its descriptor beat. An early completion is taken and counted
+as today, never dropped for being early. A write is done when its completion has arrived and its packet's CRC
+beat, the beat with ``flush_tlast``, has been accepted by the fabric. Retire, the checkpoint's release of its
+dirty list, and the close that waits for the checkpoint follow from done, and the six-cycle retire bound counts
+from the later of the two events. A packet cut by a core reset is never retired, since the reset clears the
+scoreboard before the CRC beat can be accepted. A completion that arrives in or after the cycle in which the CRC
+beat is accepted is a late completion, and for late completions every port behaves exactly as in release 1.1,
+cycle for cycle.
+
+Resources of a packet
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: What a packet reads, and the event that releases it
+   :header-rows: 1
+
+   * - resource
+     - read by
+     - released at
+   * - segment slot (eviction page)
+     - eviction page
+     - read-out of the last word (``evict_done``)
+   * - journal buffer
+     - journal page
+     - read-out of the last word (``page_done``)
+   * - frozen slot and its shadow
+     - frozen segment page
+     - read-out of the last word (``readout_done``)
+   * - closed epoch's dirty list
+     - checkpoint
+     - checkpoint done, which lets the waiting close reach its freeze
+   * - scoreboard entry and its descriptor
+     - completion check, retire
+     - retire, after done
+   * - epoch's count of outstanding writes
+     - checkpoint readiness
+     - completion
+
+Slots and buffers are released one cycle after their last read. Their words are then in the output queue, so a
+late fabric changes nothing for them, and the release stays where it is. The dirty list is the one resource that
+a completion releases, through the checkpoint's done. The epoch's count may fall at an early completion, because
+the checkpoint that waits for it is a later packet of the same stream and cannot pass the page's CRC beat.
+
+RTL change
+~~~~~~~~~~
+
+The fault is in the scoreboard, which takes done from the completion alone, so the change is there. Its top-level
+part is one signal, the CRC beat accepted at the port (``flush_tvalid``, ``flush_tready`` and ``flush_tlast``
+high), which the scoreboard registers at the east edge. The beat register, a count of sent entries and one flop
+for each retire window slot qualify retire. Four flops hold an early checkpoint completion until its CRC beat.
+
+* Only the newest two entries can still have a beat queued. The output register and the two-beat queue hold at
+  most the CRC beat of one packet and the descriptor of the next, and no descriptor is pushed while the queue is
+  full. The count of sent entries from the head rises with each accepted CRC beat and falls with each retire.
+* Each of the four window slots has a registered term, set when the slot's entry is sent, computed from the next
+  value of that count. The retire scan then gains one AND gate a slot and no wide term, so its one-cycle path
+  keeps its shape.
+* A checkpoint completion that is accepted before the checkpoint's CRC beat is held, with its error bit, and
+  reported to the epoch unit when the beat is seen. One checkpoint is outstanding at a time, and a flop records
+  whether the packet ahead of it was still unsent at its allocation.
+* The done and error bits, the epoch counts and the epoch error still move at the completion, so an early error
+  completion marks its epoch's checkpoint failed exactly as a late one does, and a second completion of the same
+  id is dropped.
+
+A completion in the cycle of the CRC beat's acceptance, or later, meets a window slot and a checkpoint flag that
+are already set, so ``ret_valid`` and the checkpoint's done come in the cycles of release 1.1. After an early
+completion the first retire group comes three cycles after the acceptance of the CRC beat, and the checkpoint's
+done two cycles after it. Page buffers, slots and the flush engine are not changed.
+
+The change is ``eco/jfe_eco2_rtl.patch``. ``make`` applies it, with the testbench patch
+``eco/jfe_eco2_tb.patch``, to copies of ``rtl/`` and ``tb/`` under ``build/eco2/src``, and ``design_eco2.json``
+names the copies. ``rtl/`` and ``tb/`` stay as released, so ``jfe`` and ``jfe_eco`` keep their sources, their
+testbench and their records.
+
+Functional ECO
+~~~~~~~~~~~~~~
+
+``jfe_eco2`` is the correction applied to the routed database of ``jfe_eco`` by ``make eco2``. The patched RTL is
+synthesized with the updated kit's rules, the banned cells as don't-use and the scaled wire values. The registers
+whose next state differs, and the new ones, are found by name against the netlist of ``jfe_eco``, and their fan-in
+cones are copied into the database. A net of the new cone that an existing net already computes is taken from the
+database and not rebuilt, and the gates that drive nothing once the cones are in are removed. The patched netlist
+is proved equal to the new synthesis before the layout is touched.
+
+New flops are scan flops on an ungated ``clk_core`` leaf of the existing tree and are stitched into a
+``clk_core`` stretch of the nearest chain, so no chain gains a lockup latch. Every existing cell is locked while
+the new cells are placed into free sites, and only the nets whose pins changed are routed again. Timing is then
+repaired at the patch's endpoints alone, with added buffers, on the routed wires extracted with the scaled rules,
+the method of run eco-3. A repair over the whole design would resize and move cells far from the patch.
+
+``signoff/jfe_eco2.toml`` includes the limits of ``jfe`` and names the scaled extraction rules on every corner.
+Its synthesized netlist is that of the patched RTL, so sign-off's equivalence checks prove the ECO netlist equal
+to the patched RTL. Its ``[frozen]`` table starts from the routed DEF of ``jfe_eco`` and keeps the ports, the pins
+and their order, the outline, the placement and the clock tree, with the removed cells and the added flops
+listed as exceptions.
+
+Budgets
+~~~~~~~
+
+.. list-table:: Budgets of the ECO
+   :header-rows: 1
+
+   * - item
+     - budget
+   * - cells added and removed
+     - about 16 flops and a few hundred gates, mostly the copied retire cones (head, window and retire outputs)
+   * - setup at SS
+     - one AND gate, about 10 ps, on the retire scan, inside the setup slack of ``jfe_eco``
+   * - hold at FF
+     - at least +10 ps on every endpoint that the patch adds or changes, and overall not below the +3.7 ps of
+       ``jfe_eco``
+   * - insertion delay
+     - new flops on existing leaves, within the leaves' arrivals of run eco-2 (at most 350 ps at SS)
+   * - scan
+     - 16 chains, none longer than the longest of ``jfe_eco`` by more than the patch's flops
+   * - ports, pins, outline, macros, clock tree
+     - unchanged
+
+Every other target of ``jfe`` holds under the scaled capacitance, with no banned cell.
+
+Speed grade
+~~~~~~~~~~~
+
+``design_1g.json`` names the patched RTL and the patched testbench, so the correction is simulated on the grade's
+RTL and netlists, and the grade is rebuilt by its own flow with the outline and pins of ``jfe``. Every target of
+release 1.1 holds at 1.0 GHz, hold of at least +10 ps at FF included. Should the rebuilt grade read less, the
+hold round after detailed routing on wires extracted with the scaled rules (Hold, above) is added, rather than a
+larger margin.
+
+Tests
+~~~~~
+
+The testbench patch teaches the reference model the early completion and adds a case in which the fabric
+completes each packet kind at its descriptor beat and at a middle beat. It includes a checkpoint of a dirty list
+filled to 248 entries, with other segments dirty in the next epoch and a close queued behind the checkpoint, an
+early error completion, and a core reset inside an early-completed packet. The case fails on the released RTL and
+passes on the patched RTL. It also carries the ``shadowfill`` case, and both stay inside the twelve runs. The
+message model has the early completion on both rules (Models).
+
 Hand-off views
 --------------
 
