@@ -1008,17 +1008,25 @@ descriptor beat, and the released RTL takes a completion that arrives before the
 The write is then retired at once, and for a checkpoint the scoreboard reports the checkpoint done while its
 payload is still being read from the closed epoch's dirty list. A close that waits behind the checkpoint then
 starts, swaps the dirty lists at its freeze, and the remaining beats are read from the other list. A core reset that cuts such a packet leaves a retired write that the
-fabric discards, because the descriptor beat of the cut packet tells the fabric to drop it. A random lockstep run
+fabric discards, because it drops a packet whose CRC beat never came, which it sees when the next descriptor beat
+(``flush_tuser``) arrives before ``flush_tlast``. A random lockstep run
 found the fault. ``jfe``, ``jfe_eco`` and ``jfe_1g`` as released in 1.1 all have it.
 
-The fabric may complete a write in any cycle after its descriptor beat. An early completion is taken and counted
-as today, never dropped for being early. A write is done when its completion has arrived and its packet's CRC
+The fabric may complete a write in any cycle after the cycle in which its descriptor beat is accepted. An early
+completion is taken and counted as today, never dropped for being early. A write is done when its completion has arrived and its packet's CRC
 beat, the beat with ``flush_tlast``, has been accepted by the fabric. Retire, the checkpoint's release of its
 dirty list, and the close that waits for the checkpoint follow from done, and the six-cycle retire bound counts
 from the later of the two events. A packet cut by a core reset is never retired, since the reset clears the
 scoreboard before the CRC beat can be accepted. A completion that arrives in or after the cycle in which the CRC
 beat is accepted is a late completion, and for late completions every port behaves exactly as in release 1.1,
 cycle for cycle.
+
+A core reset disarms completions until ``COMMAND.ARM``, which software issues once the fabric holds no write from
+before the reset (Interface, Completion port). A completion for a packet that the reset cut is therefore dropped,
+whenever it comes. A write that is done but not yet reported when a core reset comes is never reported, as in
+release 1.1, so the controller treats every write not retired before a reset as not known to be written. A
+checkpoint that completes with an error is done like any other: its dirty list is released, the waiting close
+goes ahead, and the failure is carried to every later checkpoint (Interface, Epochs and checkpoints).
 
 Resources of a packet
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1061,23 +1069,51 @@ part is one signal, the CRC beat accepted at the port (``flush_tvalid``, ``flush
 high), which the scoreboard registers at the east edge. The beat register, a count of sent entries and one flop
 for each retire window slot qualify retire. Four flops hold an early checkpoint completion until its CRC beat.
 
-* Only the newest two entries can still have a beat queued. The output register and the two-beat queue hold at
-  most the CRC beat of one packet and the descriptor of the next, and no descriptor is pushed while the queue is
-  full. The count of sent entries from the head rises with each accepted CRC beat and falls with each retire.
-* Each of the four window slots has a registered term, set when the slot's entry is sent, computed from the next
-  value of that count. The retire scan then gains one AND gate a slot and no wide term, so its one-cycle path
-  keeps its shape.
+* Only the newest two entries can still have a beat queued. The output register and the two-beat queue hold
+  three beats, an entry is allocated as its descriptor enters the queue, and every packet has at least two beats
+  (an empty checkpoint has exactly the descriptor and the CRC beat). When a descriptor is pushed, the beats ahead
+  of it can therefore hold the CRC beat of one earlier packet at most. The count of sent entries from the head
+  rises with each accepted CRC beat, one cycle after the port, and falls with each retire.
+* Each of the four window slots has a registered term, set when the slot's entry is sent. The terms for each
+  retire count from 0 to 4 are compared ahead of the scan from the count, and the scan's result only selects
+  among them, as it selects the next window. The retire scan gains one AND gate a slot and no wide term, so its
+  one-cycle path keeps its shape.
 * A checkpoint completion that is accepted before the checkpoint's CRC beat is held, with its error bit, and
   reported to the epoch unit when the beat is seen. One checkpoint is outstanding at a time, and a flop records
-  whether the packet ahead of it was still unsent at its allocation.
+  whether the packet ahead of it was still unsent at its allocation. Both the flop and the held completion are
+  judged from the registered CRC beat in the same cycle, so a checkpoint allocated in the cycle of the earlier
+  packet's CRC beat, or in the cycle after, counts that beat as the earlier packet's.
 * The done and error bits, the epoch counts and the epoch error still move at the completion, so an early error
   completion marks its epoch's checkpoint failed exactly as a late one does, and a second completion of the same
   id is dropped.
 
-A completion in the cycle of the CRC beat's acceptance, or later, meets a window slot and a checkpoint flag that
-are already set, so ``ret_valid`` and the checkpoint's done come in the cycles of release 1.1. After an early
-completion the first retire group comes three cycles after the acceptance of the CRC beat, and the checkpoint's
-done two cycles after it. Page buffers, slots and the flush engine are not changed.
+In release 1.1 a completion that arrives at the port in cycle C is registered in C+1, marks the window in C+2,
+and gives ``ret_valid`` in C+3 when it completes the head. The checkpoint's done reaches the epoch unit in C+3. The
+CRC beat accepted in cycle T is registered in T+1 and sets the window term in T+2.
+
+.. list-table:: Cycles of ``ret_valid`` (head write) and of the checkpoint's done, CRC beat accepted in cycle T
+   :header-rows: 1
+
+   * - completion at the port
+     - ``ret_valid``
+     - checkpoint done
+     - against release 1.1
+   * - T or later (C >= T)
+     - C+3
+     - C+3
+     - the same
+   * - T-1
+     - T+3
+     - T+2
+     - ``ret_valid`` one cycle later
+   * - T-2 or earlier
+     - T+3
+     - T+2
+     - later, from the CRC beat
+
+Every case is within six cycles of the later event. Page buffers, slots and the flush engine are not changed. The
+epoch unit reads the checkpoint's done from a register of the scoreboard, so no register outside the scoreboard
+changes its next-state function.
 
 The change is ``eco/jfe_eco2_rtl.patch``. ``make`` applies it, with the testbench patch
 ``eco/jfe_eco2_tb.patch``, to copies of ``rtl/`` and ``tb/`` under ``build/eco2/src``, and ``design_eco2.json``
@@ -1094,11 +1130,21 @@ cones are copied into the database. A net of the new cone that an existing net a
 database and not rebuilt, and the gates that drive nothing once the cones are in are removed. The patched netlist
 is proved equal to the new synthesis before the layout is touched.
 
-New flops are scan flops on an ungated ``clk_core`` leaf of the existing tree and are stitched into a
-``clk_core`` stretch of the nearest chain, so no chain gains a lockup latch. Every existing cell is locked while
-the new cells are placed into free sites, and only the nets whose pins changed are routed again. Timing is then
-repaired at the patch's endpoints alone, with added buffers, on the routed wires extracted with the scaled rules,
-the method of run eco-3. A repair over the whole design would resize and move cells far from the patch.
+New flops are scan flops with a synchronous reset, on an ungated ``clk_core`` leaf of the existing tree, and
+are stitched into a ``clk_core`` stretch of the nearest chain, so no chain gains a lockup latch. Their scan
+enable joins the existing ``scan_en`` net. The register of the accepted CRC beat samples ``flush_tready``, so it
+is a port register and its leaf is chosen near the mean arrival of the east port registers. Fill cells are
+removed where new cells go and put back after routing. Every existing cell is locked while the new cells are
+placed into free sites, and only the nets whose pins changed are routed again. New cells are LVT and no existing
+cell is resized.
+
+The patch's endpoints are the D pins of the changed and added registers and the ports that they drive. A new
+sink on a clock leaf, and the stitching of a new flop between two chain neighbours, also reroute existing nets,
+so the registers on those leaf nets and the functional loads of the neighbour's output count as changed
+endpoints as well. Timing is repaired at these endpoints alone, with added buffers, on the routed wires
+extracted with the scaled rules, the method of run eco-3. A repair over the whole design would resize and move
+cells far from the patch. The changed registers are found by name and compared by simulation of both netlists,
+and the patched netlist is proved equal to the new synthesis with the scan enable held at 0.
 
 ``signoff/jfe_eco2.toml`` includes the limits of ``jfe`` and names the scaled extraction rules on every corner.
 Its synthesized netlist is that of the patched RTL, so sign-off's equivalence checks prove the ECO netlist equal
@@ -1117,7 +1163,8 @@ Budgets
    * - cells added and removed
      - about 16 flops and a few hundred gates, mostly the copied retire cones (head, window and retire outputs)
    * - setup at SS
-     - one AND gate, about 10 ps, on the retire scan, inside the setup slack of ``jfe_eco``
+     - one AND gate, about 10 ps, on the retire scan, and the copied cones on new wires, inside the +186.2 ps of
+       setup slack of ``jfe_eco`` (run eco-2)
    * - hold at FF
      - at least +10 ps on every endpoint that the patch adds or changes, and overall not below the +3.7 ps of
        ``jfe_eco``
@@ -1134,20 +1181,23 @@ Speed grade
 ~~~~~~~~~~~
 
 ``design_1g.json`` names the patched RTL and the patched testbench, so the correction is simulated on the grade's
-RTL and netlists, and the grade is rebuilt by its own flow with the outline and pins of ``jfe``. Every target of
-release 1.1 holds at 1.0 GHz, hold of at least +10 ps at FF included. Should the rebuilt grade read less, the
-hold round after detailed routing on wires extracted with the scaled rules (Hold, above) is added, rather than a
-larger margin.
+RTL and netlists, and the grade is rebuilt by its own flow with the outline and pins of ``jfe``, on the updated
+kit's rules as before. Every target of release 1.1 holds at 1.0 GHz, hold of at least +10 ps at FF included.
+Should the rebuilt grade read less, the hold round after detailed routing on wires extracted with the scaled rules
+(1.0 GHz speed grade, Hold) is added, rather than a larger margin.
 
 Tests
 ~~~~~
 
 The testbench patch teaches the reference model the early completion and adds a case in which the fabric
-completes each packet kind at its descriptor beat and at a middle beat. It includes a checkpoint of a dirty list
-filled to 248 entries, with other segments dirty in the next epoch and a close queued behind the checkpoint, an
-early error completion, and a core reset inside an early-completed packet. The case fails on the released RTL and
-passes on the patched RTL. It also carries the ``shadowfill`` case, and both stay inside the twelve runs. The
-message model has the early completion on both rules (Models).
+completes each packet kind in the first cycle after its descriptor beat and at a middle beat. It includes a
+checkpoint of a dirty list filled to 248 entries, with other segments dirty in the next epoch and a close queued
+behind the checkpoint, an early error completion, a completion in the cycle of the CRC beat's acceptance and in
+the cycle before, a CRC beat held back by ``flush_tready``, and a core reset inside an early-completed packet
+with its stale completion in the first cycle after the reset. The case fails on the released RTL, which sign-off
+shows as a fault of the configuration of ``jfe_eco2``, and passes on the patched RTL. It also carries the
+``shadowfill`` case. Both stay inside the twelve runs, and all runs stay under 40 s together. The message model
+has the early completion on both rules (Models).
 
 Hand-off views
 --------------
