@@ -1,12 +1,19 @@
 Models
 ======
 
-The ordering rules of the block and the copy-on-write of the update pipeline are model-checked in Murphi. ``model/jfe_messages.m`` models the messages between the epoch logic, the flush, the scoreboard and the flash fabric. ``model/jfe_pipeline.m`` models the update pipeline cycle by cycle, with the slots, the fill, the epoch close and the flush reads that share the slots' macros. Both follow Design specification and Interface. ``make model`` runs them with rumur, whose C output is compiled with ``-O2 -mcx16`` and run with four threads. It runs outside CI. A run that reports an error, does not finish within five minutes, or leaves a ``cover`` statement unreached fails. Fields that carry no information in a state (an empty pipeline stage, the link of an unlinked slot, the image of a slot that is not frozen) are undefined, so that such states are counted once.
+The ordering rules of the block and the copy-on-write of the update pipeline are model-checked in Murphi. ``model/jfe_messages.m`` models the messages between the epoch logic, the flush, the scoreboard and the flash fabric. ``model/jfe_pipeline.m`` models the update pipeline cycle by cycle, with the slots, the fill, the epoch close and the flush reads that share the slots' macros. Both follow Design specification and Interface. ``make model`` runs them with rumur, whose C output is compiled with ``-O2 -mcx16`` and run with four threads. It runs outside CI. A run that reports an error, does not finish within five minutes, or leaves a ``cover`` statement unreached fails. ``make model`` also runs the message model with the completion rule of release 1.1, and there the target fails unless the verifier stops on the expected error with its trace. Fields that carry no information in a state (an empty pipeline stage, the link of an unlinked slot, the image of a slot that is not frozen) are undefined, so that such states are counted once.
 
 Message model
 -------------
 
 The model has two slots, a scoreboard of three entries and a flash fabric that completes writes in any order, each with or without an error. Write ids are an entry and a wrap phase bit, as in Interface, so ids run from 0 to 5. Epochs are kept by age, the open epoch and the last closed one, which is all the specification lets coexist. An update is one atomic step that makes its slot dirty, appends the slot to the dirty list at its first update in the epoch, and adds a record to the open journal page. A fill goes through its wait, its eviction and its load as steps of their own, so that closes and pages can come between them.
+
+The flush port carries one packet at a time. A packet takes its write id at its descriptor beat, and the fabric may complete the write in any step after that. A checkpoint of a list with at least one entry then reads the closed epoch's dirty list until its payload has been read out. Every packet ends when its last beat, the CRC beat, is accepted, and a core reset may cut it before that. A completion is taken when it arrives: the epoch's count of outstanding writes and its error move at once. The constant ``DONE_RULE`` selects when the write is done:
+
+* 1: once both its completion has arrived and its last beat has been accepted, the rule of release 1.2 (Interface, Completion port),
+* 0: at its completion alone, as released in 1.1.
+
+Retire and the end of the checkpoint's outstanding state follow from done, and so does the close that waits for that checkpoint. The failed mark of an early checkpoint completion with an error is held until the last beat, as the error of a late one would be.
 
 .. list-table::
    :header-rows: 1
@@ -33,6 +40,12 @@ The model has two slots, a scoreboard of three entries and a flash fabric that c
    * - core resets
      - 1, at any point
      - any
+   * - packets between descriptor and last beat
+     - 1
+     - 2 (a CRC beat and the next descriptor in the output queue)
+   * - packet beats
+     - descriptor, read-out of a checkpoint's list, last beat
+     - descriptor, 128 payload beats (a checkpoint ceil(N/2)), CRC beat
 
 The model checks:
 
@@ -40,7 +53,27 @@ The model checks:
 * order: retire in id order, a checkpoint only after every page of its epoch has been sent and completed and after the previous checkpoint has completed, and no journal page, eviction or write of an older epoch left at a close,
 * data: the failed mark of each checkpoint against a reference that records every error, carried on until a core reset, and the dirty list never past its places,
 * after a core reset, no completion of an old write matches a new one, with ``COMMAND.ARM`` issued only once the fabric holds no old write,
-* progress: from every state, a state can be reached in which every write has retired, every page has been sent and no checkpoint is pending or outstanding. Rumur also fails on a state with no rule enabled.
+* the early completion: a checkpoint never reads its payload from a dirty list that a later close has handed to the open epoch, and a core reset never cuts the packet of a write that has already been retired,
+* progress: from every state, a state can be reached in which every write has retired, every page has been sent, no packet is on the port and no checkpoint is pending or outstanding. Rumur also fails on a state with no rule enabled.
+
+``make model`` runs the message model in three configurations. The two runs of the released rule use one thread, so that the breadth-first search returns the shortest trace, and the same one on every run. Without a core reset the dirty list is the only fault left, and with one the cut comes first because its trace is shorter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - run
+     - configuration
+     - expected result
+   * - ``jfe_messages``
+     - ``DONE_RULE`` 1, one core reset
+     - no error, no deadlock
+   * - ``jfe_messages_released``
+     - ``DONE_RULE`` 0, no core reset
+     - checkpoint payload read from a reused dirty list
+   * - ``jfe_messages_released_cut``
+     - ``DONE_RULE`` 0, one core reset
+     - retired write cut by a core reset
 
 Pipeline model
 --------------
@@ -85,7 +118,7 @@ The full run would take too long, so ``make model`` runs the pipeline in three c
 Results
 -------
 
-From ``make model`` on this machine, 22 December 2026, rumur 2025.02.02 with four threads, while other jobs were running on the machine.
+From ``make model`` on this machine, 23 December 2026, rumur 2025.02.02 with four threads (one for the released rule), while other jobs were running on the machine. The whole target took 6 min 23 s with compilation.
 
 .. list-table::
    :header-rows: 1
@@ -94,24 +127,39 @@ From ``make model`` on this machine, 22 December 2026, rumur 2025.02.02 with fou
      - states
      - rules fired
      - time
+     - result
    * - ``jfe_messages``
-     - 2,589,168
-     - 16,836,482
-     - 49 s
+     - 5,954,256
+     - 40,344,290
+     - 115 s
+     - no error
+   * - ``jfe_messages_released``
+     - 42,236
+     - 161,400
+     - 0.6 s
+     - dirty list error after 15 steps
+   * - ``jfe_messages_released_cut``
+     - 721
+     - 1,965
+     - 0.01 s
+     - cut error after 7 steps
    * - ``jfe_pipeline``
      - 6,439,383
      - 28,457,951
-     - 102 s
+     - 103 s
+     - no error
    * - ``jfe_pipeline_first``
      - 6,345,131
      - 30,267,183
-     - 104 s
+     - 105 s
+     - no error
    * - ``jfe_pipeline_progress``
      - 314,793
      - 1,314,464
-     - 30 s
+     - 33 s
+     - no error
 
-Each run reported no error and reached every ``cover`` statement.
+Each run with no error reached every ``cover`` statement. Before the early completion the message model had 2,589,168 states and took 49 s.
 
 ``make -C model mutants`` checks that each model fails on a bad input. Each mutant below changes one rule of the design in a copy of the model, and each was caught in that run.
 
@@ -152,6 +200,12 @@ Each run reported no error and reached every ``cover`` statement.
    * - messages 10
      - a frozen page is sent only while no fill is in progress
      - deadlock
+   * - messages 11
+     - a journal, eviction or frozen page is done at its completion, before its last beat
+     - retired write cut by a core reset
+   * - messages 12
+     - a checkpoint is done at its completion, before its last beat
+     - retired write cut by a core reset
    * - pipeline 1
      - no forwarding
      - acknowledge status differs from the reference
@@ -209,7 +263,40 @@ The first pipeline run that checked the plan's shadow rule failed. With ``SHADOW
 
 The first run with the freeze and the release on one edge failed the model's own check that a slot freezes with its bitmap clear. It was a fault of the check, which read the bitmap from before the edge. It now reads it after the release, and the order is written down above.
 
-The message model found no fault in the specification as it now stands.
+The message model found no fault in the specification of release 1.1 as long as every completion followed its packet's last beat, which Interface did not require. With completions allowed from the descriptor beat on, the rule of release 1.1 fails in two ways, and the rule of release 1.2 passes.
+
+The first trace, from ``jfe_messages_released``, is the case that the testbench takes over for the checkpoint. Epoch 1 is the open epoch at the start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - step
+     - event
+   * - 1
+     - An update to slot 1 is applied, so slot 1 is dirty and entered in epoch 1's dirty list.
+   * - 2, 3
+     - ``COMMAND.CLOSE`` closes epoch 1. The open journal page closes and slot 1 is frozen.
+   * - 4
+     - A second ``COMMAND.CLOSE`` is queued. It waits for epoch 1's checkpoint.
+   * - 5
+     - ``COMMAND.ARM``.
+   * - 6 to 8
+     - The journal page of epoch 1 is sent as write 0, completed and its last beat accepted.
+   * - 9 to 11
+     - The frozen page of slot 1 is sent as write 1, completed and its last beat accepted.
+   * - 12
+     - The checkpoint of epoch 1 starts as write 2. Its payload is read from epoch 1's dirty list.
+   * - 13
+     - The fabric completes write 2 during the payload. Done at the completion, the checkpoint is no longer outstanding.
+   * - 14
+     - The queued close starts and gives the dirty list of epoch 1 to epoch 3.
+   * - 15
+     - The checkpoint reads the rest of its payload from that list. The model stops here.
+
+In the design the harm needs a list long enough that its reads are still running when the close has flipped the lists, and updates of the new epoch that write into it. The testbench therefore fills the list to 248 entries, keeps other segments dirty in the next epoch and queues the close behind the checkpoint before the early completion.
+
+The second trace, from ``jfe_messages_released_cut``, is shorter. An update is applied and its journal page closes, ``COMMAND.ARM`` is issued, and the page is sent as write 0. The fabric completes write 0 at once, and write 0 is retired. A core reset then cuts the packet before its last beat, and the fabric discards it, so a retired page never reaches flash. Messages mutants 11 and 12 show that both halves of the rule are needed, for pages and for the checkpoint.
 
 Reading ``rtl/jfe_ingest.sv`` beside the pipeline model showed that the RTL takes no shadow for a rejected update, where Interface then took the shadow whatever the outcome. A frozen slot is never busy with a fill, so a miss cannot meet a frozen slot, and rejected is the only outcome in question. Interface now states that a rejected update takes no shadow, as the RTL does. The pipeline model has no rejected outcome, so it is unchanged.
 
@@ -243,6 +330,12 @@ Each counterexample above and each decision that a mutant demonstrated is a case
    * - late completion
      - A core reset with writes outstanding, late completions of those ids before ``COMMAND.ARM``. Every one is dropped and counted, and no checkpoint goes out before its own writes complete.
      - ``resets``
+   * - early checkpoint completion
+     - A checkpoint of a dirty list of 248 entries with other segments dirty in the next epoch and ``COMMAND.CLOSE`` queued behind it, completed by the fabric at its descriptor beat and at a middle beat. The close waits for the checkpoint's CRC beat, and every payload entry is a segment of the closed epoch.
+     - early-completion case of the functional ECO's bench patch
+   * - early completion and reset
+     - A page completed at its descriptor beat, then ``rst_core_n`` inside the packet. The write is never retired.
+     - early-completion case of the functional ECO's bench patch
 
 In the ``cow`` run the fill header follows the acceptance of a carrier update to a clean slot by one cycle, so the lookup of the frozen slot comes an exact number of cycles after the header. At two cycles the lookup meets the busy marking, and either outcome is correct: the update waits, or it takes the slot as its shadow and the fill then waits for the frozen page. At four cycles the update must wait.
 
@@ -253,4 +346,4 @@ The release and the freeze cannot fall on one edge at the ports. A close waits f
 Limits of the models
 --------------------
 
-The message model leaves out timing, data and the copy-on-write. The pipeline model leaves out the journal and its record places, the rejected outcome, segment ids beyond the one that each fill replaces, the range, duplicate and length checks of the fill, the close triggered by ``CLOSE_PAGES``, and resets. Its close stands in for the checkpoint wait by starting only once no slot is frozen, and it lets the dirty list reach its limit only when the close can start at once. A full list while a close waits is covered by the message model, and at two slots a missing pause at the limit cannot be seen in the pipeline model, because at most one entry can follow the limit there. Both models run at two slots, so orders that need three slots or three frozen pages, such as the frozen queue's slot order behind a moved head, are not checked.
+The message model leaves out timing, data and the copy-on-write. It has no cycles, so the six-cycle retire bound and the exact cycle of the checkpoint's done are not checked. The packet is reduced to its descriptor, the read-out of a checkpoint's list and its last beat. Payload beats, ``flush_tready`` stalls and the CRC are not modelled, and a journal page, an eviction page or an empty checkpoint waits for its last beat from the descriptor on, because nothing that those payloads read can change under them here. Page buffers and slots are released at the descriptor, not at the read-out. Only one packet is on the port at a time, so a checkpoint allocated while the previous packet's CRC beat is still queued, which the RTL's scoreboard tracks, is left to the testbench. A list counts as reused at the close that hands it to the open epoch, before any entry is written into it. The pipeline model leaves out the journal and its record places, the rejected outcome, segment ids beyond the one that each fill replaces, the range, duplicate and length checks of the fill, the close triggered by ``CLOSE_PAGES``, and resets. Its close stands in for the checkpoint wait by starting only once no slot is frozen, and it lets the dirty list reach its limit only when the close can start at once. A full list while a close waits is covered by the message model, and at two slots a missing pause at the limit cannot be seen in the pipeline model, because at most one entry can follow the limit there. Both models run at two slots, so orders that need three slots or three frozen pages, such as the frozen queue's slot order behind a moved head, are not checked.

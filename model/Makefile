@@ -9,17 +9,38 @@ BUILD ?= $(CURDIR)/../build/model
 # window, on the first edge without a shadow reserve, and with one value a word
 # for progress.
 RUNS := jfe_messages jfe_pipeline jfe_pipeline_first jfe_pipeline_progress
-MESSAGES_MUTANTS := 1 2 3 4 5 6 7 8 9 10
+
+# The message model with done at the completion alone, as released, must fail: without
+# a core reset on the dirty list under its checkpoint, with one on the retired write that
+# the reset cuts. One thread keeps each counterexample the shortest and the same.
+FAILS := jfe_messages_released jfe_messages_released_cut
+jfe_messages_released_EXPECT := checkpoint payload read from a reused dirty list
+jfe_messages_released_cut_EXPECT := retired write cut by a core reset
+MESSAGES_MUTANTS := 1 2 3 4 5 6 7 8 9 10 11 12
 PIPELINE_MUTANTS := 1 2 3 4 5 6 7 8 9 10 11 12
 
 .PHONY: all mutants clean
 .SECONDARY:
 
-all: $(RUNS:%=$(BUILD)/%.pass)
+all: $(RUNS:%=$(BUILD)/%.pass) $(FAILS:%=$(BUILD)/%.fail)
 
 $(BUILD)/%.m: %.m
 	mkdir -p $(BUILD)
 	cp $< $@
+
+$(BUILD)/jfe_messages_released.m: jfe_messages.m
+	mkdir -p $(BUILD)
+	sed -e 's/^  DONE_RULE : 1;/  DONE_RULE : 0;/' -e 's/^  RESETS : 1;/  RESETS : 0;/' $< > $@
+	grep -q '^  DONE_RULE : 0;' $@
+	grep -q '^  RESETS : 0;' $@
+
+$(BUILD)/jfe_messages_released_cut.m: jfe_messages.m
+	mkdir -p $(BUILD)
+	sed -e 's/^  DONE_RULE : 1;/  DONE_RULE : 0;/' $< > $@
+	grep -q '^  DONE_RULE : 0;' $@
+	grep -q '^  RESETS : 1;' $@
+
+$(FAILS:%=$(BUILD)/%.c): THREADS = 1
 
 $(BUILD)/jfe_pipeline_first.m: jfe_pipeline.m
 	mkdir -p $(BUILD)
@@ -48,6 +69,17 @@ $(BUILD)/%.pass: $(BUILD)/%.bin
 	  timeout $(TIME_LIMIT) $< > $(BUILD)/$*.log 2>&1 || { tail -40 $(BUILD)/$*.log; exit 1; }
 	grep -q 'No error found' $(BUILD)/$*.log
 	echo "$*: $$(grep -A2 'State Space Explored' $(BUILD)/$*.log | tail -1 | sed 's/^[[:space:]]*//'), $$(cat $(BUILD)/$*.time)" | tee $@
+
+# the verifier must stop on its expected error, with a trace, within the time limit
+$(BUILD)/%.fail: $(BUILD)/%.bin
+	rm -f $@
+	status=0; /usr/bin/time -f '%e s' -o $(BUILD)/$*.time \
+	  timeout $(TIME_LIMIT) $< > $(BUILD)/$*.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ] || [ -z '$($*_EXPECT)' ] || ! grep -qF '$($*_EXPECT)' $(BUILD)/$*.log \
+	   || ! grep -q 'End of the error trace' $(BUILD)/$*.log; then \
+	  tail -40 $(BUILD)/$*.log; echo "$*: expected error '$($*_EXPECT)' not found (exit $$status)"; exit 1; \
+	fi
+	echo "$*: failed as expected, $($*_EXPECT), $$(grep -c '^Rule' $(BUILD)/$*.log) steps, $$(grep -A2 'State Space Explored' $(BUILD)/$*.log | tail -1 | sed 's/^[[:space:]]*//'), $$(tail -1 $(BUILD)/$*.time)" | tee $@
 
 # every mutant must be caught within the time limit
 mutants:

@@ -8,6 +8,10 @@ const
   RESETS : 1;
   MUTANT : 0;
 
+  -- 0: a write is done at its completion, as released
+  -- 1: done at its completion and its last beat
+  DONE_RULE : 1;
+
 -- epochs are kept by age: 0 is the open epoch, 1 the last closed one
 type
   slot_t : scalarset(SLOTS);
@@ -22,7 +26,8 @@ type
 
   kind_t : enum { JOURNAL, EVICTION, FROZEN, CHECKPOINT };
   fill_t : enum { FILL_IDLE, FILL_DRAIN, FILL_WAIT, FILL_EVICT, FILL_LOAD };
-  entry_state_t : enum { FREE, SENT, DONE };
+  entry_state_t : enum { FREE, SENT, HELD, DONE };
+  stage_t : enum { PAYLOAD, LAST };
 
   slot_r : record
     dirty : boolean;
@@ -47,9 +52,18 @@ type
     age : age_t;
   end;
 
+  packet_r : record
+    valid : boolean;
+    id : id_t;
+    checkpoint : boolean;
+    stage : stage_t;
+    failure : boolean;
+  end;
+
 var
   -- epoch state
   list_count : list_t;
+  closed_listed : boolean;
   close_wanted : boolean;
   checkpoint_waiting : boolean;
   checkpoint_sent : boolean;
@@ -72,6 +86,9 @@ var
   tail : id_t;
   entry : array [entry_t] of entry_r;
 
+  -- flush port, from the descriptor beat to the accepted last beat
+  packet : packet_r;
+
   -- writes held by the fabric, by id, sent since the last core reset or before it
   fabric : array [id_t] of write_r;
   late : array [id_t] of boolean;
@@ -82,6 +99,8 @@ var
   incomplete : array [age_t] of count_t;
   bad : array [age_t] of boolean;
   chain_failed : boolean;
+  packet_retired : boolean;
+  list_reused : boolean;
 
 function outstanding() : count_t;
 begin
@@ -148,6 +167,22 @@ begin
   undefine w.age;
 end;
 
+procedure clear_packet();
+begin
+  packet.valid := false;
+  undefine packet.id;
+  undefine packet.checkpoint;
+  undefine packet.stage;
+  undefine packet.failure;
+  undefine packet_retired;
+  undefine list_reused;
+end;
+
+function beat_pending(e : entry_t) : boolean;
+begin
+  return packet.valid & packet.id % ENTRIES = e;
+end;
+
 procedure clear_entry(e : entry_t);
 begin
   entry[e].state := FREE;
@@ -183,6 +218,7 @@ end;
 procedure core_reset();
 begin
   list_count := 0;
+  undefine closed_listed;
   close_wanted := false;
   checkpoint_waiting := false;
   checkpoint_sent := false;
@@ -208,6 +244,7 @@ begin
   for e : entry_t do
     clear_entry(e);
   end;
+  clear_packet();
 
   for a : age_t do
     epoch_error[a] := false;
@@ -311,6 +348,11 @@ begin
     slot[s].dirty := false;
   end;
 
+  -- the new epoch takes the list of the epoch before the closed one
+  if packet.valid & packet.checkpoint & packet.stage = PAYLOAD then
+    list_reused := true;
+  end;
+  closed_listed := list_count > 0;
   list_count := 0;
   close_wanted := false;
   checkpoint_waiting := true;
@@ -353,7 +395,8 @@ begin
   undefine evict_age;
 end;
 
--- flush packets, each sent whole from its descriptor to its last beat
+-- flush packets, one at a time; the write id is taken at the descriptor beat, and a
+-- page buffer or slot is released there too
 procedure send(kind : kind_t; age : age_t);
 var e : entry_t;
 var id : id_t;
@@ -381,6 +424,7 @@ begin
     end;
     checkpoint_waiting := false;
     checkpoint_sent := true;
+    cover "checkpoint of an empty list" !closed_listed;
   else
     entry[e].age := age;
     incomplete[age] := incomplete[age] + 1;
@@ -393,11 +437,29 @@ begin
   if kind != CHECKPOINT then
     fabric[id].age := age;
   end;
+
+  assert !packet.valid "packet started inside another";
+  packet.valid := true;
+  packet.id := id;
+  packet.checkpoint := kind = CHECKPOINT;
+
+  -- only a checkpoint's payload reads state that a later step can change, so other
+  -- packets and an empty checkpoint wait for their last beat from the descriptor on
+  if kind = CHECKPOINT & closed_listed then
+    packet.stage := PAYLOAD;
+  else
+    packet.stage := LAST;
+  end;
+  if kind = CHECKPOINT then
+    undefine closed_listed;
+  end;
+  packet_retired := false;
+  list_reused := false;
 end;
 
 function can_send() : boolean;
 begin
-  return armed & outstanding() < ENTRIES;
+  return armed & outstanding() < ENTRIES & !packet.valid;
 end;
 
 rule "eviction page"
@@ -448,9 +510,20 @@ begin
   send(CHECKPOINT, age);
 end;
 
--- completions in any order
+procedure checkpoint_done(failure : boolean);
+begin
+  assert checkpoint_sent "checkpoint completion without a checkpoint";
+  checkpoint_sent := false;
+  if failure then
+    failed := true;
+    chain_failed := true;
+  end;
+end;
+
+-- completions in any order, from the descriptor beat on
 procedure complete(i : id_t; w : write_r; before_reset : boolean; failure : boolean);
 var e : entry_t;
+var early : boolean;
 begin
   e := i % ENTRIES;
   if armed & entry[e].state = SENT & entry[e].phase = i / ENTRIES then
@@ -458,14 +531,13 @@ begin
     cover "completion of a wrapped id" i >= ENTRIES;
     assert !before_reset "completion from before the reset matched a new write";
     assert entry[e].counted = w.counted "completion matched another write";
-    if !w.counted then
-      assert checkpoint_sent "checkpoint completion without a checkpoint";
-      checkpoint_sent := false;
-      if failure then
-        failed := true;
-        chain_failed := true;
-      end;
-    else
+    early := beat_pending(e) & DONE_RULE = 1
+             & !(MUTANT = 11 & w.counted) & !(MUTANT = 12 & !w.counted);
+    cover "completion in the payload" beat_pending(e) & packet.stage = PAYLOAD;
+    cover "completion before the last beat" beat_pending(e) & packet.stage = LAST;
+
+    -- epoch counts and errors move at the completion, early or not
+    if w.counted then
       assert entry[e].age = w.age "completion matched another write";
       incomplete[w.age] := incomplete[w.age] - 1;
       if failure then
@@ -473,7 +545,18 @@ begin
         bad[w.age] := true;
       end;
     end;
-    entry[e].state := DONE;
+
+    if early then
+      entry[e].state := HELD;
+      if !w.counted then
+        packet.failure := failure;
+      end;
+    else
+      if !w.counted then
+        checkpoint_done(failure);
+      end;
+      entry[e].state := DONE;
+    end;
     undefine entry[e].counted;
     undefine entry[e].age;
   else
@@ -513,6 +596,32 @@ ruleset i : id_t do
   end;
 end;
 
+-- beats
+rule "payload read out"
+  packet.valid & packet.stage = PAYLOAD
+==>
+begin
+  assert !(packet.checkpoint & list_reused) "checkpoint payload read from a reused dirty list";
+  packet.stage := LAST;
+  undefine list_reused;
+end;
+
+rule "last beat"
+  packet.valid & packet.stage = LAST
+==>
+var e : entry_t;
+begin
+  e := packet.id % ENTRIES;
+  if entry[e].state = HELD then
+    cover "checkpoint held with a close queued" packet.checkpoint & close_wanted;
+    if packet.checkpoint then
+      checkpoint_done(packet.failure);
+    end;
+    entry[e].state := DONE;
+  end;
+  clear_packet();
+end;
+
 -- in-order retire
 rule "retire"
   outstanding() > 0 & entry[head % ENTRIES].state = DONE
@@ -529,6 +638,9 @@ begin
     if k < count then
       e := (head + k) % ENTRIES;
       assert entry[e].phase = ((head + k) % (2*ENTRIES)) / ENTRIES "retired id out of order";
+      if beat_pending(e) then
+        packet_retired := true;
+      end;
       clear_entry(e);
     end;
   end;
@@ -549,6 +661,10 @@ rule "core reset"
   resets_left > 0
 ==>
 begin
+  -- the fabric discards a cut packet
+  assert !(packet.valid & packet_retired) "retired write cut by a core reset";
+  cover "core reset cuts a completed packet"
+    packet.valid & entry[packet.id % ENTRIES].state = HELD;
   for i : id_t do
     if fabric[i].valid then
       assert !late[i] "two late writes with one id";
@@ -574,5 +690,5 @@ invariant "fabric writes are outstanding"
 liveness "every write retires and every checkpoint completes"
   armed & head = tail
   & !queue[0].valid & !any_frozen() & fill = FILL_IDLE
-  & !checkpoint_waiting & !checkpoint_sent
+  & !checkpoint_waiting & !checkpoint_sent & !packet.valid
   & forall i : id_t do !fabric[i].valid & !late[i] end;
