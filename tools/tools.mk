@@ -20,6 +20,20 @@ $(SYNTH_DIR)/jfe.v: tools/synth.tcl $(FUNC_SDC) $(RTL_FILES) $(KIT_BANNED) | $(S
 	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E "FLOW-040|FLOW-046" $(SYNTH_DIR)/synth.log
 
+# synthesis of the functional ECO's patched sources, as the grade's: LVT at 800 MHz with the kit's banned cells barred
+ECO2_SYNTH_DIR = $(BUILD)/eco2/synth
+ECO2_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design_eco2.json"))["files"]))')
+ECO2_SYNTH_RTL = $(addprefix $(ECO2_SYNTH_DIR)/rtl/,$(notdir $(ECO2_RTL_FILES)))
+ECO2_SYNTH_SDC = flow/jfe_func.sdc
+ECO2_BANNED = $(BUILD)/eco/banned_cells.txt
+# The patched copies are named by the stamp of the step that writes them, which is newer than they are.
+$(ECO2_SYNTH_DIR)/jfe.v: tools/synth.tcl $(ECO2_SYNTH_SDC) $(BUILD)/eco2/src/patched $(ECO2_BANNED)
+	rm -rf $(ECO2_SYNTH_DIR) && mkdir -p $(ECO2_SYNTH_DIR)/rtl && cp $(ECO2_RTL_FILES) $(ECO2_SYNTH_DIR)/rtl/
+	JFE_FUNC_SDC=$(ECO2_SYNTH_SDC) KIT_BANNED_CELLS=$(ECO2_BANNED) $(SYNTH_TOOL) --run-record $(ECO2_SYNTH_DIR)/record.json \
+	  tools/synth.tcl $(ECO2_SYNTH_DIR) $(SLOTS) LVT $(ECO2_SYNTH_RTL) > $(ECO2_SYNTH_DIR)/synth.log 2>&1 \
+	  || (tail -20 $(ECO2_SYNTH_DIR)/synth.log; exit 1)
+	grep -E "FLOW-040|FLOW-046" $(ECO2_SYNTH_DIR)/synth.log
+
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* ICG* DFF*_SL SDF*_SL DLL*_SL DHL*_SL
 
 # laypnr's tree builder spends skew on timing unless bounded, and the registers on port paths must stay within
@@ -76,6 +90,24 @@ cp tools/equiv.yaml $(1)/job.yaml
 echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]" >> $(1)/job.yaml
 cd $(1) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
 endef
+
+# equivalence of the functional ECO's patched netlist, $(2), with the patched RTL's synthesis, $(1), in functional
+# mode, from the first cycle
+# The database's scan lockup latch has no partner in the synthesis, and eqcheck pairs registers one to one only
+# when every register has one, so registers are matched by the tool. The scan outputs leave both netlists.
+# The folder is emptied first, so a path that did not resolve stops the run.
+define ECO2_EQUIV_RUN
+case '$(3)' in /*/*/*) ;; *) echo "equivalence folder '$(3)' is not an absolute path below the build"; exit 1;; esac
+rm -rf $(3) && mkdir -p $(3)/in
+$(PYTHON) tools/strip_ports.py $(1) $(3)/in/golden.v scan_out
+$(PYTHON) tools/strip_ports.py $(2) $(3)/in/net.v scan_out
+cp tools/eco2_equiv.yaml $(3)/job.yaml
+echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS),'$(lib)'))]" >> $(3)/job.yaml
+cd $(3) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; grep -v "search is at work" run.log | tail -3; exit $$status
+endef
+
+# a run in folder $(1) that ended on a difference or without an answer, not on its setup
+ECO2_EQUIV_REFUTED = grep -E "Verdict: .*\(exit [12]\)" $(1)/run.log
 
 # the placement checks on tests/cases' broken copy of the global placement
 PNR_PLACE_FAULTS = REPORT_DB=$(abspath $(ORFS_RESULTS))/3_3_place_gp.odb JFE_SDC=$(CURDIR)/tests/cases/place_unmatched.sdc \
@@ -175,3 +207,18 @@ ECO_RUN = ECO_START=$(abspath $(ECO_DIR))/frozen.odb ECO_DIR=$(abspath $(ECO_DIR
   ECO_REMAP=$(abspath $(ECO_DIR))/remap.tcl ECO_DONT_USE="$(FLOW_DONT_USE)" ECO_REPAIR_ARGS="$(ECO_REPAIR_ARGS)" \
   $(PNR_TOOL) -exit -threads $(THREADS) flow/eco.tcl
 ECO_GDS = $(ORFS) FLOW_VARIANT=eco do-gds
+
+# functional ECO: one session of the stage, $(1) the phase (patch, report or repair), $(2) the corner (slow or
+# fast) whose libraries alone are loaded, $(3) the database that it reads, $(4) the label of a report
+ECO2_RUN = ECO2_PHASE=$(1) ECO2_CORNER=$(2) ECO2_LIBS="$(if $(filter slow,$(2)),$(SLOW_LIBS),$(FAST_LIBS))" \
+  ECO2_DB=$(abspath $(3)) ECO2_LABEL=$(4) ECO2_PATCH=$(abspath $(ECO2_PATCH)) \
+  ECO2_DIR=$(abspath $(ECO2_DIR)) ECO2_RESULTS=$(abspath $(ECO2_RESULTS)) \
+  JFE_SDC=$(CURDIR)/flow/jfe_flow.sdc JFE_FUNC_SDC=$(CURDIR)/flow/jfe_func.sdc \
+  ECO2_LAYER_RC=$(abspath $(ECO_DIR))/layer_rc.tcl ECO2_RULES=$(abspath $(ECO_DIR))/rcx_eco.rules \
+  ECO2_FASTROUTE=$(CURDIR)/flow/fastroute.tcl \
+  MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
+  MIN_CLK_ROUTING_LAYER=$(call flow_setting,MIN_CLK_ROUTING_LAYER) \
+  ECO2_SETUP_MARGIN=$(call flow_setting,SETUP_SLACK_MARGIN) ECO2_HOLD_MARGIN=$(ECO2_HOLD_MARGIN) \
+  ECO2_BANNED=$(abspath $(ECO_DIR))/banned_cells.txt ECO2_DONT_USE="$(FLOW_DONT_USE)" \
+  $(PNR_TOOL) -exit -threads $(THREADS) flow/eco2.tcl
+ECO2_GDS = $(ORFS) FLOW_VARIANT=eco2 do-gds
