@@ -28,6 +28,8 @@ CTS_DIR = $(FLOW_DIR)/cts
 ROUTE_DIR = $(FLOW_DIR)/route
 FINAL_DIR = $(FLOW_DIR)/final
 ECO_DIR = $(BUILD)/eco
+ECO2_DIR = $(BUILD)/eco2
+ECO2_SRC = $(ECO2_DIR)/src
 PYTHON ?= python3
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
@@ -168,27 +170,30 @@ final-1g: final $(addprefix $(ECO_DIR)/,banned_cells.txt layer_rc.tcl rcx_eco.ru
 
 # the whole sign-off on the final layout, then the project's own checks; all run even after a failure
 SIGNOFF_JOBS ?= 8
-# The frozen design first, then the ECO on its routed database, then the speed grade, each followed by the
-# project's own checks. SIGNOFF_FLAGS=--record renews the figures of all three in runs/signoff.csv after a
-# change that moves them. A release run compares with that record, so it cannot write it. The grade takes
-# GRADE_SIGNOFF_FLAGS, which are the same unless named, so that a grade with open items can run without the
-# release bars.
+# The frozen design first, then the kit-update ECO on its routed database, the functional ECO on that one's, and
+# the speed grade, each followed by the project's own checks. SIGNOFF_FLAGS=--record renews the figures of all
+# four in runs/signoff.csv after a change that moves them. A release run compares with that record, so it cannot
+# write it. The functional ECO and the grade take ECO2_SIGNOFF_FLAGS and GRADE_SIGNOFF_FLAGS, which are the same
+# unless named, so that a configuration with open items can run without the release bars.
 SIGNOFF_FLAGS ?=
 GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+ECO2_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 # The checks' make is named through a variable, because make -n runs every recipe line that names $(MAKE), and
 # here that line holds the sign-off runs too.
 CHECKS_MAKE = $(MAKE)
-signoff: final eco final-1g
+signoff: final eco eco2 final-1g
 	status=0; \
 	signoff run signoff/jfe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(CHECKS_MAKE) -k check-insertion check-slvt check-outline check-xprop check-scan-shift check-shadow-release || status=1; \
 	signoff run signoff/jfe_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(CHECKS_MAKE) -k check-eco-own check-eco-rc || status=1; \
+	signoff run signoff/jfe_eco2.toml -j $(SIGNOFF_JOBS) $(ECO2_SIGNOFF_FLAGS) || status=1; \
+	$(CHECKS_MAKE) -k check-eco2-own || status=1; \
 	signoff run signoff/jfe_1g.toml -j $(SIGNOFF_JOBS) $(GRADE_SIGNOFF_FLAGS) || status=1; \
 	$(CHECKS_MAKE) GRADE=1g -k $(GRADE_OWN_CHECKS) || status=1; \
 	exit $$status
 
-# release: the three sign-off runs with the release bars, then the hand-off views of the three databases
+# release: the four sign-off runs with the release bars, then the hand-off views of the four databases
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 	$(MAKE) handoff
@@ -203,11 +208,12 @@ route-image: $(FINAL_DIR)/jfe.gds
 	  openroad -exit -no_init scripts/place_image.tcl
 	convert $(FINAL_DIR)/jfe_route_full.png -resize 900x -colors 64 runs/$(CONFIG_NAME)_route.png
 
-# hand-off views of the frozen design, the kit-update ECO and the speed grade, each from its own routed database
+# hand-off views of the frozen design, the kit-update ECO, the functional ECO and the speed grade, each from its own
+# routed database
 HANDOFF_ROOT = $(BUILD)/handoff
 HANDOFF_WORK = $(BUILD)/handoff-work
 HANDOFF_FAULTS = $(HANDOFF_WORK)/faults
-HANDOFF_NAMES = jfe jfe_eco jfe_1g
+HANDOFF_NAMES = jfe jfe_eco jfe_eco2 jfe_1g
 HANDOFF_DB_jfe = $(ORFS_RESULTS)/6_final.odb
 HANDOFF_GDS_jfe = $(FINAL_DIR)/jfe.gds
 HANDOFF_RULES_jfe = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
@@ -216,6 +222,10 @@ HANDOFF_DB_jfe_eco = $(ECO_DIR)/jfe.odb
 HANDOFF_GDS_jfe_eco = $(ECO_DIR)/jfe.gds
 HANDOFF_RULES_jfe_eco = $(ECO_DIR)/rcx_eco.rules
 HANDOFF_FUNC_SDC_jfe_eco = flow/jfe_func.sdc
+HANDOFF_DB_jfe_eco2 = $(ECO2_DIR)/jfe.odb
+HANDOFF_GDS_jfe_eco2 = $(ECO2_DIR)/jfe.gds
+HANDOFF_RULES_jfe_eco2 = $(ECO_DIR)/rcx_eco.rules
+HANDOFF_FUNC_SDC_jfe_eco2 = flow/jfe_func.sdc
 # the grade's views are made in a make run without GRADE, so its database is named by its own folder
 HANDOFF_DB_jfe_1g = $(BUILD)/flow_1g/results/asap7/jfe/base/6_final.odb
 HANDOFF_GDS_jfe_1g = $(BUILD)/flow_1g/final/jfe.gds
@@ -238,8 +248,8 @@ $(HANDOFF_WORK):
 $(HANDOFF_WORK)/%_views.sdc: flow/%.sdc | $(HANDOFF_WORK)
 	grep -v '^ *set_driving_cell' $< > $@
 
-# views of the three databases, their stand-alone SDCs, the ECO's parasitics and the grade's abstract against
-# jfe's, and the same check on a broken copy, which must fail on each fault
+# views of the four databases, their stand-alone SDCs, the ECOs' parasitics, and the abstracts of the grade and the
+# functional ECO against those of jfe and jfe_eco; then the same check on a broken copy, which must fail on each fault
 check-handoff:
 	tclsh scripts/check_handoff.tcl $(HANDOFF_ROOT) $(SYNTH_DIR)/jfe.v
 
@@ -254,7 +264,9 @@ HANDOFF_FAULT_MESSAGES = "jfe/jfe.gds is empty" "jfe/jfe.v has the wrong directi
   "jfe_eco/jfe_func_SS.sdc has no clock clk_reg" "jfe_eco/jfe_shift_SS.sdc has no output delay -min on reg_irq" \
   "jfe_eco/jfe_shift_FF.sdc has no input delay -max on cpl_error" "jfe_1g/jfe_TT.lib: clk_core is not a clock" \
   "jfe_1g/jfe.lef has pin flush_tvalid elsewhere than jfe/jfe.lef" \
-  "jfe_1g/jfe_func_FF.sdc gives clk_core a period of 1250, not 1000" "jfe_1g/jfe_shift_TT.sdc: no file" "HANDOFF FAIL"
+  "jfe_1g/jfe_func_FF.sdc gives clk_core a period of 1250, not 1000" "jfe_1g/jfe_shift_TT.sdc: no file" \
+  "jfe_eco2/jfe.lef has pin ret_valid elsewhere than jfe_eco/jfe.lef" "jfe_eco2/jfe_FF.spef is not above jfe/jfe_FF.spef" \
+  "HANDOFF FAIL"
 check-handoff-faults:
 	rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)
 	tclsh tests/cases/handoff_faults.tcl $(HANDOFF_ROOT) $(HANDOFF_FAULTS)
@@ -375,8 +387,6 @@ endif
 # functional ECO of release 1.2
 # The early-completion correction is kept as patches in eco/, applied to copies of the RTL and the testbench, so
 # rtl/ and tb/ stay as released and jfe and jfe_eco build as before. jfe_eco2 and the grade name the copies.
-ECO2_DIR = $(BUILD)/eco2
-ECO2_SRC = $(ECO2_DIR)/src
 ECO2_PATCHES = eco/jfe_eco2_rtl.patch eco/jfe_eco2_tb.patch
 .PHONY: eco2-sources
 eco2-sources: $(ECO2_SRC)/patched
@@ -387,11 +397,97 @@ $(ECO2_SRC)/patched: $(ECO2_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
 	  patch -s --fuzz=0 --no-backup-if-mismatch -d $(ECO2_SRC) -p1 < $$patch || { echo "$$patch does not apply"; exit 1; }; \
 	done
 	touch $@
+	touch -r $@ $(ECO2_SRC)/rtl/*.sv $(ECO2_SRC)/tb/*.sv
 $(ECO2_SRC)/rtl/%.sv: $(ECO2_SRC)/patched ;
 $(ECO2_SRC)/tb/%.sv: $(ECO2_SRC)/patched ;
 
+# functional ECO: synthesis and cone copy
+# The patched RTL is synthesized with the kit's rules, and the registers whose next state differs from jfe_eco's
+# final netlist, or that are new, get their fan-in cones copied into it. Nets are matched on random patterns and
+# each match is proved by an SMT solver. The netlist that the patch file makes is then proved equal to the new
+# synthesis before the layout takes the patch.
+.PHONY: eco2-synth eco2-patch eco2-patch-equiv check-eco2-patch-faults
+ECO2_PATCH_FILES = $(addprefix $(ECO2_DIR)/,patch.tcl patched.v patch_summary.txt)
+ECO2_CONES = $(PYTHON) scripts/eco_cones.py --libs "$(SYNTH_LIBS)" --banned $(ECO_DIR)/banned_cells.txt
+eco2-synth: $(ECO2_SYNTH_DIR)/jfe.v
+eco2-patch: $(ECO2_DIR)/patch.tcl
+
+$(ECO2_PATCH_FILES) &: $(ECO2_SYNTH_DIR)/jfe.v $(ECO_DIR)/jfe.gds scripts/eco_cones.py scripts/banned_cells.py
+	$(ECO2_CONES) --old $(ECO_DIR)/jfe.v --new $(ECO2_SYNTH_DIR)/jfe.v \
+	  --tcl $(ECO2_DIR)/patch.tcl --verilog $(ECO2_DIR)/patched.v --summary $(ECO2_DIR)/patch_summary.txt
+	grep -E "^(registers|cells|nets)" $(ECO2_DIR)/patch_summary.txt
+
+# the patched netlist proved equal to the new synthesis
+ECO2_EQUIV_NET = $(ECO2_DIR)/patched.v
+ECO2_EQUIV_DIR = $(ECO2_DIR)/equiv
+eco2-patch-equiv: $(ECO2_EQUIV_NET) $(ECO2_SYNTH_DIR)/jfe.v
+	$(call ECO2_EQUIV_RUN,$(ECO2_SYNTH_DIR)/jfe.v,$(ECO2_EQUIV_NET),$(realpath $(dir $(ECO2_EQUIV_DIR)))/$(notdir $(ECO2_EQUIV_DIR)))
+
+# the generator on a new netlist in which a register was renamed and on a cell whose function can't be read, and the
+# proof on a patched netlist with a register on the wrong data, which must all fail
+ECO2_FAULTS = $(ECO2_DIR)/faults
+check-eco2-patch-faults: $(ECO2_PATCH_FILES)
+	rm -rf $(ECO2_FAULTS) && mkdir -p $(ECO2_FAULTS)
+	sed -f tests/cases/eco2_register_renamed.sed $(ECO2_SYNTH_DIR)/jfe.v > $(ECO2_FAULTS)/renamed.v
+	! $(ECO2_CONES) --old $(ECO_DIR)/jfe.v --new $(ECO2_FAULTS)/renamed.v --tcl $(ECO2_FAULTS)/patch.tcl \
+	  --verilog $(ECO2_FAULTS)/patched.v --summary $(ECO2_FAULTS)/summary.txt > $(ECO2_FAULTS)/renamed.log 2>&1
+	grep -F 'registers of the database are missing from the new netlist, first u_scoreboard.ckpt_done$$_SDFF_PP0_' \
+	  $(ECO2_FAULTS)/renamed.log
+	! $(PYTHON) scripts/eco_cones.py --libs "$(SYNTH_LIBS) tests/cases/banned_bad_function_LVT_SS.lib" \
+	  --old $(ECO_DIR)/jfe.v --new $(ECO2_SYNTH_DIR)/jfe.v --tcl $(ECO2_FAULTS)/patch.tcl \
+	  --verilog $(ECO2_FAULTS)/patched.v --summary $(ECO2_FAULTS)/summary.txt > $(ECO2_FAULTS)/function.log 2>&1
+	grep -F "unknown symbol '#'" $(ECO2_FAULTS)/function.log
+	test ! -e $(ECO2_FAULTS)/patch.tcl
+	sed -f tests/cases/eco2_patched_wrong_data.sed $(ECO2_DIR)/patched.v > $(ECO2_FAULTS)/wrong_data.v
+	! cmp -s $(ECO2_DIR)/patched.v $(ECO2_FAULTS)/wrong_data.v
+	! $(MAKE) --no-print-directory eco2-patch-equiv ECO2_EQUIV_NET=$(ECO2_FAULTS)/wrong_data.v \
+	  ECO2_EQUIV_DIR=$(ECO2_FAULTS)/equiv > $(ECO2_FAULTS)/equiv.log 2>&1
+	$(call ECO2_EQUIV_REFUTED,$(ECO2_FAULTS)/equiv)
+
+# functional ECO: layout
+# The patched netlist is proved equal to the synthesis of the patched RTL before the layout takes the patch.
+# The stage starts from a copy of the kit-update ECO's routed database taken when it runs. Each session loads one
+# corner. The patch is placed and routed at FF, where the clock leaves of the new registers are chosen by hold,
+# then repaired for slew and load at SS and for hold at FF, and the start and the final layout are timed at each
+# corner. A hold margin of 11 ps at FF alone gave 10 ps at sign-off in run eco-3 on sign-off's extraction, and
+# the router's own extraction reads up to 1 ps more there, so the margin is 12 ps.
+.PHONY: eco2
+ECO2_HOLD_MARGIN = 12
+ECO2_PATCH ?= $(ECO2_DIR)/patch.tcl
+ECO2_RESULTS = $(FLOW_DIR)/results/asap7/jfe/eco2
+ECO2_LOGS = $(FLOW_DIR)/logs/asap7/jfe/eco2
+ECO2_STEP = $(call ECO2_RUN,$(1),$(2),$(3),$(4)) > $(ECO2_DIR)/$(4)_$(2).log 2>&1 \
+  || { tail -20 $(ECO2_DIR)/$(4)_$(2).log; exit 1; }; grep -e "^eco2" $(ECO2_DIR)/$(4)_$(2).log
+
+eco2: $(ECO2_DIR)/jfe.gds
+$(ECO2_DIR)/jfe.gds: $(ECO_DIR)/jfe.gds $(ECO2_PATCH) $(ECO2_DIR)/patched.v tools/eco2_equiv.yaml $(addprefix $(ECO_DIR)/,banned_cells.txt layer_rc.tcl rcx_eco.rules) \
+  flow/eco2.tcl flow/jfe_flow.sdc flow/jfe_func.sdc flow/fastroute.tcl
+	$(call ECO2_EQUIV_RUN,$(ECO2_SYNTH_DIR)/jfe.v,$(ECO2_DIR)/patched.v,$(abspath $(ECO2_DIR))/equiv)
+	cp $(ECO_DIR)/jfe.odb $(ECO2_DIR)/start.odb
+	cp $(ECO_DIR)/jfe.def $(ECO2_DIR)/start.def
+	rm -rf $(ECO2_RESULTS) $(ECO2_LOGS) && mkdir -p $(ECO2_RESULTS) $(ECO2_LOGS)
+	rm -f $(ECO2_DIR)/timing*.txt $(ECO2_DIR)/route_drc_*.rpt $(ECO2_DIR)/*.log
+	$(call ECO2_STEP,patch,fast,$(ECO2_DIR)/start.odb,patch)
+	$(call ECO2_STEP,repair,slow,$(ECO2_RESULTS)/eco2_patched.odb,repair)
+	$(call ECO2_STEP,repair,fast,$(ECO2_RESULTS)/eco2_repaired.odb,repair)
+	$(call ECO2_STEP,report,slow,$(ECO2_DIR)/start.odb,start)
+	$(call ECO2_STEP,report,fast,$(ECO2_DIR)/start.odb,start)
+	$(call ECO2_STEP,report,slow,$(ECO2_RESULTS)/6_final.odb,final)
+	$(call ECO2_STEP,report,fast,$(ECO2_RESULTS)/6_final.odb,final)
+	$(ECO2_GDS) > $(ECO2_DIR)/gds.log 2>&1 || { tail -20 $(ECO2_DIR)/gds.log; exit 1; }
+	cp $(ECO2_RESULTS)/6_final.odb $(ECO2_DIR)/jfe.odb
+	cp $(ECO2_RESULTS)/6_final.def $(ECO2_DIR)/jfe.def
+	cp $(ECO2_RESULTS)/6_final.v $(ECO2_DIR)/jfe.v
+	cp $(ECO2_RESULTS)/6_final.sdc $(ECO2_DIR)/jfe.sdc
+	cp $(ECO2_RESULTS)/6_final.gds $@
+
+# the functional ECO's sources on every landing: lock, file list and the patched testbench on the patched RTL
+.PHONY: signoff-ci-eco2
+signoff-ci-eco2: eco2-sources
+	signoff run signoff/jfe_eco2.toml --only lock,design,bench -j $(THREADS) --out $(ECO2_DIR)/signoff-ci
+
 # what CI runs at every landing
-test: tools-check signoff-ci place check-floorplan check-floorplan-faults check-place-faults equiv early
+test: tools-check signoff-ci signoff-ci-eco2 place check-floorplan check-floorplan-faults check-place-faults equiv early
 ci: test
 
 clean:

@@ -1,5 +1,5 @@
 lassign $argv root reference
-set configurations {jfe jfe_eco jfe_1g}
+set configurations {jfe jfe_eco jfe_eco2 jfe_1g}
 set corners {SS TT FF}
 set modes {func shift}
 set clocks {clk_core clk_reg}
@@ -10,6 +10,7 @@ set shift_periods {clk_core 10000 clk_reg 10000}
 set periods [dict create \
   jfe [dict create func {clk_core 1250 clk_reg 10000} shift $shift_periods] \
   jfe_eco [dict create func {clk_core 1250 clk_reg 10000} shift $shift_periods] \
+  jfe_eco2 [dict create func {clk_core 1250 clk_reg 10000} shift $shift_periods] \
   jfe_1g [dict create func {clk_core 1000 clk_reg 10000} shift $shift_periods]]
 
 proc contents {path} {
@@ -387,60 +388,68 @@ foreach configuration $configurations {
 }
 
 # The ECO's rules raise wire capacitance by 10% on M1 to M4 and 6% on M5 to M7, so on the nets that both layouts
-# share the ECO's median load must lie between those factors. Nets under 1 fF are left out for their rounding,
-# and the margin of one point allows for the nets that the ECO rerouted.
-foreach corner $corners {
-  if {![dict exists $loads jfe $corner] || ![dict exists $loads jfe_eco $corner]} {
-    lappend failures "jfe_eco/jfe_$corner.spef: no load compared with jfe/jfe_$corner.spef"
-    continue
-  }
-  set frozen [dict get $loads jfe $corner]
-  set ratios {}
-  dict for {net load} [dict get $loads jfe_eco $corner] {
-    if {[dict exists $frozen $net] && [dict get $frozen $net] >= 0.001} {
-      lappend ratios [expr {$load / [dict get $frozen $net]}]
+# share the median load of each database extracted with them must lie between those factors. Nets under 1 fF are
+# left out for their rounding, and the margin of one point allows for the nets that the ECOs rerouted.
+foreach scaled {jfe_eco jfe_eco2} {
+  foreach corner $corners {
+    if {![dict exists $loads jfe $corner] || ![dict exists $loads $scaled $corner]} {
+      lappend failures "$scaled/jfe_$corner.spef: no load compared with jfe/jfe_$corner.spef"
+      continue
     }
-  }
-  if {![llength $ratios]} {
-    lappend failures "jfe_eco/jfe_$corner.spef shares no net with jfe/jfe_$corner.spef"
-    continue
-  }
-  set median [lindex [lsort -real $ratios] [expr {[llength $ratios] / 2}]]
-  puts [format "jfe_eco/jfe_%s.spef: median load %.4f times the frozen one's over %d shared nets" $corner $median [llength $ratios]]
-  if {$median < 1.05} {
-    lappend failures [format "jfe_eco/jfe_%s.spef is not above jfe/jfe_%s.spef by the ECO's factors (median %.4f)" $corner $corner $median]
-  } elseif {$median > 1.11} {
-    lappend failures [format "jfe_eco/jfe_%s.spef is above jfe/jfe_%s.spef by more than the ECO's factors (median %.4f)" $corner $corner $median]
+    set frozen [dict get $loads jfe $corner]
+    set ratios {}
+    dict for {net load} [dict get $loads $scaled $corner] {
+      if {[dict exists $frozen $net] && [dict get $frozen $net] >= 0.001} {
+        lappend ratios [expr {$load / [dict get $frozen $net]}]
+      }
+    }
+    if {![llength $ratios]} {
+      lappend failures "$scaled/jfe_$corner.spef shares no net with jfe/jfe_$corner.spef"
+      continue
+    }
+    set median [lindex [lsort -real $ratios] [expr {[llength $ratios] / 2}]]
+    puts [format "%s/jfe_%s.spef: median load %.4f times the frozen one's over %d shared nets" $scaled $corner $median [llength $ratios]]
+    if {$median < 1.05} {
+      lappend failures [format "%s/jfe_%s.spef is not above jfe/jfe_%s.spef by the ECO's factors (median %.4f)" $scaled $corner $corner $median]
+    } elseif {$median > 1.11} {
+      lappend failures [format "%s/jfe_%s.spef is above jfe/jfe_%s.spef by more than the ECO's factors (median %.4f)" $scaled $corner $corner $median]
+    }
   }
 }
 
-# The grade drops into the place of jfe, so its abstract has jfe's size and every pin, supply pins included, in
-# jfe's shapes.
-if {[dict exists $abstracts jfe] && [dict exists $abstracts jfe_1g]} {
-  lassign [dict get $abstracts jfe] size shapes
-  lassign [dict get $abstracts jfe_1g] grade_size grade_shapes
-  if {$grade_size ne $size} {
-    lappend failures "jfe_1g/jfe.lef has size $grade_size, not jfe/jfe.lef's $size"
+# The grade drops into the place of jfe, and the functional ECO into that of jfe_eco, so each abstract has its
+# reference's size and every pin, supply pins included, in the reference's shapes.
+proc compare_abstract {abstracts expected name reference} {
+  set failures {}
+  if {![dict exists $abstracts $reference] || ![dict exists $abstracts $name]} {
+    return [list "$name/jfe.lef: no abstract compared with $reference/jfe.lef"]
+  }
+  lassign [dict get $abstracts $reference] size shapes
+  lassign [dict get $abstracts $name] own_size own_shapes
+  if {$own_size ne $size} {
+    lappend failures "$name/jfe.lef has size $own_size, not $reference/jfe.lef's $size"
   }
   set moved {}
   dict for {pin boxes} $shapes {
-    if {[dict exists $grade_shapes $pin] && [dict get $grade_shapes $pin] ne $boxes} {
+    if {[dict exists $own_shapes $pin] && [dict get $own_shapes $pin] ne $boxes} {
       lappend moved $pin
     }
   }
   # a missing signal pin is already reported against the synthesized netlist's ports
   set missing [lmap pin [dict keys $shapes] {
-    expr {[dict exists $grade_shapes $pin] || [dict exists $expected $pin] ? [continue] : $pin}
+    expr {[dict exists $own_shapes $pin] || [dict exists $expected $pin] ? [continue] : $pin}
   }]
-  foreach {pins text} [list $moved "has pin %s elsewhere than jfe/jfe.lef" $missing "has no supply pin %s of jfe/jfe.lef"] {
+  foreach {pins text} [list $moved "has pin %s elsewhere than $reference/jfe.lef" $missing "has no supply pin %s of $reference/jfe.lef"] {
     if {[llength $pins]} {
-      lappend failures "jfe_1g/jfe.lef [format $text [join [lrange $pins 0 4] {, }]] ([llength $pins] in all)"
+      lappend failures "$name/jfe.lef [format $text [join [lrange $pins 0 4] {, }]] ([llength $pins] in all)"
     }
   }
-  puts "jfe_1g/jfe.lef: size $grade_size, [dict size $grade_shapes] pins, [llength $moved] placed elsewhere than in jfe/jfe.lef"
-} else {
-  lappend failures "jfe_1g/jfe.lef: no abstract compared with jfe/jfe.lef"
+  puts "$name/jfe.lef: size $own_size, [dict size $own_shapes] pins, [llength $moved] placed elsewhere than in $reference/jfe.lef"
+  return $failures
 }
+
+lappend failures {*}[compare_abstract $abstracts $expected jfe_1g jfe]
+lappend failures {*}[compare_abstract $abstracts $expected jfe_eco2 jfe_eco]
 
 foreach text $failures {
   puts "handoff: $text"

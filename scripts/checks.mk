@@ -270,8 +270,9 @@ check-banned-faults: | $(OWN_DIR)
 	  "HB1xp67_ASAP7_75t_L (smallest_drive)" "BANNED FAIL" "OAI211xp5_ASAP7_75t_L (series_stack) is not banned" \
 	  "BANNED LIST FAIL")
 
+MACROS_START ?= $(ECO_DIR)/frozen.def
 check-macros-frozen:
-	$(PYTHON) scripts/check_macros_frozen.py $(ECO_DIR)/frozen.def $(ECO_DEF) --lef "$(MACRO_LEFS)"
+	$(PYTHON) scripts/check_macros_frozen.py $(MACROS_START) $(ECO_DEF) --lef "$(MACRO_LEFS)"
 
 # an ECO layout with one macro moved and another turned
 check-macros-frozen-faults: | $(OWN_DIR)
@@ -311,6 +312,37 @@ check-eco-rc-faults:
 	  > $(LAYER_CAP_DIR)/layer_cap_faults.log 2>&1
 	$(call EXPECT_FAILURE,$(LAYER_CAP_DIR)/layer_cap_faults.log,"M4: scaled over kit 1.0000" \
 	  "M6: scaled over kit 1.0000" "LAYER CAP FAIL")
+
+# The functional ECO's layout and netlist get the same checks, the macros against its own start, the four-state run
+# on the patched RTL and the layer capacitance on its layout; all run after a failure.
+ECO2_OWN_DIR = $(BUILD)/checks-eco2
+.PHONY: check-eco2-own
+check-eco2-own:
+	status=0; \
+	$(MAKE) --no-print-directory -k check-banned check-banned-list check-macros-frozen BANNED_NETLIST=$(ECO2_DIR)/jfe.v \
+	  MACROS_START=$(ECO2_DIR)/start.def ECO_DEF=$(ECO2_DIR)/jfe.def || status=1; \
+	$(MAKE) --no-print-directory -k check-insertion check-slvt check-outline check-scan-shift check-eco-rc \
+	  OWN_DIR=$(ECO2_OWN_DIR) CHECK_DEF=$(ECO2_DIR)/jfe.def OUTLINE_DEF=$(ECO2_DIR)/jfe.def SCAN_NETLIST=$(ECO2_DIR)/jfe.v \
+	  INSERTION_RULES=$(ECO_DIR)/rcx_eco.rules INSERTION_LAYER_RC=$(ECO_DIR)/layer_rc.tcl \
+	  LAYER_CAP_DEF=$(ECO2_DIR)/jfe.def LAYER_CAP_DIR=$(ECO2_OWN_DIR) || status=1; \
+	$(MAKE) --no-print-directory eco2-sources && \
+	  $(MAKE) --no-print-directory check-xprop OWN_DIR=$(ECO2_OWN_DIR) DESIGN_JSON=design_eco2.json || status=1; \
+	$(MAKE) --no-print-directory check-eco2-except || status=1; \
+	exit $$status
+
+# the [frozen] exceptions of jfe_eco2 against the stage's list of changes, and a list with one more removed cell,
+# which must fail
+FROZEN_EXCEPT = $(PYTHON) scripts/frozen_except.py --check signoff/jfe_eco2.toml
+.PHONY: check-eco2-except check-eco2-except-faults
+check-eco2-except:
+	$(FROZEN_EXCEPT) --changes $(ECO2_DIR)/changes.csv
+
+check-eco2-except-faults:
+	mkdir -p $(ECO2_OWN_DIR)
+	sed -f tests/cases/eco2_changes_extra.sed $(ECO2_DIR)/changes.csv > $(ECO2_OWN_DIR)/changes_extra.csv
+	! $(FROZEN_EXCEPT) --changes $(ECO2_OWN_DIR)/changes_extra.csv > $(ECO2_OWN_DIR)/except_faults.log 2>&1
+	$(call EXPECT_FAILURE,$(ECO2_OWN_DIR)/except_faults.log,"except: _99999_ is changed by the ECO but not listed" \
+	  "EXCEPT FAIL")
 
 # setup and hold of the scan chain's pass through the lockup latch in shift, at SS and FF, on sign-off's
 # extracted parasitics of the named configuration (a report for the run record, not a check)

@@ -1,4 +1,4 @@
-# broken copy of the hand-off views of the three databases, one fault or more in most files
+# broken copy of the hand-off views of the four databases, one fault or more in most files
 lassign $argv good broken
 
 proc copy {from to {edit {}}} {
@@ -17,7 +17,7 @@ proc copy {from to {edit {}}} {
   close $channel
 }
 
-foreach configuration {jfe jfe_eco jfe_1g} {
+foreach configuration {jfe jfe_eco jfe_eco2 jfe_1g} {
   file mkdir $broken/$configuration
   foreach name [glob -tails -directory $good/$configuration *] {
     copy $good/$configuration/$name $broken/$configuration/$name
@@ -65,3 +65,8 @@ copy $good/jfe_1g/jfe.lef $broken/jfe_1g/jfe.lef \
   [list {(\n  PIN flush_tvalid\n(?:    [^\n]*\n)*?        RECT  )[^;\n]*;} {\1250.835 10.000 250.919 10.024 ;}]
 copy $good/jfe_1g/jfe_func_FF.sdc $broken/jfe_1g/jfe_func_FF.sdc [list {(create_clock -name clk_core -period )1000} {\11250}]
 file delete $broken/jfe_1g/jfe_shift_TT.sdc
+
+# functional ECO: a pin moved off the place of jfe_eco, and the frozen design's parasitics in place of its own
+copy $good/jfe_eco2/jfe.lef $broken/jfe_eco2/jfe.lef \
+  [list {(\n  PIN ret_valid\n(?:    [^\n]*\n)*?        RECT  )[^;\n]*;} {\10.000 10.000 0.084 10.024 ;}]
+copy $good/jfe/jfe_FF.spef $broken/jfe_eco2/jfe_FF.spef
