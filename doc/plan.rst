@@ -742,19 +742,22 @@ round.
 
 ``jfe_1g`` is ``jfe`` with ``clk_core`` at 1.0 GHz. It is built from RTL on the updated kit and placed in the
 outline and pins of ``jfe``, so that it drops into the same place on the die. It is cycle for cycle the block that
-``jfe`` is. Every port acts in the cycle in which the port of ``jfe`` does, the acknowledge follows acceptance by
-5 cycles, and Interface applies unchanged. ``clk_reg``, the shift mode, the port budgets in picoseconds, the
+``jfe`` is, and from release 1.2 the block that ``jfe_eco2`` is, with the early-completion correction. Every port
+acts in the cycle in which the port of ``jfe`` does when each completion follows its packet's CRC beat, the
+acknowledge follows acceptance by 5 cycles, and Interface applies unchanged. ``clk_reg``, the shift mode, the port budgets in picoseconds, the
 insertion cap, the SLVT share and the cycle targets are those of ``jfe``. The grade keeps the eight segment slots and
 the 13 macros that RTL freeze fixed: ten 256x128 macros (eight slots and two journal buffers) and three smaller
 ones (two dirty lists and the descriptor file). For the IR analysis the SRAM powers scale with the clock, to
 5.0 mW for each 256x128 macro and 1.875 mW for each smaller one, 55.6 mW for the 13 macros.
 
-The grade is selected by its own file list, ``design_1g.json``, which has the format of ``design.json``, the same
-testbench and ``clk_core`` at 1.0 ns. Placed and routed timing of the grade called for no RTL change (RTL, below),
-so the list names the frozen RTL files of ``jfe`` unchanged. A change, if a later build calls for one, goes into
-the grade's own files under ``rtl/jfe_1g/`` with the same module names, listed in ``design_1g.json`` alone, so that
-the testbench's ``jfe`` is the grade. ``design.json`` and the files it names are not changed, and ``jfe`` and
-``jfe_eco`` build as released.
+The grade is selected by its own file list, ``design_1g.json``, which has the format of ``design.json`` and
+``clk_core`` at 1.0 ns. Placed and routed timing of the grade called for no RTL change of its own (RTL, below).
+From release 1.2 the list names the RTL and testbench with the early-completion correction, the copies that
+``make`` patches under ``build/eco2/src`` (Early completion, Speed grade), so the grade is cycle for cycle
+``jfe_eco2``. A change of the grade's own, if a later build calls for one, goes into the grade's own files under
+``rtl/jfe_1g/`` with the same module names, listed in ``design_1g.json`` alone, so that the testbench's ``jfe`` is
+the grade. ``design.json`` and the files it names are not changed, and ``jfe`` and ``jfe_eco`` build as
+released.
 
 Clock and budgets
 ~~~~~~~~~~~~~~~~~
