@@ -314,7 +314,8 @@ check-eco-rc-faults:
 	  "M6: scaled over kit 1.0000" "LAYER CAP FAIL")
 
 # The functional ECO's layout and netlist get the same checks, the macros against its own start, the four-state run
-# on the patched RTL and the layer capacitance on its layout; all run after a failure.
+# on the patched RTL, the layer capacitance on its layout, its [frozen] exceptions and the hold of the patch's
+# endpoints, which reads sign-off's output and so runs after it; all run after a failure.
 ECO2_OWN_DIR = $(BUILD)/checks-eco2
 .PHONY: check-eco2-own
 check-eco2-own:
@@ -327,8 +328,29 @@ check-eco2-own:
 	  LAYER_CAP_DEF=$(ECO2_DIR)/jfe.def LAYER_CAP_DIR=$(ECO2_OWN_DIR) || status=1; \
 	$(MAKE) --no-print-directory eco2-sources && \
 	  $(MAKE) --no-print-directory check-xprop OWN_DIR=$(ECO2_OWN_DIR) DESIGN_JSON=design_eco2.json || status=1; \
-	$(MAKE) --no-print-directory check-eco2-except || status=1; \
+	$(MAKE) --no-print-directory -k check-eco2-except check-eco2-except-faults check-patch-hold check-patch-hold-faults \
+	  || status=1; \
 	exit $$status
+
+# hold at FF of every endpoint of the functional ECO's patch, on sign-off's netlist, parasitics and constraints of
+# jfe_eco2 at FF, against the 10 ps bar; and the same with the worst hold end of jfe_eco added, which must fail
+PATCH_HOLD_RUN = PATCH_HOLD_LIBS="$(FAST_LIBS)" PATCH_HOLD_NETLIST=$(BUILD)/signoff/jfe_eco2/layout/final.v \
+  PATCH_HOLD_SPEF=$(BUILD)/signoff/jfe_eco2/parasitics/FF.spef \
+  PATCH_HOLD_SDC=$(BUILD)/signoff/jfe_eco2/timing/func/FF/effective.sdc PATCH_HOLD_BAR_PS=10 \
+  sta -no_init -exit -threads $(CHECK_THREADS) scripts/check_patch_hold.tcl
+.PHONY: check-patch-hold check-patch-hold-faults
+check-patch-hold:
+	mkdir -p $(ECO2_OWN_DIR)
+	PATCH_HOLD_ENDPOINTS=$(ECO2_DIR)/endpoints.txt $(PATCH_HOLD_RUN) > $(ECO2_OWN_DIR)/patch_hold.log 2>&1 \
+	  || { grep "^patch hold\|FAIL" $(ECO2_OWN_DIR)/patch_hold.log; tail -3 $(ECO2_OWN_DIR)/patch_hold.log; exit 1; }
+	grep "^patch hold\|PASS" $(ECO2_OWN_DIR)/patch_hold.log
+
+check-patch-hold-faults:
+	mkdir -p $(ECO2_OWN_DIR)
+	! PATCH_HOLD_ENDPOINTS="$(ECO2_DIR)/endpoints.txt tests/cases/patch_hold_worst_end.txt" $(PATCH_HOLD_RUN) \
+	  > $(ECO2_OWN_DIR)/patch_hold_faults.log 2>&1
+	$(call EXPECT_FAILURE,$(ECO2_OWN_DIR)/patch_hold_faults.log,"u_journal.g_buffer[1].u_sram.u_ram/wd_in[114] at" \
+	  "PATCH HOLD FAIL")
 
 # the [frozen] exceptions of jfe_eco2 against the stage's list of changes, and a list with one more removed cell,
 # which must fail
