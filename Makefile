@@ -208,6 +208,11 @@ route-image: $(FINAL_DIR)/jfe.gds
 	  openroad -exit -no_init scripts/place_image.tcl
 	convert $(FINAL_DIR)/jfe_route_full.png -resize 900x -colors 64 runs/$(CONFIG_NAME)_route.png
 
+eco2-route-image: $(ECO2_DIR)/jfe.gds
+	PLACED_DEF=$(ECO2_DIR)/jfe.def IMAGE=$(ECO2_DIR)/jfe_route_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init scripts/place_image.tcl
+	convert $(ECO2_DIR)/jfe_route_full.png -resize 900x -colors 64 runs/jfe_eco2_route.png
+
 # hand-off views of the frozen design, the kit-update ECO, the functional ECO and the speed grade, each from its own
 # routed database
 HANDOFF_ROOT = $(BUILD)/handoff
@@ -265,7 +270,7 @@ HANDOFF_FAULT_MESSAGES = "jfe/jfe.gds is empty" "jfe/jfe.v has the wrong directi
   "jfe_eco/jfe_shift_FF.sdc has no input delay -max on cpl_error" "jfe_1g/jfe_TT.lib: clk_core is not a clock" \
   "jfe_1g/jfe.lef has pin flush_tvalid elsewhere than jfe/jfe.lef" \
   "jfe_1g/jfe_func_FF.sdc gives clk_core a period of 1250, not 1000" "jfe_1g/jfe_shift_TT.sdc: no file" \
-  "jfe_eco2/jfe.lef has pin ret_valid elsewhere than jfe_eco/jfe.lef" "jfe_eco2/jfe_FF.spef is not above jfe/jfe_FF.spef" \
+  "jfe_eco2/jfe.lef has pin ret_valid elsewhere than jfe_eco/jfe.lef" "jfe_eco2/jfe_SS.spef is not above jfe/jfe_SS.spef" \
   "HANDOFF FAIL"
 check-handoff-faults:
 	rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)
@@ -451,7 +456,7 @@ check-eco2-patch-faults: $(ECO2_PATCH_FILES)
 # then repaired for slew and load at SS and for hold at FF, and the start and the final layout are timed at each
 # corner. A hold margin of 11 ps at FF alone gave 10 ps at sign-off in run eco-3 on sign-off's extraction, and
 # the router's own extraction reads up to 1 ps more there, so the margin is 12 ps.
-.PHONY: eco2
+.PHONY: eco2 eco2-route-image
 ECO2_HOLD_MARGIN = 12
 ECO2_PATCH ?= $(ECO2_DIR)/patch.tcl
 ECO2_RESULTS = $(FLOW_DIR)/results/asap7/jfe/eco2

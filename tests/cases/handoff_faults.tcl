@@ -66,7 +66,7 @@ copy $good/jfe_1g/jfe.lef $broken/jfe_1g/jfe.lef \
 copy $good/jfe_1g/jfe_func_FF.sdc $broken/jfe_1g/jfe_func_FF.sdc [list {(create_clock -name clk_core -period )1000} {\11250}]
 file delete $broken/jfe_1g/jfe_shift_TT.sdc
 
-# functional ECO: a pin moved off the place of jfe_eco, and the frozen design's parasitics in place of its own
+# functional ECO: a pin moved off the place of jfe_eco, and the frozen design's slow parasitics in place of its own
 copy $good/jfe_eco2/jfe.lef $broken/jfe_eco2/jfe.lef \
   [list {(\n  PIN ret_valid\n(?:    [^\n]*\n)*?        RECT  )[^;\n]*;} {\10.000 10.000 0.084 10.024 ;}]
-copy $good/jfe/jfe_FF.spef $broken/jfe_eco2/jfe_FF.spef
+copy $good/jfe/jfe_SS.spef $broken/jfe_eco2/jfe_SS.spef
