@@ -57,3 +57,23 @@ jfe_eco,setup_slack_ns,0.1862
 jfe_eco,synth_cells,31804
 jfe_eco,timed_endpoints,36686
 jfe_eco,wire_length_um,754453
+jfe_eco2,bench_ack_latency_cycles,5
+jfe_eco2,bench_flush_beat_interval_close_cycles,2.127
+jfe_eco2,bench_flush_beat_interval_cycles,2
+jfe_eco2,bench_retire_per_cycle_max,4
+jfe_eco2,bench_update_interval_close_cycles,2.325
+jfe_eco2,bench_update_interval_cycles,2
+jfe_eco2,cell_area_um2,6773.81
+jfe_eco2,core_area_um2,37987.8
+jfe_eco2,die_area_um2,39726.5
+jfe_eco2,eco_cells_changed,311
+jfe_eco2,excepted_endpoints,698
+jfe_eco2,exceptions,14
+jfe_eco2,hold_slack_ns,0.003676
+jfe_eco2,max_delays_ns,11.25
+jfe_eco2,period_ns,1.25
+jfe_eco2,power_mw,87.0214
+jfe_eco2,setup_slack_ns,0.18358
+jfe_eco2,synth_cells,31400
+jfe_eco2,timed_endpoints,36750
+jfe_eco2,wire_length_um,755974
