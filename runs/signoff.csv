@@ -24,19 +24,19 @@ jfe_1g,bench_flush_beat_interval_cycles,2
 jfe_1g,bench_retire_per_cycle_max,4
 jfe_1g,bench_update_interval_close_cycles,2.432
 jfe_1g,bench_update_interval_cycles,2
-jfe_1g,cell_area_um2,6677.33
+jfe_1g,cell_area_um2,6903.57
 jfe_1g,core_area_um2,37987.8
 jfe_1g,die_area_um2,39726.5
 jfe_1g,excepted_endpoints,698
 jfe_1g,exceptions,14
-jfe_1g,hold_slack_ns,0.010884
+jfe_1g,hold_slack_ns,0.011604
 jfe_1g,max_delays_ns,12.25
 jfe_1g,period_ns,1
-jfe_1g,power_mw,108.414
-jfe_1g,setup_slack_ns,0.0412
-jfe_1g,synth_cells,31317
-jfe_1g,timed_endpoints,36686
-jfe_1g,wire_length_um,772293
+jfe_1g,power_mw,109.19
+jfe_1g,setup_slack_ns,0.050294
+jfe_1g,synth_cells,31524
+jfe_1g,timed_endpoints,36750
+jfe_1g,wire_length_um,800203
 jfe_eco,bench_ack_latency_cycles,5
 jfe_eco,bench_flush_beat_interval_close_cycles,2.127
 jfe_eco,bench_flush_beat_interval_cycles,2
