@@ -19,5 +19,8 @@ Their placement and tree rows give the flow's figures at SS as above, and the 1g
 timing figures as the signoff rows do, with the area of cells and macros alone. 1g-signoff-1 is the grade's whole
 sign-off, whose figures are sign-off's own.
 
+The eco2 row is the functional ECO ``jfe_eco2`` of release 1.2, with sign-off's figures, and 1g-signoff-2 the
+grade rebuilt from the corrected RTL.
+
 ``signoff.csv`` is written by the sign-off command with ``--record`` (signoff-5 wrote the rows of ``jfe``, eco-2
-those of ``jfe_eco`` and 1g-signoff-1 those of ``jfe_1g``).
+those of ``jfe_eco``, eco2-1 those of ``jfe_eco2`` and 1g-signoff-2 those of ``jfe_1g``).

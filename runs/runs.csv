@@ -29,3 +29,5 @@ eco-3,288c4f6,8,ECO hold at FF timed again as the repair and as sign-off; scratc
 1g-route-1,as 1g-place-2,8,GDS with sign-off timing (draft configuration),41.2,0.0,10.9,2 edges by 2 tracks,0,21658.5
 1g-signoff-1,d7f7b08 (frozen RTL),8,GDS and whole sign-off of jfe_1g (--record) with own checks,41.2,0.0,10.9,2 edges by 2 tracks,0,21658.5
 release-2,c45c0bb,8,clean checkout: GDS and ECO of jfe and GDS of jfe_1g with three whole sign-offs (--release) and hand-off,186.2 and 41.2,0.0,3.7 and 10.9,not reported,0,21396.3 and 21736.7 and 21658.5
+eco2-1,7a44776 (early-completion patch on jfe_eco),8,functional ECO to GDS and whole sign-off of jfe_eco2 (--record) with own checks,183.6,0.0,3.7,not reported,0,21754.9
+1g-signoff-2,334f702 (patched RTL),8,GDS and whole sign-off of the rebuilt jfe_1g (--record) with own checks,50.3,0.0,11.6,not reported,0,21884.7
