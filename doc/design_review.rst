@@ -362,37 +362,37 @@ A testbench run is named by its ``+test`` value (workload, latency, retire, gcmo
      - serious
      - A write is done at the later of its completion and the acceptance of its CRC beat. Retire, the dirty list's release and the close follow from done, and the six-cycle bound counts from the later event. A cut packet is never retired. The qualification is a registered term per retire window slot, off the one-cycle scan.
      - early completion case with a core reset inside the packet, on the patched RTL and on both netlists of ``jfe_eco2`` and ``jfe_1g``; message model
-     - open
+     - passes (eco2-1, 1g-signoff-2); message model passes on the new rule and fails on the old
    * - F2
      - A plan that released every resource only after the last beat would move the releases of buffers and slots, which happen at read-out (``evict_done``, ``page_done``, ``readout_done``), one cycle after the last read, while the last beats may still wait in the output queue with ``flush_tready`` low. Fill, journal and every slot would change.
      - moderate
      - Buffers and slots stay released at read-out, where their data is already in the output queue. The change is confined to completion and retire (Early completion, Resources of a packet).
      - fill, journal and cow runs, unchanged, on the patched RTL
-     - open
+     - passes (eco2-1, 1g-signoff-2)
    * - F3
      - The reference model cleared the checkpoint's completion state at the CRC beat, so a correct RTL would fail the new case with a checkpoint sent before the previous one completed. After an early error completion the model also expected the failed bit clear.
      - moderate
      - The testbench patch corrects the reference model for early completions, with the Interface change, before the RTL patch.
      - the new case passing on the patched RTL
-     - open
+     - passes (eco2-1, 1g-signoff-2)
    * - F4
      - A checkpoint of a short dirty list comes out right on the released RTL, because the close takes about eight cycles to reach its freeze and the list reads run about six words ahead of the port. The planned case would pass on the faulty RTL.
      - minor
      - The case uses a dirty list filled to 248 entries, other segments dirty in the next epoch and a close queued behind the checkpoint.
      - the new case seen to fail on the released RTL, a fault of the configuration of ``jfe_eco2``
-     - open
+     - the fault is caught: the checkpoint run fails on the released RTL with "write 00 retired before its CRC beat was accepted" (eco2-1)
    * - F5
      - The grade took the patched RTL but kept the locked testbench, whose completions follow the last beat, so the correction would never be simulated on the grade's RTL or netlists.
      - moderate
      - ``design_1g.json`` names the patched testbench as well as the patched RTL.
      - bench and gate-level runs of ``jfe_1g``
-     - open
+     - passes (1g-signoff-2)
    * - F6
      - Reusing the kit ECO's repair round repairs the whole design with a 14 ps hold margin. With ``jfe_eco`` at +3.7 ps at FF, cells far from the patch are resized and moved, and the ``[frozen]`` placement keep fails. Without repair, the new cone is left on estimates that run eco-3 found up to 15 ps optimistic for hold.
      - moderate
      - Timing repair only at the patch's endpoints, with added buffers, on routed wires extracted with the scaled rules.
      - ``[frozen]`` placement and clock-tree keeps and hold at FF in sign-off of ``jfe_eco2``
-     - open
+     - passes (eco2-1): 0 cells moved, hold at FF +3.7 ps overall as ``jfe_eco``, +13.8 ps at the patch
    * - F7
      - An erratum that named only ``jfe`` and ``jfe_eco`` would leave out ``jfe_1g`` of release 1.1, which has the fault too, and one Interface would then allow early completions that the still signed-off ``jfe`` and ``jfe_eco`` do not handle.
      - minor
@@ -404,55 +404,55 @@ A testbench run is named by its ``+test`` value (workload, latency, retire, gcmo
      - minor
      - New flops go on an ungated ``clk_core`` leaf and into a ``clk_core`` stretch of a chain.
      - equivalence, scan shift through every chain, the clock-tree keep with its listed exceptions
-     - open
+     - passes (eco2-1)
    * - C1
      - A core reset cuts packet A (id 5) before its CRC beat, and the fabric completes id 5 after the reset. The completion could set a done bit and move an epoch count for an entry that is not allocated, and a later packet that takes id 5 would retire without its own completion.
      - serious
      - No change: a core reset disarms completions until ``COMMAND.ARM``, which software issues once the fabric holds no write from before the reset, so the stale completion is dropped. The section now says so.
      - resets run (completions before ``COMMAND.ARM``); early case, stale completion in the first cycle after the reset
-     - open
+     - passes (eco2-1, 1g-signoff-2)
    * - C2
      - The CRC beat of packet A is accepted in cycle T and checkpoint C is allocated in T or T+1. If the flag that records an unsent packet ahead of C were judged at the port, C would take A's beat as its own and report an early completion at once, which is the original fault.
      - moderate
      - The flag and the held completion are judged from the registered CRC beat in the same cycle, so a checkpoint allocated in T or T+1 counts A's beat as A's.
      - early case (checkpoints behind pages with ``flush_tready`` toggling); reading of the RTL for the two exact cycles, which the ports cannot steer
-     - open
+     - passes (eco2-1, 1g-signoff-2); the exact cycles rest on reading the RTL
    * - C3
      - A checkpoint's CRC beat and its completion arrive in the same cycle T. If the held state were set from the registered beat and checked one cycle after the completion, the completion would be held as early and wait for a beat that has passed.
      - moderate
      - The section gives the cycle of ``ret_valid`` and of the checkpoint's done for a completion in T+1, T, T-1 and earlier. A completion in T or later gives the cycles of release 1.1.
      - early case, completions in the cycle of the CRC beat and the cycle before
-     - open
+     - passes (eco2-1, 1g-signoff-2)
    * - C4
      - A new flop on an existing clock leaf reroutes that leaf, so every existing sink on it gets a slightly later clock, and a path near the +3.7 ps hold of ``jfe_eco`` could fall below it with no repair allowed there.
      - moderate
      - The sinks of a touched leaf net count as changed endpoints, repaired to the same bars. Leaves with hold margin are chosen.
      - hold at FF in sign-off of ``jfe_eco2``; the ECO record lists the leaves
-     - open
+     - passes (eco2-1): the leaves' sinks moved by +0.2 to +2.6 ps at FF
    * - C5
      - Stitching a new flop between chain neighbours X and Y reroutes the scan input of Y and the output net of X, which is also X's functional output, and neither is a patch endpoint.
      - moderate
      - Those endpoints count as changed, for repair and for the +10 ps hold bar.
      - hold at FF in sign-off of ``jfe_eco2``; scan shift check
-     - open
+     - passes (eco2-1)
    * - C6
      - Every free site of a routed database holds a fill cell, so with every existing cell locked there is nowhere to place new cells, and removing fill changes the placement that ``[frozen]`` keeps.
      - moderate
      - Fill is removed where new cells go and put back after routing. The ``[frozen]`` table lists removed logic cells and added flops, and how its placement keep treats fill is shown by the sign-off run.
      - ``[frozen]`` placement keep on ``jfe_eco2``
-     - open
+     - passes (eco2-1): fill is not counted, and no start cell moved
    * - C7
      - The window terms were computed from the next value of the sent count, which subtracts the retire scan's result and compares it in the same cycle, a new path behind the one-cycle scan that the budget did not count.
      - moderate
      - The terms for each retire count are compared ahead of the scan and only selected by it, as the window is. The setup budget quotes the slack of ``jfe_eco``.
      - setup at SS in sign-off of ``jfe_eco2`` and ``jfe_1g``
-     - open
+     - passes (eco2-1: +183.6 ps; 1g-signoff-2: +50.3 ps)
    * - C8
      - "At its descriptor beat" was not a cycle that the rule allowed, and the case list missed completions in and just before the cycle of the CRC beat, a CRC beat held by ``flush_tready``, and a completion in the first cycle after a core reset.
      - moderate
      - The earliest completion is the cycle after the descriptor beat is accepted, and the case covers each of these.
      - early case
-     - open
+     - passes (eco2-1, 1g-signoff-2)
    * - C9
      - The section said the descriptor beat of a cut packet tells the fabric to drop it, but that beat goes out before the reset.
      - minor
@@ -466,7 +466,7 @@ A testbench run is named by its ``+test`` value (workload, latency, retire, gcmo
      - reading of the RTL; bench runs with empty and full checkpoints
      - resolved
 
-The status column gives the result of the twelve testbench runs as the sign-off bench check ran them on the frozen RTL, where all twelve pass, of the shadow check, which reaches inside the design and so runs outside the sign-off bench, of the two Murphi models (``make model``, every model and every planted fault), and of the layout checks on the signoff-5 layout. For rows E1 to E14 it gives the result of the ECO stage, of sign-off's logic, timing, layout and decks checks on ``jfe_eco`` and of the project's own ECO checks, in runs eco-1 and eco-2. For rows G1 to G19 it gives the result of sign-off and the project's own checks on ``jfe_1g``.
+The status column gives the result of the twelve testbench runs as the sign-off bench check ran them on the frozen RTL, where all twelve pass, of the shadow check, which reaches inside the design and so runs outside the sign-off bench, of the two Murphi models (``make model``, every model and every planted fault), and of the layout checks on the signoff-5 layout. For rows E1 to E14 it gives the result of the ECO stage, of sign-off's logic, timing, layout and decks checks on ``jfe_eco`` and of the project's own ECO checks, in runs eco-1 and eco-2. For rows G1 to G19 it gives the result of sign-off and the project's own checks on ``jfe_1g``. For rows F1 to F8 and C1 to C10 it gives the result of sign-off and the project's own checks on ``jfe_eco2`` (run eco2-1) and on the rebuilt ``jfe_1g`` (run 1g-signoff-2).
 
 Surviving mutants
 -----------------

@@ -140,6 +140,8 @@ Flush packets
 
 Each flush packet is a descriptor beat, the payload beats and a CRC beat with ``flush_tlast``, as Interface specifies. ``flush_tuser`` is high on the descriptor beat alone. A core reset can cut a packet, which then has no ``flush_tlast``. The fabric must discard a packet that has not seen ``flush_tlast`` when a beat with ``flush_tuser`` arrives. The cut packet's write id belongs to the time before the reset, so any completion for it must come before software writes ``COMMAND.ARM``. Completions may return in any order, one a cycle at most, and ``cpl_`` has no back-pressure.
 
+When the fabric may complete a write depends on the database (Early completion, below). ``jfe_eco2`` and ``jfe_1g`` of release 1.2 take a completion in any cycle after the packet's descriptor beat. ``jfe``, ``jfe_eco`` and ``jfe_1g`` of release 1.1 need each completion to arrive no earlier than the cycle in which the packet's CRC beat is accepted.
+
 Scan
 ----
 
@@ -263,7 +265,7 @@ Sign-off compares the grade's ports, pin shapes, pin order, die and core with th
 
 The port budgets keep their values in ps, so the chip's paths to the grade's ports have exactly the time that they have to those of ``jfe``. The time left inside the block on a port path is 250 ps shorter than in ``jfe``, 340 ps on a west port and 465 ps on an east one after the 35 ps of setup uncertainty. The grade is built to keep at least 10 ps of hold slack at FF in both modes, above sign-off's bar of 0.
 
-The grade's own figures come from its sign-off run 1g-signoff-1 and its own checks. The chip balances its clock tree
+The grade's own figures come from its sign-off run 1g-signoff-2 of release 1.2 and its own checks. The chip balances its clock tree
 to the grade with these, not with those of ``jfe``.
 
 .. list-table::
@@ -272,14 +274,72 @@ to the grade with these, not with those of ``jfe``.
    * - figure
      - ``jfe_1g``
    * - ``clk_core`` mean arrival at SS, TT and FF
-     - 260.8 ps, 192.1 ps, 153.2 ps
+     - 241.9 ps, 179.4 ps, 144.0 ps
    * - ``clk_reg`` mean arrival at SS, TT and FF
-     - 91.0 ps, 66.6 ps, 52.7 ps
+     - 96.8 ps, 70.7 ps, 56.1 ps
    * - ``clk_core`` insertion delay range at SS, scaled rules
-     - 230.3 to 313.1 ps to registers, 243.0 to 300.1 ps to macros
+     - 211.4 to 310.8 ps to registers, 222.9 to 282.6 ps to macros
    * - hold slack at FF, ``func`` and ``shift``
-     - +10.9 ps in both
+     - +11.6 ps in both
    * - scan chain lengths
-     - 513 to 515 flops
+     - 515 to 518 flops
    * - static IR drop, ``VDD`` and ``VSS``
      - 1.63% and 1.69% (estimate)
+
+Early completion
+----------------
+
+A fabric that acknowledges a write before it has taken the whole packet, for example one that completes from the descriptor, can complete a write before the block has sent the packet's CRC beat. ``jfe``, ``jfe_eco`` and ``jfe_1g`` of release 1.1 then retire the write at once, and a checkpoint completed that early lets the next epoch close reuse the dirty list that the checkpoint is still sending. A core reset that cuts such a packet leaves a write retired that the fabric discards. Release 1.2 corrects this in the two databases that ship: the functional ECO ``jfe_eco2`` on the routed database of ``jfe_eco``, and ``jfe_1g`` rebuilt from the corrected RTL.
+
+.. list-table:: Which database to use
+   :header-rows: 1
+
+   * - ``clk_core``
+     - database
+     - completions
+   * - 800 MHz
+     - ``jfe_eco2`` (``build/handoff/jfe_eco2``)
+     - in any cycle after the descriptor beat
+   * - 1.0 GHz
+     - ``jfe_1g`` of release 1.2 (``build/handoff/jfe_1g``)
+     - in any cycle after the descriptor beat
+   * - 800 MHz, fabric that completes only after the CRC beat
+     - ``jfe_eco`` or ``jfe_eco2``
+     - in or after the cycle of the CRC beat's acceptance
+
+For the fabric, the early completion means:
+
+* a write id may be completed in any cycle after its descriptor beat has been accepted, before or after its CRC beat, and the completion is never dropped for being early;
+* the write is retired on ``ret_valid`` no later than six cycles after the later of its completion and the acceptance of its CRC beat, so a fabric that holds ``flush_tready`` low delays the retire of an early-completed write, never its acceptance;
+* a completion that arrives in or after the cycle of the CRC beat's acceptance gives every port exactly the cycles of release 1.1;
+* a packet cut by a core reset is never retired, and its completion, whenever it comes, is dropped until ``COMMAND.ARM``.
+
+``jfe_eco2`` keeps the outline, pins, macros, clock tree and every placed cell of ``jfe_eco``, so its abstract is that of ``jfe_eco`` and it drops into the same place. Its timing views, SPEF and netlist differ from those of ``jfe_eco`` in the corrected scoreboard and the nets routed again, and replace them in the chip.
+
+The functional ECO's own figures come from its sign-off run eco2-1 and its own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``jfe_eco``
+     - ``jfe_eco2``
+   * - ``clk_core`` mean arrival at SS, TT and FF
+     - 237 ps, 174 ps, 138 ps
+     - 238 ps, 175 ps, 139 ps
+   * - ``clk_reg`` mean arrival at SS, TT and FF
+     - 91 ps, 67 ps, 53 ps
+     - 92 ps, 67 ps, 53 ps
+   * - ``clk_core`` insertion delay range at SS, scaled rules
+     - 211.8 to 284.0 ps
+     - 211.8 to 284.1 ps
+   * - hold slack at FF, ``func`` and ``shift``
+     - +3.7 ps
+     - +3.7 ps, on the same journal buffer input
+   * - scan chain lengths
+     - 513 to 518 flops
+     - 513 to 519 elements
+   * - static IR drop
+     - 1.36% (estimate)
+     - 1.36% (estimate)
+
