@@ -488,7 +488,8 @@ $(ECO2_DIR)/jfe.gds: $(ECO_DIR)/jfe.gds $(ECO2_PATCH) $(ECO2_DIR)/patched.v tool
 
 # the functional ECO's sources on every landing: lock, file list and the patched testbench on the patched RTL
 .PHONY: signoff-ci-eco2
-signoff-ci-eco2: eco2-sources
+# The configuration names the scaled extraction rules on every corner, so they are derived first.
+signoff-ci-eco2: eco2-sources $(ECO_DIR)/rcx_eco.rules
 	signoff run signoff/jfe_eco2.toml --only lock,design,bench -j $(THREADS) --out $(ECO2_DIR)/signoff-ci
 
 # what CI runs at every landing
