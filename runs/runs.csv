@@ -31,3 +31,4 @@ eco-3,288c4f6,8,ECO hold at FF timed again as the repair and as sign-off; scratc
 release-2,c45c0bb,8,clean checkout: GDS and ECO of jfe and GDS of jfe_1g with three whole sign-offs (--release) and hand-off,186.2 and 41.2,0.0,3.7 and 10.9,not reported,0,21396.3 and 21736.7 and 21658.5
 eco2-1,7a44776 (early-completion patch on jfe_eco),8,functional ECO to GDS and whole sign-off of jfe_eco2 (--record) with own checks,183.6,0.0,3.7,not reported,0,21754.9
 1g-signoff-2,334f702 (patched RTL),8,GDS and whole sign-off of the rebuilt jfe_1g (--record) with own checks,50.3,0.0,11.6,not reported,0,21884.7
+release-3,e3b1298,8,clean checkout: GDS of jfe; kit and functional ECOs; GDS of jfe_1g; four whole sign-offs (--release) and hand-off,186.2 and 183.6 and 50.3,0.0,3.7 and 11.6,not reported,0,21396.3 and 21736.7 and 21754.9 and 21884.7
