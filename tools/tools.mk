@@ -5,18 +5,22 @@ SYNTH_TOOL = gatesyn
 PNR_TOOL = /usr/local/bin/laypnr
 EQUIV_TOOL = eqcheck
 THREADS ?= 4
-SLOTS ?= 8
 VTS ?= LVT
 SYNTH_VTS ?= $(VTS)
 
 # synthesis
 # The sources are copied first, so that the equivalence check reads the RTL that the netlist was made from.
-# The grade names its constraints and the kit's banned cells to the script.
+# The grade names its constraints and the kit's banned cells to the script. The script's SLOTS is the package's
+# SLOTS_DEFAULT in the copied sources, the value that simulation and sign-off's design view also take, so one
+# value reaches all three.
+PACKAGE_SLOTS = sed -n 's/^ *localparam int SLOTS_DEFAULT = \([0-9][0-9]*\);.*/\1/p' $(1) | grep -x '[0-9][0-9]*' \
+  || { echo "no SLOTS_DEFAULT in $(1)" >&2; exit 1; }
 SYNTH_RTL = $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
 SYNTH_GRADE = $(if $(GRADE),JFE_FUNC_SDC=$(FUNC_SDC) KIT_BANNED_CELLS=$(KIT_BANNED) )
 $(SYNTH_DIR)/jfe.v: tools/synth.tcl $(FUNC_SDC) $(RTL_FILES) $(KIT_BANNED) | $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/rtl && mkdir -p $(SYNTH_DIR)/rtl && cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
-	$(SYNTH_GRADE)$(SYNTH_TOOL) --run-record $(SYNTH_DIR)/record.json tools/synth.tcl $(SYNTH_DIR) $(SLOTS) "$(SYNTH_VTS)" $(SYNTH_RTL) \
+	slots=$$($(call PACKAGE_SLOTS,$(SYNTH_DIR)/rtl/jfe_pkg.sv)) || exit 1; \
+	$(SYNTH_GRADE)$(SYNTH_TOOL) --run-record $(SYNTH_DIR)/record.json tools/synth.tcl $(SYNTH_DIR) $$slots "$(SYNTH_VTS)" $(SYNTH_RTL) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E "FLOW-040|FLOW-046" $(SYNTH_DIR)/synth.log
 
@@ -29,8 +33,9 @@ ECO2_BANNED = $(BUILD)/eco/banned_cells.txt
 # The patched copies are named by the stamp of the step that writes them, which is newer than they are.
 $(ECO2_SYNTH_DIR)/jfe.v: tools/synth.tcl $(ECO2_SYNTH_SDC) $(BUILD)/eco2/src/patched $(ECO2_BANNED)
 	rm -rf $(ECO2_SYNTH_DIR) && mkdir -p $(ECO2_SYNTH_DIR)/rtl && cp $(ECO2_RTL_FILES) $(ECO2_SYNTH_DIR)/rtl/
+	slots=$$($(call PACKAGE_SLOTS,$(ECO2_SYNTH_DIR)/rtl/jfe_pkg.sv)) || exit 1; \
 	JFE_FUNC_SDC=$(ECO2_SYNTH_SDC) KIT_BANNED_CELLS=$(ECO2_BANNED) $(SYNTH_TOOL) --run-record $(ECO2_SYNTH_DIR)/record.json \
-	  tools/synth.tcl $(ECO2_SYNTH_DIR) $(SLOTS) LVT $(ECO2_SYNTH_RTL) > $(ECO2_SYNTH_DIR)/synth.log 2>&1 \
+	  tools/synth.tcl $(ECO2_SYNTH_DIR) $$slots LVT $(ECO2_SYNTH_RTL) > $(ECO2_SYNTH_DIR)/synth.log 2>&1 \
 	  || (tail -20 $(ECO2_SYNTH_DIR)/synth.log; exit 1)
 	grep -E "FLOW-040|FLOW-046" $(ECO2_SYNTH_DIR)/synth.log
 
