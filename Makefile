@@ -1,7 +1,7 @@
 BUILD = build
 
-# GRADE=1g builds the 1.0 GHz grade jfe_1g in a configuration and build folder of its own. Without it, jfe and
-# its ECO are built.
+# GRADE=1g builds the 1.0 GHz grade jfe_1g, and GRADE=slots6 the six-slot derivative jfe_slots6, each in a
+# configuration and build folder of its own. Without it, jfe and its ECOs are built.
 GRADE ?=
 ifeq ($(GRADE),1g)
 CONFIG_NAME = jfe_1g
@@ -10,6 +10,13 @@ FLOW_CONFIG = flow/config_1g.mk
 FUNC_SDC = flow/jfe_1g_func.sdc
 FLOW_SDC = flow/jfe_1g_flow.sdc
 FLOW_DIR = $(BUILD)/flow_1g
+else ifeq ($(GRADE),slots6)
+CONFIG_NAME = jfe_slots6
+DESIGN_JSON = design_slots6.json
+FLOW_CONFIG = flow/config_slots6.mk
+FUNC_SDC = flow/jfe_func.sdc
+FLOW_SDC = flow/jfe_flow.sdc
+FLOW_DIR = $(BUILD)/flow_slots6
 else ifeq ($(GRADE),)
 CONFIG_NAME = jfe
 DESIGN_JSON = design.json
@@ -18,7 +25,7 @@ FUNC_SDC = flow/jfe_func.sdc
 FLOW_SDC = flow/jfe_flow.sdc
 FLOW_DIR = $(BUILD)/flow
 else
-$(error GRADE is 1g or empty, not '$(GRADE)')
+$(error GRADE is 1g, slots6 or empty, not '$(GRADE)')
 endif
 
 SYNTH_DIR = $(FLOW_DIR)/synth
@@ -33,11 +40,12 @@ ECO2_SRC = $(ECO2_DIR)/src
 PYTHON ?= python3
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
-# The grade is built on the updated kit from its first run: the kit's banned cells are never used, and every
-# estimate and extraction takes the raised wire capacitance. Synthesis maps to LVT, and SLVT cells are don't-use in
-# every step but the swap that follows each setup repair, on the paths that miss without them. The pins stand
-# where jfe's routed layout has them.
-ifeq ($(GRADE),1g)
+# The grade and the derivative are built on the updated kit from their first run: the kit's banned cells are
+# never used, and every estimate and extraction takes the raised wire capacitance. Synthesis maps to LVT, and SLVT
+# cells are don't-use in every step but the swap that follows each setup repair, on the paths that miss without
+# them. The grade's pins stand where jfe's routed layout has them; the derivative's keep that layout's edges and
+# order, with offsets scaled onto its own outline.
+ifneq ($(filter 1g slots6,$(GRADE)),)
 VTS = LVT SLVT
 SYNTH_VTS = LVT
 SLVT_CELLS = *_ASAP7_75t_SL
@@ -50,8 +58,14 @@ GRADE_SCRIPTS = $(addprefix flow/,floorplan_1g.tcl pins_from_def.tcl kit_rules.t
   place_slvt.tcl)
 GRADE_CTS_SCRIPTS = flow/cts_slvt.tcl
 GRADE_ROUTE_SCRIPTS = flow/route_slvt.tcl
+ifeq ($(GRADE),1g)
 OWN_DIR = $(BUILD)/checks_1g
 GRADE_PIN_CHECK = $(MAKE) --no-print-directory check-pins
+else
+GRADE_SCRIPTS := $(filter-out flow/pins_from_def.tcl,$(GRADE_SCRIPTS)) flow/pins_scaled.tcl
+OWN_DIR = $(BUILD)/checks_slots6
+GRADE_PIN_CHECK = $(MAKE) --no-print-directory GRADE=slots6 check-pin-order
+endif
 endif
 
 LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -61,7 +75,7 @@ SLOW_LIBS = $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5
   $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeregfile_64x64,$(LIB_DIR)/$(macro).lib)
 
 .PHONY: tools-check all synth floorplan place cts route final report-place report-cts report-route equiv early \
-  check-floorplan check-floorplan-faults check-place-faults final-1g signoff release signoff-ci image route-image \
+  check-floorplan check-floorplan-faults check-place-faults final-1g final-slots6 signoff release signoff-ci image route-image \
   model test ci clean
 all: place
 
@@ -162,6 +176,11 @@ check-place-faults: $(PLACE_DIR)/jfe.def | $(CHECK_DIR)
 # coverage and mutants join the bench from RTL freeze on
 signoff-ci:
 	signoff run signoff/jfe.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(FLOW_DIR)/signoff-ci
+
+# the derivative's database, by its own make run, after jfe's routed layout (which gives its pin order) and the
+# kit's derived inputs that the ECO shares
+final-slots6: final $(addprefix $(ECO_DIR)/,banned_cells.txt layer_rc.tcl rcx_eco.rules) eco2-sources
+	$(MAKE) GRADE=slots6 final
 
 # the speed grade's database, by its own make run, after jfe's routed layout (which gives the grade's pins) and
 # the kit's derived inputs that the ECO shares
@@ -346,13 +365,48 @@ check-eco-generator-faults:
 	  > $(ECO_FAULTS)/rules.log 2>&1
 	grep -F "DIST row is not four numbers" $(ECO_FAULTS)/rules.log
 
-# speed grade
-# jfe's routed DEF gives the grade's pins, so jfe is brought up to date first.
-ifeq ($(GRADE),1g)
-.PHONY: check-pins check-pins-faults report-vt FORCE
+# speed grade and derivative
+# jfe's routed DEF gives the pins of both, so jfe is brought up to date first.
+ifneq ($(filter 1g slots6,$(GRADE)),)
+.PHONY: check-pins check-pins-faults check-pin-order check-pin-order-faults report-vt FORCE
 FORCE:
 $(PIN_DEF): FORCE
 	$(MAKE) --no-print-directory GRADE= final
+endif
+
+# The derivative's netlist must hold exactly eight 256x128 macros (six slots and two journal buffers) before the
+# layout starts; the same check on jfe's eight-slot netlist must fail.
+.PHONY: check-macro-count check-macro-count-faults
+MACRO_COUNT = $(PYTHON) scripts/count_macros.py --master fakeram_256x128 --count 8
+ifeq ($(GRADE),slots6)
+$(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/macro_count.txt
+$(SYNTH_DIR)/macro_count.txt: $(SYNTH_DIR)/jfe.v scripts/count_macros.py
+	$(MACRO_COUNT) --netlist $< > $@.part || { cat $@.part; exit 1; }
+	mv $@.part $@
+	cat $@
+
+check-macro-count: $(SYNTH_DIR)/macro_count.txt
+
+check-macro-count-faults: | $(OWN_DIR)
+	! $(MACRO_COUNT) --netlist $(BUILD)/flow/synth/jfe.v > $(OWN_DIR)/macro_count_faults.log 2>&1
+	$(call EXPECT_FAILURE,$(OWN_DIR)/macro_count_faults.log,"10 fakeram_256x128" "MACRO COUNT FAIL")
+
+# pins on jfe's edges and in its order, after the floorplan and after placement
+PIN_ORDER = $(PYTHON) scripts/check_pin_order.py --reference $(PIN_DEF)
+check-pin-order:
+	$(call CHECK_VIEWS,2_floorplan,$(OWN_DIR)/floorplan)
+	$(PIN_ORDER) --layout $(OWN_DIR)/floorplan/jfe.def
+	$(PIN_ORDER) --layout $(PLACE_DIR)/jfe.def
+
+# the routed layout with two pins of the east edge swapped, which must fail
+check-pin-order-faults: | $(OWN_DIR)
+	sed -f tests/cases/pin_order_swapped.sed $(FINAL_DIR)/jfe.def > $(OWN_DIR)/pin_order_swapped.def
+	! cmp -s $(FINAL_DIR)/jfe.def $(OWN_DIR)/pin_order_swapped.def
+	! $(PIN_ORDER) --layout $(OWN_DIR)/pin_order_swapped.def > $(OWN_DIR)/pin_order_faults.log 2>&1
+	$(call EXPECT_FAILURE,$(OWN_DIR)/pin_order_faults.log,"east: place" "PIN ORDER FAIL")
+endif
+
+ifeq ($(GRADE),1g)
 
 # every pin after the floorplan and after placement against jfe's routed DEF
 PIN_CHECK = $(PYTHON) scripts/check_pins.py --reference $(PIN_DEF)
@@ -371,6 +425,9 @@ check-pins-faults:
 	done
 	grep -v PASS $(OWN_DIR)/pins_faults.log
 
+endif
+
+ifneq ($(filter 1g slots6,$(GRADE)),)
 # cells by threshold voltage after each stage that has run, and the SLVT cells that each swap kept, by the register
 # at the end of their worst path
 VT_STAGES = 2_floorplan 3_3_place_gp 3_4_place_resized 3_place 4_cts 5_route 6_final
@@ -405,6 +462,31 @@ $(ECO2_SRC)/patched: $(ECO2_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
 	touch -r $@ $(ECO2_SRC)/rtl/*.sv $(ECO2_SRC)/tb/*.sv
 $(ECO2_SRC)/rtl/%.sv: $(ECO2_SRC)/patched ;
 $(ECO2_SRC)/tb/%.sv: $(ECO2_SRC)/patched ;
+
+# derivative jfe_slots6 of release 1.3
+# Its sources are the functional ECO's patched copies with the derivative's own bench patch applied after the
+# correction's, and a copy of the package generated with SLOTS_DEFAULT = 6, which simulation, sign-off's design view
+# and synthesis all read. rtl/, tb/ and the correction's patches stay as released.
+SLOTS6_DIR = $(BUILD)/slots6
+SLOTS6_SRC = $(SLOTS6_DIR)/src
+SLOTS6_SLOTS = 6
+SLOTS6_PATCHES = eco/jfe_slots6_tb.patch
+.PHONY: slots6-sources
+slots6-sources: $(SLOTS6_SRC)/patched
+$(SLOTS6_SRC)/patched: $(ECO2_SRC)/patched $(SLOTS6_PATCHES)
+	rm -rf $(SLOTS6_SRC) && mkdir -p $(SLOTS6_SRC)
+	cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(SLOTS6_SRC)/
+	for patch in $(SLOTS6_PATCHES); do \
+	  patch -s --fuzz=0 --no-backup-if-mismatch -d $(SLOTS6_SRC) -p1 < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	{ echo "// generated by make from rtl/jfe_pkg.sv with SLOTS_DEFAULT = $(SLOTS6_SLOTS) for jfe_slots6; do not edit"; \
+	  sed 's/^\( *localparam int SLOTS_DEFAULT = \)8;/\1$(SLOTS6_SLOTS);/' $(ECO2_SRC)/rtl/jfe_pkg.sv; } > $(SLOTS6_SRC)/rtl/jfe_pkg.sv
+	grep -q '^ *localparam int SLOTS_DEFAULT = $(SLOTS6_SLOTS);' $(SLOTS6_SRC)/rtl/jfe_pkg.sv \
+	  || { echo "the package's SLOTS_DEFAULT was not set to $(SLOTS6_SLOTS)"; exit 1; }
+	touch $@
+	touch -r $@ $(SLOTS6_SRC)/rtl/*.sv $(SLOTS6_SRC)/tb/*.sv
+$(SLOTS6_SRC)/rtl/%.sv: $(SLOTS6_SRC)/patched ;
+$(SLOTS6_SRC)/tb/%.sv: $(SLOTS6_SRC)/patched ;
 
 # functional ECO: synthesis and cone copy
 # The patched RTL is synthesized with the kit's rules, and the registers whose next state differs from jfe_eco's
