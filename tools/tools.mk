@@ -227,3 +227,16 @@ ECO2_RUN = ECO2_PHASE=$(1) ECO2_CORNER=$(2) ECO2_LIBS="$(if $(filter slow,$(2)),
   ECO2_BANNED=$(abspath $(ECO_DIR))/banned_cells.txt ECO2_DONT_USE="$(FLOW_DONT_USE)" \
   $(PNR_TOOL) -exit -threads $(THREADS) flow/eco2.tcl
 ECO2_GDS = $(ORFS) FLOW_VARIANT=eco2 do-gds
+
+# derivative's hold round: one session of the stage, $(1) the phase (list, setup, repair or report), $(2) the corner
+# (slow or fast) whose libraries alone are loaded, $(3) the database that it reads, $(4) the label of a report
+HOLD_RUN = HOLD_PHASE=$(1) HOLD_CORNER=$(2) HOLD_LIBS="$(if $(filter slow,$(2)),$(SLOW_LIBS),$(FAST_LIBS))" \
+  HOLD_DB=$(abspath $(3)) HOLD_LABEL=$(4) HOLD_DIR=$(abspath $(HOLD_DIR)) HOLD_RESULTS=$(abspath $(HOLD_RESULTS)) \
+  JFE_SDC=$(CURDIR)/$(FLOW_SDC) JFE_FUNC_SDC=$(CURDIR)/$(FUNC_SDC) HOLD_LAYER_RC=$(abspath $(KIT_LAYER_RC)) HOLD_RULES=$(abspath $(KIT_RULES)) \
+  HOLD_FASTROUTE=$(CURDIR)/flow/fastroute.tcl HOLD_MARGIN=$(HOLD_MARGIN) \
+  MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
+  MIN_CLK_ROUTING_LAYER=$(call flow_setting,MIN_CLK_ROUTING_LAYER) \
+  HOLD_SETUP_MARGIN=$(call flow_setting,SETUP_SLACK_MARGIN) HOLD_BANNED=$(abspath $(KIT_BANNED)) \
+  HOLD_DONT_USE="$(FLOW_DONT_USE) $(SLVT_CELLS)" \
+  $(PNR_TOOL) -exit -threads $(THREADS) flow/hold_eco.tcl
+HOLD_GDS = $(ORFS) FLOW_VARIANT=hold do-gds
