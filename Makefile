@@ -64,7 +64,7 @@ GRADE_PIN_CHECK = $(MAKE) --no-print-directory check-pins
 else
 GRADE_SCRIPTS := $(filter-out flow/pins_from_def.tcl,$(GRADE_SCRIPTS)) flow/pins_scaled.tcl
 OWN_DIR = $(BUILD)/checks_slots6
-GRADE_PIN_CHECK = $(MAKE) --no-print-directory GRADE=slots6 check-pin-order
+GRADE_PIN_CHECK = $(MAKE) --no-print-directory GRADE=slots6 check-pin-order-placed
 endif
 endif
 
@@ -129,6 +129,7 @@ report-route: $(ORFS_RESULTS)/5_route.odb
 
 # final database, DEF, netlist and the GDS merged with the cells' layouts
 final: $(FINAL_DIR)/jfe.gds
+ifneq ($(GRADE),slots6)
 $(FINAL_DIR)/jfe.gds: $(ORFS_RESULTS)/5_route.odb flow/final_prepare.tcl
 	rm -f $(ORFS_RESULTS)/6_*
 	$(ORFS) $(ORFS_KEEP) finish
@@ -137,6 +138,37 @@ $(FINAL_DIR)/jfe.gds: $(ORFS_RESULTS)/5_route.odb flow/final_prepare.tcl
 	cp $(ORFS_RESULTS)/6_final.v $(FINAL_DIR)/jfe.v
 	cp $(ORFS_RESULTS)/6_final.sdc $(FINAL_DIR)/jfe.sdc
 	cp $(ORFS_RESULTS)/6_final.gds $(FINAL_DIR)/jfe.gds
+else
+# The derivative's routed database gets a hold round on its extracted wires before its final views: each
+# endpoint below the margin at the fast corner alone takes a delay buffer in front of it, as far as its setup
+# at the slow corner allows, with every other cell locked, and only the changed nets are routed again. On the
+# router's extraction the worst end (fill_tdata[39] into the fill's beat register) read 12.1 ps at FF where
+# sign-off read 6.4 ps (run slots6-1), so the margin is 17 ps for 10 ps at sign-off.
+HOLD_DIR = $(FLOW_DIR)/hold
+HOLD_RESULTS = $(FLOW_DIR)/results/asap7/jfe/hold
+HOLD_LOGS = $(FLOW_DIR)/logs/asap7/jfe/hold
+HOLD_MARGIN = 17
+HOLD_STEP = $(call HOLD_RUN,$(1),$(2),$(3),$(4)) > $(HOLD_DIR)/$(1)_$(2)_$(4).log 2>&1 \
+  || { tail -20 $(HOLD_DIR)/$(1)_$(2)_$(4).log; exit 1; }; grep -e "^hold eco" $(HOLD_DIR)/$(1)_$(2)_$(4).log
+
+$(ORFS_RESULTS)/6_final.odb: $(ORFS_RESULTS)/5_route.odb flow/final_prepare.tcl
+	rm -f $(ORFS_RESULTS)/6_*
+	$(ORFS) $(ORFS_KEEP) finish
+
+$(FINAL_DIR)/jfe.gds: $(ORFS_RESULTS)/6_final.odb flow/hold_eco.tcl $(KIT_BANNED) $(KIT_LAYER_RC) $(KIT_RULES)
+	rm -rf $(HOLD_DIR) $(HOLD_RESULTS) $(HOLD_LOGS) && mkdir -p $(HOLD_DIR) $(HOLD_RESULTS) $(HOLD_LOGS)
+	$(call HOLD_STEP,list,fast,$(ORFS_RESULTS)/6_final.odb,start)
+	$(call HOLD_STEP,setup,slow,$(ORFS_RESULTS)/6_final.odb,start)
+	$(call HOLD_STEP,repair,fast,$(ORFS_RESULTS)/6_final.odb,start)
+	$(call HOLD_STEP,report,slow,$(HOLD_RESULTS)/6_final.odb,final)
+	$(call HOLD_STEP,report,fast,$(HOLD_RESULTS)/6_final.odb,final)
+	$(HOLD_GDS) > $(HOLD_DIR)/gds.log 2>&1 || { tail -20 $(HOLD_DIR)/gds.log; exit 1; }
+	mkdir -p $(FINAL_DIR)
+	cp $(HOLD_RESULTS)/6_final.def $(FINAL_DIR)/jfe.def
+	cp $(HOLD_RESULTS)/6_final.v $(FINAL_DIR)/jfe.v
+	cp $(HOLD_RESULTS)/6_final.sdc $(FINAL_DIR)/jfe.sdc
+	cp $(HOLD_RESULTS)/6_final.gds $(FINAL_DIR)/jfe.gds
+endif
 
 report-place: $(PLACE_DIR)/jfe.def
 	$(call PNR_REPORT,3_place,$(PLACE_DIR))
@@ -189,18 +221,20 @@ final-1g: final $(addprefix $(ECO_DIR)/,banned_cells.txt layer_rc.tcl rcx_eco.ru
 
 # the whole sign-off on the final layout, then the project's own checks; all run even after a failure
 SIGNOFF_JOBS ?= 8
-# The frozen design first, then the kit-update ECO on its routed database, the functional ECO on that one's, and
-# the speed grade, each followed by the project's own checks. SIGNOFF_FLAGS=--record renews the figures of all
-# four in runs/signoff.csv after a change that moves them. A release run compares with that record, so it cannot
-# write it. The functional ECO and the grade take ECO2_SIGNOFF_FLAGS and GRADE_SIGNOFF_FLAGS, which are the same
-# unless named, so that a configuration with open items can run without the release bars.
+# The frozen design first, then the kit-update ECO on its routed database, the functional ECO on that one's, the
+# speed grade and the derivative, each followed by the project's own checks. SIGNOFF_FLAGS=--record renews the
+# figures of all five in runs/signoff.csv after a change that moves them. A release run compares with that
+# record, so it cannot write it. The functional ECO, the grade and the derivative take ECO2_SIGNOFF_FLAGS,
+# GRADE_SIGNOFF_FLAGS and SLOTS6_SIGNOFF_FLAGS, which are the same unless named, so that a configuration with open
+# items can run without the release bars.
 SIGNOFF_FLAGS ?=
 GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 ECO2_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+SLOTS6_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 # The checks' make is named through a variable, because make -n runs every recipe line that names $(MAKE), and
 # here that line holds the sign-off runs too.
 CHECKS_MAKE = $(MAKE)
-signoff: final eco eco2 final-1g
+signoff: final eco eco2 final-1g final-slots6
 	status=0; \
 	signoff run signoff/jfe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(CHECKS_MAKE) -k check-insertion check-slvt check-outline check-xprop check-scan-shift check-shadow-release || status=1; \
@@ -210,9 +244,11 @@ signoff: final eco eco2 final-1g
 	$(CHECKS_MAKE) -k check-eco2-own || status=1; \
 	signoff run signoff/jfe_1g.toml -j $(SIGNOFF_JOBS) $(GRADE_SIGNOFF_FLAGS) || status=1; \
 	$(CHECKS_MAKE) GRADE=1g -k $(GRADE_OWN_CHECKS) || status=1; \
+	signoff run signoff/jfe_slots6.toml -j $(SIGNOFF_JOBS) $(SLOTS6_SIGNOFF_FLAGS) || status=1; \
+	$(CHECKS_MAKE) GRADE=slots6 -k $(SLOTS6_OWN_CHECKS) || status=1; \
 	exit $$status
 
-# release: the four sign-off runs with the release bars, then the hand-off views of the four databases
+# release: the five sign-off runs with the release bars, then the hand-off views of the five databases
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 	$(MAKE) handoff
@@ -368,7 +404,7 @@ check-eco-generator-faults:
 # speed grade and derivative
 # jfe's routed DEF gives the pins of both, so jfe is brought up to date first.
 ifneq ($(filter 1g slots6,$(GRADE)),)
-.PHONY: check-pins check-pins-faults check-pin-order check-pin-order-faults report-vt FORCE
+.PHONY: check-pins check-pins-faults check-pin-order check-pin-order-placed check-pin-order-faults report-vt FORCE
 FORCE:
 $(PIN_DEF): FORCE
 	$(MAKE) --no-print-directory GRADE= final
@@ -391,12 +427,15 @@ check-macro-count-faults: | $(OWN_DIR)
 	! $(MACRO_COUNT) --netlist $(BUILD)/flow/synth/jfe.v > $(OWN_DIR)/macro_count_faults.log 2>&1
 	$(call EXPECT_FAILURE,$(OWN_DIR)/macro_count_faults.log,"10 fakeram_256x128" "MACRO COUNT FAIL")
 
-# pins on jfe's edges and in its order, after the floorplan and after placement
+# pins on jfe's edges and in its order, after the floorplan and after placement, and on the routed layout
 PIN_ORDER = $(PYTHON) scripts/check_pin_order.py --reference $(PIN_DEF)
-check-pin-order:
+check-pin-order-placed:
 	$(call CHECK_VIEWS,2_floorplan,$(OWN_DIR)/floorplan)
 	$(PIN_ORDER) --layout $(OWN_DIR)/floorplan/jfe.def
 	$(PIN_ORDER) --layout $(PLACE_DIR)/jfe.def
+
+check-pin-order:
+	$(PIN_ORDER) --layout $(FINAL_DIR)/jfe.def
 
 # the routed layout with two pins of the east edge swapped, which must fail
 check-pin-order-faults: | $(OWN_DIR)
@@ -473,18 +512,25 @@ SLOTS6_SLOTS = 6
 SLOTS6_PATCHES = eco/jfe_slots6_tb.patch
 .PHONY: slots6-sources
 slots6-sources: $(SLOTS6_SRC)/patched
+# The copies are made in a folder of their own, and a file replaces the one in the sources only where its content
+# differs, so a change to the bench patch alone leaves the RTL's synthesis and layout as they are.
+SLOTS6_NEXT = $(SLOTS6_DIR)/next
 $(SLOTS6_SRC)/patched: $(ECO2_SRC)/patched $(SLOTS6_PATCHES)
-	rm -rf $(SLOTS6_SRC) && mkdir -p $(SLOTS6_SRC)
-	cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(SLOTS6_SRC)/
+	rm -rf $(SLOTS6_NEXT) && mkdir -p $(SLOTS6_NEXT)
+	cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(SLOTS6_NEXT)/
 	for patch in $(SLOTS6_PATCHES); do \
-	  patch -s --fuzz=0 --no-backup-if-mismatch -d $(SLOTS6_SRC) -p1 < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	  patch -s --fuzz=0 --no-backup-if-mismatch -d $(SLOTS6_NEXT) -p1 < $$patch || { echo "$$patch does not apply"; exit 1; }; \
 	done
 	{ echo "// generated by make from rtl/jfe_pkg.sv with SLOTS_DEFAULT = $(SLOTS6_SLOTS) for jfe_slots6; do not edit"; \
-	  sed 's/^\( *localparam int SLOTS_DEFAULT = \)8;/\1$(SLOTS6_SLOTS);/' $(ECO2_SRC)/rtl/jfe_pkg.sv; } > $(SLOTS6_SRC)/rtl/jfe_pkg.sv
-	grep -q '^ *localparam int SLOTS_DEFAULT = $(SLOTS6_SLOTS);' $(SLOTS6_SRC)/rtl/jfe_pkg.sv \
+	  sed 's/^\( *localparam int SLOTS_DEFAULT = \)8;/\1$(SLOTS6_SLOTS);/' $(ECO2_SRC)/rtl/jfe_pkg.sv; } > $(SLOTS6_NEXT)/rtl/jfe_pkg.sv
+	grep -q '^ *localparam int SLOTS_DEFAULT = $(SLOTS6_SLOTS);' $(SLOTS6_NEXT)/rtl/jfe_pkg.sv \
 	  || { echo "the package's SLOTS_DEFAULT was not set to $(SLOTS6_SLOTS)"; exit 1; }
+	mkdir -p $(SLOTS6_SRC)
+	cd $(SLOTS6_NEXT) && for file in $$(find rtl tb -type f); do \
+	  cmp -s $$file $(abspath $(SLOTS6_SRC))/$$file || install -D -m 644 $$file $(abspath $(SLOTS6_SRC))/$$file || exit 1; \
+	done
+	cd $(SLOTS6_SRC) && for file in $$(find rtl tb -type f); do test -e $(abspath $(SLOTS6_NEXT))/$$file || rm $$file; done
 	touch $@
-	touch -r $@ $(SLOTS6_SRC)/rtl/*.sv $(SLOTS6_SRC)/tb/*.sv
 $(SLOTS6_SRC)/rtl/%.sv: $(SLOTS6_SRC)/patched ;
 $(SLOTS6_SRC)/tb/%.sv: $(SLOTS6_SRC)/patched ;
 
@@ -574,8 +620,13 @@ $(ECO2_DIR)/jfe.gds: $(ECO_DIR)/jfe.gds $(ECO2_PATCH) $(ECO2_DIR)/patched.v tool
 signoff-ci-eco2: eco2-sources $(ECO_DIR)/rcx_eco.rules
 	signoff run signoff/jfe_eco2.toml --only lock,design,bench -j $(THREADS) --out $(ECO2_DIR)/signoff-ci
 
+# the derivative's sources on every landing: lock, file list and its testbench on its six-slot RTL
+.PHONY: signoff-ci-slots6
+signoff-ci-slots6: slots6-sources $(ECO_DIR)/rcx_eco.rules
+	signoff run signoff/jfe_slots6.toml --only lock,design,bench -j $(THREADS) --out $(SLOTS6_DIR)/signoff-ci
+
 # what CI runs at every landing
-test: tools-check signoff-ci signoff-ci-eco2 place check-floorplan check-floorplan-faults check-place-faults equiv early
+test: tools-check signoff-ci signoff-ci-eco2 signoff-ci-slots6 place check-floorplan check-floorplan-faults check-place-faults equiv early
 ci: test
 
 clean:

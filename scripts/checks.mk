@@ -4,14 +4,17 @@ CHECK_THREADS = 4
 OWN_DIR = $(BUILD)/checks
 BENCH_JSON = design.json
 
-# The speed grade (make GRADE=1g) is checked on its final layout and netlist. Its outline is jfe's routed
-# outline, its wires are estimated and extracted with the scaled values of the kit update, and its netlist must
-# hold no banned cell.
-ifeq ($(GRADE),1g)
-OWN_DIR = $(BUILD)/checks_1g
+# The speed grade (make GRADE=1g) and the derivative (make GRADE=slots6) are checked on their final layouts and
+# netlists. Their wires are estimated and extracted with the scaled values of the kit update, and their netlists
+# must hold no banned cell. The grade's outline is jfe's routed outline; the derivative's is its own, sized by
+# the utilisation of its first synthesis, and its pins keep jfe's edges and order.
+ifneq ($(filter 1g slots6,$(GRADE)),)
+OWN_DIR = $(BUILD)/checks_$(GRADE)
 BENCH_JSON = $(DESIGN_JSON)
 OUTLINE_DEF ?= $(FINAL_DIR)/jfe.def
+ifeq ($(GRADE),1g)
 OUTLINE_REFERENCE ?= $(BUILD)/flow/final/jfe.def
+endif
 SCAN_NETLIST ?= $(FINAL_DIR)/jfe.v
 INSERTION_SDC ?= $(FUNC_SDC)
 INSERTION_RULES ?= $(ECO_DIR)/rcx_eco.rules
@@ -22,6 +25,8 @@ LAYER_CAP_DIR ?= $(OWN_DIR)
 endif
 GRADE_OWN_CHECKS = check-insertion check-slvt check-outline check-xprop check-scan-shift check-shadow-release \
   check-shadow-release-fault check-banned check-banned-list check-eco-rc
+SLOTS6_OWN_CHECKS = $(GRADE_OWN_CHECKS) check-pin-order check-pin-order-faults check-macro-count check-macro-count-faults \
+  check-slots6-bench-eight check-slots6-bench-eight-fault check-slots6-fill-mutant
 
 # layout for the insertion delay and Vt checks: cts, route or final, or a DEF named by CHECK_DEF
 CHECK_STAGE ?= final
@@ -52,7 +57,10 @@ INSERTION_LAYER_RC ?=
 check-own: check-insertion check-slvt check-outline check-xprop check-scan-shift check-shadow-release
 check-own-faults: check-insertion-faults check-slvt-faults check-outline-faults check-xprop-faults \
   check-scan-shift-faults check-shadow-release-fault
-ifeq ($(GRADE),1g)
+ifeq ($(GRADE),slots6)
+check-own: $(SLOTS6_OWN_CHECKS)
+check-own-faults: check-banned-faults check-eco-rc-faults
+else ifeq ($(GRADE),1g)
 check-own: $(GRADE_OWN_CHECKS)
 check-own-faults: check-banned-faults check-eco-rc-faults
 endif
@@ -140,7 +148,7 @@ endif
 check-xprop: | $(OWN_DIR)
 	scripts/check_xprop $(abspath $(OWN_DIR))/xprop $(RTL_FILES)
 
-# The grade's RTL has files of its own, so a fault's patch is applied to the one file of the list that holds the
+# The grade's and the derivative's RTL have files of their own, so a fault's patch is applied to the one file of the list that holds the
 # patched module, in a copy that keeps the list's paths: $(call PATCHED_RTL,FOLDER,MODULE,PATCH)
 define PATCHED_RTL
 rm -rf $(1) && mkdir -p $(1)
@@ -152,7 +160,7 @@ endef
 
 # the same on a copy of the RTL with the reset of the ingest's window phase taken out
 check-xprop-faults: | $(OWN_DIR)
-ifeq ($(GRADE),1g)
+ifneq ($(filter 1g slots6,$(GRADE)),)
 	$(call PATCHED_RTL,$(OWN_DIR)/xprop_faults,jfe_ingest,tests/cases/xprop_phase_reset_removed.patch)
 else
 	rm -rf $(OWN_DIR)/xprop_faults && mkdir -p $(OWN_DIR)/xprop_faults/rtl
@@ -192,7 +200,7 @@ check-shadow-release: | $(OWN_DIR)
 
 SHADOW_FAULT_DIR = $(OWN_DIR)/shadow_release_fault
 check-shadow-release-fault: | $(OWN_DIR)
-ifeq ($(GRADE),1g)
+ifneq ($(filter 1g slots6,$(GRADE)),)
 	$(call PATCHED_RTL,$(SHADOW_FAULT_DIR),jfe_segment_slot,tests/cases/shadow_release_save_wait_removed.patch)
 else
 	rm -rf $(SHADOW_FAULT_DIR) && mkdir -p $(SHADOW_FAULT_DIR)/rtl
@@ -229,7 +237,7 @@ check-bench-patch: | $(OWN_DIR)
 	  test $$code -eq 0 -a "$$result" = "BENCH PASS" || { grep -m 3 '^ERROR' $(BENCH_PATCH_DIR)/rtl/$$name.log; status=1; }; \
 	done; \
 	test $$status -eq 0 || { echo "BENCH PATCH FAIL"; exit 1; }
-ifeq ($(GRADE),1g)
+ifneq ($(filter 1g slots6,$(GRADE)),)
 	$(call PATCHED_RTL,$(BENCH_PATCH_DIR)/mutant,jfe_segment_slot,tests/cases/mutant_shadow_free_release.patch)
 else
 	mkdir -p $(BENCH_PATCH_DIR)/mutant/rtl
@@ -381,3 +389,6 @@ report-lockup: | $(OWN_DIR)
 	$(call LOCKUP_RUN,SS)
 	$(call LOCKUP_RUN,FF)
 	grep -h '^lockup ' $(OWN_DIR)/lockup_$(LOCKUP_NAME)_SS.log $(OWN_DIR)/lockup_$(LOCKUP_NAME)_FF.log
+
+# the derivative's testbench patch at eight slots and on the fill mutant
+include scripts/slots6_bench.mk
