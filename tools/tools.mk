@@ -126,10 +126,10 @@ tools-check:
 	done
 	@test -d "$(FLOW_HOME)/platforms/asap7" || { echo "FLOW_HOME does not hold the asap7 platform"; exit 1; }
 
-# hand-off views of one routed database, $(1) being its configuration (jfe, jfe_eco or jfe_1g)
-# Each corner is loaded alone in a session of its own, because with several corners loaded the fast view takes
-# the slow corner's clock to output. A corner's SPEF is extracted in the same session as its view, and each
-# mode's stand-alone SDC is written in a session of its own from that SPEF.
+# hand-off views of one routed database, $(1) being its configuration (jfe, jfe_eco, jfe_eco2, jfe_1g or jfe_slots6)
+# Each corner's SPEF is extracted in a session of its own. Each mode's timing view at each corner is then written
+# in a session of its own, with that corner alone loaded, because with several corners loaded the fast view takes
+# the slow corner's clock to output. Each mode's stand-alone SDC is written in a further session from that SPEF.
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
 # libraries of a corner, $(1), for a configuration, $(2), in the Vts that it names or else in this run's
@@ -137,12 +137,12 @@ HANDOFF_VTS = LVT $(filter SLVT,$(VTS))
 HANDOFF_LIBS = $(foreach vt,$(or $(HANDOFF_VTS_$(2)),$(HANDOFF_VTS)),$(foreach group,AO INVBUF OA SIMPLE,\
   $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib.gz)) $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
   $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeregfile_64x64,$(LIB_DIR)/$(macro).lib)
-HANDOFF_FILES = $(addprefix $(HANDOFF_ROOT)/$(1)/,jfe.gds jfe.lef jfe.v \
-  $(foreach corner,$(HANDOFF_CORNERS),jfe_$(corner).lib jfe_$(corner).spef $(foreach mode,$(HANDOFF_MODES),jfe_$(mode)_$(corner).sdc)))
-# a configuration's constraints of one mode (its own functional SDC, the shared shift SDC), and the copy of the
-# functional SDC for the timing views
+HANDOFF_FILES = $(addprefix $(HANDOFF_ROOT)/$(1)/,jfe.gds jfe.lef jfe.v $(foreach corner,$(HANDOFF_CORNERS),jfe_$(corner).spef \
+  $(foreach mode,$(HANDOFF_MODES),jfe_$(mode)_$(corner).lib jfe_$(mode)_$(corner).sdc)))
+# a configuration's constraints of one mode, $(2) (its own functional SDC, the shared shift SDC), and their copy
+# for the timing views
 HANDOFF_MODE_SDC = $(if $(filter func,$(2)),$(HANDOFF_FUNC_SDC_$(1)),flow/jfe_$(2).sdc)
-HANDOFF_VIEWS_SDC = $(HANDOFF_WORK)/$(basename $(notdir $(HANDOFF_FUNC_SDC_$(1))))_views.sdc
+HANDOFF_VIEWS_SDC = $(HANDOFF_WORK)/$(basename $(notdir $(call HANDOFF_MODE_SDC,$(1),$(2))))_views.sdc
 HANDOFF_RUN = HANDOFF_NAME=$(1) HANDOFF_DB=$(abspath $(HANDOFF_DB_$(1))) HANDOFF_DIR=$(abspath $(HANDOFF_ROOT)/$(1)) \
   $(PNR_TOOL) -exit -threads $(THREADS)
 
@@ -157,16 +157,18 @@ $(HANDOFF_ROOT)/$(1)/jfe.gds: $(HANDOFF_GDS_$(1)) | $(HANDOFF_ROOT)/$(1)
 
 $(HANDOFF_ROOT)/$(1)/jfe.lef $(HANDOFF_ROOT)/$(1)/jfe.v &: $(HANDOFF_GDS_$(1)) flow/handoff.tcl | $(HANDOFF_ROOT)/$(1) $(HANDOFF_WORK)/$(1)
 	rm -f $(HANDOFF_ROOT)/$(1)/jfe.lef $(HANDOFF_ROOT)/$(1)/jfe.v
-	HANDOFF_CORNER=none HANDOFF_LIBS= $(call HANDOFF_RUN,$(1)) flow/handoff.tcl > $(HANDOFF_WORK)/$(1)/abstract.log 2>&1 \
+	HANDOFF_VIEW=abstract HANDOFF_LIBS= $(call HANDOFF_RUN,$(1)) flow/handoff.tcl > $(HANDOFF_WORK)/$(1)/abstract.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/$(1)/abstract.log; exit 1; }
 
-$(HANDOFF_ROOT)/$(1)/jfe_%.lib $(HANDOFF_ROOT)/$(1)/jfe_%.spef: $(HANDOFF_GDS_$(1)) $(HANDOFF_RULES_$(1)) \
-  $(call HANDOFF_VIEWS_SDC,$(1)) flow/handoff.tcl | $(HANDOFF_ROOT)/$(1) $(HANDOFF_WORK)/$(1)
-	rm -f $(HANDOFF_ROOT)/$(1)/jfe_$$*.lib $(HANDOFF_ROOT)/$(1)/jfe_$$*.spef
-	HANDOFF_CORNER=$$* HANDOFF_LIBS="$$(call HANDOFF_LIBS,$$*,$(1))" HANDOFF_SDC=$(abspath $(call HANDOFF_VIEWS_SDC,$(1))) \
-	  HANDOFF_RULES=$(abspath $(HANDOFF_RULES_$(1))) \
-	  $(call HANDOFF_RUN,$(1)) flow/handoff.tcl > $(HANDOFF_WORK)/$(1)/$$*.log 2>&1 \
-	  || { tail -20 $(HANDOFF_WORK)/$(1)/$$*.log; exit 1; }
+$(HANDOFF_ROOT)/$(1)/jfe_%.spef: $(HANDOFF_GDS_$(1)) $(HANDOFF_RULES_$(1)) flow/handoff.tcl | $(HANDOFF_ROOT)/$(1) $(HANDOFF_WORK)/$(1)
+	rm -f $$@
+	HANDOFF_VIEW=parasitics HANDOFF_CORNER=$$* HANDOFF_LIBS= HANDOFF_RULES=$(abspath $(HANDOFF_RULES_$(1))) \
+	  $(call HANDOFF_RUN,$(1)) flow/handoff.tcl > $(HANDOFF_WORK)/$(1)/spef_$$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/$(1)/spef_$$*.log; exit 1; }
+
+$(call HANDOFF_TIMING_RULE,$(1),func)
+
+$(call HANDOFF_TIMING_RULE,$(1),shift)
 
 # the stem is the mode and the corner, as in func_SS
 $(HANDOFF_ROOT)/$(1)/jfe_%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ROOT)/$(1)/jfe_$(corner).spef) \
@@ -177,6 +179,19 @@ $(HANDOFF_ROOT)/$(1)/jfe_%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RO
 	  HANDOFF_SPEF=$(abspath $(HANDOFF_ROOT)/$(1))/jfe_$$(lastword $$(subst _, ,$$*)).spef HANDOFF_OUT=$$(abspath $$@) \
 	  $(call HANDOFF_RUN,$(1)) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)/sdc_$$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/$(1)/sdc_$$*.log; exit 1; }
+endef
+
+# timing views of one configuration, $(1), in one mode, $(2), the stem being the corner; the same view without
+# derates goes to the work folder for the check
+define HANDOFF_TIMING_RULE
+$(HANDOFF_ROOT)/$(1)/jfe_$(2)_%.lib $(HANDOFF_WORK)/$(1)/underated_$(2)_%.lib: $(HANDOFF_ROOT)/$(1)/jfe_%.spef \
+  $(call HANDOFF_VIEWS_SDC,$(1),$(2)) flow/handoff.tcl | $(HANDOFF_WORK)/$(1)
+	rm -f $(HANDOFF_ROOT)/$(1)/jfe_$(2)_$$*.lib $(HANDOFF_WORK)/$(1)/underated_$(2)_$$*.lib
+	HANDOFF_VIEW=timing HANDOFF_MODE=$(2) HANDOFF_CORNER=$$* HANDOFF_LIBS="$$(call HANDOFF_LIBS,$$*,$(1))" \
+	  HANDOFF_SDC=$(abspath $(call HANDOFF_VIEWS_SDC,$(1),$(2))) \
+	  HANDOFF_UNDERATED=$(abspath $(HANDOFF_WORK)/$(1))/underated_$(2)_$$*.lib \
+	  $(call HANDOFF_RUN,$(1)) flow/handoff.tcl > $(HANDOFF_WORK)/$(1)/$(2)_$$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/$(1)/$(2)_$$*.log; exit 1; }
 endef
 
 # kit-update ECO
