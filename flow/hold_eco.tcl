@@ -12,11 +12,6 @@ foreach lib $::env(HOLD_LIBS) {
 read_db $::env(HOLD_DB)
 set block [ord::get_db_block]
 
-# constraints as the flow read them after its clock tree
-set ::clock_tree_built 1
-source $::env(JFE_SDC)
-set_propagated_clock [all_clocks]
-
 # scaled wire values, clock wires as the flow estimated them
 source $::env(HOLD_LAYER_RC)
 set_wire_rc -clock -layer M5
@@ -99,6 +94,12 @@ proc worst {kind} {
   sta::time_sta_ui [sta::worst_slack_cmd [expr {$kind eq "setup" ? "max" : "min"}]]
 }
 
+# The port budgets count from the register nearest the clock's mean arrival, so the constraints are read on the
+# extracted tree, as sign-off reads them, and the parasitics again after them for the ports' loads.
+extracted
+set ::clock_tree_built 1
+source $::env(JFE_SDC)
+set_propagated_clock [all_clocks]
 extracted
 set margin $::env(HOLD_MARGIN)
 

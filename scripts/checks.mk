@@ -187,7 +187,9 @@ check-scan-shift-faults: | $(OWN_DIR)
 # wait for the pre-image saves in the pipeline. The check reaches inside the design, which the sign-off bench must
 # not, so it runs here. A bind whose module is missing is only a warning, so the grade, whose RTL is not jfe's,
 # also runs the broken copy, which shows that the check is bound.
-SHADOW_FILES = $(abspath $(wildcard tb/models/*.sv) $(filter-out tb/jfe_tb.sv,$(BENCH_FILES)) tb/jfe_shadow_check.sv tb/jfe_tb.sv)
+# The bench's own top (the patched copy for the grade and the derivative) comes after the bound check.
+SHADOW_FILES = $(abspath $(wildcard tb/models/*.sv) $(filter-out %jfe_tb.sv,$(BENCH_FILES)) tb/jfe_shadow_check.sv \
+  $(filter %jfe_tb.sv,$(BENCH_FILES)))
 SHADOW_RUN = $(subst {top},jfe_tb,$(subst {files},$(1)/files.f,$(SIMULATE_RTL))) +test=cow +seed=1 > $(1)/simulation.log 2>&1
 
 check-shadow-release: | $(OWN_DIR)
