@@ -141,13 +141,13 @@ $(FINAL_DIR)/jfe.gds: $(ORFS_RESULTS)/5_route.odb flow/final_prepare.tcl
 else
 # The derivative's routed database gets a hold round on its extracted wires before its final views: each
 # endpoint below the margin at the fast corner alone takes a delay buffer in front of it, as far as its setup
-# at the slow corner allows, with every other cell locked, and only the changed nets are routed again. On the
-# router's extraction the worst end (fill_tdata[39] into the fill's beat register) read 12.1 ps at FF where
-# sign-off read 6.4 ps (run slots6-1), so the margin is 17 ps for 10 ps at sign-off.
+# at the slow corner allows, with every other cell locked, and only the changed nets are routed again. The
+# stage's worst end read 6.7 ps at FF where sign-off read 6.4 ps (run slots6-2), so a margin of 12 ps, as for the
+# functional ECO, leaves the 10 ps bar.
 HOLD_DIR = $(FLOW_DIR)/hold
 HOLD_RESULTS = $(FLOW_DIR)/results/asap7/jfe/hold
 HOLD_LOGS = $(FLOW_DIR)/logs/asap7/jfe/hold
-HOLD_MARGIN = 17
+HOLD_MARGIN = 12
 HOLD_STEP = $(call HOLD_RUN,$(1),$(2),$(3),$(4)) > $(HOLD_DIR)/$(1)_$(2)_$(4).log 2>&1 \
   || { tail -20 $(HOLD_DIR)/$(1)_$(2)_$(4).log; exit 1; }; grep -e "^hold eco" $(HOLD_DIR)/$(1)_$(2)_$(4).log
 
@@ -249,9 +249,11 @@ signoff: final eco eco2 final-1g final-slots6
 	exit $$status
 
 # release: the five sign-off runs with the release bars, then the hand-off views of the five databases
+# and the tables that compare each timing view with the block's own timing
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 	$(MAKE) handoff
+	$(MAKE) handoff-arcs
 
 image: $(PLACE_DIR)/jfe.def
 	PLACED_DEF=$(PLACE_DIR)/jfe.def IMAGE=$(PLACE_DIR)/jfe_place_full.png QT_QPA_PLATFORM=offscreen \
@@ -268,12 +270,13 @@ eco2-route-image: $(ECO2_DIR)/jfe.gds
 	  openroad -exit -no_init scripts/place_image.tcl
 	convert $(ECO2_DIR)/jfe_route_full.png -resize 900x -colors 64 runs/jfe_eco2_route.png
 
-# hand-off views of the frozen design, the kit-update ECO, the functional ECO and the speed grade, each from its own
-# routed database
+# hand-off views of the frozen design, the kit-update ECO, the functional ECO, the speed grade and the derivative,
+# each from its own routed database
 HANDOFF_ROOT = $(BUILD)/handoff
 HANDOFF_WORK = $(BUILD)/handoff-work
 HANDOFF_FAULTS = $(HANDOFF_WORK)/faults
-HANDOFF_NAMES = jfe jfe_eco jfe_eco2 jfe_1g
+HANDOFF_ARCS_FAULTS = $(HANDOFF_WORK)/arcs-faults
+HANDOFF_NAMES = jfe jfe_eco jfe_eco2 jfe_1g jfe_slots6
 HANDOFF_DB_jfe = $(ORFS_RESULTS)/6_final.odb
 HANDOFF_GDS_jfe = $(FINAL_DIR)/jfe.gds
 HANDOFF_RULES_jfe = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
@@ -286,17 +289,27 @@ HANDOFF_DB_jfe_eco2 = $(ECO2_DIR)/jfe.odb
 HANDOFF_GDS_jfe_eco2 = $(ECO2_DIR)/jfe.gds
 HANDOFF_RULES_jfe_eco2 = $(ECO_DIR)/rcx_eco.rules
 HANDOFF_FUNC_SDC_jfe_eco2 = flow/jfe_func.sdc
-# the grade's views are made in a make run without GRADE, so its database is named by its own folder
+# the grade's and the derivative's views are made in a make run without GRADE, so their databases are named by
+# their own folders
 HANDOFF_DB_jfe_1g = $(BUILD)/flow_1g/results/asap7/jfe/base/6_final.odb
 HANDOFF_GDS_jfe_1g = $(BUILD)/flow_1g/final/jfe.gds
 HANDOFF_RULES_jfe_1g = $(ECO_DIR)/rcx_eco.rules
 HANDOFF_FUNC_SDC_jfe_1g = flow/jfe_1g_func.sdc
 HANDOFF_VTS_jfe_1g = LVT SLVT
+HANDOFF_DB_jfe_slots6 = $(BUILD)/flow_slots6/results/asap7/jfe/hold/6_final.odb
+HANDOFF_GDS_jfe_slots6 = $(BUILD)/flow_slots6/final/jfe.gds
+HANDOFF_RULES_jfe_slots6 = $(ECO_DIR)/rcx_eco.rules
+HANDOFF_FUNC_SDC_jfe_slots6 = flow/jfe_func.sdc
+HANDOFF_VTS_jfe_slots6 = LVT SLVT
 $(foreach name,$(HANDOFF_NAMES),$(eval $(call HANDOFF_VIEW_RULES,$(name))))
 ifneq ($(GRADE),1g)
 $(HANDOFF_GDS_jfe_1g): final-1g
 endif
-.PHONY: handoff check-handoff check-handoff-faults $(addprefix handoff-,$(HANDOFF_NAMES))
+ifneq ($(GRADE),slots6)
+$(HANDOFF_GDS_jfe_slots6): final-slots6
+endif
+.PHONY: handoff check-handoff check-handoff-faults handoff-arcs handoff-arcs-faults \
+  $(addprefix handoff-,$(HANDOFF_NAMES)) $(addprefix handoff-arcs-,$(HANDOFF_NAMES))
 
 handoff: $(foreach name,$(HANDOFF_NAMES),$(call HANDOFF_FILES,$(name)))
 	$(MAKE) --no-print-directory check-handoff
@@ -308,33 +321,77 @@ $(HANDOFF_WORK):
 $(HANDOFF_WORK)/%_views.sdc: flow/%.sdc | $(HANDOFF_WORK)
 	grep -v '^ *set_driving_cell' $< > $@
 
-# views of the four databases, their stand-alone SDCs, the ECOs' parasitics, and the abstracts of the grade and the
-# functional ECO against those of jfe and jfe_eco; then the same check on a broken copy, which must fail on each fault
+# views of the databases, their stand-alone SDCs, the ECOs' parasitics, the abstracts of the grade and the
+# functional ECO against those of jfe and jfe_eco, and the derivative's abstract against jfe's edges and order;
+# then the same check on a broken copy, which must fail on each fault
 check-handoff:
-	tclsh scripts/check_handoff.tcl $(HANDOFF_ROOT) $(SYNTH_DIR)/jfe.v
+	tclsh scripts/check_handoff.tcl $(HANDOFF_ROOT) $(HANDOFF_WORK) $(SYNTH_DIR)/jfe.v $(HANDOFF_NAMES)
 
 HANDOFF_FAULT_MESSAGES = "jfe/jfe.gds is empty" "jfe/jfe.v has the wrong direction on reg_irq" \
-  "jfe/jfe.lef has no pin flush_tlast" "jfe/jfe.lef has no ground pin" "jfe/jfe_TT.lib: clk_reg is not a clock" \
-  "jfe: clk_core to flush_tdata[0] is not slower at SS" "jfe/jfe_TT.spef: no file" "names design 'jfe_old'" \
+  "jfe/jfe.lef has no pin flush_tlast" "jfe/jfe.lef has no ground pin" "jfe/jfe_func_TT.lib: clk_reg is not a clock" \
+  "jfe/func: clk_core to flush_tdata[0] is not slower at SS" "jfe/jfe_TT.spef: no file" "names design 'jfe_old'" \
   "jfe/jfe_FF.spef holds no nets" "jfe/jfe_func_SS.sdc sources a file" "jfe/jfe_func_TT.sdc has a variable" \
   "jfe/jfe_func_FF.sdc is not marked as generated" "jfe/jfe_shift_SS.sdc runs expr, which is not an SDC command" \
   "jfe/jfe_shift_TT.sdc has a delay that is not a number" "jfe/jfe_shift_FF.sdc has a delay against a reference pin" \
-  "jfe_eco/jfe.lef has no pin upd_valid" "jfe_eco/jfe_FF.lib: clk_core is not a clock" \
+  "jfe/jfe_shift_SS.lib is no slower than the same view without derates" \
+  "jfe_eco/jfe.lef has no pin upd_valid" "jfe_eco/jfe_func_FF.lib: clk_core is not a clock" \
+  "jfe_eco/jfe_shift_TT.lib: no file" "jfe_eco/jfe_shift_FF.lib: clk_reg is not a clock" \
   "jfe_eco/jfe_SS.spef is not above jfe/jfe_SS.spef" "jfe_eco/jfe_TT.spef: no load compared" \
   "jfe_eco/jfe_func_SS.sdc has no clock clk_reg" "jfe_eco/jfe_shift_SS.sdc has no output delay -min on reg_irq" \
-  "jfe_eco/jfe_shift_FF.sdc has no input delay -max on cpl_error" "jfe_1g/jfe_TT.lib: clk_core is not a clock" \
+  "jfe_eco/jfe_shift_FF.sdc has no input delay -max on cpl_error" "jfe_1g/jfe_func_TT.lib: clk_core is not a clock" \
   "jfe_1g/jfe.lef has pin flush_tvalid elsewhere than jfe/jfe.lef" \
   "jfe_1g/jfe_func_FF.sdc gives clk_core a period of 1250, not 1000" "jfe_1g/jfe_shift_TT.sdc: no file" \
+  "jfe_1g/jfe_shift_SS.lib was written with clk_core at 1000 ps, not 10000" \
+  "jfe_1g/jfe_shift_FF.lib is library jfe_1g_func_FF, not jfe_1g_shift_FF" \
   "jfe_eco2/jfe.lef has pin ret_valid elsewhere than jfe_eco/jfe.lef" "jfe_eco2/jfe_SS.spef is not above jfe/jfe_SS.spef" \
+  "jfe_eco2/jfe_func_TT.lib is no slower than the same view without derates" \
+  "jfe_eco2/jfe_shift_TT.lib names no clock period of clk_reg" \
+  "jfe_slots6/jfe.lef has size 250.919 BY 158.324, not 229.481 BY 145.364" \
+  "jfe_slots6/jfe.lef east edge: place" "jfe_slots6/jfe.lef has pin upd_ready on the north edge, jfe/jfe.lef on the west" \
   "HANDOFF FAIL"
 check-handoff-faults:
 	rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)
-	tclsh tests/cases/handoff_faults.tcl $(HANDOFF_ROOT) $(HANDOFF_FAULTS)
-	! tclsh scripts/check_handoff.tcl $(HANDOFF_FAULTS) $(SYNTH_DIR)/jfe.v > $(HANDOFF_FAULTS)/check.log 2>&1
+	tclsh tests/cases/handoff_faults.tcl $(HANDOFF_ROOT) $(HANDOFF_WORK) $(HANDOFF_FAULTS)
+	! tclsh scripts/check_handoff.tcl $(HANDOFF_FAULTS) $(HANDOFF_WORK) $(SYNTH_DIR)/jfe.v $(HANDOFF_NAMES) \
+	  > $(HANDOFF_FAULTS)/check.log 2>&1
 	for message in $(HANDOFF_FAULT_MESSAGES); do \
 	  grep -qF "$$message" $(HANDOFF_FAULTS)/check.log || { echo "no failure '$$message'"; exit 1; }; \
 	done
 	grep "^handoff:" $(HANDOFF_FAULTS)/check.log
+
+# Each database's timing views against the block's own timing with the same SDC, SPEF and derates, for one input
+# and one output on each edge, in every mode and at every corner, as tables in ps
+handoff-arcs: $(addprefix handoff-arcs-,$(HANDOFF_NAMES))
+	for name in $(HANDOFF_NAMES); do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  echo "$$name $$mode $$corner"; cat $(HANDOFF_WORK)/$$name/arcs_$${mode}_$$corner.txt; \
+	done; done; done
+
+# the script on the configuration $(1), mode $(2) and corner $(3), with the timing view $(4) and the folder $(5)
+HANDOFF_ARCS_RUN = ARCS_LIBS="$(call HANDOFF_LIBS,$(3),$(1))" ARCS_NETLIST=$(HANDOFF_ROOT)/$(1)/jfe.v \
+  ARCS_SPEF=$(HANDOFF_ROOT)/$(1)/jfe_$(3).spef ARCS_SDC=$(call HANDOFF_VIEWS_SDC,$(1),$(2)) ARCS_VIEW=$(4) ARCS_WORK=$(5) \
+  sta -no_init -exit -threads $(THREADS) scripts/handoff_arcs.tcl
+
+# one table, $(1) being the configuration, $(2) the mode and $(3) the corner
+define HANDOFF_ARCS_RULE
+handoff-arcs-$(1): $(HANDOFF_WORK)/$(1)/arcs_$(2)_$(3).txt
+$(HANDOFF_WORK)/$(1)/arcs_$(2)_$(3).txt: $(addprefix $(HANDOFF_ROOT)/$(1)/,jfe.v jfe_$(3).spef jfe_$(2)_$(3).lib) \
+  $(call HANDOFF_VIEWS_SDC,$(1),$(2)) scripts/handoff_arcs.tcl | $(HANDOFF_WORK)/$(1)
+	rm -f $$@
+	$(call HANDOFF_ARCS_RUN,$(1),$(2),$(3),$(HANDOFF_ROOT)/$(1)/jfe_$(2)_$(3).lib,$(HANDOFF_WORK)/$(1)) \
+	  > $(HANDOFF_WORK)/$(1)/arcs_$(2)_$(3).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)/arcs_$(2)_$(3).log; exit 1; }
+	sed -n '/^port paths through/,$$$$p' $(HANDOFF_WORK)/$(1)/arcs_$(2)_$(3).log > $$@
+endef
+$(foreach name,$(HANDOFF_NAMES),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call HANDOFF_ARCS_RULE,$(name),$(mode),$(corner))))))
+
+# the script on a view that has lost the checks of one input, which must fail
+handoff-arcs-faults: $(addprefix $(HANDOFF_ROOT)/jfe/,jfe.v jfe_SS.spef jfe_func_SS.lib) $(call HANDOFF_VIEWS_SDC,jfe,func) \
+  scripts/handoff_arcs.tcl tests/cases/handoff_arcs_faults.tcl
+	rm -rf $(HANDOFF_ARCS_FAULTS) && mkdir -p $(HANDOFF_ARCS_FAULTS)
+	tclsh tests/cases/handoff_arcs_faults.tcl $(HANDOFF_ROOT)/jfe/jfe_func_SS.lib $(HANDOFF_ARCS_FAULTS)/jfe_func_SS.lib
+	! $(call HANDOFF_ARCS_RUN,jfe,func,SS,$(HANDOFF_ARCS_FAULTS)/jfe_func_SS.lib,$(HANDOFF_ARCS_FAULTS)) \
+	  > $(HANDOFF_ARCS_FAULTS)/arcs.log 2>&1
+	grep -F "no setup path from upd_valid" $(HANDOFF_ARCS_FAULTS)/arcs.log
 
 model:
 	$(MAKE) -C model

@@ -1,5 +1,4 @@
-lassign $argv root reference
-set configurations {jfe jfe_eco jfe_eco2 jfe_1g}
+set configurations [lassign $argv root work reference]
 set corners {SS TT FF}
 set modes {func shift}
 set clocks {clk_core clk_reg}
@@ -11,7 +10,11 @@ set periods [dict create \
   jfe [dict create func {clk_core 1250 clk_reg 10000} shift $shift_periods] \
   jfe_eco [dict create func {clk_core 1250 clk_reg 10000} shift $shift_periods] \
   jfe_eco2 [dict create func {clk_core 1250 clk_reg 10000} shift $shift_periods] \
-  jfe_1g [dict create func {clk_core 1000 clk_reg 10000} shift $shift_periods]]
+  jfe_1g [dict create func {clk_core 1000 clk_reg 10000} shift $shift_periods] \
+  jfe_slots6 [dict create func {clk_core 1250 clk_reg 10000} shift $shift_periods]]
+
+# the derivative's die, whose abstract keeps the edges and order of jfe's pins
+set sizes {jfe_slots6 {229.481 145.364}}
 
 proc contents {path} {
   set channel [open $path]
@@ -82,6 +85,103 @@ proc pin_shapes {text} {
     }
   }
   return $shapes
+}
+
+# the section of a pin in a timing view, and its timing groups
+proc pin_groups {text pin} {
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} {
+    return {}
+  }
+  set end [string first "\n    pin(" $text $start+1]
+  if {$end < 0} {
+    set end end
+  }
+  return [regexp -all -inline {timing\(\) \{.*?\n      \}} [string range $text $start $end]]
+}
+
+# the first value of each late table from a clock to an output
+proc arc_values {text pin clock} {
+  set values {}
+  foreach group [pin_groups $text $pin] {
+    if {[string first "related_pin : \"$clock\"" $group] < 0 || [string first sdf_cond $group] >= 0} continue
+    if {[regexp {cell_rise\([^)]*\) \{\s*values\("([-0-9.]+)} $group -> value]} {
+      lappend values $value
+    }
+  }
+  return $values
+}
+
+# the largest setup time of an input at the smallest slews, or nothing without a setup check
+proc setup_time {text pin} {
+  set values {}
+  foreach group [pin_groups $text $pin] {
+    if {![regexp {timing_type : setup_rising;} $group]} continue
+    foreach {match value} [regexp -all -inline {_constraint\([^)]*\) \{\s*values\("([-0-9.]+)} $group] {
+      lappend values $value
+    }
+  }
+  return [expr {[llength $values] ? [tcl::mathfunc::max {*}$values] : ""}]
+}
+
+# The library's name and its comment give the configuration, mode and corner, and the comment each clock's
+# period in that mode, since a Liberty cell holds no period.
+proc check_library {view text name mode corner periods} {
+  set failures {}
+  if {![regexp {\nlibrary \(([^)]*)\)} $text -> library]} {
+    lappend failures "$view has no library name"
+  } elseif {$library ne $name} {
+    lappend failures "$view is library $library, not $name"
+  }
+  if {![regexp {\n  comment : "(\w+) mode at (\w+), ([^"]*)";} $text -> own_mode own_corner times]} {
+    return [lappend failures "$view names no mode and corner in its comment"]
+  }
+  if {$own_mode ne $mode || $own_corner ne $corner} {
+    lappend failures "$view was written in $own_mode mode at $own_corner, not in $mode mode at $corner"
+  }
+  dict for {clock period} $periods {
+    if {![regexp "(^|, )$clock (\[0-9.\]+) ps(,|\$)" $times -> before own after]} {
+      lappend failures "$view names no clock period of $clock"
+    } elseif {$own != $period} {
+      lappend failures "$view was written with $clock at $own ps, not $period"
+    }
+  }
+  return $failures
+}
+
+# pin -> {edge place} of the signal pins of an abstract of a die of width by height, a place being the middle of
+# the pin along its edge; a pin on no edge or on several stands under the edge "none"
+proc pin_edges {shapes width height expected} {
+  set edges {}
+  dict for {pin boxes} $shapes {
+    if {![dict exists $expected $pin] || ![llength $boxes]} continue
+    set xs {}
+    set ys {}
+    foreach box $boxes {
+      lassign $box layer x1 y1 x2 y2
+      lappend xs $x1 $x2
+      lappend ys $y1 $y2
+    }
+    set x1 [tcl::mathfunc::min {*}$xs]
+    set x2 [tcl::mathfunc::max {*}$xs]
+    set y1 [tcl::mathfunc::min {*}$ys]
+    set y2 [tcl::mathfunc::max {*}$ys]
+    set touched {}
+    foreach {edge on} [list west [expr {$x1 <= 0.0005}] east [expr {$x2 >= $width - 0.0005}] \
+      south [expr {$y1 <= 0.0005}] north [expr {$y2 >= $height - 0.0005}]] {
+      if {$on} {
+        lappend touched $edge
+      }
+    }
+    if {[llength $touched] != 1} {
+      dict set edges $pin [list none 0]
+    } elseif {$touched in {west east}} {
+      dict set edges $pin [list $touched [expr {($y1 + $y2) / 2}]]
+    } else {
+      dict set edges $pin [list $touched [expr {($x1 + $x2) / 2}]]
+    }
+  }
+  return $edges
 }
 
 # {net capacitance} of a SPEF, with the names of its name map
@@ -253,6 +353,18 @@ if {![dict size $expected]} {
   exit 1
 }
 puts "$reference: [dict size $expected] ports"
+if {![llength $configurations]} {
+  puts "handoff: no configuration named"
+  puts "HANDOFF FAIL"
+  exit 1
+}
+foreach configuration $configurations {
+  if {![dict exists $periods $configuration]} {
+    puts "handoff: no clock periods known for $configuration"
+    puts "HANDOFF FAIL"
+    exit 1
+  }
+}
 
 set loads {}
 set abstracts {}
@@ -262,9 +374,9 @@ foreach configuration $configurations {
   # every view present and not empty
   set names {jfe.gds jfe.v jfe.lef}
   foreach corner $corners {
-    lappend names jfe_$corner.lib jfe_$corner.spef
+    lappend names jfe_$corner.spef
     foreach mode $modes {
-      lappend names jfe_${mode}_$corner.sdc
+      lappend names jfe_${mode}_$corner.lib jfe_${mode}_$corner.sdc
     }
   }
   set present {}
@@ -312,50 +424,58 @@ foreach configuration $configurations {
     puts [format "%s/jfe.lef: %d signal pins, supply pins %s" $configuration [dict size $pins] [concat {*}[dict values $uses]]]
   }
 
-  # timing views: ports, clocks and the late clk_core to flush_tdata[0] arc at the smallest slew and load
-  set arcs {}
-  foreach corner $corners {
-    set view jfe_$corner.lib
-    if {$view ni $present} continue
-    set text [contents $folder/$view]
-    if {![regexp {cell \("jfe"\)} $text]} {
-      lappend failures "$configuration/$view has no cell jfe"
-    }
-    set pins {}
-    foreach {match name direction} [regexp -all -inline {\mpin\("([^"]+)"\) \{\s*direction : (\w+);} $text] {
-      dict set pins $name $direction
-    }
-    compare $configuration/$view $pins $expected
-    foreach clock $clocks {
-      if {![regexp [format {pin\("%s"\) \{\s*direction : input;\s*clock : true;} $clock] $text]} {
-        lappend failures "$configuration/$view: $clock is not a clock"
+  # timing views of each mode: ports, clocks, the mode and periods that the library names, a slower input check
+  # than the same view without derates, and the late clk_core to flush_tdata[0] arc at the smallest slew and load
+  foreach mode $modes {
+    set arcs {}
+    foreach corner $corners {
+      set view jfe_${mode}_$corner.lib
+      if {$view ni $present} continue
+      set text [contents $folder/$view]
+      if {![regexp {cell \("jfe"\)} $text]} {
+        lappend failures "$configuration/$view has no cell jfe"
       }
-    }
+      set pins {}
+      foreach {match name direction} [regexp -all -inline {\mpin\("([^"]+)"\) \{\s*direction : (\w+);} $text] {
+        dict set pins $name $direction
+      }
+      compare $configuration/$view $pins $expected
+      foreach clock $clocks {
+        if {![regexp [format {pin\("%s"\) \{\s*direction : input;\s*clock : true;} $clock] $text]} {
+          lappend failures "$configuration/$view: $clock is not a clock"
+        }
+      }
+      lappend failures {*}[check_library $configuration/$view $text ${configuration}_${mode}_$corner $mode $corner \
+        [dict get $periods $configuration $mode]]
 
-    # groups with an sdf_cond hold the early times, so the late arc is the group without one
-    set start [string first {pin("flush_tdata[0]")} $text]
-    set end [string first "\n    pin(" $text $start+1]
-    if {$end < 0} {
-      set end end
-    }
-    set late {}
-    foreach group [regexp -all -inline {timing\(\) \{.*?\n      \}} [string range $text $start $end]] {
-      if {[string first {related_pin : "clk_core"} $group] < 0 || [string first sdf_cond $group] >= 0} continue
-      if {[regexp {cell_rise\([^)]*\) \{\s*values\("([0-9.]+)} $group -> value]} {
-        lappend late $value
+      set setup [setup_time $text upd_valid]
+      set underated $work/$configuration/underated_${mode}_$corner.lib
+      if {$setup eq ""} {
+        lappend failures "$configuration/$view has no setup check on upd_valid"
+      } elseif {![file readable $underated]} {
+        lappend failures "$configuration/$view: no view without derates in $underated"
+      } elseif {[set plain [setup_time [contents $underated] upd_valid]] eq ""} {
+        lappend failures "$underated has no setup check on upd_valid"
+      } elseif {$setup <= $plain} {
+        lappend failures "$configuration/$view is no slower than the same view without derates (upd_valid setup $setup ps against $plain ps)"
+      } else {
+        puts [format "%s/%s: upd_valid setup %.1f ps, %.1f ps without derates" $configuration $view $setup $plain]
+      }
+
+      # groups with an sdf_cond hold the early times, so the late arc is the group without one
+      set late [arc_values $text flush_tdata\[0\] clk_core]
+      if {![llength $late]} {
+        lappend failures "$configuration/$view has no late arc from clk_core to flush_tdata\[0\]"
+      } else {
+        dict set arcs $corner [tcl::mathfunc::max {*}$late]
+        puts [format "%s/%s: %d pins, clk_core to flush_tdata\[0\] %.1f ps" $configuration $view [dict size $pins] \
+          [dict get $arcs $corner]]
       }
     }
-    if {$start < 0 || ![llength $late]} {
-      lappend failures "$configuration/$view has no late arc from clk_core to flush_tdata\[0\]"
-    } else {
-      dict set arcs $corner [tcl::mathfunc::max {*}$late]
-      puts [format "%s/%s: %d pins, clk_core to flush_tdata\[0\] %.1f ps" $configuration $view [dict size $pins] \
-        [dict get $arcs $corner]]
-    }
-  }
-  foreach {slow fast} {SS TT TT FF} {
-    if {[dict exists $arcs $slow] && [dict exists $arcs $fast] && [dict get $arcs $slow] <= [dict get $arcs $fast]} {
-      lappend failures "$configuration: clk_core to flush_tdata\[0\] is not slower at $slow ([dict get $arcs $slow] ps) than at $fast ([dict get $arcs $fast] ps)"
+    foreach {slow fast} {SS TT TT FF} {
+      if {[dict exists $arcs $slow] && [dict exists $arcs $fast] && [dict get $arcs $slow] <= [dict get $arcs $fast]} {
+        lappend failures "$configuration/$mode: clk_core to flush_tdata\[0\] is not slower at $slow ([dict get $arcs $slow] ps) than at $fast ([dict get $arcs $fast] ps)"
+      }
     }
   }
 
@@ -390,7 +510,7 @@ foreach configuration $configurations {
 # The ECO's rules raise wire capacitance by 10% on M1 to M4 and 6% on M5 to M7, so on the nets that both layouts
 # share the median load of each database extracted with them must lie between those factors. Nets under 1 fF are
 # left out for their rounding, and the margin of one point allows for the nets that the ECOs rerouted.
-foreach scaled {jfe_eco jfe_eco2} {
+foreach scaled [lmap name {jfe_eco jfe_eco2} {expr {$name in $configurations ? $name : [continue]}}] {
   foreach corner $corners {
     if {![dict exists $loads jfe $corner] || ![dict exists $loads $scaled $corner]} {
       lappend failures "$scaled/jfe_$corner.spef: no load compared with jfe/jfe_$corner.spef"
@@ -448,8 +568,62 @@ proc compare_abstract {abstracts expected name reference} {
   return $failures
 }
 
-lappend failures {*}[compare_abstract $abstracts $expected jfe_1g jfe]
-lappend failures {*}[compare_abstract $abstracts $expected jfe_eco2 jfe_eco]
+foreach {name reference} {jfe_1g jfe jfe_eco2 jfe_eco} {
+  if {$name in $configurations} {
+    lappend failures {*}[compare_abstract $abstracts $expected $name $reference]
+  }
+}
+
+# The derivative has a die of its own, and keeps every pin of jfe on jfe's edge and in jfe's order along it, from
+# west to east on the north and south edges and from south to north on the west and east edges. Its pins are
+# placed on the edges of that die, whatever size its abstract gives.
+dict for {name die} $sizes {
+  if {$name ni $configurations} continue
+  if {![dict exists $abstracts jfe] || ![dict exists $abstracts $name]} {
+    lappend failures "$name/jfe.lef: no abstract compared with jfe/jfe.lef"
+    continue
+  }
+  lassign [dict get $abstracts jfe] size shapes
+  lassign [dict get $abstracts $name] own_size own_shapes
+  lassign $die width height
+  if {![regexp {^([0-9.]+) BY ([0-9.]+)$} $own_size -> own_width own_height] ||
+      abs($own_width - $width) > 0.0005 || abs($own_height - $height) > 0.0005} {
+    lappend failures "$name/jfe.lef has size $own_size, not $width BY $height"
+  }
+  if {![regexp {^([0-9.]+) BY ([0-9.]+)$} $size -> reference_width reference_height]} {
+    lappend failures "jfe/jfe.lef has no size to place its pins by"
+    continue
+  }
+  set reference_edges [pin_edges $shapes $reference_width $reference_height $expected]
+  set own_edges [pin_edges $own_shapes $width $height $expected]
+  set order {}
+  set reference_order {}
+  dict for {pin place} $own_edges {
+    lassign $place edge along
+    if {$edge eq "none"} {
+      lappend failures "$name/jfe.lef has pin $pin on no single edge"
+    } elseif {![dict exists $reference_edges $pin]} {
+      continue
+    } elseif {[set reference_edge [lindex [dict get $reference_edges $pin] 0]] ne $edge} {
+      lappend failures "$name/jfe.lef has pin $pin on the $edge edge, jfe/jfe.lef on the $reference_edge"
+    } else {
+      dict lappend order $edge [list $along $pin]
+      dict lappend reference_order $edge [list [lindex [dict get $reference_edges $pin] 1] $pin]
+    }
+  }
+  foreach edge {west east south north} {
+    set pins [lmap item [lsort -real -index 0 [expr {[dict exists $order $edge] ? [dict get $order $edge] : {}}]] {lindex $item 1}]
+    set reference_pins [lmap item [lsort -real -index 0 \
+      [expr {[dict exists $reference_order $edge] ? [dict get $reference_order $edge] : {}}]] {lindex $item 1}]
+    foreach pin $pins reference_pin $reference_pins {
+      if {$pin ne $reference_pin} {
+        lappend failures "$name/jfe.lef $edge edge: place [lsearch -exact $pins $pin] holds $pin, jfe/jfe.lef has $reference_pin there"
+        break
+      }
+    }
+    puts "$name/jfe.lef: [llength $pins] pins on the $edge edge[expr {$pins eq $reference_pins ? " in jfe's order" : ""}]"
+  }
+}
 
 foreach text $failures {
   puts "handoff: $text"

@@ -1,5 +1,5 @@
-# broken copy of the hand-off views of the four databases, one fault or more in most files
-lassign $argv good broken
+# broken copy of the hand-off views of the five databases, one fault or more in most files
+lassign $argv good work broken
 
 proc copy {from to {edit {}}} {
   set channel [open $from]
@@ -17,7 +17,7 @@ proc copy {from to {edit {}}} {
   close $channel
 }
 
-foreach configuration {jfe jfe_eco jfe_eco2 jfe_1g} {
+foreach configuration {jfe jfe_eco jfe_eco2 jfe_1g jfe_slots6} {
   file mkdir $broken/$configuration
   foreach name [glob -tails -directory $good/$configuration *] {
     copy $good/$configuration/$name $broken/$configuration/$name
@@ -28,9 +28,10 @@ foreach configuration {jfe jfe_eco jfe_eco2 jfe_1g} {
 close [open $broken/jfe/jfe.gds w]
 copy $good/jfe/jfe.v $broken/jfe/jfe.v [list {output reg_irq;} {input reg_irq;}]
 copy $good/jfe/jfe.lef $broken/jfe/jfe.lef [list {\n  PIN flush_tlast\n.*?\n  END flush_tlast} {} {USE GROUND} {USE SIGNAL}]
-copy $good/jfe/jfe_FF.lib $broken/jfe/jfe_SS.lib
-copy $good/jfe/jfe_SS.lib $broken/jfe/jfe_FF.lib
-copy $good/jfe/jfe_TT.lib $broken/jfe/jfe_TT.lib [list {(pin\("clk_reg"\) \{\s*direction : input;)\s*clock : true;} {\1}]
+copy $good/jfe/jfe_func_FF.lib $broken/jfe/jfe_func_SS.lib
+copy $good/jfe/jfe_func_SS.lib $broken/jfe/jfe_func_FF.lib
+copy $good/jfe/jfe_func_TT.lib $broken/jfe/jfe_func_TT.lib [list {(pin\("clk_reg"\) \{\s*direction : input;)\s*clock : true;} {\1}]
+copy $work/jfe/underated_shift_SS.lib $broken/jfe/jfe_shift_SS.lib
 copy $good/jfe/jfe_SS.spef $broken/jfe/jfe_SS.spef [list {\*DESIGN "jfe"} {*DESIGN "jfe_old"}]
 file delete $broken/jfe/jfe_TT.spef
 set channel [open $good/jfe/jfe_FF.spef]
@@ -51,7 +52,9 @@ copy $good/jfe/jfe_shift_FF.sdc $broken/jfe/jfe_shift_FF.sdc \
 
 # ECO database: files, the frozen parasitics in place of its own, and stand-alone constraints
 copy $good/jfe_eco/jfe.lef $broken/jfe_eco/jfe.lef [list {\n  PIN upd_valid\n.*?\n  END upd_valid} {}]
-copy $good/jfe_eco/jfe_FF.lib $broken/jfe_eco/jfe_FF.lib [list {(pin\("clk_core"\) \{\s*direction : input;)\s*clock : true;} {\1}]
+copy $good/jfe_eco/jfe_func_FF.lib $broken/jfe_eco/jfe_func_FF.lib [list {(pin\("clk_core"\) \{\s*direction : input;)\s*clock : true;} {\1}]
+file delete $broken/jfe_eco/jfe_shift_TT.lib
+copy $good/jfe_eco/jfe_shift_FF.lib $broken/jfe_eco/jfe_shift_FF.lib [list {(pin\("clk_reg"\) \{\s*direction : input;)\s*clock : true;} {\1}]
 copy $good/jfe/jfe_SS.spef $broken/jfe_eco/jfe_SS.spef
 copy $good/jfe_eco/jfe_func_SS.sdc $broken/jfe_eco/jfe_func_SS.sdc [list {create_clock -name clk_reg [^\n]*\n} {}]
 copy $good/jfe_eco/jfe_shift_SS.sdc $broken/jfe_eco/jfe_shift_SS.sdc \
@@ -59,8 +62,10 @@ copy $good/jfe_eco/jfe_shift_SS.sdc $broken/jfe_eco/jfe_shift_SS.sdc \
 copy $good/jfe_eco/jfe_shift_FF.sdc $broken/jfe_eco/jfe_shift_FF.sdc \
   [list {(set_input_delay -clock clk_core -max [^\n]*) cpl_error} {\1}]
 
-# speed grade: a timing view, a pin moved off jfe's place, the frozen design's period and a missing constraint
-copy $good/jfe_1g/jfe_TT.lib $broken/jfe_1g/jfe_TT.lib [list {(pin\("clk_core"\) \{\s*direction : input;)\s*clock : true;} {\1}]
+# speed grade: timing views, a pin moved off jfe's place, the frozen design's period and a missing constraint
+copy $good/jfe_1g/jfe_func_TT.lib $broken/jfe_1g/jfe_func_TT.lib [list {(pin\("clk_core"\) \{\s*direction : input;)\s*clock : true;} {\1}]
+copy $good/jfe_1g/jfe_shift_SS.lib $broken/jfe_1g/jfe_shift_SS.lib [list {(comment : "[^"]*clk_core )10000 ps} {\11000 ps}]
+copy $good/jfe_1g/jfe_func_FF.lib $broken/jfe_1g/jfe_shift_FF.lib
 copy $good/jfe_1g/jfe.lef $broken/jfe_1g/jfe.lef \
   [list {(\n  PIN flush_tvalid\n(?:    [^\n]*\n)*?        RECT  )[^;\n]*;} {\1250.835 10.000 250.919 10.024 ;}]
 copy $good/jfe_1g/jfe_func_FF.sdc $broken/jfe_1g/jfe_func_FF.sdc [list {(create_clock -name clk_core -period )1000} {\11250}]
@@ -70,3 +75,16 @@ file delete $broken/jfe_1g/jfe_shift_TT.sdc
 copy $good/jfe_eco2/jfe.lef $broken/jfe_eco2/jfe.lef \
   [list {(\n  PIN ret_valid\n(?:    [^\n]*\n)*?        RECT  )[^;\n]*;} {\10.000 10.000 0.084 10.024 ;}]
 copy $good/jfe/jfe_SS.spef $broken/jfe_eco2/jfe_SS.spef
+copy $work/jfe_eco2/underated_func_TT.lib $broken/jfe_eco2/jfe_func_TT.lib
+copy $good/jfe_eco2/jfe_shift_TT.lib $broken/jfe_eco2/jfe_shift_TT.lib [list {(comment : "[^"]*), clk_reg 10000 ps} {\1}]
+
+# derivative: jfe's size, and against jfe's pins a swapped pair on the east edge and a west pin on the north edge
+# The copy replaces the first match of each pattern, so the names in PIN and in END lines take a pattern each.
+set swap {}
+foreach {old new} {{cpl_id\[0\]} SWAPPED_PIN {cpl_id\[1\]} {cpl_id[0]} SWAPPED_PIN {cpl_id[1]}} {
+  foreach keyword {PIN END} {
+    lappend swap "\n  $keyword $old\n" "\n  $keyword $new\n"
+  }
+}
+copy $good/jfe_slots6/jfe.lef $broken/jfe_slots6/jfe.lef [list {\n  SIZE [^;\n]* ;} "\n  SIZE 250.919 BY 158.324 ;" {*}$swap \
+  {(\n  PIN upd_ready\n(?:    [^\n]*\n)*?        RECT  )[^;\n]*;} {\1100.000 145.280 100.024 145.364 ;}]
