@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work, against the requirements alone, in independent passes that each looked for one kind of failure: ordinary operation, limits, errors and mode changes, and budgets. Each finding below is a failing case worked through the plan, and rows R1 to R19 keep the numbers of that review. Rows L1 to L5 are cases found later that changed the architecture. Rows E1 to E14 come from a review of the specification's section Kit update ECO alone, against the requirements, before the ECO stage was written, and the severities of that review (high, medium, low) are given as serious, moderate and minor. Rows G1 to G19 come from a review of the section on the 1.0 GHz grade alone, against the requirements and the grade's targets, before any RTL change; its severities (must fix, should fix, note) are given the same way. Rows F1 to F8 come from a review of the plan for the early-completion correction, by reading, against the requirements and the project as released at 1.1. Rows C1 to C10 come from a review of the specification's section Early completion alone, against the requirements and the job's outcome, before the RTL patch. Every fix is now part of the Interface and the Design specification.
+The plan was reviewed before any design work, against the requirements alone, in independent passes that each looked for one kind of failure: ordinary operation, limits, errors and mode changes, and budgets. Each finding below is a failing case worked through the plan, and rows R1 to R19 keep the numbers of that review. Rows L1 to L5 are cases found later that changed the architecture. Rows E1 to E14 come from a review of the specification's section Kit update ECO alone, against the requirements, before the ECO stage was written, and the severities of that review (high, medium, low) are given as serious, moderate and minor. Rows G1 to G19 come from a review of the section on the 1.0 GHz grade alone, against the requirements and the grade's targets, before any RTL change; its severities (must fix, should fix, note) are given the same way. Rows F1 to F8 come from a review of the plan for the early-completion correction, by reading, against the requirements and the project as released at 1.1. Rows C1 to C10 come from a review of the specification's section Early completion alone, against the requirements and the job's outcome, before the RTL patch. Rows D1 to D5 come from a review of the plan for the six-slot derivative ``jfe_slots6``, by reading, against the requirements and the project as released at 1.2, with cases taken from the code and from arithmetic. Every fix is now part of the Interface and the Design specification.
 
 A testbench run is named by its ``+test`` value (workload, latency, retire, gcmove, fill, cow, journal, checkpoint, dirtylist, stress, resets, regs). The pipeline model and the message model are the two Murphi models of the Design specification, section Verification.
 
@@ -465,8 +465,38 @@ A testbench run is named by its ``+test`` value (workload, latency, retire, gcmo
      - Stated as three beats of storage, allocation at the descriptor's push, and at least two beats to every packet.
      - reading of the RTL; bench runs with empty and full checkpoints
      - resolved
+   * - D1
+     - At six slots the cow run's release held behind the last, shadow-read word names slot 6 (``free_slot == 5 ? 6 : 5``) and reads a slot of the reference model that does not exist. The early-completion case names slots 0 to 7, and slot 6 in its full-list step. Two of the twelve runs fail, so the derivative cannot pass its bench.
+     - serious
+     - The derivative has its own testbench patch in ``eco/``, applied after the correction's. It takes slot numbers modulo SLOTS and picks the cow run's frozen slot from the held slots other than the free one. It only adds or generalises checks, and ``jfe_eco2`` and ``jfe_1g`` keep the correction's patch alone.
+     - the twelve runs of the derivative's bench on its RTL and netlists; the patched bench at eight slots (``check-slots6-bench-eight``)
+     - resolved: all twelve runs pass on the six-slot RTL and its netlists (bench and gatesim of run slots6-3), and the patched bench gives the same output as the correction's at eight slots
+   * - D2
+     - The synthesis rule passed its own SLOTS (default 8) to the synthesis script, so a generated package with ``SLOTS_DEFAULT = 6`` changed simulation and sign-off's design view but not the netlist. The first synthesis would give thirteen macros, an outline near the 39,700 um² of ``jfe``, over the 34,000 um² ceiling, and an equivalence failure against the six-slot RTL. The floorplan script accepts four to eight segment macros, so nothing stops the flow earlier.
+     - serious
+     - Synthesis takes SLOTS from the copied package, so one value feeds simulation, the design view and synthesis. The derivative's flow stops unless its netlist holds exactly eight ``fakeram_256x128``.
+     - equivalence of the derivative's netlists with the six-slot RTL; the macro-count stop seen to fail on the eight-slot netlist of ``jfe`` (``check-macro-count-faults``)
+     - resolved: the six-slot netlist holds eight ``fakeram_256x128`` and is proved equal to the six-slot RTL (equiv and rtl of run slots6-3), and the count fails on the ten of ``jfe``
+   * - D3
+     - Neither pin script keeps the pin order of ``jfe`` on a smaller die. One lets the placer order the pins by the six-slot placement, and the other copies the coordinates of ``jfe``, which put the east pins at x = 250.919 um and the north pins at y = 158.324 um, outside a die of about 227 x 143 um.
+     - moderate
+     - The derivative's pin step reads the routed DEF of ``jfe``, keeps each edge's order and scales the offsets onto its own tracks by the ratio of the edge lengths. A check compares the order on every edge with that DEF.
+     - pin-order check on the derivative's routed DEF, seen to fail on a swapped pair (``check-pin-order-faults``)
+     - resolved: the order holds on the floorplan, placed and routed DEFs of run slots6-3, and the swapped pair fails
+   * - D4
+     - At six slots the boundary of the header check (``header_slot < SLOTS``) is slot 6, but the bench sends a header for slot 7 alone. A mutant ``header_slot <= SLOTS`` lets a slot-6 packet through, its beats are discarded and ``FILL_DROPS`` does not move, against Interface's fill port section, and every run passes.
+     - moderate
+     - The derivative's testbench patch sends headers for slots 6 and 7 and expects ``FILL_DROPS`` to rise by two.
+     - fill run of the derivative's bench, and that mutant seen to fail it (``check-slots6-fill-mutant``)
+     - resolved: the fill run fails on the mutant with ``FILL_DROPS`` unchanged after the header naming slot 6, and passes on the RTL
+   * - D5
+     - The plan gave the macros as six 256x128, two 256x32 and one 64x64, nine macros of 9,363 um², beside a total of 12,172 um², and chains of about 440 flops from the 7,107 registers of an early six-slot trial.
+     - minor
+     - Eight 256x128 (six slots and two journal buffers), two 256x32 and one 64x64, eleven macros. About 7,400 flops at six slots, about 465 a chain.
+     - the specification's outline table (Derivative jfe_slots6, Outline); scan shift through every chain
+     - resolved: the outline table holds eleven macros of 12,172.2 um², and scan shift passes through 16 chains of 459 to 460 flops (7,356 registers)
 
-The status column gives the result of the twelve testbench runs as the sign-off bench check ran them on the frozen RTL, where all twelve pass, of the shadow check, which reaches inside the design and so runs outside the sign-off bench, of the two Murphi models (``make model``, every model and every planted fault), and of the layout checks on the signoff-5 layout. For rows E1 to E14 it gives the result of the ECO stage, of sign-off's logic, timing, layout and decks checks on ``jfe_eco`` and of the project's own ECO checks, in runs eco-1 and eco-2. For rows G1 to G19 it gives the result of sign-off and the project's own checks on ``jfe_1g``. For rows F1 to F8 and C1 to C10 it gives the result of sign-off and the project's own checks on ``jfe_eco2`` (run eco2-1) and on the rebuilt ``jfe_1g`` (run 1g-signoff-2).
+The status column gives the result of the twelve testbench runs as the sign-off bench check ran them on the frozen RTL, where all twelve pass, of the shadow check, which reaches inside the design and so runs outside the sign-off bench, of the two Murphi models (``make model``, every model and every planted fault), and of the layout checks on the signoff-5 layout. For rows E1 to E14 it gives the result of the ECO stage, of sign-off's logic, timing, layout and decks checks on ``jfe_eco`` and of the project's own ECO checks, in runs eco-1 and eco-2. For rows G1 to G19 it gives the result of sign-off and the project's own checks on ``jfe_1g``. For rows F1 to F8 and C1 to C10 it gives the result of sign-off and the project's own checks on ``jfe_eco2`` (run eco2-1) and on the rebuilt ``jfe_1g`` (run 1g-signoff-2). For rows D1 to D5 it gives the result of sign-off and the project's own checks on ``jfe_slots6`` (run slots6-3).
 
 Surviving mutants
 -----------------

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``jfe`` is delivered as one hard block of 250.919 x 158.324 um with 13 SRAM macros inside (SLOTS 8). The FTL complex connects on the west edge, the flash fabric on the east edge, and the register bus, clocks, resets and scan on the north edge. Port behaviour is specified in Interface, and the internal design and floorplan in the Design specification. These notes collect what the chip team needs to place, clock, power and bring up the block, and describe the views it is delivered with.
+``jfe`` is delivered as one hard block of 250.919 x 158.324 um with 13 SRAM macros inside (SLOTS 8). The FTL complex connects on the west edge, the flash fabric on the east edge, and the register bus, clocks, resets and scan on the north edge. The six-slot derivative ``jfe_slots6`` is a smaller block with the same edges and pin order (Six-slot derivative, below). Port behaviour is specified in Interface, and the internal design and floorplan in the Design specification. These notes collect what the chip team needs to place, clock, power and bring up the block, and describe the views it is delivered with.
 
 Clocks
 ------
@@ -140,7 +140,7 @@ Flush packets
 
 Each flush packet is a descriptor beat, the payload beats and a CRC beat with ``flush_tlast``, as Interface specifies. ``flush_tuser`` is high on the descriptor beat alone. A core reset can cut a packet, which then has no ``flush_tlast``. The fabric must discard a packet that has not seen ``flush_tlast`` when a beat with ``flush_tuser`` arrives. The cut packet's write id belongs to the time before the reset, so any completion for it must come before software writes ``COMMAND.ARM``. Completions may return in any order, one a cycle at most, and ``cpl_`` has no back-pressure.
 
-When the fabric may complete a write depends on the database (Early completion, below). ``jfe_eco2`` and ``jfe_1g`` of release 1.2 take a completion in any cycle after the packet's descriptor beat. ``jfe``, ``jfe_eco`` and ``jfe_1g`` of release 1.1 need each completion to arrive no earlier than the cycle in which the packet's CRC beat is accepted.
+When the fabric may complete a write depends on the database (Early completion, below). ``jfe_eco2``, ``jfe_1g`` of release 1.2 and ``jfe_slots6`` take a completion in any cycle after the packet's descriptor beat. ``jfe``, ``jfe_eco`` and ``jfe_1g`` of release 1.1 need each completion to arrive no earlier than the cycle in which the packet's CRC beat is accepted.
 
 Scan
 ----
@@ -150,7 +150,7 @@ The block is full scan with 16 chains of 513 to 518 flops on ``scan_in[15:0]`` a
 SLOTS
 -----
 
-``jfe`` has one parameter, SLOTS, the number of segment slots (4 to 8, planned 6). It sets the macro count, the cell count and the outline, so the hand-off views are built for one value, which is fixed at RTL freeze. The chip instantiates the block with that value. A fill packet whose slot number in ``fill_tuser`` is SLOTS or more is dropped.
+``jfe`` has one parameter, SLOTS, the number of segment slots (4 to 8, planned 6). It sets the macro count, the cell count and the outline, so the hand-off views of a database are built for one value. SLOTS is 8 in ``jfe``, ``jfe_eco``, ``jfe_eco2`` and ``jfe_1g``, fixed at RTL freeze, and 6 in ``jfe_slots6``. The chip takes the database whose value it needs. A fill packet whose slot number in ``fill_tuser`` is SLOTS or more is dropped.
 
 Power
 -----
@@ -181,7 +181,7 @@ The whole outline is blocked on every metal, so the chip reaches the block only 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the frozen design into ``build/handoff/jfe``, those of the kit-update ECO into ``build/handoff/jfe_eco`` and those of the speed grade into ``build/handoff/jfe_1g``. The three databases give the same files, and the cell is named ``jfe`` in all of them.
+``make handoff`` writes the views of each database into a folder of its own: the frozen design into ``build/handoff/jfe``, the kit-update ECO into ``build/handoff/jfe_eco``, the functional ECO into ``build/handoff/jfe_eco2``, the speed grade into ``build/handoff/jfe_1g`` and the six-slot derivative into ``build/handoff/jfe_slots6``. The five databases give the same files, and the cell is named ``jfe`` in all of them.
 
 .. list-table::
    :header-rows: 1
@@ -193,11 +193,14 @@ Hand-off views
      - the routed layout with the cells and macros merged
      - the chip's GDS merge
    * - ``jfe.lef``
-     - the abstract above
+     - the abstract above (the derivative's is smaller, with the same pins on each edge in the same order)
      - floorplan and routing of the chip
-   * - ``jfe_SS.lib``, ``jfe_TT.lib``, ``jfe_FF.lib``
-     - timing views in functional mode, library ``jfe_SS`` (``jfe_eco_SS`` for the ECO, ``jfe_1g_SS`` for the speed grade) and so on
+   * - ``jfe_func_SS.lib``, ``jfe_func_TT.lib``, ``jfe_func_FF.lib``
+     - timing views in functional mode, library ``jfe_func_SS`` (``jfe_eco2_func_SS`` for the functional ECO, and so on for the others)
      - the chip's timing with the block as one cell
+   * - ``jfe_shift_SS.lib``, ``jfe_shift_TT.lib``, ``jfe_shift_FF.lib``
+     - timing views in scan shift, library ``jfe_shift_SS`` and so on
+     - the chip's timing of scan shift with the block as one cell
    * - ``jfe.v``
      - netlist of the routed layout, without taps, fill and decaps
      - flat timing, simulation and LVS of the chip
@@ -208,13 +211,129 @@ Hand-off views
      - the block's constraints of each mode at each corner
      - timing the block alone, or its ports in flat timing
 
-**Timing views.** Every arc of a timing view is the block's own delay without its 5% derates. The chip applies its own derate to ``jfe`` as to any other cell, so input checks, clock-to-output arcs and clock paths carry the same derate, once. No port path passes through a macro, so the extra derate of the typical-only macro views enters no arc. The views are written without a driving cell on the ports and at the block's own loads. They model functional mode only: the chip times scan shift with the netlist, the SPEF and ``jfe_shift_*.sdc``, or gives the block the 4 ns budgets of the table above.
+Up to release 1.2 the functional views were named ``jfe_SS.lib`` and so on, with the library ``jfe_SS``. That name is not kept, because the views now hold the block's derates in their input checks, and a chip set up for the old views would derate those checks a second time.
+
+**Timing views.** Each view is written with one corner loaded, from the mode's SDC without its driving cell, with the block's derates as sign-off applies them: 5% early and late on cells and nets, and 10% on the typical-only macro views. The model writer carries the derates into the setup and hold checks of the inputs, the minimum pulse widths and the minimum periods. It does not carry them into the clock-to-output arcs, or into the clock tree paths that give the block's insertion delay, which are the block's delays without derates. A timing view holds no clock period, so the library's comment names the mode, the corner and the periods that the view was written with (``shift mode at SS, clk_core 10000 ps, clk_reg 10000 ps``). The port paths are the same in both modes, so the two views of a corner differ by less than 0.2 ps in every input check and by up to 2.2 ps in the pulse width and early tree path of ``clk_core``.
+
+The chip must apply no check derate to ``jfe``, whose input checks already hold the block's derates. It should derate the instance's cell delays by 5% early and late, as it does other cells, because that brings the clock-to-output arcs to the block's own timing. Without that derate the late clock-to-output arcs are about 5% short and the early ones about 5% long, so setup and hold at the block's outputs read optimistic in the chip.
+
+The table gives, for one input and one output on each edge, how far each view differs from the block's own timing with the same SDC, SPEF and derates. Setup and hold are the times that the input needs before and after the clock edge at the clock port, late and early are the clock-to-output times, all with zero slew at the ports, 5 fF on the output and no clock uncertainty. Each figure is the view's less the block's, in ps, so a positive setup or hold figure and a negative early figure err on the safe side, and a negative late figure and a positive early figure do not. Both modes give the same figures. They come from ``make handoff-arcs`` in run handoff-1, on the databases of release 1.2 and on that of ``jfe_slots6`` from run slots6-3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - figure
+     - ``jfe_eco2`` SS
+     - TT
+     - FF
+     - ``jfe_1g`` SS
+     - TT
+     - FF
+   * - ``upd_valid`` (west)
+     - setup
+     - +0.2
+     - 0.0
+     - 0.0
+     - +0.3
+     - +0.2
+     - +0.1
+   * -
+     - hold
+     - 0.0
+     - +0.2
+     - 0.0
+     - +0.1
+     - +0.1
+     - +0.1
+   * - ``ack_valid`` (west)
+     - late
+     - -29.2
+     - -20.7
+     - -15.7
+     - -20.9
+     - -15.0
+     - -11.7
+   * -
+     - early
+     - +20.2
+     - +14.7
+     - +11.3
+     - +19.6
+     - +14.4
+     - +11.3
+   * - ``cpl_valid`` (east)
+     - setup
+     - 0.0
+     - 0.0
+     - -0.1
+     - 0.0
+     - -0.1
+     - 0.0
+   * -
+     - hold
+     - -0.1
+     - 0.0
+     - +0.1
+     - +0.1
+     - +0.1
+     - 0.0
+   * - ``flush_tvalid`` (east)
+     - late
+     - -33.5
+     - -23.9
+     - -18.4
+     - -24.0
+     - -17.5
+     - -13.5
+   * -
+     - early
+     - +18.9
+     - +13.6
+     - +10.8
+     - +17.7
+     - +12.9
+     - +10.2
+   * - ``reg_req`` (north)
+     - setup
+     - +0.6
+     - +0.4
+     - +0.2
+     - +16.8
+     - +11.6
+     - +9.1
+   * -
+     - hold
+     - +6.2
+     - +0.5
+     - +0.1
+     - +4.1
+     - +0.1
+     - +0.1
+   * - ``reg_ack`` (north)
+     - late
+     - -19.5
+     - -13.8
+     - -10.3
+     - -21.4
+     - -15.0
+     - -11.5
+   * -
+     - early
+     - +10.0
+     - +7.2
+     - +5.5
+     - +9.8
+     - +7.0
+     - +5.4
+
+The clock-to-output arcs of every view are 4.6 to 4.8% below the block's late figures and 5.1 to 5.3% above its early ones. With the chip's 5% cell derate on the instance they come within 0.8 ps of the block's, and the input checks do not move. The input checks agree with the block's within 0.6 ps, except at the register port, where the view asks up to 16.8 ps more than the block does, on the safe side. The views of ``jfe`` and ``jfe_eco`` behave in the same way, with late clock-to-output arcs up to 33.2 ps short at SS and no input check more than 0.1 ps below the block's. No port path passes through a macro (the measurement counts them at every corner and finds none), so the macros' extra derate enters no arc and the figures above rest on no SRAM view. The derivative's views behave in the same way, with late clock-to-output arcs up to 29.0 ps short at SS, 20.5 ps at TT and 15.9 ps at FF, input checks within 0.6 ps of the block's, and its outputs within 0.8 ps with the 5% cell derate (run handoff-1).
 
 **Stand-alone SDC.** Each SDC holds the constraints of one mode at one corner and sources nothing. Port delays are numbers that include the clock arrival at the register that stands for the mean, late for an input's ``-max`` and an output's ``-min`` and early otherwise, so each port keeps its outside budget of the table above at that corner. The header names that register and its arrivals, and the clocks must be propagated. An input is timed exactly as in sign-off. An output gets no credit for the clock path that it shares with its reference register, so its slack reads lower than in sign-off, by up to 21 ps on the frozen layout, which errs on the safe side.
 
-**SPEF.** The frozen views are extracted with the kit's rules, and the ECO's and the speed grade's with the scaled rules. The kit has one set of rules, so the three files of one database hold the same parasitics to within rounding.
+**SPEF.** Each corner's parasitics are extracted once, in a session of their own, and both modes' timing views and SDCs of that corner read them. The frozen views are extracted with the kit's rules, and those of the ECOs, the speed grade and the derivative with the scaled rules. The kit has one set of rules, so the three files of one database hold the same parasitics to within rounding.
 
-No arc of the timing views passes through a macro, but every figure that a macro path or macro power sets inside the block rests on the typical-only SRAM views and is an estimate. ``make handoff`` ends with a check of the views of the three databases (ports and directions in the netlist, the abstract and each timing view, supply pins and obstructions, both clocks, corner order of a clock-to-output arc, the SPEFs' design and nets, the SDCs above with each clock's period, the ECO's higher wire capacitance, and the speed grade's abstract against the frozen one).
+No arc of the timing views passes through a macro, but every figure that a macro path or macro power sets inside the block rests on the typical-only SRAM views and is an estimate. ``make handoff`` ends with a check of the views of the five databases: ports and directions in the netlist, the abstract and each timing view, supply pins and obstructions, both clocks in each timing view of both modes, the mode, corner and clock periods that each view's library names (10 ns for both clocks in shift), each view's input check slower than in the same view written without derates, the corner order of a clock-to-output arc, the SPEFs' design and nets, the SDCs above with each clock's period, the ECOs' higher wire capacitance, the speed grade's abstract against the frozen one, the functional ECO's against the kit-update ECO's, and the derivative's against its die of 229.481 x 145.364 um and the edges and order of the frozen design's pins.
 
 Kit-update ECO
 --------------
@@ -257,8 +376,8 @@ Sign-off compares the grade's ports, pin shapes, pin order, die and core with th
      - 4 mW per 256x128 macro, 1.5 mW per smaller macro
      - 5 mW and 1.875 mW, scaled with the clock
    * - hand-off views
-     - ``build/handoff/jfe``, libraries ``jfe_SS``, ``jfe_TT``, ``jfe_FF``
-     - ``build/handoff/jfe_1g``, libraries ``jfe_1g_SS``, ``jfe_1g_TT``, ``jfe_1g_FF``
+     - ``build/handoff/jfe``, libraries ``jfe_func_SS`` to ``jfe_shift_FF``
+     - ``build/handoff/jfe_1g``, libraries ``jfe_1g_func_SS`` to ``jfe_1g_shift_FF``
    * - stand-alone SDCs of ``func``
      - ``clk_core`` at 1250 ps
      - ``clk_core`` at 1000 ps
@@ -343,3 +462,88 @@ The functional ECO's own figures come from its sign-off run eco2-1 and its own c
      - 1.36% (estimate)
      - 1.36% (estimate)
 
+Six-slot derivative
+-------------------
+
+``jfe_slots6`` is the block with six segment slots and eleven SRAM macros, for controllers that cache fewer map
+segments. It runs at 800 MHz and is otherwise ``jfe_eco2``, with the same ports, register map, clocks, resets,
+scan, port budgets, cycles at the ports and completion rules. It is built from the corrected RTL on the updated
+kit, so it holds none of the cells that the kit update bans, and its views are extracted with the scaled rules.
+
+.. list-table:: Which database to use
+   :header-rows: 1
+
+   * - product
+     - ``clk_core``
+     - segment slots
+     - database
+   * - 800 MHz, eight slots
+     - 1.25 ns
+     - 8
+     - ``jfe_eco2`` (``build/handoff/jfe_eco2``)
+   * - 1.0 GHz
+     - 1.0 ns
+     - 8
+     - ``jfe_1g`` (``build/handoff/jfe_1g``)
+   * - 800 MHz, six slots
+     - 1.25 ns
+     - 6
+     - ``jfe_slots6`` (``build/handoff/jfe_slots6``)
+
+An integrator who moves from ``jfe_eco2`` to the derivative changes the block's size and the pins' offsets alone.
+Every port keeps its name, direction, edge and layer, and the pins keep their order along each edge, so the chip's
+wiring to the block keeps its topology. Each offset along an edge is that of ``jfe_eco2`` scaled by the ratio of
+the edge lengths and snapped to a track of the pin's layer (48 nm pitch), with at least two tracks between pins.
+The places themselves are read from the derivative's abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``jfe_eco2``
+     - ``jfe_slots6``
+   * - segment slots and SRAM macros
+     - 8 and 13
+     - 6 and 11
+   * - die
+     - 250.919 x 158.324 um, 39,726.5 um²
+     - 229.481 x 145.364 um, 33,358.3 um²
+   * - core
+     - 246.834 x 153.900 um
+     - 225.396 x 140.940 um
+   * - pin offsets on the west and east edges (M4)
+     - as routed in ``jfe``
+     - those of ``jfe`` times 0.9181 (145.364 / 158.324)
+   * - pin offsets on the north edge (M5)
+     - as routed in ``jfe``
+     - those of ``jfe`` times 0.9146 (229.481 / 250.919)
+   * - slot numbers in ``fill_tuser`` that load a segment
+     - 0 to 7
+     - 0 to 5, while 6 and 7 are dropped and counted in ``FILL_DROPS``
+   * - resident segments at most, with the default ``SHADOW_RESERVE`` of 2
+     - 6
+     - 4
+   * - scan chains
+     - 16 chains of 513 to 519 elements
+     - 16 chains of 459 to 460 flops (run slots6-1), one of them holding the 402 ``clk_reg`` flops
+
+The following stay as in ``jfe_eco2``:
+
+* the register map and its reset values, ``ID`` included,
+* the clock periods, the minimum reset pulses and the behaviour of each reset,
+* the outside port budgets (625 ps west, 500 ps east, 4 ns on the register port and in shift),
+* the 350 ps limit on ``clk_core`` insertion delay at SS and the 3% static IR drop limit per rail, with the same
+  macro powers,
+* the rules for flush packets, early completions and arming after a core reset.
+
+No register gives the slot count. The firmware takes it from the controller's own configuration, which names the
+database that the controller carries, and can confirm it at start-up with a fill packet that names slot 6
+(Interface, Register port). The shadow reserve counts free slots, so firmware that kept six segments resident on
+``jfe_eco2`` keeps at most four on the derivative at the default reserve. A lower reserve allows more, at the cost
+of frozen slots that wait for a shadow at a close (Interface, Epochs and checkpoints).
+
+The supply straps on M9 and the bumps over them are laid out again for the smaller outline, on a grid of at most
+50 um per rail as for ``jfe``, and the bump positions are the power sources of the derivative's sign-off
+configuration. The derivative's own clock arrivals, insertion delay and hold slack come from its own layout, and
+its stand-alone SDCs give the mean arrivals in their headers. The chip balances its clock tree to the derivative
+with those figures, not with those of ``jfe_eco2``.

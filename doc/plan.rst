@@ -1,7 +1,7 @@
 Design specification
 ====================
 
-``jfe`` holds the logical-to-physical map segments of an SSD controller on chip and applies map updates to them. Each applied update is also recorded as a 64-bit delta in a journal page. Journal pages and segment pages are streamed to the flash fabric, each with a descriptor and a CRC-32C, and a commit scoreboard follows those writes until they complete. An epoch's checkpoint record is sent only after every write of that epoch has completed. The block is one flat ASAP7 layout closed at 800 MHz, planned with about 48,000 standard cells and eleven SRAM macros at six segment slots, and built with eight slots and 13 macros (RTL freeze, below).
+``jfe`` holds the logical-to-physical map segments of an SSD controller on chip and applies map updates to them. Each applied update is also recorded as a 64-bit delta in a journal page. Journal pages and segment pages are streamed to the flash fabric, each with a descriptor and a CRC-32C, and a commit scoreboard follows those writes until they complete. An epoch's checkpoint record is sent only after every write of that epoch has completed. The block is one flat ASAP7 layout closed at 800 MHz, planned with about 48,000 standard cells and eleven SRAM macros at six segment slots, and built with eight slots and 13 macros (RTL freeze, below). The derivative ``jfe_slots6`` of release 1.3 is built with six slots and eleven macros in an outline of its own.
 
 Port and register behaviour is specified in Interface and is not repeated here. Cycle counts are in ``clk_core`` cycles. A global phase bit divides time into windows of two cycles, and the block accepts at most one update and presents at most one flush beat in each window.
 
@@ -1202,10 +1202,335 @@ shows as a fault of the configuration of ``jfe_eco2``, and passes on the patched
 ``shadowfill`` case. Both stay inside the twelve runs, and all runs stay under 40 s together. The message model
 has the early completion on both rules (Models).
 
+Derivative jfe_slots6 (release 1.3)
+-----------------------------------
+
+``jfe_slots6`` is a derivative with fewer map segments on chip, for controllers that cache less of the map. It
+has six segment slots, the size first planned, and eleven macros: six segment slots, two journal buffers, two dirty
+lists and the descriptor file. In every other respect it is the block that ships at 800 MHz, ``jfe_eco2``, with the
+same ports and register map, the same clocks, modes and scan, the same port budgets and cycle targets, and the
+early-completion correction. It is built from RTL, not by ECO, from the released RTL with the correction's patch
+and SLOTS set to 6. Like the speed grade it uses the updated kit from its first run (1.0 GHz speed grade, Kit
+rules). Its outline is its own and smaller than that of ``jfe``, and its pins stand on the same edges and in the
+same order. ``jfe``, ``jfe_eco``, ``jfe_eco2`` and ``jfe_1g`` build as released.
+
+Six slots
+~~~~~~~~~
+
+The RTL is that of ``jfe_eco2`` with SLOTS set to 6, and the ports do not change. The slot field of ``fill_tuser``
+still has three bits. At eight slots every value names a slot, but at six slots a header that names slot 6 or 7
+names none. Such a packet is dropped as Interface specifies for a slot number of SLOTS or more. It is taken at the
+normal rate, marks no slot busy, counts in ``FILL_DROPS`` and sets ``IRQ_STATUS.FILL_DROP``.
+
+The shadow reserve is counted against six slots. A fill into a free slot is dropped when it would leave fewer free
+slots than ``SHADOW_RESERVE``, so the default of 2 leaves at most four slots for segments, against six at eight
+slots. With four segments resident and two slots free, a close with three or four dirty slots freezes more slots
+than there are shadows, and a frozen slot that finds none waits as at eight slots (Epochs and copy-on-write, Shadow
+reserve). A reserve of 6 or more drops every fill
+into a free slot.
+
+Sources and build
+~~~~~~~~~~~~~~~~~
+
+One value of SLOTS must reach simulation, sign-off's design view and synthesis. A synthesis that took a value of
+its own would give a netlist of thirteen macros while the bench and the design view simulate six slots.
+
+``make slots6-sources`` builds the derivative's sources in ``build/slots6/src`` from the corrected copies in
+``build/eco2/src``. It applies the derivative's testbench patch, ``eco/jfe_slots6_tb.patch``, to its copy of the
+bench (Tests, below), and generates ``jfe_pkg.sv`` from the corrected package with ``SLOTS_DEFAULT`` set to 6. The
+generated package says so in its first line, and the rule fails unless the new value is found in it. ``rtl/``,
+``tb/`` and the correction's patches are not changed.
+
+``design_slots6.json`` names these copies for the RTL, the bench and the reference model, and names the flow
+configuration ``flow/config_slots6.mk``. Simulation and sign-off's design view therefore read the generated
+package. The synthesis rule copies the same files and takes SLOTS from the copied package's ``SLOTS_DEFAULT``
+(``PACKAGE_SLOTS``), and it stops when the package holds no such value. ``jfe``, ``jfe_eco2`` and ``jfe_1g`` get 8
+from their packages in the same way.
+
+The floorplan script places any count of segment macros from 4 to 8, so a wrong count would not stop the layout.
+The derivative's flow therefore stops after synthesis unless the netlist holds exactly eight ``fakeram_256x128``
+(six slots and two journal buffers), counted by ``scripts/count_macros.py`` before the flow reads the netlist.
+``make GRADE=slots6 check-macro-count-faults`` runs the count on the eight-slot netlist of ``jfe``, which holds
+ten, and expects it to fail.
+
+``make final-slots6`` builds the derivative's database in ``build/flow_slots6``. It first brings the routed layout
+of ``jfe``, which gives the pin order, and the kit's derived inputs up to date. ``make GRADE=slots6`` *target*
+runs any flow or check target for the derivative.
+
+Outline
+~~~~~~~
+
+The outline was sized at the derivative's first synthesis (run slots6-1) by 52% starting utilization of that
+netlist's cells and macros at 1.6:1, west to east, and is now fixed. ``scripts/size_outline.tcl`` takes each
+instance's area from its LEF view and prints the die and core lines of ``flow/config_slots6.mk``. Synthesis counts
+27,250 cells, 7,356 of them registers, and the script reads 27,239 standard cells and 11 macros from the netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - item
+     - value
+     - derivation
+   * - standard cells
+     - 4,338.4 um²
+     - 27,239 cells after synthesis at six slots
+   * - macros
+     - 12,172.2 um²
+     - 8 x 256x128, 2 x 256x32, 1 x 64x64
+   * - core
+     - 225.396 x 140.940 um, 31,767.3 um²
+     - (4,338.4 + 12,172.2) / 0.52 = 31,751.2 um² at 1.6:1 (225.39 x 140.87 um), rounded to 4,174 sites of
+       0.054 um and 522 rows of 0.27 um, which gives 51.97%
+   * - die
+     - 229.481 x 145.364 um, 33,358.3 um²
+     - the core with the insets of ``jfe`` (2.052, 2.160, 2.033 and 2.264 um on the west, south, east and north)
+
+The ratio of width to height is 1.599 for the core and 1.579 for the die. The eight-slot netlist of ``jfe`` gives
+31,804 cells of 4,833.8 um² and 13 macros of 14,981.1 um² on the same script, so two slots take about 2,280 cells
+and 250 um² of cell area besides their macros. The ceiling of 34,000 um² of die would be reached at about
+4,670 um² of cells, 8% above this netlist's 4,338.4 um².
+
+Floorplan
+~~~~~~~~~
+
+The floorplan is that of Floorplan drawn for six slots, and the same scripts build it, finding the macros by their
+master and the edges by query. Only sizes and counts change. The eight large macros stand in one row on the south
+edge of the core, west to east S0 to S5, J0 and J1, in four facing pairs with a 14 um channel between partners and
+partners of neighbouring pairs back to back. The row is 189.76 um long and ends at x = 191.812 um, which leaves an
+east column of 35.6 um for the flush output register, the CRC output and the completion input registers. The
+channels lie at x = 18.772 to 32.772, 66.212 to 80.212, 113.652 to 127.652 and 161.092 to 175.092 um.
+
+.. list-table:: Macro places, lower-left corner in the DEF
+   :header-rows: 1
+
+   * - macro
+     - master
+     - x (um)
+     - y (um)
+     - orientation
+   * - S0, S1
+     - ``fakeram_256x128``
+     - 2.052, 32.772
+     - 2.160
+     - MY, R0
+   * - S2, S3
+     - ``fakeram_256x128``
+     - 49.492, 80.212
+     - 2.160
+     - MY, R0
+   * - S4, S5
+     - ``fakeram_256x128``
+     - 96.932, 127.652
+     - 2.160
+     - MY, R0
+   * - J0, J1
+     - ``fakeram_256x128``
+     - 144.372, 175.092
+     - 2.160
+     - MY, R0
+   * - DL0, DL1
+     - ``fakeram7_256x32``
+     - 165.612, 181.972
+     - 101.088
+     - R0
+   * - RF
+     - ``fakeregfile_64x64``
+     - 198.332
+     - 115.056
+     - R0
+
+The north strip runs from the top of the macro row (y = 86.16 um) to the core's north edge (y = 143.10 um), 56.9 um
+high. Ingest and fill staging stand on its west, beside the west pins, the update pipeline and the slot state above
+the six segment macros, the journal builder above J0 and J1, and the gather and CRC towards the east. The register
+block stands under the north pins. The two dirty lists and the descriptor file stand against the core's north edge
+in the north-east corner, pins west, each with an 8 um pin channel on its west, beside the scoreboard. They start
+about 15 um above the macro row and end 20.8 um short of the core's east edge. Wide east-west buses run on M6 over
+the macro row.
+
+Pins
+~~~~
+
+Each edge keeps its interfaces and the pin order of ``jfe``, so an integrator moves from ``jfe_eco2`` to the
+derivative by changing the block's size and the pins' offsets alone. The pin step of ``jfe`` orders the pins by the
+placement, and that of the grade copies the coordinates of ``jfe``, which would put the east pins at
+x = 250.919 um and the north pins at y = 158.324 um, outside this die. Neither is used.
+
+``flow/pins_scaled.tcl`` reads the routed DEF of ``jfe`` and gives each signal pin the edge, layer and shape that
+it has there. Its offset along the edge is scaled by the ratio of the derivative's edge length to that of ``jfe``
+and snapped to a track of its layer (48 nm pitch). Pins on one edge stay at least two tracks apart and are moved on
+along the edge where snapping would bring them closer, so no two change places. Every pin is fixed at the
+floorplan, and the flow's own pin placement finds none left to place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layer
+     - offset scale
+   * - west
+     - ``upd_``, ``ack_``, ``fill_``, ``ret_``
+     - 413
+     - M4
+     - 0.9181 (145.364 / 158.324)
+   * - east
+     - ``flush_``, ``cpl_``
+     - 269
+     - M4
+     - 0.9181 (145.364 / 158.324)
+   * - north
+     - ``reg_``, ``clk_core``, ``clk_reg``, ``rst_core_n``, ``rst_reg_n``, ``scan_``
+     - 121
+     - M5
+     - 0.9146 (229.481 / 250.919)
+   * - south
+     - none
+     - 0
+     -
+     -
+
+The clock pins of ``jfe`` lie within 2 um of its north edge's centre, and scaling keeps them within 2 um of this
+edge's centre. The north pins keep their share of the edge and end west of the dirty lists, which start at 72% of
+the die's width. The west edge, the densest, uses about one M4 track in seven.
+
+``scripts/check_pin_order.py`` compares the derivative's pins with the routed DEF of ``jfe``. Every signal pin must
+be on the same edge and layer, and in the same order along its edge, while the offsets are free. The check runs
+after the floorplan, after placement and on the routed DEF. ``check-pin-order-faults`` swaps two pins of the east
+edge in the routed DEF (``tests/cases/pin_order_swapped.sed``) and expects the check to fail.
+
+Clock tree and power grid
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree is built by the scripts and rules of ``jfe`` (Clock tree, as built), with the kit rules of the speed
+grade. It is the router's own tree from the ``clk_core`` pin at the centre of the north edge, with ``BUFx12``
+buffers on M5 and above, the upper levels on the non-default rule and the skew bounded at 30 ps. The clock gates
+are moved to the middle of their registers and sized to ``ICGx5`` before it is built, and the SRAM clock pins are
+hung on the register tree after it. The insertion delay to every register and macro clock pin must be at most
+350 ps at SS with the scaled rules, and the aim is 300 ps. The outline is about nine tenths of that of ``jfe`` in
+each direction, so the root is closer to the far corners.
+
+The power grid is that of Power grid, built by the same script over the new outline, with signals on M1 to M7 and
+power alone on M8 and M9. The macro powers are those of ``jfe``, 4.0 mW for each 256x128 macro and 1.5 mW for each
+smaller one, 36.5 mW for the eleven macros. The macro row draws the 2.0 W/mm² that Power grid derived for six
+slots, so its estimates of the drop apply. The bumps stand on a grid of 50 um for each rail, as for ``jfe``. Their
+positions are generated again for this outline by ``scripts/power_sources.py`` from the derivative's placed DEF,
+and its sign-off configuration takes them as its power sources. The static drop must be at most 3% per rail.
+
+Budgets
+~~~~~~~
+
+The limits of the derivative are the targets of ``jfe``, with the cell ceiling of twice the 48,000 estimate and a
+ceiling on the die area in place of the outline fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+   * - setup at SS, both modes
+     - slack at least 0 at 800 MHz and 100 MHz, with 5% OCV and the 10% derate on the SRAM views
+   * - port budgets outside the block
+     - 625 ps west, 500 ps east, 4 ns on the register port and in shift, as in Timing budgets
+   * - hold, SS, TT and FF, both modes
+     - slack at least 0 at sign-off, and at least +10 ps at FF as the project's own bar
+   * - ``clk_core`` insertion delay to every register and macro clock pin
+     - at most 350 ps at SS with the scaled rules, aim 300 ps
+   * - static IR drop per rail
+     - at most 3%, with 4.0 mW for each 256x128 macro and 1.5 mW for each smaller one
+   * - routing layers
+     - signals on M1 to M7, power on M8 and M9
+   * - SLVT cells
+     - at most 25% of cells, none sequential
+   * - banned cells of the kit update
+     - 0
+   * - acknowledge latency, throughput, retire
+     - at most 7 cycles (5 expected), update and flush beat intervals of 2.0 cycles in the steady phase, at least
+       4 writes retired in one cycle
+   * - cells
+     - ceiling of 96,000
+   * - die area
+     - ceiling of 34,000 um², with the outline above held by its goals
+   * - scan
+     - 16 chains shifted at 100 MHz, about 460 flops a chain from the 7,356 registers of the first synthesis
+
+Tests
+~~~~~
+
+The derivative's bench is that of ``jfe_eco2``, whose twelve runs were written for eight slots. Two of them name
+slots that do not exist at six slots. The cow run's release held behind the last, shadow-read word reads slot 6
+when slot 5 is the free one, and the early-completion case of the checkpoint run names slots 0 to 7 and slot 6 in
+its full-list step. Of slots 6 and 7 the fill run sends a header for slot 7 alone, so at six slots a header check
+that let slot 6 through (``header_slot <= SLOTS``) would pass every run.
+
+The derivative's testbench patch ``eco/jfe_slots6_tb.patch`` is applied after ``eco/jfe_eco2_tb.patch``, to the
+derivative's copy of the bench alone. It only adds or generalises checks:
+
+* the slot numbers that the cow run and the early-completion case name are taken modulo SLOTS, so each exists at
+  six slots,
+* the cow run picks its frozen slot from the held slots other than the free one,
+* the fill run sends headers for slots 6 and 7, which at six slots must be dropped and raise ``FILL_DROPS`` by two.
+
+At eight slots the patched bench runs as before, which ``make check-slots6-bench-eight`` shows on the corrected
+eight-slot RTL. ``jfe_eco2`` and ``jfe_1g`` keep the correction's patch alone. ``make check-slots6-fill-mutant``
+runs the fill run on a copy of the six-slot RTL whose header check reads ``header_slot <= SLOTS``, and expects it
+to fail. The runs stay within the twelve that sign-off allows and under 40 s together. The coverage and mutants
+bars are met on the six-slot RTL, with the mutants drawn on it. The patch serves six and eight slots; at four and
+five slots the gcmove, retire, checkpoint and regs runs still assume more free slots than the reserve leaves.
+
+Hold round
+~~~~~~~~~~
+
+The flow repairs hold to 14 ps before detailed routing, on estimated wires with both corners loaded. The
+derivative's port paths into the fill's beat register and the ingest's held update stand behind clock gates whose
+registers the tree clocks about 23 ps after the register that the port budgets count from, and there the flow's
+figure came out 7.6 ps above sign-off's (run slots6-1). The derivative's flow therefore ends with a hold round on
+its routed database (``flow/hold_eco.tcl``), the fix that run eco-3 tested:
+
+#. At FF alone, on the router's extraction with the scaled rules and with the constraints read on the extracted
+   tree, list every end below 20 ps.
+#. At SS alone, read the setup slack of those ends.
+#. At FF alone, put a ``BUFx3`` in front of every end below 12 ps whose setup allows 25 ps more, legalise the new
+   buffers with every other cell locked, route the changed nets again, extract, and repeat up to three rounds.
+#. Time the result at SS and at FF, and merge its GDS.
+
+The margin of 12 ps is that of the functional ECO, since the stage reads within 0.3 ps of sign-off at FF (run
+slots6-2).
+
+Sign-off
+~~~~~~~~
+
+``signoff/jfe_slots6.toml`` includes the derivative's limits and names ``design_slots6.json``, the derivative's
+synthesized netlist, routed DEF and GDS in ``build/flow_slots6``, and the scaled extraction rules on every corner.
+Its modes, macro models and crossings are those of ``jfe``, and its power sources are the bumps above. Two goals
+hold the die and core areas of the outline (33,355 to 33,362 um² and 31,764 to 31,771 um²). It has no ``[frozen]``
+table, because the derivative is built from RTL in an outline of its own, and the pin-order check holds its pins to
+those of ``jfe``.
+
+The project's own checks run on the derivative's layout and netlist (``make GRADE=slots6``, in
+``build/checks_slots6``):
+
+* the insertion delay at SS with the scaled rules,
+* the SLVT share, with no SLVT sequential cell,
+* the outline against the table above,
+* the four-state simulation and the scan shift through every chain,
+* the shadow release check,
+* the banned cells in the netlist and the derived list of banned cells,
+* each layer's capacitance with the scaled rules,
+* the pin order against the routed DEF of ``jfe``,
+* the macro count after synthesis,
+* the derivative's bench at eight slots against the correction's bench, and the fill run on the fill-range mutant.
+
+Each check has a broken input on which it must fail, the pin order the swapped pair and the macro count the
+eight-slot netlist of ``jfe``. Release 1.3 is one clean ``make release`` that gives SIGNOFF PASS with
+``--release`` on ``jfe``, ``jfe_eco``, ``jfe_eco2``, ``jfe_1g`` and ``jfe_slots6``, each matching its record, and
+builds and checks the hand-off views of all five.
+
 Hand-off views
 --------------
 
-``make handoff`` builds the same views from each routed database, the frozen design's into ``build/handoff/jfe``, the kit-update ECO's into ``build/handoff/jfe_eco``, the functional ECO's into ``build/handoff/jfe_eco2`` and the speed grade's into ``build/handoff/jfe_1g``. One set of make rules serves all four, with the database, GDS, extraction rules, functional constraints and Vts as its parameters. The grade's views are made from its own build folder and its own functional constraints, with the scaled rules and the SLVT timing views.
+``make handoff`` builds the same views from each routed database, the frozen design's into ``build/handoff/jfe``, the kit-update ECO's into ``build/handoff/jfe_eco``, the functional ECO's into ``build/handoff/jfe_eco2``, the speed grade's into ``build/handoff/jfe_1g`` and the six-slot derivative's into ``build/handoff/jfe_slots6``. One set of make rules serves all five, with the database, GDS, extraction rules, functional constraints and Vts as its parameters. The grade's views are made from its own build folder and its own functional constraints, with the scaled rules and the SLVT timing views. The derivative's views are made from its own build folder with the functional constraints of ``jfe``, the scaled rules and the SLVT timing views.
 
 .. list-table::
    :header-rows: 1
@@ -1217,34 +1542,37 @@ Hand-off views
    * - LEF
      - abstract with pins, obstructions and supply pins
    * - Liberty
-     - timing views of ``func`` at SS, TT and FF, each written in a session of its own
+     - timing views of ``func`` and ``shift`` at SS, TT and FF (``jfe_func_SS.lib`` and so on), each written in a
+       session of its own with one corner loaded
    * - netlist
      - Verilog of the routed design, without taps, fill and decaps
    * - SPEF
-     - extracted parasitics, one file for each corner, the ECO's and the speed grade's with the scaled rules
+     - extracted parasitics, one file for each corner, those of the ECOs, the speed grade and the derivative with the scaled rules
    * - SDC
      - stand-alone constraints of ``func`` and ``shift`` at each corner
 
 The ECO record, with the count of instances changed, is kept with the run records.
 
-Each corner's SPEF is extracted in the session that writes its timing view. The kit has one set of extraction rules, so the three files of one database hold the same parasitics to within rounding.
+Each corner's SPEF is extracted in a session of its own, and both modes' timing views of that corner read it. The kit has one set of extraction rules, so the three files of one database hold the same parasitics to within rounding.
 
-The timing views are written without the ports' driving cell, which would be counted into every arc, and without the block's derates. The timing model takes the derates into its input checks but not into its clock-to-output arcs, so the derates are removed before it is written, and every arc is then the block's own delay. The top applies its derate to the block as to any cell. No port path passes through a macro, so the macros' extra derate enters no arc. The internal macro paths behind the views rest on the typical-only SRAM views, so the block's margins that they set are estimates.
+The timing views are written without the ports' driving cell, which would be counted into every arc, and with the block's derates of sign-off (5% OCV, and 10% on the SRAM views). The timing model takes the derates into its input checks but not into its clock-to-output and clock-tree arcs, which stay underated. ``make handoff-arcs`` measures, for one input and one output on each edge, in each mode and at each corner, how far each view differs from the block's own timing with the same constraints, parasitics and derates, and Integration notes give the table and what the top applies to the output arcs. A Liberty view holds no clock period, so each view's library comment names its mode, corner and periods. No port path passes through a macro, so the macros' extra derate enters no arc. The internal macro paths behind the views rest on the typical-only SRAM views, so the block's margins that they set are estimates.
 
 The stand-alone SDCs are generated by ``flow/handoff_sdc.tcl`` from the mode's SDC and say so in their first line. The script reads the routed database and the corner's SPEF with the mode's SDC, takes the register that sign-off's SDC procedures choose for the mean arrival of each clock, and runs the mode's SDC again with every port delay written as a number that includes that register's arrival. The arrival is late for an input's ``-max`` and an output's ``-min`` and early otherwise, as sign-off resolves it, so an input is timed exactly as in sign-off. An output loses the clock reconvergence credit that it shares with the reference register, up to 21 ps on the frozen layout, which is pessimistic. The file sources nothing, holds no variable and sets the clocks propagated.
 
-The target ends with a check of the views of the four databases:
+The target ends with a check of the views of the five databases:
 
 * every port of the synthesized netlist, with its direction, in the routed netlist, the abstract and each timing view,
 * supply pins and obstructions in the abstract,
-* both clocks marked as clocks in each timing view,
+* both clocks marked as clocks in each timing view of both modes, the library named for its configuration, mode and corner, and the periods of its mode in its comment (10 ns for both clocks in ``shift``),
+* each view's input setup check of ``upd_valid`` larger than in a copy written without derates,
 * the late ``clk_core`` to ``flush_tdata[0]`` arc slower at SS than at TT, and at TT than at FF,
 * the design's name and nets in each SPEF,
 * each SDC marked as generated, run without any Tcl command, file or variable, with both clocks on their ports at the mode's periods (``clk_core`` at 1000 ps in the speed grade's ``func``), a number for every delay and every other port given ``-max`` and ``-min`` delays or held by case analysis,
 * on the nets that both layouts share, a median wire load of each ECO between 1.05 and 1.11 times the frozen one at each corner, which the scaled rules give,
-* the speed grade's abstract with the size of the frozen one and every pin, supply pins included, in the frozen one's shapes, and the functional ECO's abstract likewise against that of the kit-update ECO.
+* the speed grade's abstract with the size of the frozen one and every pin, supply pins included, in the frozen one's shapes, and the functional ECO's abstract likewise against that of the kit-update ECO,
+* the derivative's abstract at its own size (229.481 x 145.364 um), with every signal pin of the frozen one's abstract on the same edge and layer and in the same order along that edge.
 
-``make check-handoff-faults`` runs the same check on a broken copy of the views of the four databases, which must fail on each fault.
+``make check-handoff-faults`` runs the same check on a broken copy of the views of the five databases, which must fail on each fault.
 
 Verification
 ------------
@@ -1283,6 +1611,10 @@ The testbench of ``jfe_eco2`` and of the grade from release 1.2 is this testbenc
 descriptor beat. Its checkpoint run adds the early-completion case (Early completion, Tests), and its cow run adds
 ``shadowfill``, which freezes every slot in turn with each other slot as its shadow and fills the shadow after its
 release.
+
+The testbench of ``jfe_slots6`` is that of ``jfe_eco2`` with the derivative's patch ``eco/jfe_slots6_tb.patch``
+applied after the correction's, and keeps the twelve runs. The patch makes every run valid at any SLOTS and adds
+fill headers for slots 6 and 7 (Derivative jfe_slots6, Tests).
 
 The epoch, flush, completion and checkpoint ordering, and the update pipeline's copy-on-write, are model-checked in Murphi, with one model of the messages and one of the pipeline cycle by cycle, each at two slots and two words. The models were completed after the RTL of these units, so what they settled was compared with the RTL as built. The models, their sizes and their findings are described in Models, and the behaviour they settled is written into the sections above and into Interface.
 

@@ -22,5 +22,10 @@ sign-off, whose figures are sign-off's own.
 The eco2 row is the functional ECO ``jfe_eco2`` of release 1.2, with sign-off's figures, and 1g-signoff-2 the
 grade rebuilt from the corrected RTL.
 
+The slots6 rows are of the six-slot derivative ``jfe_slots6`` of release 1.3, with sign-off's figures; slots6-1
+ran only sign-off's timing checks. handoff-1 records the hand-off views of all five databases against the
+blocks' own timing.
+
 ``signoff.csv`` is written by the sign-off command with ``--record`` (signoff-5 wrote the rows of ``jfe``, eco-2
-those of ``jfe_eco``, eco2-1 those of ``jfe_eco2`` and 1g-signoff-2 those of ``jfe_1g``).
+those of ``jfe_eco``, eco2-1 those of ``jfe_eco2``, 1g-signoff-2 those of ``jfe_1g`` and slots6-3 those of
+``jfe_slots6``).
