@@ -591,6 +591,31 @@ $(SLOTS6_SRC)/patched: $(ECO2_SRC)/patched $(SLOTS6_PATCHES)
 $(SLOTS6_SRC)/rtl/%.sv: $(SLOTS6_SRC)/patched ;
 $(SLOTS6_SRC)/tb/%.sv: $(SLOTS6_SRC)/patched ;
 
+# metal-only ECO jfe_slots6_meco of release 1.4
+# Its sources are copies of the derivative's generated sources with the CAPABILITY patches applied, so the
+# derivative's sources, and its base layout, stay without the register. A file replaces the one in the sources only
+# where its content differs.
+MECO_DIR = $(BUILD)/meco
+MECO_SRC = $(MECO_DIR)/src
+MECO_NEXT = $(MECO_DIR)/next
+MECO_PATCHES = $(wildcard eco/jfe_slots6_meco_rtl.patch eco/jfe_slots6_meco_tb.patch)
+.PHONY: meco-sources
+meco-sources: $(MECO_SRC)/patched
+$(MECO_SRC)/patched: $(SLOTS6_SRC)/patched $(MECO_PATCHES)
+	rm -rf $(MECO_NEXT) && mkdir -p $(MECO_NEXT)
+	cp -r $(SLOTS6_SRC)/rtl $(SLOTS6_SRC)/tb $(MECO_NEXT)/
+	for patch in $(MECO_PATCHES); do \
+	  patch -s --fuzz=0 --no-backup-if-mismatch -d $(MECO_NEXT) -p1 < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	mkdir -p $(MECO_SRC)
+	cd $(MECO_NEXT) && for file in $$(find rtl tb -type f); do \
+	  cmp -s $$file $(abspath $(MECO_SRC))/$$file || install -D -m 644 $$file $(abspath $(MECO_SRC))/$$file || exit 1; \
+	done
+	cd $(MECO_SRC) && for file in $$(find rtl tb -type f); do test -e $(abspath $(MECO_NEXT))/$$file || rm $$file; done
+	touch $@
+$(MECO_SRC)/rtl/%.sv: $(MECO_SRC)/patched ;
+$(MECO_SRC)/tb/%.sv: $(MECO_SRC)/patched ;
+
 # functional ECO: synthesis and cone copy
 # The patched RTL is synthesized with the kit's rules, and the registers whose next state differs from jfe_eco's
 # final netlist, or that are new, get their fan-in cones copied into it. Nets are matched on random patterns and
