@@ -52,7 +52,7 @@ PNR_CTS_ARGS = -max_skew 30
 # router's own settings from PNR_SETTINGS_TCL.
 ORFS_GRADE = $(if $(GRADE), SET_RC_TCL=$(abspath $(KIT_LAYER_RC)) LAYER_PARASITICS_FILE=$(abspath $(KIT_LAYER_RC)) \
   RCX_RULES=$(abspath $(KIT_RULES)) JFE_PIN_DEF=$(abspath $(PIN_DEF)) SLVT_CELLS="$(SLVT_CELLS)" \
-  PNR_SETTINGS_TCL=$(CURDIR)/tools/pnr_settings.tcl)
+  PNR_SETTINGS_TCL=$(CURDIR)/tools/pnr_settings.tcl$(if $(filter slots6,$(GRADE)), SPARE_BANNED=$(abspath $(KIT_BANNED))))
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   PNR_CTS_ARGS="$(PNR_CTS_ARGS)" \
   DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
@@ -118,6 +118,11 @@ ECO2_EQUIV_REFUTED = grep -E "Verdict: .*\(exit [12]\)" $(1)/run.log
 PNR_PLACE_FAULTS = REPORT_DB=$(abspath $(ORFS_RESULTS))/3_3_place_gp.odb JFE_SDC=$(CURDIR)/tests/cases/place_unmatched.sdc \
   FAULTS_TCL=tests/cases/place_faults.tcl SLOW_LIB_FILES="$(SLOW_LIBS)" \
   $(PNR_TOOL) -exit -threads $(THREADS) tools/place_faults.tcl > $(1) 2>&1
+
+# the spare step alone on the derivative's first global placement, with the mix $(1), logged to $(2)
+SPARES_RUN = SPARE_DB=$(abspath $(ORFS_RESULTS))/3_2_place_iop.odb SPARE_BANNED=$(abspath $(KIT_BANNED)) SPARE_MIX="$(1)" \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)$(if $(KIT_BANNED), $(shell cut -d ' ' -f 1 $(KIT_BANNED)))$(if $(SLVT_CELLS), $(SLVT_CELLS))" \
+  $(PNR_TOOL) -exit -threads $(THREADS) scripts/spares_check.tcl > $(2) 2>&1
 
 # the tools that the flow needs
 tools-check:
