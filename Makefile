@@ -62,7 +62,8 @@ ifeq ($(GRADE),1g)
 OWN_DIR = $(BUILD)/checks_1g
 GRADE_PIN_CHECK = $(MAKE) --no-print-directory check-pins
 else
-GRADE_SCRIPTS := $(filter-out flow/pins_from_def.tcl,$(GRADE_SCRIPTS)) flow/pins_scaled.tcl
+GRADE_SCRIPTS := $(filter-out flow/pins_from_def.tcl,$(GRADE_SCRIPTS)) flow/pins_scaled.tcl flow/spares.tcl flow/spares.mk \
+  flow/place_spares.tcl
 OWN_DIR = $(BUILD)/checks_slots6
 GRADE_PIN_CHECK = $(MAKE) --no-print-directory GRADE=slots6 check-pin-order-placed
 endif
@@ -484,6 +485,28 @@ check-macro-count-faults: | $(OWN_DIR)
 	! $(MACRO_COUNT) --netlist $(BUILD)/flow/synth/jfe.v > $(OWN_DIR)/macro_count_faults.log 2>&1
 	$(call EXPECT_FAILURE,$(OWN_DIR)/macro_count_faults.log,"10 fakeram_256x128" "MACRO COUNT FAIL")
 
+# spare cells: count, islands and reach on the routed layout, with every spare unused in the base
+.PHONY: check-spares check-spares-faults
+include flow/spares.mk
+SPARE_REPORT = $(PYTHON) scripts/spare_report.py --max-distance 30
+check-spares: | $(OWN_DIR)
+	$(SPARE_REPORT) --base $(FINAL_DIR)/jfe.def > $(OWN_DIR)/spares.txt || { cat $(OWN_DIR)/spares.txt; exit 1; }
+	cat $(OWN_DIR)/spares.txt
+
+# The step on a banned master and on a don't-use master must stop, and on its own mix must place every island;
+# the report on a layout with a spare's output in use must fail.
+check-spares-faults: | $(OWN_DIR)
+	! $(call SPARES_RUN,inv INVx1_ASAP7_75t_L,$(OWN_DIR)/spares_banned.log)
+	$(call EXPECT_FAILURE,$(OWN_DIR)/spares_banned.log,"INVx1_ASAP7_75t_L (inv) is banned by the kit update")
+	! $(call SPARES_RUN,nand2 NAND2xp5_ASAP7_75t_L,$(OWN_DIR)/spares_dont_use.log)
+	$(call EXPECT_FAILURE,$(OWN_DIR)/spares_dont_use.log,"NAND2xp5_ASAP7_75t_L (nand2) is on the don't-use list")
+	$(call SPARES_RUN,$(SPARE_MIX),$(OWN_DIR)/spares_mix.log)
+	grep -F "spares: 33 islands of 12 cells, 396 cells" $(OWN_DIR)/spares_mix.log
+	sed -f tests/cases/spare_output_used.sed $(FINAL_DIR)/jfe.def > $(OWN_DIR)/spare_used.def
+	! cmp -s $(FINAL_DIR)/jfe.def $(OWN_DIR)/spare_used.def
+	! $(SPARE_REPORT) --base $(OWN_DIR)/spare_used.def > $(OWN_DIR)/spare_used.log 2>&1
+	$(call EXPECT_FAILURE,$(OWN_DIR)/spare_used.log,"spares are in use in a base layout")
+
 # pins on jfe's edges and in its order, after the floorplan and after placement, and on the routed layout
 PIN_ORDER = $(PYTHON) scripts/check_pin_order.py --reference $(PIN_DEF)
 check-pin-order-placed:
@@ -615,6 +638,9 @@ $(MECO_SRC)/patched: $(SLOTS6_SRC)/patched $(MECO_PATCHES)
 	touch $@
 $(MECO_SRC)/rtl/%.sv: $(MECO_SRC)/patched ;
 $(MECO_SRC)/tb/%.sv: $(MECO_SRC)/patched ;
+
+# the CAPABILITY bench patch at eight slots and on its mutants
+include scripts/meco_bench.mk
 
 # functional ECO: synthesis and cone copy
 # The patched RTL is synthesized with the kit's rules, and the registers whose next state differs from jfe_eco's

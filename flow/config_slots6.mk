@@ -28,3 +28,7 @@ export POST_DETAIL_PLACE_TCL = $(CONFIG_DIR)/place_slvt.tcl
 export PLACE_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 export POST_CTS_TCL = $(CONFIG_DIR)/cts_slvt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(CONFIG_DIR)/route_slvt.tcl
+
+# spare cells
+export POST_GLOBAL_PLACE_TCL = $(CONFIG_DIR)/place_spares.tcl
+include $(CONFIG_DIR)/spares.mk

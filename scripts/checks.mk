@@ -26,7 +26,7 @@ endif
 GRADE_OWN_CHECKS = check-insertion check-slvt check-outline check-xprop check-scan-shift check-shadow-release \
   check-shadow-release-fault check-banned check-banned-list check-eco-rc
 SLOTS6_OWN_CHECKS = $(GRADE_OWN_CHECKS) check-pin-order check-pin-order-faults check-macro-count check-macro-count-faults \
-  check-slots6-bench-eight check-slots6-bench-eight-fault check-slots6-fill-mutant
+  check-slots6-bench-eight check-slots6-bench-eight-fault check-slots6-fill-mutant check-spares check-spares-faults
 
 # layout for the insertion delay and Vt checks: cts, route or final, or a DEF named by CHECK_DEF
 CHECK_STAGE ?= final
