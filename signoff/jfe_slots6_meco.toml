@@ -297,3 +297,9 @@ max = 33362
 figure = "core_area_um2"
 min = 31764
 max = 31771
+
+# The regs run on the derivative's RTL: the RTL patch is emptied, so the patched testbench reads zero from CAPABILITY.
+[[fault]]
+patch = "tests/cases/meco_rtl_patch_emptied.patch"
+build = "make meco-sources"
+fails = "bench:run/test=regs,seed=1"
