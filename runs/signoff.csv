@@ -83,16 +83,16 @@ jfe_slots6,bench_flush_beat_interval_cycles,2
 jfe_slots6,bench_retire_per_cycle_max,4
 jfe_slots6,bench_update_interval_close_cycles,2.846
 jfe_slots6,bench_update_interval_cycles,2
-jfe_slots6,cell_area_um2,5879.76
+jfe_slots6,cell_area_um2,5820.51
 jfe_slots6,core_area_um2,31767.3
 jfe_slots6,die_area_um2,33358.3
 jfe_slots6,excepted_endpoints,698
 jfe_slots6,exceptions,14
-jfe_slots6,hold_slack_ns,0.010765
+jfe_slots6,hold_slack_ns,0.011666
 jfe_slots6,max_delays_ns,11.25
 jfe_slots6,period_ns,1.25
-jfe_slots6,power_mw,73.3591
-jfe_slots6,setup_slack_ns,0.167433
+jfe_slots6,power_mw,73.2082
+jfe_slots6,setup_slack_ns,0.161284
 jfe_slots6,synth_cells,27239
 jfe_slots6,timed_endpoints,32622
-jfe_slots6,wire_length_um,603983
+jfe_slots6,wire_length_um,591991

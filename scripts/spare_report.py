@@ -11,6 +11,8 @@ import re
 import sys
 from collections import Counter, defaultdict
 
+import numpy
+
 SPARE = re.compile(r"^spare_(r\d+c\d+)_(\w+)$")
 OUTPUT_PINS = {"Y", "H", "L"}
 
@@ -105,7 +107,7 @@ def main():
     used = []
     for name, (master, x, y) in sorted(spares.items()):
         island, kind = SPARE.match(name).groups()
-        tie_net = f"spare_{island}_tie"
+        tie_net = f"spare_{island}_low"
         pins = {pin: net for (inst, pin), net in pin_net.items() if inst == name}
         changed = []
         for pin, net in sorted(pins.items()):
@@ -144,6 +146,21 @@ def main():
         if distance > worst_cell[0]:
             worst_cell = (distance, name)
 
+    # the largest distance from a placed logic cell to the nearest spare of each type, since the legaliser may
+    # pull a movable island apart
+    cells = numpy.array([(x / units, y / units) for name, (master, x, y) in components.items()
+                         if name not in spares and not physical.match(master)])
+    reach = {}
+    for kind in sorted({SPARE.match(name).group(2) for name in spares} - {"tie"}):
+        places = numpy.array([(x / units, y / units) for name, (master, x, y) in spares.items()
+                              if SPARE.match(name).group(2) == kind])
+        nearest = numpy.full(len(cells), numpy.inf)
+        for px, py in places:
+            nearest = numpy.minimum(nearest, numpy.hypot(cells[:, 0] - px, cells[:, 1] - py))
+        reach[kind] = float(nearest.max())
+    spans = {island: max(math.hypot(x1 - x2, y1 - y2) / units for _, _, x1, y1 in cells_of for _, _, x2, y2 in cells_of)
+             for island, cells_of in islands.items()}
+
     counts = Counter(master for master, *_ in spares.values())
     print(f"spare report: {args.def_file}")
     print(f"{'master':<24} {'cells':>6}")
@@ -156,6 +173,10 @@ def main():
     location = worst[1]
     print(f"largest distance from a row to the nearest island {worst[0]:.1f} um, at ({location[0]:.1f}, {location[1]:.1f})")
     print(f"largest distance from a placed cell to the nearest island {worst_cell[0]:.1f} um, {worst_cell[1]}")
+    widest = max(spans, key=spans.get)
+    print(f"widest island {widest}, {spans[widest]:.1f} um between its farthest cells")
+    print("largest distance from a placed cell to the nearest spare of a type, um: "
+          + " ".join(f"{kind} {value:.1f}" for kind, value in reach.items()))
     print(f"spares in use {len(used)}")
     for name, master, changed in used:
         print(f"  {name} {master}: {', '.join(changed)}")
