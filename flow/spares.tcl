@@ -164,7 +164,7 @@ for {set row_index 0} {$row_index < $::env(SPARE_ROWS)} {incr row_index} {
       set status PLACED
     }
 
-    set tie_net [odb::dbNet_create $block "${name}_tie"]
+    set tie_net [odb::dbNet_create $block "${name}_low"]
     $tie_net setSigType SIGNAL
     foreach {type master} $mix {
       set inst [odb::dbInst_create $block $master "${name}_$type"]
