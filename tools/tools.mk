@@ -39,6 +39,21 @@ $(ECO2_SYNTH_DIR)/jfe.v: tools/synth.tcl $(ECO2_SYNTH_SDC) $(BUILD)/eco2/src/pat
 	  || (tail -20 $(ECO2_SYNTH_DIR)/synth.log; exit 1)
 	grep -E "FLOW-040|FLOW-046" $(ECO2_SYNTH_DIR)/synth.log
 
+# synthesis of the metal-only ECO's sources with the derivative's settings: the same script and constraints, LVT,
+# the kit's banned cells barred, SLOTS from the copied package
+MECO_SYNTH_DIR = $(BUILD)/meco/synth
+MECO_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design_slots6_meco.json"))["files"]))')
+MECO_SYNTH_RTL = $(addprefix $(MECO_SYNTH_DIR)/rtl/,$(notdir $(MECO_RTL_FILES)))
+MECO_SYNTH_SDC = flow/jfe_func.sdc
+MECO_BANNED = $(BUILD)/eco/banned_cells.txt
+$(MECO_SYNTH_DIR)/jfe.v: tools/synth.tcl $(MECO_SYNTH_SDC) $(BUILD)/meco/src/patched $(MECO_BANNED)
+	rm -rf $(MECO_SYNTH_DIR) && mkdir -p $(MECO_SYNTH_DIR)/rtl && cp $(MECO_RTL_FILES) $(MECO_SYNTH_DIR)/rtl/
+	slots=$$($(call PACKAGE_SLOTS,$(MECO_SYNTH_DIR)/rtl/jfe_pkg.sv)) || exit 1; \
+	JFE_FUNC_SDC=$(MECO_SYNTH_SDC) KIT_BANNED_CELLS=$(MECO_BANNED) $(SYNTH_TOOL) --run-record $(MECO_SYNTH_DIR)/record.json \
+	  tools/synth.tcl $(MECO_SYNTH_DIR) $$slots LVT $(MECO_SYNTH_RTL) > $(MECO_SYNTH_DIR)/synth.log 2>&1 \
+	  || (tail -20 $(MECO_SYNTH_DIR)/synth.log; exit 1)
+	grep -E "FLOW-040|FLOW-046" $(MECO_SYNTH_DIR)/synth.log
+
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* ICG* DFF*_SL SDF*_SL DLL*_SL DHL*_SL
 
 # laypnr's tree builder spends skew on timing unless bounded, and the registers on port paths must stay within
@@ -109,6 +124,20 @@ $(PYTHON) tools/strip_ports.py $(2) $(3)/in/net.v scan_out
 cp tools/eco2_equiv.yaml $(3)/job.yaml
 echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS),'$(lib)'))]" >> $(3)/job.yaml
 cd $(3) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; grep -v "search is at work" run.log | tail -3; exit $$status
+endef
+
+# equivalence of the metal-only ECO's patched netlist, $(2), with the synthesis of its patched RTL, $(1), in folder
+# $(3), with the functional ECO's job settings; the libraries hold both Vts, since the base may carry SLVT cells
+define MECO_EQUIV_RUN
+case '$(3)' in /*/*/*) ;; *) echo "equivalence folder '$(3)' is not an absolute path below the build"; exit 1;; esac
+rm -rf $(3) && mkdir -p $(3)/in
+$(PYTHON) tools/strip_ports.py $(1) $(3)/in/golden.v scan_out
+$(PYTHON) tools/strip_ports.py $(2) $(3)/in/net.v scan_out
+cp tools/eco2_equiv.yaml $(3)/job.yaml
+echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(MECO_LIBS),'$(lib)'))]" >> $(3)/job.yaml
+cd $(3) && start=$$(date +%s) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
+  grep -v "search is at work" run.log | tail -3; echo "equivalence: exit $$status after $$(( $$(date +%s) - start )) s"; \
+  exit $$status
 endef
 
 # a run in folder $(1) that ended on a difference or without an answer, not on its setup
