@@ -289,3 +289,28 @@ HOLD_RUN = HOLD_PHASE=$(1) HOLD_CORNER=$(2) HOLD_LIBS="$(if $(filter slow,$(2)),
   HOLD_DONT_USE="$(FLOW_DONT_USE) $(SLVT_CELLS)" \
   $(PNR_TOOL) -exit -threads $(THREADS) flow/hold_eco.tcl
 HOLD_GDS = $(ORFS) FLOW_VARIANT=hold do-gds
+
+# metal-only ECO: one session of the stage, $(1) the phase (patch, final, check or extract), $(2) the database that
+# it reads and $(3) more settings of the session; the check takes laypnr's own wiring check from a hook
+MECO_RUN = MECO_PHASE=$(1) MECO_DB=$(abspath $(2)) MECO_DIR=$(abspath $(MECO_WORK)) \
+  MECO_OPS=$(abspath $(MECO_WORK))/operations.tcl MECO_DEF=$(abspath $(MECO_WORK))/jfe.def \
+  MECO_RULES=$(abspath $(ECO_DIR))/rcx_eco.rules MECO_WIRING_TCL=$(CURDIR)/tools/meco_wiring.tcl $(3) \
+  $(PNR_TOOL) -exit -threads $(THREADS) flow/meco.tcl
+# the timing of one database, $(1) (start or jfe), in one mode, $(2), at one corner, $(3), with that corner's
+# libraries alone loaded
+MECO_REPORT_RUN = MECO_PHASE=report MECO_DB=$(abspath $(MECO_DIR))/$(1).odb MECO_DIR=$(abspath $(MECO_WORK)) \
+  MECO_CORNER_LIBS="$(call HANDOFF_LIBS,$(3),jfe_slots6)" MECO_SPEF=$(abspath $(MECO_TIMING))/$(1).spef \
+  MECO_SDC=$(CURDIR)/flow/jfe_$(2).sdc MECO_LABEL=$(1) MECO_MODE=$(2) MECO_CORNER=$(3) \
+  MECO_OUT=$(abspath $(MECO_TIMING))/$(1)_$(2)_$(3).txt MECO_HOLD_MARGIN=$(MECO_HOLD_MARGIN) \
+  $(PNR_TOOL) -exit -threads $(THREADS) flow/meco.tcl
+# the route of the changed nets in a scratch design read from the patched DEF
+# laypnr's detailed router may cure an antenna with a repeater; these keep the cure to metal bridges.
+MECO_ROUTE_ARGS = -bridge_antennas -no_timing
+MECO_ROUTE_RUN = MECO_DIR=$(abspath $(MECO_WORK)) MECO_LEFS="$(MECO_LEFS)" MECO_ROUTE_ARGS="$(MECO_ROUTE_ARGS)" \
+  MECO_BOTTOM_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MECO_TOP_LAYER=$(MECO_TOP_LAYER) \
+  $(PNR_TOOL) -exit -threads $(THREADS) flow/meco_route.tcl
+# the GDS merge of the stock flow's final stage, with the derivative's configuration and Vts, on the ECO's DEF as
+# 6_final.def of the flow variant meco
+MECO_GDS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config_slots6.mk \
+  WORK_HOME=$(abspath $(MECO_FLOW)) OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(THREADS) ASAP7_USE_VT="$(MECO_VTS)" \
+  FLOW_VARIANT=meco do-gds
