@@ -37,6 +37,8 @@ FINAL_DIR = $(FLOW_DIR)/final
 ECO_DIR = $(BUILD)/eco
 ECO2_DIR = $(BUILD)/eco2
 ECO2_SRC = $(ECO2_DIR)/src
+MECO_DIR = $(BUILD)/meco
+MECO_SRC = $(MECO_DIR)/src
 PYTHON ?= python3
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
@@ -223,19 +225,21 @@ final-1g: final $(addprefix $(ECO_DIR)/,banned_cells.txt layer_rc.tcl rcx_eco.ru
 # the whole sign-off on the final layout, then the project's own checks; all run even after a failure
 SIGNOFF_JOBS ?= 8
 # The frozen design first, then the kit-update ECO on its routed database, the functional ECO on that one's, the
-# speed grade and the derivative, each followed by the project's own checks. SIGNOFF_FLAGS=--record renews the
-# figures of all five in runs/signoff.csv after a change that moves them. A release run compares with that
-# record, so it cannot write it. The functional ECO, the grade and the derivative take ECO2_SIGNOFF_FLAGS,
-# GRADE_SIGNOFF_FLAGS and SLOTS6_SIGNOFF_FLAGS, which are the same unless named, so that a configuration with open
-# items can run without the release bars.
+# speed grade, the derivative and the metal-only ECO on the derivative's routed base, each followed by the
+# project's own checks. SIGNOFF_FLAGS=--record renews the figures of all six in runs/signoff.csv after a change
+# that moves them. A release run compares with that record, so it cannot write it. The functional ECO, the grade,
+# the derivative and the metal-only ECO take ECO2_SIGNOFF_FLAGS, GRADE_SIGNOFF_FLAGS, SLOTS6_SIGNOFF_FLAGS and
+# MECO_SIGNOFF_FLAGS, which are the same unless named, so that a configuration with open items can run without the
+# release bars.
 SIGNOFF_FLAGS ?=
 GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 ECO2_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 SLOTS6_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+MECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 # The checks' make is named through a variable, because make -n runs every recipe line that names $(MAKE), and
 # here that line holds the sign-off runs too.
 CHECKS_MAKE = $(MAKE)
-signoff: final eco eco2 final-1g final-slots6
+signoff: final eco eco2 final-1g final-slots6 meco
 	status=0; \
 	signoff run signoff/jfe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(CHECKS_MAKE) -k check-insertion check-slvt check-outline check-xprop check-scan-shift check-shadow-release || status=1; \
@@ -247,9 +251,11 @@ signoff: final eco eco2 final-1g final-slots6
 	$(CHECKS_MAKE) GRADE=1g -k $(GRADE_OWN_CHECKS) || status=1; \
 	signoff run signoff/jfe_slots6.toml -j $(SIGNOFF_JOBS) $(SLOTS6_SIGNOFF_FLAGS) || status=1; \
 	$(CHECKS_MAKE) GRADE=slots6 -k $(SLOTS6_OWN_CHECKS) || status=1; \
+	signoff run signoff/jfe_slots6_meco.toml -j $(SIGNOFF_JOBS) $(MECO_SIGNOFF_FLAGS) || status=1; \
+	$(CHECKS_MAKE) GRADE=slots6 -k check-meco-own || status=1; \
 	exit $$status
 
-# release: the five sign-off runs with the release bars, then the hand-off views of the five databases
+# release: the six sign-off runs with the release bars, then the hand-off views of the six databases
 # and the tables that compare each timing view with the block's own timing
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
@@ -277,7 +283,7 @@ HANDOFF_ROOT = $(BUILD)/handoff
 HANDOFF_WORK = $(BUILD)/handoff-work
 HANDOFF_FAULTS = $(HANDOFF_WORK)/faults
 HANDOFF_ARCS_FAULTS = $(HANDOFF_WORK)/arcs-faults
-HANDOFF_NAMES = jfe jfe_eco jfe_eco2 jfe_1g jfe_slots6
+HANDOFF_NAMES = jfe jfe_eco jfe_eco2 jfe_1g jfe_slots6 jfe_slots6_meco
 HANDOFF_DB_jfe = $(ORFS_RESULTS)/6_final.odb
 HANDOFF_GDS_jfe = $(FINAL_DIR)/jfe.gds
 HANDOFF_RULES_jfe = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
@@ -302,6 +308,11 @@ HANDOFF_GDS_jfe_slots6 = $(BUILD)/flow_slots6/final/jfe.gds
 HANDOFF_RULES_jfe_slots6 = $(ECO_DIR)/rcx_eco.rules
 HANDOFF_FUNC_SDC_jfe_slots6 = flow/jfe_func.sdc
 HANDOFF_VTS_jfe_slots6 = LVT SLVT
+HANDOFF_DB_jfe_slots6_meco = $(MECO_DIR)/jfe.odb
+HANDOFF_GDS_jfe_slots6_meco = $(MECO_DIR)/jfe.gds
+HANDOFF_RULES_jfe_slots6_meco = $(ECO_DIR)/rcx_eco.rules
+HANDOFF_FUNC_SDC_jfe_slots6_meco = flow/jfe_func.sdc
+HANDOFF_VTS_jfe_slots6_meco = LVT SLVT
 $(foreach name,$(HANDOFF_NAMES),$(eval $(call HANDOFF_VIEW_RULES,$(name))))
 ifneq ($(GRADE),1g)
 $(HANDOFF_GDS_jfe_1g): final-1g
@@ -349,7 +360,7 @@ HANDOFF_FAULT_MESSAGES = "jfe/jfe.gds is empty" "jfe/jfe.v has the wrong directi
   "jfe_eco2/jfe_shift_TT.lib names no clock period of clk_reg" \
   "jfe_slots6/jfe.lef has size 250.919 BY 158.324, not 229.481 BY 145.364" \
   "jfe_slots6/jfe.lef east edge: place" "jfe_slots6/jfe.lef has pin upd_ready on the north edge, jfe/jfe.lef on the west" \
-  "HANDOFF FAIL"
+  "jfe_slots6_meco/jfe.lef has pin reg_rdata[1] elsewhere than jfe_slots6/jfe.lef" "HANDOFF FAIL"
 check-handoff-faults:
 	rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)
 	tclsh tests/cases/handoff_faults.tcl $(HANDOFF_ROOT) $(HANDOFF_WORK) $(HANDOFF_FAULTS)
@@ -507,6 +518,17 @@ check-spares-faults: | $(OWN_DIR)
 	! $(SPARE_REPORT) --base $(OWN_DIR)/spare_used.def > $(OWN_DIR)/spare_used.log 2>&1
 	$(call EXPECT_FAILURE,$(OWN_DIR)/spare_used.log,"spares are in use in a base layout")
 
+# The spares in use on the metal-only ECO's layout must be exactly those that the stage lists as rewired, and the
+# reach is measured as on the base.
+.PHONY: check-meco-spares
+check-meco-spares: | $(OWN_DIR)
+	$(SPARE_REPORT) $(MECO_DIR)/jfe.def > $(MECO_DIR)/spares.txt || { cat $(MECO_DIR)/spares.txt; exit 1; }
+	cat $(MECO_DIR)/spares.txt
+	sed -n 's/^  \(spare_[^ ]*\) .*/\1/p' $(MECO_DIR)/spares.txt | sort > $(MECO_DIR)/spares_in_use.txt
+	sed -n '/^spares rewired/,/^[^ ]/s/^  \(spare_[^ ]*\) .*/\1/p' $(MECO_DIR)/changes.txt | sort > $(MECO_DIR)/spares_rewired.txt
+	test -s $(MECO_DIR)/spares_rewired.txt || { echo "the stage lists no spare rewired"; exit 1; }
+	diff $(MECO_DIR)/spares_rewired.txt $(MECO_DIR)/spares_in_use.txt && echo "MECO SPARES PASS"
+
 # pins on jfe's edges and in its order, after the floorplan and after placement, and on the routed layout
 PIN_ORDER = $(PYTHON) scripts/check_pin_order.py --reference $(PIN_DEF)
 check-pin-order-placed:
@@ -618,8 +640,6 @@ $(SLOTS6_SRC)/tb/%.sv: $(SLOTS6_SRC)/patched ;
 # Its sources are copies of the derivative's generated sources with the CAPABILITY patches applied, so the
 # derivative's sources, and its base layout, stay without the register. A file replaces the one in the sources only
 # where its content differs.
-MECO_DIR = $(BUILD)/meco
-MECO_SRC = $(MECO_DIR)/src
 MECO_NEXT = $(MECO_DIR)/next
 MECO_PATCHES = $(wildcard eco/jfe_slots6_meco_rtl.patch eco/jfe_slots6_meco_tb.patch)
 .PHONY: meco-sources
@@ -641,6 +661,73 @@ $(MECO_SRC)/tb/%.sv: $(MECO_SRC)/patched ;
 
 # the CAPABILITY bench patch at eight slots and on its mutants
 include scripts/meco_bench.mk
+
+# metal-only ECO: synthesis and patch
+# The patched RTL is synthesized with the derivative's settings. The registers whose next state differs from the
+# base's routed netlist get the smallest logic of spare cells on nets of the base, each spare the nearest free one
+# of its type, and where nets are equal choices those whose base wiring stays on M5 and below are tapped. The
+# generator proves each changed register with a solver, and the netlist that its operations make is proved equal
+# to the new synthesis before the layout takes the patch.
+.PHONY: meco-synth meco-patch meco-patch-equiv check-meco-patch-faults
+MECO_BASE ?= $(BUILD)/flow_slots6/final
+MECO_BASE_DB ?= $(BUILD)/flow_slots6/results/asap7/jfe/hold/6_final.odb
+MECO_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,\
+  $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))) $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+  $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeregfile_64x64,$(LIB_DIR)/$(macro).lib)
+MECO_PATCH = $(PYTHON) scripts/meco_patch.py --libs "$(MECO_LIBS)" --banned $(ECO_DIR)/banned_cells.txt \
+  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+MECO_PATCH_FILES = $(addprefix $(MECO_DIR)/,patch.json patched.v patch_summary.txt)
+meco-synth: $(MECO_SYNTH_DIR)/jfe.v
+meco-patch: $(MECO_PATCH_FILES)
+
+# the base is the derivative's final layout unless MECO_BASE names a folder with its jfe.v and jfe.def
+ifeq ($(MECO_BASE),$(BUILD)/flow_slots6/final)
+ifneq ($(GRADE),slots6)
+$(MECO_BASE)/jfe.v $(MECO_BASE)/jfe.def $(MECO_BASE_DB): | final-slots6 ;
+endif
+endif
+
+$(MECO_PATCH_FILES) &: $(MECO_SYNTH_DIR)/jfe.v $(MECO_BASE)/jfe.v $(MECO_BASE)/jfe.def $(ECO_DIR)/banned_cells.txt \
+  scripts/meco_patch.py scripts/eco_cones.py scripts/banned_cells.py
+	$(MECO_PATCH) --base $(MECO_BASE)/jfe.v --def $(MECO_BASE)/jfe.def --new $(MECO_SYNTH_DIR)/jfe.v \
+	  --json $(MECO_DIR)/patch.json --verilog $(MECO_DIR)/patched.v --summary $(MECO_DIR)/patch_summary.txt
+	grep -E "^(registers changed|form|of them)" $(MECO_DIR)/patch_summary.txt
+
+# the patched netlist proved equal to the new synthesis
+MECO_EQUIV_NET = $(MECO_DIR)/patched.v
+MECO_EQUIV_DIR = $(MECO_DIR)/equiv
+meco-patch-equiv: $(MECO_EQUIV_NET) $(MECO_SYNTH_DIR)/jfe.v
+	$(call MECO_EQUIV_RUN,$(MECO_SYNTH_DIR)/jfe.v,$(MECO_EQUIV_NET),$(realpath $(dir $(MECO_EQUIV_DIR)))/$(notdir $(MECO_EQUIV_DIR)))
+
+# the generator on a new netlist in which a register was renamed and on a base whose spares are all taken, and the
+# proof on a patched netlist whose first two new nets are swapped, which must all fail
+MECO_FAULTS = $(MECO_DIR)/faults
+MECO_FAULT_OUTPUTS = --json $(MECO_FAULTS)/patch.json --verilog $(MECO_FAULTS)/patched.v --summary $(MECO_FAULTS)/summary.txt
+check-meco-patch-faults: $(MECO_PATCH_FILES)
+	rm -rf $(MECO_FAULTS) && mkdir -p $(MECO_FAULTS)
+	sed -f tests/cases/meco_register_renamed.sed $(MECO_SYNTH_DIR)/jfe.v > $(MECO_FAULTS)/renamed.v
+	! cmp -s $(MECO_SYNTH_DIR)/jfe.v $(MECO_FAULTS)/renamed.v
+	! $(MECO_PATCH) --base $(MECO_BASE)/jfe.v --def $(MECO_BASE)/jfe.def --new $(MECO_FAULTS)/renamed.v \
+	  $(MECO_FAULT_OUTPUTS) > $(MECO_FAULTS)/renamed.log 2>&1
+	grep -F 'registers of the base are missing from the new netlist, first u_regs.reg_ack$$_DFFE_PP_' \
+	  $(MECO_FAULTS)/renamed.log
+	test ! -e $(MECO_FAULTS)/patch.json
+	sed -f tests/cases/meco_spares_taken.sed $(MECO_BASE)/jfe.v > $(MECO_FAULTS)/taken.v
+	! cmp -s $(MECO_BASE)/jfe.v $(MECO_FAULTS)/taken.v
+	! $(MECO_PATCH) --base $(MECO_FAULTS)/taken.v --def $(MECO_BASE)/jfe.def --new $(MECO_SYNTH_DIR)/jfe.v \
+	  $(MECO_FAULT_OUTPUTS) > $(MECO_FAULTS)/taken.log 2>&1
+	grep -F 'no patch: the base has too few free spares of type' $(MECO_FAULTS)/taken.log
+	test ! -e $(MECO_FAULTS)/patch.json
+	sed -f tests/cases/meco_patched_nets_swapped.sed $(MECO_DIR)/patched.v > $(MECO_FAULTS)/swapped.v
+	! cmp -s $(MECO_DIR)/patched.v $(MECO_FAULTS)/swapped.v
+	! $(MAKE) --no-print-directory meco-patch-equiv MECO_EQUIV_NET=$(MECO_FAULTS)/swapped.v MECO_EQUIV_DIR=$(MECO_FAULTS)/equiv \
+	  > $(MECO_FAULTS)/equiv.log 2>&1
+	$(call ECO2_EQUIV_REFUTED,$(MECO_FAULTS)/equiv)
+
+ # functional ECO: synthesis and cone copy
+ # The patched RTL is synthesized with the kit's rules, and the registers whose next state differs from jfe_eco's
+ # final netlist, or that are new, get their fan-in cones copied into it. Nets are matched on random patterns and
+
 
 # functional ECO: synthesis and cone copy
 # The patched RTL is synthesized with the kit's rules, and the registers whose next state differs from jfe_eco's
@@ -733,8 +820,172 @@ signoff-ci-eco2: eco2-sources $(ECO_DIR)/rcx_eco.rules
 signoff-ci-slots6: slots6-sources $(ECO_DIR)/rcx_eco.rules
 	signoff run signoff/jfe_slots6.toml --only lock,design,bench -j $(THREADS) --out $(SLOTS6_DIR)/signoff-ci
 
+# metal-only ECO: layout
+# The patch is applied to a copy of the base's routed database. Only the nets whose pins it changes lose their
+# wire and are routed again, in a scratch design read from the patched DEF in which every other net is held as
+# special wiring. Their new wires are spliced into the patched DEF and written into the database, and every other
+# net keeps its wiring exactly. No cell is added, removed, moved or resized, no placement step runs, and antennas
+# are mended with metal alone. The new wires stay on M2 to M5, so a mask from V5 up changes only where a changed
+# net had wire there in the base.
+# The base's final views are those in MECO_BASE, which the patch was made from, and its database is named apart.
+# No rule here makes the database, because the base is frozen once it has passed sign-off.
+MECO_PATCH_JSON ?= $(MECO_DIR)/patch.json
+MECO_WORK = $(MECO_DIR)/layout
+MECO_TIMING = $(MECO_WORK)/timing
+MECO_FLOW = $(MECO_DIR)/flow
+MECO_TOP_LAYER = M5
+MECO_VTS = LVT SLVT
+MECO_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram7_256x32.lef fakeregfile_64x64.lef)
+MECO_MODES = func shift
+MECO_CORNERS = SS TT FF
+# The stage's own extraction read hold at FF 0.6 ps above sign-off on the base (12.3 against 11.7 ps, run
+# slots6-4), so the stage holds the ECO to 12 ps for the 10 ps that sign-off must give, as the hold round does.
+MECO_HOLD_MARGIN = 12
+MECO_HELD_MASKS = V7 M8 V8 M9
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+MECO_STEP = $(1) > $(MECO_WORK)/$(2).log 2>&1 || { tail -20 $(MECO_WORK)/$(2).log; exit 1; }
+
+.PHONY: meco
+meco: $(MECO_DIR)/jfe.gds $(MECO_DIR)/masks.txt $(MECO_WORK)/route_check.txt $(MECO_DIR)/timing.txt
+	grep -h -e "^spares rewired" -e "^other instances" -e "^nets changed" -e "^held nets" -e "in the wiring of changed" \
+	  -e "^masks changed" -e "^held masks" $(MECO_DIR)/changes.txt $(MECO_DIR)/masks.txt
+	cat $(MECO_WORK)/route_check.txt $(MECO_DIR)/timing.txt
+
+$(MECO_DIR)/jfe.def: $(MECO_BASE_DB) $(MECO_PATCH_JSON) flow/meco.tcl flow/meco_route.tcl \
+  scripts/meco_ops.py scripts/meco_def.py scripts/meco_netlist.py
+	rm -rf $(MECO_WORK) $(MECO_FLOW) && mkdir -p $(MECO_WORK)
+	rm -f $(addprefix $(MECO_DIR)/,jfe.odb jfe.v jfe.sdc jfe.gds changes.txt masks.txt timing.txt)
+	cp $(MECO_BASE_DB) $(MECO_DIR)/start.odb
+	cp $(MECO_BASE)/jfe.def $(MECO_DIR)/start.def
+	cp $(MECO_BASE)/jfe.gds $(MECO_DIR)/start.gds
+	cp $(MECO_BASE)/jfe.sdc $(MECO_DIR)/start.sdc
+	cp $(MECO_BASE)/jfe.v $(MECO_DIR)/start.v
+	$(PYTHON) scripts/meco_ops.py $(MECO_PATCH_JSON) --out $(MECO_WORK)/operations.tcl
+	$(call MECO_STEP,$(call MECO_RUN,patch,$(MECO_DIR)/start.odb),patch)
+	grep "^meco:" $(MECO_WORK)/patch.log
+	$(call MECO_STEP,$(MECO_ROUTE_RUN),route)
+	grep -e "^meco route:" -e "Number of violations" $(MECO_WORK)/route.log | tail -2
+	$(PYTHON) scripts/meco_def.py splice --patched $(MECO_WORK)/patched.def --routed $(MECO_WORK)/routed_scratch.def \
+	  --nets $(MECO_WORK)/changed_nets.txt --out $(MECO_WORK)/jfe.def
+	$(PYTHON) scripts/meco_def.py compare --start $(MECO_DIR)/start.def --eco $(MECO_WORK)/jfe.def \
+	  --nets $(MECO_WORK)/changed_nets.txt --tech-lef $(firstword $(MECO_LEFS)) --out $(MECO_WORK)/wiring.txt
+	$(call MECO_STEP,$(call MECO_RUN,final,$(MECO_DIR)/start.odb),final)
+	cmp $(MECO_WORK)/jfe.def $(MECO_WORK)/jfe_from_odb.def
+	$(PYTHON) scripts/meco_netlist.py --base $(MECO_DIR)/start.v --patch $(MECO_PATCH_JSON) --layout $(MECO_WORK)/jfe.v
+	cat $(MECO_WORK)/rewired.txt $(MECO_WORK)/wiring.txt > $(MECO_DIR)/changes.txt
+	cp $(MECO_WORK)/jfe.odb $(MECO_WORK)/jfe.v $(MECO_DIR)/
+	cp $(MECO_DIR)/start.sdc $(MECO_DIR)/jfe.sdc
+	cp $(MECO_WORK)/jfe.def $@
+
+$(MECO_DIR)/jfe.gds: $(MECO_DIR)/jfe.def
+	rm -rf $(MECO_FLOW) && mkdir -p $(MECO_FLOW)/results/asap7/jfe/meco $(MECO_FLOW)/logs/asap7/jfe/meco
+	cp $< $(MECO_FLOW)/results/asap7/jfe/meco/6_final.def
+	$(MECO_GDS) > $(MECO_WORK)/gds.log 2>&1 || { tail -20 $(MECO_WORK)/gds.log; exit 1; }
+	cp $(MECO_FLOW)/results/asap7/jfe/meco/6_final.gds $@
+
+# every mask against the base's GDS, none of the held ones changed
+$(MECO_DIR)/masks.txt: $(MECO_DIR)/jfe.gds scripts/meco_masks.py
+	$(KLAYOUT_PYTHON) scripts/meco_masks.py --base $(MECO_DIR)/start.gds --eco $< \
+	  --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --hold $(MECO_HELD_MASKS) --threads $(THREADS) \
+	  --out $@.part > $(MECO_WORK)/masks.log 2>&1 || { tail -5 $(MECO_WORK)/masks.log; exit 1; }
+	mv $@.part $@
+
+# the router's own checks of wiring, antennas and rules on the ECO's database
+$(MECO_WORK)/route_check.txt: $(MECO_DIR)/jfe.def
+	$(call MECO_STEP,$(call MECO_RUN,check,$(MECO_DIR)/jfe.odb,MECO_OUT=$(abspath $@).part),check)
+	mv $@.part $@
+
+# Timing of the base and the ECO, each from the router's extraction with the scaled rules, in each mode at each
+# corner in a session of its own.
+$(MECO_TIMING)/%.spef: $(MECO_DIR)/jfe.def $(ECO_DIR)/rcx_eco.rules
+	mkdir -p $(MECO_TIMING)
+	$(call MECO_STEP,$(call MECO_RUN,extract,$(MECO_DIR)/$*.odb,MECO_SPEF=$(abspath $@)),extract_$*)
+
+define MECO_REPORT_RULE
+$(MECO_TIMING)/$(1)_$(2)_$(3).txt: $(MECO_TIMING)/$(1).spef flow/jfe_$(2).sdc flow/meco.tcl
+	rm -f $$@
+	$$(call MECO_REPORT_RUN,$(1),$(2),$(3)) > $(MECO_TIMING)/$(1)_$(2)_$(3).log 2>&1 \
+	  || { tail -20 $(MECO_TIMING)/$(1)_$(2)_$(3).log; exit 1; }
+endef
+MECO_REPORTS = $(foreach label,start jfe,$(foreach mode,$(MECO_MODES),$(foreach corner,$(MECO_CORNERS),\
+  $(MECO_TIMING)/$(label)_$(mode)_$(corner).txt)))
+$(foreach label,start jfe,$(foreach mode,$(MECO_MODES),$(foreach corner,$(MECO_CORNERS),\
+  $(eval $(call MECO_REPORT_RULE,$(label),$(mode),$(corner))))))
+
+$(MECO_DIR)/timing.txt: $(MECO_REPORTS) scripts/meco_timing.py
+	$(PYTHON) scripts/meco_timing.py $(MECO_REPORTS) --modes $(MECO_MODES) --corners $(MECO_CORNERS) \
+	  --hold-margin $(MECO_HOLD_MARGIN) --out $@.part
+	mv $@.part $@
+
+# the metal-only ECO's layout checks, each on a broken input, which must fail with its messages: a patch with an
+# operation that the layout does not take, a patch that creates a net of the base, the ECO's DEF with a held
+# net's wire and a fill cell moved, the ECO's database with a changed net cut and another on a stray wire, the
+# ECO's GDS with a square added on M8, the base's own netlist as the layout's, and timing lines with a setup and
+# a hold miss
+MECO_LAYOUT_FAULTS = $(MECO_DIR)/layout-faults
+.PHONY: check-meco-layout-faults
+check-meco-layout-faults: $(MECO_DIR)/jfe.gds
+	rm -rf $(MECO_LAYOUT_FAULTS) && mkdir -p $(MECO_LAYOUT_FAULTS)
+	! $(PYTHON) scripts/meco_ops.py tests/cases/meco_patch_bad.json --out $(MECO_LAYOUT_FAULTS)/operations.tcl \
+	  > $(MECO_LAYOUT_FAULTS)/patch.log 2>&1
+	$(call EXPECT_FAILURE,$(MECO_LAYOUT_FAULTS)/patch.log,"operation 2 is not one of disconnect" "MECO PATCH FAIL")
+	! $(call MECO_RUN,patch,$(MECO_DIR)/start.odb,MECO_DIR=$(abspath $(MECO_LAYOUT_FAULTS)) \
+	  MECO_OPS=$(CURDIR)/tests/cases/meco_operations_exists.tcl) > $(MECO_LAYOUT_FAULTS)/operations.log 2>&1
+	$(call EXPECT_FAILURE,$(MECO_LAYOUT_FAULTS)/operations.log,"meco: net clk_core exists")
+	test ! -e $(MECO_LAYOUT_FAULTS)/patched.def
+	sed -f tests/cases/meco_held_wire_moved.sed $(MECO_DIR)/jfe.def > $(MECO_LAYOUT_FAULTS)/jfe.def
+	! $(PYTHON) scripts/meco_def.py compare --start $(MECO_DIR)/start.def --eco $(MECO_LAYOUT_FAULTS)/jfe.def \
+	  --nets $(MECO_WORK)/changed_nets.txt --tech-lef $(firstword $(MECO_LEFS)) > $(MECO_LAYOUT_FAULTS)/def.log 2>&1
+	$(call EXPECT_FAILURE,$(MECO_LAYOUT_FAULTS)/def.log,"has other wiring than in the base" \
+	  "the DEF before NETS differs from the base" "MECO DEF FAIL")
+	cp $(MECO_WORK)/changed_nets.txt $(MECO_LAYOUT_FAULTS)/
+	! $(call MECO_RUN,check,$(MECO_DIR)/jfe.odb,MECO_DIR=$(abspath $(MECO_LAYOUT_FAULTS)) \
+	  MECO_EDIT_TCL=$(CURDIR)/tests/cases/meco_route_faults.tcl \
+	  MECO_OUT=$(abspath $(MECO_LAYOUT_FAULTS))/route_check.txt) \
+	  > $(MECO_LAYOUT_FAULTS)/route.log 2>&1
+	$(call EXPECT_FAILURE,$(MECO_LAYOUT_FAULTS)/route.log,"has no wire" "wiring: DeadEnd" "routing rule violations" \
+	  "MECO ROUTE FAIL")
+	! grep -q "routing rule violations: 0" $(MECO_LAYOUT_FAULTS)/route.log
+	$(KLAYOUT_PYTHON) tests/cases/meco_masks_planted.py $(MECO_DIR)/jfe.gds $(MECO_LAYOUT_FAULTS)/planted.gds
+	! $(KLAYOUT_PYTHON) scripts/meco_masks.py --base $(MECO_DIR)/jfe.gds --eco $(MECO_LAYOUT_FAULTS)/planted.gds \
+	  --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --hold $(MECO_HELD_MASKS) --threads $(THREADS) \
+	  > $(MECO_LAYOUT_FAULTS)/masks.log 2>&1
+	$(call EXPECT_FAILURE,$(MECO_LAYOUT_FAULTS)/masks.log,"masks changed: M8" "held masks changed: M8" "MECO MASKS FAIL")
+	! $(PYTHON) scripts/meco_netlist.py --base $(MECO_DIR)/start.v --patch $(MECO_PATCH_JSON) \
+	  --layout $(MECO_DIR)/start.v \
+	  > $(MECO_LAYOUT_FAULTS)/netlist.log 2>&1
+	$(call EXPECT_FAILURE,$(MECO_LAYOUT_FAULTS)/netlist.log,"expected" "MECO NETLIST FAIL")
+	! $(PYTHON) scripts/meco_timing.py tests/cases/meco_timing_hold_low.txt --hold-margin $(MECO_HOLD_MARGIN) \
+	  > $(MECO_LAYOUT_FAULTS)/timing.log 2>&1
+	$(call EXPECT_FAILURE,$(MECO_LAYOUT_FAULTS)/timing.log,"setup in func at SS is -3.0 ps" \
+	  "hold in func at FF is 8.4 ps" "line not understood" "MECO TIMING FAIL")
+
+# the layout's netlist and the patch generator's netlist, each against the base's netlist with the patch applied
+MECO_PATCHED ?= $(MECO_DIR)/patched.v
+.PHONY: check-meco-netlist
+check-meco-netlist: $(MECO_DIR)/jfe.def $(MECO_PATCHED)
+	$(PYTHON) scripts/meco_netlist.py --base $(MECO_DIR)/start.v --patch $(MECO_PATCH_JSON) --layout $(MECO_DIR)/jfe.v \
+	  --patched $(MECO_PATCHED)
+
+# the ECO's region with only its changed nets drawn and the rewired cells highlighted
+.PHONY: meco-region-image
+MECO_REGION = 112 118 160 143
+meco-region-image: $(MECO_DIR)/jfe.def
+	REGION_DEF=$(MECO_DIR)/jfe.def REGION_NETS="$$(sed -n '/^wiring of the changed nets/,/^held/p' $(MECO_DIR)/changes.txt \
+	  | awk 'NR > 2 && $$1 !~ /^held/ {print $$1}')" \
+	  REGION_INSTS="$$(sed -n '/^spares rewired/,/^nets routed/s/^  \([^ ]*\) .*/\1/p' $(MECO_DIR)/changes.txt)" \
+	  REGION_AREA="$(MECO_REGION)" REGION_RESOLUTION=0.03 IMAGE=$(MECO_DIR)/region_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init scripts/region_image.tcl
+	convert $(MECO_DIR)/region_full.png -resize 900x -colors 64 runs/jfe_slots6_meco_region.png
+
+# the metal-only ECO's sources on every landing: lock, file list and its testbench on the patched RTL
+.PHONY: signoff-ci-meco
+signoff-ci-meco: meco-sources $(ECO_DIR)/rcx_eco.rules
+	signoff run signoff/jfe_slots6_meco.toml --only lock,design,bench -j $(THREADS) --out $(MECO_DIR)/signoff-ci
+
 # what CI runs at every landing
-test: tools-check signoff-ci signoff-ci-eco2 signoff-ci-slots6 place check-floorplan check-floorplan-faults check-place-faults equiv early
+test: tools-check signoff-ci signoff-ci-eco2 signoff-ci-slots6 signoff-ci-meco place check-floorplan check-floorplan-faults check-place-faults equiv early
 ci: test
 
 clean:

@@ -11,7 +11,8 @@ set periods [dict create \
   jfe_eco [dict create func {clk_core 1250 clk_reg 10000} shift $shift_periods] \
   jfe_eco2 [dict create func {clk_core 1250 clk_reg 10000} shift $shift_periods] \
   jfe_1g [dict create func {clk_core 1000 clk_reg 10000} shift $shift_periods] \
-  jfe_slots6 [dict create func {clk_core 1250 clk_reg 10000} shift $shift_periods]]
+  jfe_slots6 [dict create func {clk_core 1250 clk_reg 10000} shift $shift_periods] \
+  jfe_slots6_meco [dict create func {clk_core 1250 clk_reg 10000} shift $shift_periods]]
 
 # the derivative's die, whose abstract keeps the edges and order of jfe's pins
 set sizes {jfe_slots6 {229.481 145.364}}
@@ -568,7 +569,7 @@ proc compare_abstract {abstracts expected name reference} {
   return $failures
 }
 
-foreach {name reference} {jfe_1g jfe jfe_eco2 jfe_eco} {
+foreach {name reference} {jfe_1g jfe jfe_eco2 jfe_eco jfe_slots6_meco jfe_slots6} {
   if {$name in $configurations} {
     lappend failures {*}[compare_abstract $abstracts $expected $name $reference]
   }

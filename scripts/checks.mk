@@ -342,6 +342,28 @@ check-eco2-own:
 	  || status=1; \
 	exit $$status
 
+# The metal-only ECO's layout and netlist get the derivative's checks on its own files and RTL, the macros against
+# the base, jfe's pin edges and order, and the spares in use against the stage's list, then the ECO's own checks;
+# all run after a failure.
+MECO_OWN_DIR = $(BUILD)/checks-meco
+MECO_CHECK_FILES = OWN_DIR=$(MECO_OWN_DIR) DESIGN_JSON=design_slots6_meco.json CHECK_DEF=$(MECO_DIR)/jfe.def \
+  OUTLINE_DEF=$(MECO_DIR)/jfe.def SCAN_NETLIST=$(MECO_DIR)/jfe.v BANNED_NETLIST=$(MECO_DIR)/jfe.v \
+  MACROS_START=$(MECO_DIR)/start.def ECO_DEF=$(MECO_DIR)/jfe.def LAYER_CAP_DEF=$(MECO_DIR)/jfe.def \
+  LAYER_CAP_DIR=$(MECO_OWN_DIR) INSERTION_SDC=flow/jfe_func.sdc
+MECO_OWN_CHECKS = check-insertion check-slvt check-outline check-xprop check-scan-shift check-shadow-release \
+  check-shadow-release-fault check-banned check-banned-list check-eco-rc check-macros-frozen
+MECO_ECO_CHECKS = meco-patch-equiv check-meco-patch-faults check-meco-netlist check-meco-layout-faults \
+  check-meco-bench-eight check-meco-bench-eight-faults check-meco-mutants check-meco-mutants-fault
+.PHONY: check-meco-own
+check-meco-own:
+	status=0; \
+	$(MAKE) --no-print-directory GRADE=slots6 meco-sources || status=1; \
+	$(MAKE) --no-print-directory GRADE=slots6 -k $(MECO_CHECK_FILES) $(MECO_OWN_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory GRADE=slots6 -k check-pin-order FINAL_DIR=$(MECO_DIR) || status=1; \
+	$(MAKE) --no-print-directory GRADE=slots6 -k check-meco-spares || status=1; \
+	$(MAKE) --no-print-directory GRADE= -k $(MECO_ECO_CHECKS) || status=1; \
+	exit $$status
+
 # hold at FF of every endpoint of the functional ECO's patch, on sign-off's netlist, parasitics and constraints of
 # jfe_eco2 at FF, against the 10 ps bar; and the same with the worst hold end of jfe_eco added, which must fail
 PATCH_HOLD_RUN = PATCH_HOLD_LIBS="$(FAST_LIBS)" PATCH_HOLD_NETLIST=$(BUILD)/signoff/jfe_eco2/layout/final.v \

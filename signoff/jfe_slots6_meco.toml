@@ -10,6 +10,17 @@ synth = "build/meco/synth/jfe.v"
 def = "build/meco/jfe.def"
 gds = "build/meco/jfe.gds"
 
+# The ECO starts from a copy of the base's routed layout taken when the stage runs. The new wires stay on M2 to
+# M5, and no net whose connections change had wire above M5 in the base, so every layer from V5 up is held as well
+# as the base layers, placement, pins, outline and clock tree. M1 is not held: sign-off counts the M1 part of a
+# VIA12 on a rewired pin as M1, though the M1 mask is unchanged. The spares that the patch rewires keep their
+# places and masters, so no cell is excepted.
+[frozen]
+start = "build/meco/start.def"
+keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "metal-only ECO on the derivative's signed-off base: CAPABILITY made of two spare gates, routed on M2 to M5"
+
 # every corner extracted with the kit's rules scaled for the updated wire capacitance
 [[corner]]
 name = "SS"

@@ -17,7 +17,7 @@ proc copy {from to {edit {}}} {
   close $channel
 }
 
-foreach configuration {jfe jfe_eco jfe_eco2 jfe_1g jfe_slots6} {
+foreach configuration {jfe jfe_eco jfe_eco2 jfe_1g jfe_slots6 jfe_slots6_meco} {
   file mkdir $broken/$configuration
   foreach name [glob -tails -directory $good/$configuration *] {
     copy $good/$configuration/$name $broken/$configuration/$name
@@ -88,3 +88,7 @@ foreach {old new} {{cpl_id\[0\]} SWAPPED_PIN {cpl_id\[1\]} {cpl_id[0]} SWAPPED_P
 }
 copy $good/jfe_slots6/jfe.lef $broken/jfe_slots6/jfe.lef [list {\n  SIZE [^;\n]* ;} "\n  SIZE 250.919 BY 158.324 ;" {*}$swap \
   {(\n  PIN upd_ready\n(?:    [^\n]*\n)*?        RECT  )[^;\n]*;} {\1100.000 145.280 100.024 145.364 ;}]
+
+# metal-only ECO: a pin moved off the base's place
+copy $good/jfe_slots6_meco/jfe.lef $broken/jfe_slots6_meco/jfe.lef \
+  [list {(\n  PIN reg_rdata\[1\]\n(?:    [^\n]*\n)*?        RECT  )[^;\n]*;} {\10.000 10.000 0.084 10.024 ;}]

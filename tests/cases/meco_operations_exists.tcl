@@ -1,0 +1,1 @@
+create_net {clk_core}
