@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work, against the requirements alone, in independent passes that each looked for one kind of failure: ordinary operation, limits, errors and mode changes, and budgets. Each finding below is a failing case worked through the plan, and rows R1 to R19 keep the numbers of that review. Rows L1 to L5 are cases found later that changed the architecture. Rows E1 to E14 come from a review of the specification's section Kit update ECO alone, against the requirements, before the ECO stage was written, and the severities of that review (high, medium, low) are given as serious, moderate and minor. Rows G1 to G19 come from a review of the section on the 1.0 GHz grade alone, against the requirements and the grade's targets, before any RTL change; its severities (must fix, should fix, note) are given the same way. Rows F1 to F8 come from a review of the plan for the early-completion correction, by reading, against the requirements and the project as released at 1.1. Rows C1 to C10 come from a review of the specification's section Early completion alone, against the requirements and the job's outcome, before the RTL patch. Rows D1 to D5 come from a review of the plan for the six-slot derivative ``jfe_slots6``, by reading, against the requirements and the project as released at 1.2, with cases taken from the code and from arithmetic. Every fix is now part of the Interface and the Design specification.
+The plan was reviewed before any design work, against the requirements alone, in independent passes that each looked for one kind of failure: ordinary operation, limits, errors and mode changes, and budgets. Each finding below is a failing case worked through the plan, and rows R1 to R19 keep the numbers of that review. Rows L1 to L5 are cases found later that changed the architecture. Rows E1 to E14 come from a review of the specification's section Kit update ECO alone, against the requirements, before the ECO stage was written, and the severities of that review (high, medium, low) are given as serious, moderate and minor. Rows G1 to G19 come from a review of the section on the 1.0 GHz grade alone, against the requirements and the grade's targets, before any RTL change; its severities (must fix, should fix, note) are given the same way. Rows F1 to F8 come from a review of the plan for the early-completion correction, by reading, against the requirements and the project as released at 1.1. Rows C1 to C10 come from a review of the specification's section Early completion alone, against the requirements and the job's outcome, before the RTL patch. Rows D1 to D5 come from a review of the plan for the six-slot derivative ``jfe_slots6``, by reading, against the requirements and the project as released at 1.2, with cases taken from the code and from arithmetic. Rows P1 to P6 come from a review of the plan for spare cells and the metal-only ECO ``jfe_slots6_meco``, by reading, against the requirements and the project as released at 1.3, with cases taken from the code, the kit's cell lists and the layer table of run eco-1. Every fix is now part of the Interface and the Design specification.
 
 A testbench run is named by its ``+test`` value (workload, latency, retire, gcmove, fill, cow, journal, checkpoint, dirtylist, stress, resets, regs). The pipeline model and the message model are the two Murphi models of the Design specification, section Verification.
 
@@ -495,8 +495,44 @@ A testbench run is named by its ``+test`` value (workload, latency, retire, gcmo
      - Eight 256x128 (six slots and two journal buffers), two 256x32 and one 64x64, eleven macros. About 7,400 flops at six slots, about 465 a chain.
      - the specification's outline table (Derivative jfe_slots6, Outline); scan shift through every chain
      - resolved: the outline table holds eleven macros of 12,172.2 um², and scan shift passes through 16 chains of 459 to 460 flops (7,356 registers)
+   * - P1
+     - The spare mix named a MUX2 and a delay cell. The kit has no MUX2, and its only delay cells (HB1xp67 to HB4xp67) are banned by the kit update, as are ``INVx1`` and ``BUFx2``, which the flow's don't-use list also bars. The spare step either finds no master or puts banned cells into the base, and the banned-cell check then fails on both databases.
+     - serious
+     - The mix holds only masters that the updated kit allows and the flow may use: ``INVx3``, the hold round's ``BUFx3``, NAND2, NOR2, AND2, OR2, AOI21, OAI21, AOI22, AO22 in place of a mux, and XOR2, all LVT. The insertion step checks each master against the banned and don't-use lists and stops on any that fails.
+     - the insertion step seen to fail on a banned and a don't-use master (``check-spares-faults``); the banned-cell check and sign-off on the base and on the ECO
+     - insertion step resolved: it refuses ``INVx1`` as banned and ``NAND2xp5`` as don't-use, and ``check-spares`` counts the 396 cells of the mix on the routed base. Base: no banned cell and SIGNOFF PASS (run slots6-4). ECO: no banned cell and SIGNOFF PASS (run meco-1)
+   * - P2
+     - The plan had one spare flop per island with its clock tied. The project's insertion check takes every clock pin as a sink and fails on one without an arrival, and the placement checks stop the flow on an unclocked register. Using such a flop would add a sink to the clock tree, which the ECO's clock-tree keep forbids, on clock wiring that runs on M5 to M7.
+     - serious
+     - No spare flip-flops, since the change needs none. The insertion step refuses a flip-flop, latch or clock gate.
+     - the insertion check on the base and on the ECO; the ``[frozen]`` clock-tree keep of the ECO
+     - Base: the insertion check passes and no spare is a flop (run slots6-4). ECO: the insertion check passes and sign-off's frozen clock-tree keep holds (run meco-1)
+   * - P3
+     - The decode taps existing nets (``reg_addr`` bits, the read strobe, the D nets of ``reg_rdata[1]`` and ``[2]``). A net that gains a pin loses its whole wire, and the base router favours M6 and M7 (in run eco-1 one net ran 107 of its 221 um on M6 and 65 um on M7). Routing the new wires on M1 to M5 does not keep every layer from V5 up, and a ``[frozen]`` hold on M6 and M7 would fail.
+     - serious
+     - Where an equal choice exists, the patch taps nets whose base wiring lies on M5 and below, and routes on M1 to M5, with the aim that no layer from V5 up changes. ``[frozen]`` holds M8, M9, V7, V8 and every further layer that the ECO leaves unchanged, and the run record lists the changed masks and why.
+     - the ``[frozen]`` layers in the ECO's sign-off; the record's list of changed masks
+     - resolved: M2, V1, V2, M3, V3, M4, V4 and M5 changed, nothing from V5 up, and sign-off holds V5 to M9
+   * - P4
+     - The derivative's bench at eight slots must give the correction bench's output line for line. With ``CAPABILITY`` in the bench, an eight-slot RTL without the register reads zero at 0x003C, and one with it fails the correction bench's check of unmapped addresses at 0x003C.
+     - moderate
+     - The ``CAPABILITY`` bench runs at eight slots on a copy of the corrected RTL with the ``CAPABILITY`` RTL patch, and every run other than regs must match the correction's bench line for line.
+     - ``check-meco-bench-eight``, seen to fail on a bench that adds a read at the start of every run and on the RTL without the patch (``check-meco-bench-eight-faults``)
+     - resolved: the 11 runs other than regs give the same lines as the correction's bench at eight slots, all twelve pass on both, and both fault cases fail
+   * - P5
+     - The derivative's source rule writes the package again from the correction's copy after its patches, so an RTL patch added there loses ``REG_CAPABILITY`` and ``jfe_regs`` fails to elaborate. Added there, it would also put the register into the base, which must stay without it.
+     - moderate
+     - The ECO has its own source set and file list (``make meco-sources``, ``design_slots6_meco.json``), copied from the derivative's generated sources after the package is generated, with its RTL and bench patches applied. The field reads ``jfe_pkg::SLOTS_DEFAULT``.
+     - equivalence of the base with the six-slot RTL and of the ECO with the patched RTL
+     - Base: sign-off's equivalence and RTL checks pass (run slots6-4). ECO: the patch proved equal to the synthesis of the patched RTL, and sign-off's equivalence and RTL checks pass (run meco-1)
+   * - P6
+     - Sign-off's count of changed cells takes added, removed and resized cells, so it reads 0 for an ECO made of rewired spares.
+     - minor
+     - The ECO writes its own list of the spares rewired and the nets changed, and the run record reports it beside sign-off's figures.
+     - the ECO's own list in run meco-1
+     - resolved: 2 spares rewired, 10 nets changed
 
-The status column gives the result of the twelve testbench runs as the sign-off bench check ran them on the frozen RTL, where all twelve pass, of the shadow check, which reaches inside the design and so runs outside the sign-off bench, of the two Murphi models (``make model``, every model and every planted fault), and of the layout checks on the signoff-5 layout. For rows E1 to E14 it gives the result of the ECO stage, of sign-off's logic, timing, layout and decks checks on ``jfe_eco`` and of the project's own ECO checks, in runs eco-1 and eco-2. For rows G1 to G19 it gives the result of sign-off and the project's own checks on ``jfe_1g``. For rows F1 to F8 and C1 to C10 it gives the result of sign-off and the project's own checks on ``jfe_eco2`` (run eco2-1) and on the rebuilt ``jfe_1g`` (run 1g-signoff-2). For rows D1 to D5 it gives the result of sign-off and the project's own checks on ``jfe_slots6`` (run slots6-3).
+The status column gives the result of the twelve testbench runs as the sign-off bench check ran them on the frozen RTL, where all twelve pass, of the shadow check, which reaches inside the design and so runs outside the sign-off bench, of the two Murphi models (``make model``, every model and every planted fault), and of the layout checks on the signoff-5 layout. For rows E1 to E14 it gives the result of the ECO stage, of sign-off's logic, timing, layout and decks checks on ``jfe_eco`` and of the project's own ECO checks, in runs eco-1 and eco-2. For rows G1 to G19 it gives the result of sign-off and the project's own checks on ``jfe_1g``. For rows F1 to F8 and C1 to C10 it gives the result of sign-off and the project's own checks on ``jfe_eco2`` (run eco2-1) and on the rebuilt ``jfe_1g`` (run 1g-signoff-2). For rows D1 to D5 it gives the result of sign-off and the project's own checks on ``jfe_slots6`` (run slots6-3). For rows P1 to P6 it gives the result of the project's own checks on the ECO's sources and on the spares, of sign-off and the project's own checks on the rebuilt base ``jfe_slots6`` (run slots6-4), and of the ECO stage, its sign-off and its own checks on ``jfe_slots6_meco`` (run meco-1).
 
 Surviving mutants
 -----------------

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``jfe`` is delivered as one hard block of 250.919 x 158.324 um with 13 SRAM macros inside (SLOTS 8). The FTL complex connects on the west edge, the flash fabric on the east edge, and the register bus, clocks, resets and scan on the north edge. The six-slot derivative ``jfe_slots6`` is a smaller block with the same edges and pin order (Six-slot derivative, below). Port behaviour is specified in Interface, and the internal design and floorplan in the Design specification. These notes collect what the chip team needs to place, clock, power and bring up the block, and describe the views it is delivered with.
+``jfe`` is delivered as one hard block of 250.919 x 158.324 um with 13 SRAM macros inside (SLOTS 8). The FTL complex connects on the west edge, the flash fabric on the east edge, and the register bus, clocks, resets and scan on the north edge. The six-slot derivative ``jfe_slots6`` is a smaller block with the same edges and pin order (Six-slot derivative, below), and ``jfe_slots6_meco`` is that block with spare cells and the ``CAPABILITY`` register, the database to use for six slots from release 1.4 (Moving to jfe_slots6_meco, below). Port behaviour is specified in Interface, and the internal design and floorplan in the Design specification. These notes collect what the chip team needs to place, clock, power and bring up the block, and describe the views it is delivered with.
 
 Clocks
 ------
@@ -150,7 +150,7 @@ The block is full scan with 16 chains of 513 to 518 flops on ``scan_in[15:0]`` a
 SLOTS
 -----
 
-``jfe`` has one parameter, SLOTS, the number of segment slots (4 to 8, planned 6). It sets the macro count, the cell count and the outline, so the hand-off views of a database are built for one value. SLOTS is 8 in ``jfe``, ``jfe_eco``, ``jfe_eco2`` and ``jfe_1g``, fixed at RTL freeze, and 6 in ``jfe_slots6``. The chip takes the database whose value it needs. A fill packet whose slot number in ``fill_tuser`` is SLOTS or more is dropped.
+``jfe`` has one parameter, SLOTS, the number of segment slots (4 to 8, planned 6). It sets the macro count, the cell count and the outline, so the hand-off views of a database are built for one value. SLOTS is 8 in ``jfe``, ``jfe_eco``, ``jfe_eco2`` and ``jfe_1g``, fixed at RTL freeze, and 6 in ``jfe_slots6`` and ``jfe_slots6_meco``. The chip takes the database whose value it needs. Only ``jfe_slots6_meco`` reports its value, in ``CAPABILITY`` (Interface, Register port). A fill packet whose slot number in ``fill_tuser`` is SLOTS or more is dropped.
 
 Power
 -----
@@ -488,7 +488,7 @@ kit, so it holds none of the cells that the kit update bans, and its views are e
    * - 800 MHz, six slots
      - 1.25 ns
      - 6
-     - ``jfe_slots6`` (``build/handoff/jfe_slots6``)
+     - ``jfe_slots6_meco`` from release 1.4 (Moving to jfe_slots6_meco), ``jfe_slots6`` in release 1.3
 
 An integrator who moves from ``jfe_eco2`` to the derivative changes the block's size and the pins' offsets alone.
 Every port keeps its name, direction, edge and layer, and the pins keep their order along each edge, so the chip's
@@ -536,10 +536,11 @@ The following stay as in ``jfe_eco2``:
   macro powers,
 * the rules for flush packets, early completions and arming after a core reset.
 
-No register gives the slot count. The firmware takes it from the controller's own configuration, which names the
-database that the controller carries, and can confirm it at start-up with a fill packet that names slot 6
-(Interface, Register port). The shadow reserve counts free slots, so firmware that kept six segments resident on
-``jfe_eco2`` keeps at most four on the derivative at the default reserve. A lower reserve allows more, at the cost
+``jfe_slots6`` has no register that gives the slot count, and 0x003C reads zero in it. The firmware takes the count
+from the controller's own configuration, which names the database that the controller carries, and can confirm it
+at start-up with a fill packet that names slot 6 (Interface, Register port). ``jfe_slots6_meco`` gives the count in
+``CAPABILITY``. The shadow reserve counts free slots, so firmware that kept six segments resident on ``jfe_eco2``
+keeps at most four on the derivative at the default reserve. A lower reserve allows more, at the cost
 of frozen slots that wait for a shadow at a close (Interface, Epochs and checkpoints).
 
 The supply straps on M9 and the bumps over them are laid out again for the smaller outline, on a grid of at most
@@ -547,3 +548,65 @@ The supply straps on M9 and the bumps over them are laid out again for the small
 configuration. The derivative's own clock arrivals, insertion delay and hold slack come from its own layout, and
 its stand-alone SDCs give the mean arrivals in their headers. The chip balances its clock tree to the derivative
 with those figures, not with those of ``jfe_eco2``.
+
+Moving to jfe_slots6_meco
+-------------------------
+
+``jfe_slots6_meco`` is the six-slot derivative with spare cells in its layout and the read-only register
+``CAPABILITY`` at 0x003C, which reads 6. Release 1.4 built ``jfe_slots6`` again with the spare cells, and the
+register was then added to that build with spare cells and metal alone. The build is ``jfe_slots6`` of release 1.4,
+whose spares are all unused and in which 0x003C reads zero. ``jfe_slots6_meco`` is the database to use for six
+slots. Every port, the register map apart from 0x003C, the clocks, the resets, the scan chains, the port budgets
+and the rules for flush packets and completions are those of ``jfe_slots6``.
+
+The abstract is that of ``jfe_slots6``, with the die of 229.481 x 145.364 um, every pin's name, edge, layer, shape
+and place, and the supply straps on M9 with the bump positions over them. The base places its pins with the same
+script and from the same routed layout of ``jfe`` as release 1.3, and sign-off holds the ECO's pins, pin order and
+outline to the base. A chip laid out for ``jfe_slots6`` therefore takes ``jfe_slots6_meco`` in the same place, with
+no change to its floorplan, its routing to the block or its bumps. The netlist, the SPEF, the timing views and the
+stand-alone SDCs come from the ECO's own layout and replace those of ``jfe_slots6``. The clock tree is that of the
+base, and the chip balances its tree with the mean arrivals in the headers of the ECO's stand-alone SDCs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``jfe_slots6`` (release 1.3, run slots6-3)
+     - ``jfe_slots6_meco`` (run meco-1)
+   * - die, pins and supply straps
+     - 229.481 x 145.364 um
+     - the same
+   * - 0x003C
+     - unmapped, reads zero
+     - ``CAPABILITY``, reads 0x00000006
+   * - spare cells
+     - none
+     - 396, of which 2 are used by ``CAPABILITY``
+   * - ``clk_core`` mean arrival at SS, TT and FF
+     - in the headers of its SDCs
+     - 233.6, 172.0, 136.9 ps
+   * - ``clk_reg`` mean arrival at SS, TT and FF
+     - in the headers of its SDCs
+     - 95.4, 69.7, 55.1 ps
+   * - ``clk_core`` insertion delay at SS, scaled rules
+     - 202.8 to 277.0 ps
+     - 208.6 to 267.9 ps
+   * - hold slack at FF, ``func`` and ``shift``
+     - +10.8 ps
+     - +11.7 ps
+   * - static IR drop (estimate)
+     - 2.29%
+     - 2.29%
+
+The netlist and the GDS hold the spare cells, named ``spare_*`` by island and type. An unused spare has every input
+on the tie cell of its island and its output open. The spares are ordinary standard cells to the chip's LVS and
+flat timing, and they stay in the block for later metal-only changes.
+
+Firmware that supports more than one database reads ``CAPABILITY`` at start-up. A value other than zero gives the
+slot count. Zero means a database without the register, and the count then comes from the controller's own
+configuration, as before (Interface, Register port).
+
+Only ``jfe_slots6`` of release 1.4 and ``jfe_slots6_meco`` carry spares. The base layers of ``jfe``, ``jfe_eco``, ``jfe_eco2`` and ``jfe_1g`` were
+fixed before spares were planned, and they build exactly as released. The ``jfe_slots6`` of release 1.3 has none
+either, and stays buildable from commit 09070ea (tag ``v1.3``). A later change to any of these databases needs new
+base layers.

@@ -111,7 +111,7 @@ The first beat is held (``fill_tready`` low) until the target slot can be writte
 
 A packet is accepted at the normal rate and dropped, leaving the target slot as it was, when its slot number is SLOTS or more, when its segment is already resident in any slot, or when it names a free slot and taking it would leave fewer free slots than ``SHADOW_RESERVE``. A free slot is one that holds no segment and serves as no shadow. A packet whose ``fill_tlast`` does not come on beat 128 is a length error: the slot is left free (invalid) and the remaining beats up to ``fill_tlast`` are dropped. A packet dropped for its header does not mark any slot busy. The reserve is checked again when the fill takes the slot, and a packet dropped then leaves the slot free and no longer busy. Every dropped packet counts in ``FILL_DROPS`` and sets ``IRQ_STATUS.FILL_DROP``. A fill source must restart at a packet boundary after a core reset, since the first beat seen after the release is taken as a header, and ``fill_tready`` stays low until the configuration has reached the core.
 
-SLOTS is 8 in ``jfe``, ``jfe_eco``, ``jfe_eco2`` and ``jfe_1g``, and 6 in ``jfe_slots6``. In ``jfe_slots6`` a header that names slot 6 or 7 is therefore dropped for its slot number. The packet is accepted at the normal rate and marks no slot busy, ``FILL_DROPS`` counts it, and ``IRQ_STATUS.FILL_DROP`` is set.
+SLOTS is 8 in ``jfe``, ``jfe_eco``, ``jfe_eco2`` and ``jfe_1g``, and 6 in ``jfe_slots6`` and ``jfe_slots6_meco``. In these two a header that names slot 6 or 7 is therefore dropped for its slot number. The packet is accepted at the normal rate and marks no slot busy, ``FILL_DROPS`` counts it, and ``IRQ_STATUS.FILL_DROP`` is set.
 
 An update to the segment held in the target slot, accepted within three cycles of the first fill beat being presented, can be applied or answered miss, and both are correct. If it is applied, the slot is dirty and its update is in the eviction page.
 
@@ -332,10 +332,17 @@ All signals are on ``clk_reg``. The handshake is four-phase: the master raises `
      - RO
      - 0x0
      - [15:0] checkpoints sent
+   * - 0x003C
+     - CAPABILITY
+     - RO
+     - SLOTS
+     - [3:0] SLOTS: segment slots of the database; [31:4] zero. Only in ``jfe_slots6_meco``, unmapped elsewhere
 
 Configuration registers (CONTROL, SHADOW_RESERVE, CLOSE_PAGES, EPOCH_START) are copied to the core within 16 ``clk_reg`` cycles of a write, and again after either domain leaves reset. A write to COMMAND completes (``reg_ack`` rises) once the core has taken the command, or at once with STATUS.NOT_EXECUTED set if the core is in reset. A command still pending when the core leaves reset is acknowledged without being run, and STATUS.NOT_EXECUTED is set. A core reset that falls between the core taking a command and ``reg_ack`` rising may leave STATUS.NOT_EXECUTED set or clear, because the command's effect is cleared by the reset in either case. A command that the core takes is run: CLOSE is queued until the close can start, ARM takes effect at once. Core counters and status (STATUS, EPOCH, the counts and the IRQ sources) reach the register domain within 64 ``clk_reg`` cycles of the event. Counters are cleared by a core reset. Each IRQ_STATUS bit is set by its event (an error completion, a dropped completion, a dropped fill packet), even when its count is saturated, and cleared by writing 1. A core reset sets no bit. Counters saturate at 0xFFFF. Further CLOSE commands taken while a close is queued merge with it. A register access cut by a register reset is abandoned, and the master starts it again after the release.
 
-ID reads 0x4A464501 in every database, and no register gives SLOTS. The slot count is fixed by the database that the controller carries, and firmware takes it from the controller's own configuration. Firmware can confirm it at start-up with one fill packet that names slot 6, sent after a core reset before any other fill and with ``SHADOW_RESERVE`` at its default. At six slots the packet is dropped, ``FILL_DROPS`` rises by one and ``IRQ_STATUS.FILL_DROP`` is set. At eight slots the segment is loaded into slot 6.
+ID reads 0x4A464501 in every database. CAPABILITY exists in ``jfe_slots6_meco`` alone, where it reads 0x00000006 and ignores writes. In ``jfe``, ``jfe_eco``, ``jfe_eco2``, ``jfe_1g`` and ``jfe_slots6``, 0x003C is unmapped and reads zero, like every other unmapped address.
+
+Firmware reads CAPABILITY at start-up. A value other than zero gives the slot count in [3:0]. Zero means a database without the register. Its slot count is fixed by the database that the controller carries, and firmware takes it from the controller's own configuration. Firmware can confirm that count with one fill packet that names slot 6, sent after a core reset before any other fill and with ``SHADOW_RESERVE`` at its default. At six slots the packet is dropped, ``FILL_DROPS`` rises by one and ``IRQ_STATUS.FILL_DROP`` is set. At eight slots the segment is loaded into slot 6.
 
 A register reset alone returns every register to its reset value and sends the defaults to the core, which keeps running. A command pending at a register reset may already have been run, and STATUS and the counts say whether. A core reset alone empties the pipeline, invalidates every slot, clears the journal, the scoreboard, the epoch state and the core counters, and disarms completions. The register values are applied again after the release.
 

@@ -1,7 +1,7 @@
 Design specification
 ====================
 
-``jfe`` holds the logical-to-physical map segments of an SSD controller on chip and applies map updates to them. Each applied update is also recorded as a 64-bit delta in a journal page. Journal pages and segment pages are streamed to the flash fabric, each with a descriptor and a CRC-32C, and a commit scoreboard follows those writes until they complete. An epoch's checkpoint record is sent only after every write of that epoch has completed. The block is one flat ASAP7 layout closed at 800 MHz, planned with about 48,000 standard cells and eleven SRAM macros at six segment slots, and built with eight slots and 13 macros (RTL freeze, below). The derivative ``jfe_slots6`` of release 1.3 is built with six slots and eleven macros in an outline of its own.
+``jfe`` holds the logical-to-physical map segments of an SSD controller on chip and applies map updates to them. Each applied update is also recorded as a 64-bit delta in a journal page. Journal pages and segment pages are streamed to the flash fabric, each with a descriptor and a CRC-32C, and a commit scoreboard follows those writes until they complete. An epoch's checkpoint record is sent only after every write of that epoch has completed. The block is one flat ASAP7 layout closed at 800 MHz, planned with about 48,000 standard cells and eleven SRAM macros at six segment slots, and built with eight slots and 13 macros (RTL freeze, below). The derivative ``jfe_slots6`` of release 1.3 is built with six slots and eleven macros in an outline of its own. Release 1.4 builds the derivative again with spare cells and adds a register to it by a metal-only ECO, ``jfe_slots6_meco``.
 
 Port and register behaviour is specified in Interface and is not repeated here. Cycle counts are in ``clk_core`` cycles. A global phase bit divides time into windows of two cycles, and the block accepts at most one update and presents at most one flush beat in each window.
 
@@ -1527,6 +1527,312 @@ eight-slot netlist of ``jfe``. Release 1.3 is one clean ``make release`` that gi
 ``--release`` on ``jfe``, ``jfe_eco``, ``jfe_eco2``, ``jfe_1g`` and ``jfe_slots6``, each matching its record, and
 builds and checks the hand-off views of all five.
 
+Spare cells and the metal-only ECO jfe_slots6_meco (release 1.4)
+----------------------------------------------------------------
+
+Up to release 1.3 no database of the project carried spare cells, so any change after tape-out would need new base
+layers. Release 1.4 builds the six-slot derivative again with spare cells, freezes that build as the base, and adds
+a register to it with spare cells and metal alone. The derivative is the one database whose base layers no
+released ECO chain has fixed. The register is ``CAPABILITY`` at 0x003C, which gives firmware the slot count
+(Interface, Register port). The ECO is ``jfe_slots6_meco``, and it is the database to use for six slots. ``jfe``,
+``jfe_eco``, ``jfe_eco2`` and ``jfe_1g`` build exactly as released and carry no spares, because their base layers
+were fixed before spares were planned.
+
+Spare plan
+~~~~~~~~~~
+
+The spares stand in 33 islands. An island holds one cell of each of eleven masters and one tie cell, abutted in one
+row. The net of the tie cell ties every input of the island, and every output is open. The 363 spare gates and 33
+tie cells make 396 cells, about 1% of the placed cells. Every spare and every tie net is dont_touch, so repair
+neither sizes nor buffers them.
+
+.. list-table:: Spare cells
+   :header-rows: 1
+
+   * - type
+     - master
+     - cells
+   * - ``inv``
+     - ``INVx3_ASAP7_75t_L``
+     - 33
+   * - ``buf``
+     - ``BUFx3_ASAP7_75t_L``
+     - 33
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_L``
+     - 33
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_L``
+     - 33
+   * - ``and2``
+     - ``AND2x2_ASAP7_75t_L``
+     - 33
+   * - ``or2``
+     - ``OR2x2_ASAP7_75t_L``
+     - 33
+   * - ``aoi21``
+     - ``AOI21x1_ASAP7_75t_L``
+     - 33
+   * - ``oai21``
+     - ``OAI21x1_ASAP7_75t_L``
+     - 33
+   * - ``aoi22``
+     - ``AOI22x1_ASAP7_75t_L``
+     - 33
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_L``
+     - 33
+   * - ``xor2``
+     - ``XOR2x1_ASAP7_75t_L``
+     - 33
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_L``
+     - 33
+
+An instance is named ``spare_r<R>c<C>_<type>`` after its island's row and column and its type, and the tie net of
+an island is ``spare_r<R>c<C>_low``, since a net that shares its name with the tie cell breaks the netlist.
+
+The masters are those that the updated kit allows and the flow may use. The kit update bans every HB delay cell,
+``INVx1`` and ``BUFx2``, and the flow's don't-use list bars every xp and x1p size. The buffer is therefore the hold
+round's ``BUFx3``, and the inverter is ``INVx3`` of the same size. The kit has no MUX2, so ``AO22`` with a spare
+inverter on the select stands in for one. Every master is LVT, the flavour that the north strip mostly uses, and
+none is SLVT.
+
+There are no spare flip-flops. A flop with its clock tied has a clock pin that the project's insertion check takes
+as a sink without an arrival, so the check fails, and the placement checks stop the flow on it as an unclocked
+register. Such a flop could only be used by adding a sink to the clock tree, which a metal-only change must not do,
+and the change of this release needs none. With no flop and no clock pin among them, the spares are on no scan
+chain and no clock net.
+
+The islands stand on a grid of ten columns and five rows. The columns are 23.7 um apart, half the 47.4 um pitch of
+the macro pairs, and are aligned on the centre of the westmost channel (x = 25.772 um), so every other column runs
+down a channel. The rows divide the core's height into five bands of 28.19 um, one row at the middle of each band.
+A grid point under a macro or within 1 um of one gets no island. Fifteen points over the macro row and two over the
+dirty lists are left out, which leaves 33 of the 50 points. An island takes the free span of a row nearest to its
+point.
+
+The islands are inserted by ``flow/spares.tcl`` in the hook that follows the first global placement, so detailed
+placement, timing repair, the clock tree and routing all work around them. The 21 islands outside the channels are
+fixed. The legaliser refuses fixed cells under the channels' partial placement blockages, so the 12 islands in the
+channels stay movable and are legalised with the logic, which can spread their cells along the channel and beyond
+it.
+
+Before it inserts a cell, the step checks every master of the mix and the tie cell. A master must exist in the
+libraries, must be neither on the kit's banned list nor on the flow's don't-use list, must be LVT, and must not be a
+flip-flop, latch or clock gate. The step stops on any master that fails.
+
+``scripts/spare_report.py`` reads a routed DEF and gives the spare cells by master, the islands, the largest
+distance from a cell row and from a placed logic cell to the nearest island's centre, the spread of the widest
+island, the largest distance from a placed logic cell to the nearest spare of each type, and every spare whose
+inputs are not all on its tie net or whose output is connected. ``make check-spares`` runs it on the routed base,
+with a bar of 30 um on the two distances to an island's centre and no spare in use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, routed base of run slots6-4
+     - value
+   * - largest distance from a row to the nearest island
+     - 28.1 um
+   * - largest distance from a placed cell to the nearest island
+     - 28.4 um
+   * - widest island (``r0c5``, in a channel)
+     - 94.6 um between its farthest cells
+   * - largest distance from a placed cell to the nearest spare of a type
+     - 27.7 um (``ao22``) to 49.0 um (``buf``)
+
+The legaliser pulls the movable islands in the channels apart, so per type the reach of about 30 um is not met
+near the channels. The channels hold logic only in the strips beside the macros, and a fixed island there would
+stand as a column of single cells in a strip. That form is left for a later base, and the miss is listed with the
+open items.
+
+Base
+~~~~
+
+``jfe_slots6`` of release 1.4 is the derivative of release 1.3 built again with the spare step added. Its RTL is
+that of release 1.3, without ``CAPABILITY``, and it keeps the outline of 229.481 x 145.364 um, the pins, the
+floorplan, the power grid, the clock tree, the scan chains and the hold round of release 1.3. It is closed to every
+target of ``jfe_slots6`` as in release 1.3, hold of at least +10 ps at FF included, and signed off with
+``--record`` (run slots6-4). From then on the base flow is frozen, and the base's routed database, DEF and GDS are
+the start of the ECO. The derivative of release 1.3, without spares or register, stays buildable from commit
+09070ea (tag ``v1.3``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (run slots6-3)
+     - base (run slots6-4)
+   * - setup slack at SS, ``func``
+     - +167.4 ps
+     - +161.3 ps
+   * - hold slack at FF, both modes
+     - +10.8 ps
+     - +11.7 ps
+   * - ``clk_core`` insertion delay at SS, scaled rules
+     - 202.8 to 277.0 ps
+     - 208.6 to 267.9 ps
+   * - static IR drop (estimate)
+     - 2.29%
+     - 2.29%
+   * - placed cells
+     - 36,893
+     - 36,322, spares included
+   * - spare cells
+     - none
+     - 396, none in use
+
+Change
+~~~~~~
+
+``CAPABILITY`` is a read-only register at 0x003C. Its field [3:0] reads ``jfe_pkg::SLOTS_DEFAULT``, the value that
+synthesis and the bench also take, and bits [31:4] read zero. Writes are ignored. The register exists in
+``jfe_slots6_meco`` alone, where it reads 6, and in every other database 0x003C stays unmapped and reads zero.
+
+The register has its own source set. ``make meco-sources`` copies the derivative's generated six-slot sources into
+``build/meco/src`` and applies ``eco/jfe_slots6_meco_rtl.patch`` and ``eco/jfe_slots6_meco_tb.patch`` there, and
+``design_slots6_meco.json`` names the copies. The derivative's sources, and so the base, stay without the register.
+The RTL patch adds the address to the package and one case to the read multiplexer of ``jfe_regs``.
+
+At six slots the field reads 0110, so the change sets bits 1 and 2 of the read data when a read addresses 0x003C.
+The path runs from ``reg_addr``, with its budget of 4 ns outside the block, through the read multiplexer to the
+``reg_rdata`` register on ``clk_reg``. Setup has nanoseconds to spare, and only hold at FF needs care.
+
+ECO method
+~~~~~~~~~~
+
+The ECO is a scripted stage, ``make meco``, on a copy of the base's routed database.
+
+#. The patched RTL is synthesised with the base's settings. This netlist is the ECO's synthesized netlist in
+   sign-off.
+#. The patch is the smallest logic that makes the base netlist equal to that synthesis. It is written on existing
+   nets and spare cells, each spare the nearest free one of its type. The patch is proved equal to the synthesis by
+   equivalence before the layout is touched, whether a tool found it or it was written by hand.
+#. The inputs of each spare that the patch uses leave the tie net for the patch's nets, and its output drives its
+   net. No cell is added, removed, moved, resized or swapped, filler and tap cells stay, no placement step runs, and
+   no antenna diode is inserted. Antenna faults are mended by routing.
+#. Only the nets whose connections change are routed again, the tie nets of the islands used among them. Every
+   other net keeps its wiring exactly. It is held as special wiring while the changed nets are routed, and the new
+   wiring is then spliced back into the patched DEF.
+#. The layout is extracted with the scaled rules and timed at every corner. Timing is mended with spare buffers
+   alone.
+#. The stage writes the GDS, the list of the spares rewired and of the nets changed, and a comparison of the base's
+   GDS with the ECO's, layer by layer, which names every changed mask.
+
+Layers
+~~~~~~
+
+A net that gains or loses a pin loses its whole wire when it is routed again, and the base router put many long
+nets on M6 and M7. In run eco-1 the longest of the nets on the most layers ran 107 of its 221 um on M6 and 65 um on
+M7. Routing the new wires on M1 to M5 alone would therefore not keep the upper layers. Where equivalence leaves a
+choice between equal nets, the patch taps the one whose base wiring lies on M5 and below, and the changed nets are
+routed on M2 to M5. The aim is that no layer from V5 up changes. That cannot be known before the patch is, so
+sign-off holds only the layers that the ECO must not touch and those that it left unchanged, and the run record
+lists every mask that changed and why.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - content
+     - in the ECO
+   * - cells, wells, implants and Vt layers
+     - the placed cells, filler and taps
+     - unchanged, held by sign-off's base layers
+   * - M1 to M5, V1 to V4
+     - signal and clock wiring
+     - changed nets routed again
+   * - V5, M6, V6, M7
+     - signal and clock wiring
+     - unchanged unless a tapped net had wiring there; unchanged in run meco-1 and held by sign-off
+   * - V7, M8, V8, M9
+     - power grid alone
+     - unchanged, held by sign-off
+
+Sign-off
+~~~~~~~~
+
+``signoff/jfe_slots6_meco.toml`` includes the derivative's limits and names ``design_slots6_meco.json``, the
+synthesis of the patched RTL (``build/meco/synth/jfe.v``), the ECO's DEF and GDS in ``build/meco`` and the scaled
+extraction rules on every corner. Its modes, macro models, power sources, crossings and outline goals are those of
+``signoff/jfe_slots6.toml``. Its ``[frozen]`` table starts from the base's routed DEF. It keeps the base layers, the
+placement, the pins, the pin order, the outline and the clock tree, and it holds as layers M8, M9, V7, V8 and every
+further layer that the ECO leaves unchanged (V5 to M7 in run meco-1), with no exception. M1 is not held, although
+its mask is unchanged, because sign-off counts the M1 part of each new VIA12 on a rewired pin as M1. Sign-off's figures must give 0 cells added,
+removed, moved or resized. Its count of changed cells leaves out a rewired spare, so the ECO's own list gives the
+spares rewired, and the run record reports both. Its equivalence and RTL checks prove the ECO's netlist equal to
+the patched RTL, and its bench and gate-level runs use the patched bench.
+
+Budgets
+~~~~~~~
+
+The ECO is held to every target of ``jfe_slots6`` under the same locked limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+   * - setup at SS, both modes
+     - slack at least 0
+   * - hold, SS, TT and FF, both modes
+     - slack at least 0 at sign-off, and at least +10 ps at FF
+   * - ``clk_core`` insertion delay to every register and macro clock pin
+     - at most 350 ps at SS with the scaled rules, on the base's tree
+   * - static IR drop per rail
+     - at most 3%, with the macro powers of ``jfe``
+   * - SLVT cells
+     - at most 25% of cells, none sequential
+   * - banned cells of the kit update
+     - 0
+   * - DRC and LVS
+     - clean
+   * - cells added, removed, moved, resized or swapped
+     - 0
+   * - timing repair
+     - spare buffers alone
+   * - masks
+     - none of V7, M8, V8 and M9, and none from V5 up as the aim
+   * - ports, pins, outline, macros, clock tree and scan chains
+     - unchanged
+
+Run meco-1 records the ECO, with 2 spares rewired, 10 nets routed again and the masks
+changed (M2, V1, V2, M3, V3, M4, V4 and M5 changed, nothing from V5 up, and sign-off holds V5 to M9).
+
+Tests
+~~~~~
+
+The bench patch changes the regs run alone. It takes the address 0x003C from Interface rather than from the
+design's package, so a decode at a wrong address is seen. ``CAPABILITY`` must read SLOTS at reset and after a write
+of its complement. The twelve byte addresses one bit away from 0x003C that are no register (0x003D, 0x003E and
+0x007C up to 0x803C) must read zero after a write of all ones, and the other unmapped addresses of the run are
+still checked. 0x003C leaves the run's list of unmapped addresses.
+
+``make check-meco-bench-eight`` runs the bench with the ``CAPABILITY`` patch at eight slots, on a copy of the
+corrected RTL with the ``CAPABILITY`` RTL patch, and the correction's bench on the corrected RTL. Every run must
+pass on each, and the 11 runs other than regs must print the same lines on both. The regs run is not compared,
+because the correction's bench reads 0x003C as unmapped. ``make check-meco-bench-eight-faults`` expects the
+comparison to fail when a ``CAPABILITY`` read is added at the start of every run, and when the RTL patch is left
+out.
+
+``make check-meco-mutants`` runs the regs run on four mutants of the change, each of which must fail it with the
+error named for it: the decode moved to 0x0040, the decode on the low address byte alone, the value 8 and the value
+SLOTS - 1. ``make check-meco-mutants-fault`` gives the same target a bench that checks only the neighbours in the
+low address byte, on which the mutant of the low-byte decode survives, and expects the target to fail.
+
+A sign-off run of the bench, coverage and mutants checks alone, on the RTL of ``jfe_slots6_meco``, passes every
+run and gives 99.84% of lines and 99.42% of branches. It catches 27 of 30 mutants and 18 of 20 in control logic,
+with the same five survivors as ``jfe`` (Design review, Surviving mutants). A fault entry of the configuration empties the RTL patch, and the regs run must fail.
+
+``make check-spares`` and its fault target cover the spares. ``make check-spares-faults`` runs the insertion step
+alone on the base's first global placement. It expects the step to refuse ``INVx1`` as banned and ``NAND2xp5`` as
+don't-use, expects 33 islands of 12 cells and 396 cells from the mix itself, and expects the spare report to fail
+on a copy of the routed base in which a spare's output is connected (``tests/cases/spare_output_used.sed``).
+
+Release 1.4 is one clean ``make release`` that gives SIGNOFF PASS with ``--release`` on ``jfe``, ``jfe_eco``,
+``jfe_eco2``, ``jfe_1g``, ``jfe_slots6`` with its new record and ``jfe_slots6_meco``, each matching its record, and
+builds and checks the hand-off views of all six.
+
 Hand-off views
 --------------
 
@@ -1615,6 +1921,10 @@ release.
 The testbench of ``jfe_slots6`` is that of ``jfe_eco2`` with the derivative's patch ``eco/jfe_slots6_tb.patch``
 applied after the correction's, and keeps the twelve runs. The patch makes every run valid at any SLOTS and adds
 fill headers for slots 6 and 7 (Derivative jfe_slots6, Tests).
+
+The testbench of ``jfe_slots6_meco`` is that of ``jfe_slots6`` with ``eco/jfe_slots6_meco_tb.patch`` applied after
+the derivative's patch, and keeps the twelve runs. The patch checks ``CAPABILITY`` and the addresses beside it in
+the regs run (Spare cells and the metal-only ECO jfe_slots6_meco, Tests).
 
 The epoch, flush, completion and checkpoint ordering, and the update pipeline's copy-on-write, are model-checked in Murphi, with one model of the messages and one of the pipeline cycle by cycle, each at two slots and two words. The models were completed after the RTL of these units, so what they settled was compared with the RTL as built. The models, their sizes and their findings are described in Models, and the behaviour they settled is written into the sections above and into Interface.
 

@@ -96,3 +96,22 @@ jfe_slots6,setup_slack_ns,0.161284
 jfe_slots6,synth_cells,27239
 jfe_slots6,timed_endpoints,32622
 jfe_slots6,wire_length_um,591991
+jfe_slots6_meco,bench_ack_latency_cycles,5
+jfe_slots6_meco,bench_flush_beat_interval_close_cycles,2.088
+jfe_slots6_meco,bench_flush_beat_interval_cycles,2
+jfe_slots6_meco,bench_retire_per_cycle_max,4
+jfe_slots6_meco,bench_update_interval_close_cycles,2.846
+jfe_slots6_meco,bench_update_interval_cycles,2
+jfe_slots6_meco,cell_area_um2,5820.51
+jfe_slots6_meco,core_area_um2,31767.3
+jfe_slots6_meco,die_area_um2,33358.3
+jfe_slots6_meco,excepted_endpoints,698
+jfe_slots6_meco,exceptions,14
+jfe_slots6_meco,hold_slack_ns,0.011666
+jfe_slots6_meco,max_delays_ns,11.25
+jfe_slots6_meco,period_ns,1.25
+jfe_slots6_meco,power_mw,73.2082
+jfe_slots6_meco,setup_slack_ns,0.161283
+jfe_slots6_meco,synth_cells,27218
+jfe_slots6_meco,timed_endpoints,32622
+jfe_slots6_meco,wire_length_um,592122
