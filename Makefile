@@ -360,7 +360,7 @@ HANDOFF_FAULT_MESSAGES = "jfe/jfe.gds is empty" "jfe/jfe.v has the wrong directi
   "jfe_eco2/jfe_shift_TT.lib names no clock period of clk_reg" \
   "jfe_slots6/jfe.lef has size 250.919 BY 158.324, not 229.481 BY 145.364" \
   "jfe_slots6/jfe.lef east edge: place" "jfe_slots6/jfe.lef has pin upd_ready on the north edge, jfe/jfe.lef on the west" \
-  "jfe_slots6_meco/jfe.lef has pin reg_rdata[1] elsewhere than jfe_slots6/jfe.lef" "HANDOFF FAIL"
+  "reg_rdata[1], upd_ready elsewhere than jfe_slots6/jfe.lef (4 in all)" "HANDOFF FAIL"
 check-handoff-faults:
 	rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)
 	tclsh tests/cases/handoff_faults.tcl $(HANDOFF_ROOT) $(HANDOFF_WORK) $(HANDOFF_FAULTS)
