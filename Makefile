@@ -504,13 +504,17 @@ check-spares: | $(OWN_DIR)
 	$(SPARE_REPORT) --base $(FINAL_DIR)/jfe.def > $(OWN_DIR)/spares.txt || { cat $(OWN_DIR)/spares.txt; exit 1; }
 	cat $(OWN_DIR)/spares.txt
 
-# The step on a banned master and on a don't-use master must stop, and on its own mix must place every island;
-# the report on a layout with a spare's output in use must fail.
+# The step on a banned, a don't-use, an SLVT and a sequential master must stop, each with its own message, and on
+# its own mix must place every island; the report on a layout with a spare's output in use must fail.
 check-spares-faults: | $(OWN_DIR)
 	! $(call SPARES_RUN,inv INVx1_ASAP7_75t_L,$(OWN_DIR)/spares_banned.log)
 	$(call EXPECT_FAILURE,$(OWN_DIR)/spares_banned.log,"INVx1_ASAP7_75t_L (inv) is banned by the kit update")
 	! $(call SPARES_RUN,nand2 NAND2xp5_ASAP7_75t_L,$(OWN_DIR)/spares_dont_use.log)
 	$(call EXPECT_FAILURE,$(OWN_DIR)/spares_dont_use.log,"NAND2xp5_ASAP7_75t_L (nand2) is on the don't-use list")
+	! $(call SPARES_RUN,inv INVx3_ASAP7_75t_SL,$(OWN_DIR)/spares_slvt.log)
+	$(call EXPECT_FAILURE,$(OWN_DIR)/spares_slvt.log,"INVx3_ASAP7_75t_SL (inv) is not an LVT cell")
+	! $(call SPARES_RUN,dff DFFHQNx1_ASAP7_75t_L,$(OWN_DIR)/spares_sequential.log)
+	$(call EXPECT_FAILURE,$(OWN_DIR)/spares_sequential.log,"DFFHQNx1_ASAP7_75t_L (dff) is sequential")
 	$(call SPARES_RUN,$(SPARE_MIX),$(OWN_DIR)/spares_mix.log)
 	grep -F "spares: 33 islands of 12 cells, 396 cells" $(OWN_DIR)/spares_mix.log
 	sed -f tests/cases/spare_output_used.sed $(FINAL_DIR)/jfe.def > $(OWN_DIR)/spare_used.def
@@ -968,16 +972,15 @@ check-meco-netlist: $(MECO_DIR)/jfe.def $(MECO_PATCHED)
 	$(PYTHON) scripts/meco_netlist.py --base $(MECO_DIR)/start.v --patch $(MECO_PATCH_JSON) --layout $(MECO_DIR)/jfe.v \
 	  --patched $(MECO_PATCHED)
 
-# the ECO's region with only its changed nets drawn and the rewired cells highlighted
+# the ECO's region: the layout dim, the changed nets that keep a wire bright, and the rewired spares boxed and named
 .PHONY: meco-region-image
 MECO_REGION = 112 118 160 143
-meco-region-image: $(MECO_DIR)/jfe.def
-	REGION_DEF=$(MECO_DIR)/jfe.def REGION_NETS="$$(sed -n '/^wiring of the changed nets/,/^held/p' $(MECO_DIR)/changes.txt \
-	  | awk 'NR > 2 && $$1 !~ /^held/ {print $$1}')" \
-	  REGION_INSTS="$$(sed -n '/^spares rewired/,/^nets routed/s/^  \([^ ]*\) .*/\1/p' $(MECO_DIR)/changes.txt)" \
-	  REGION_AREA="$(MECO_REGION)" REGION_RESOLUTION=0.03 IMAGE=$(MECO_DIR)/region_full.png QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_init scripts/region_image.tcl
-	convert $(MECO_DIR)/region_full.png -resize 900x -colors 64 runs/jfe_slots6_meco_region.png
+meco-region-image: $(MECO_DIR)/jfe.def scripts/region_image.py
+	$(KLAYOUT_PYTHON) scripts/region_image.py --def $(MECO_DIR)/jfe.def --lef $(MECO_LEFS) \
+	  --nets $$(sed -n '/^wiring of the changed nets/,/^held/p' $(MECO_DIR)/changes.txt | awk 'NR > 2 && $$1 !~ /^held/ && $$3 > 0 {print $$1}') \
+	  --insts $$(sed -n '/^spares rewired/,/^other instances/s/^  \(spare_[^ ]*\) .*/\1/p' $(MECO_DIR)/changes.txt) \
+	  --area $(MECO_REGION) --out $(MECO_DIR)/region.png
+	convert $(MECO_DIR)/region.png -colors 64 runs/jfe_slots6_meco_region.png
 
 # the metal-only ECO's sources on every landing: lock, file list and its testbench on the patched RTL
 .PHONY: signoff-ci-meco

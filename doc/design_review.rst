@@ -499,14 +499,14 @@ A testbench run is named by its ``+test`` value (workload, latency, retire, gcmo
      - The spare mix named a MUX2 and a delay cell. The kit has no MUX2, and its only delay cells (HB1xp67 to HB4xp67) are banned by the kit update, as are ``INVx1`` and ``BUFx2``, which the flow's don't-use list also bars. The spare step either finds no master or puts banned cells into the base, and the banned-cell check then fails on both databases.
      - serious
      - The mix holds only masters that the updated kit allows and the flow may use: ``INVx3``, the hold round's ``BUFx3``, NAND2, NOR2, AND2, OR2, AOI21, OAI21, AOI22, AO22 in place of a mux, and XOR2, all LVT. The insertion step checks each master against the banned and don't-use lists and stops on any that fails.
-     - the insertion step seen to fail on a banned and a don't-use master (``check-spares-faults``); the banned-cell check and sign-off on the base and on the ECO
-     - insertion step resolved: it refuses ``INVx1`` as banned and ``NAND2xp5`` as don't-use, and ``check-spares`` counts the 396 cells of the mix on the routed base. Base: no banned cell and SIGNOFF PASS (run slots6-4). ECO: no banned cell and SIGNOFF PASS (run meco-1)
+     - the insertion step seen to fail on a banned, a don't-use and an SLVT master (``check-spares-faults``); the banned-cell check and sign-off on the base and on the ECO
+     - insertion step resolved: it refuses ``INVx1`` as banned, ``NAND2xp5`` as don't-use and ``INVx3_ASAP7_75t_SL`` as not LVT, and ``check-spares`` counts the 396 cells of the mix on the routed base. Base: no banned cell and SIGNOFF PASS (run slots6-4). ECO: no banned cell and SIGNOFF PASS (run meco-1)
    * - P2
      - The plan had one spare flop per island with its clock tied. The project's insertion check takes every clock pin as a sink and fails on one without an arrival, and the placement checks stop the flow on an unclocked register. Using such a flop would add a sink to the clock tree, which the ECO's clock-tree keep forbids, on clock wiring that runs on M5 to M7.
      - serious
      - No spare flip-flops, since the change needs none. The insertion step refuses a flip-flop, latch or clock gate.
-     - the insertion check on the base and on the ECO; the ``[frozen]`` clock-tree keep of the ECO
-     - Base: the insertion check passes and no spare is a flop (run slots6-4). ECO: the insertion check passes and sign-off's frozen clock-tree keep holds (run meco-1)
+     - the insertion step seen to fail on a flip-flop master (``check-spares-faults``); the insertion check on the base and on the ECO; the ``[frozen]`` clock-tree keep of the ECO
+     - The insertion step refuses ``DFFHQNx1`` as sequential. Base: the insertion check passes and no spare is a flop (run slots6-4). ECO: the insertion check passes and sign-off's frozen clock-tree keep holds (run meco-1)
    * - P3
      - The decode taps existing nets (``reg_addr`` bits, the read strobe, the D nets of ``reg_rdata[1]`` and ``[2]``). A net that gains a pin loses its whole wire, and the base router favours M6 and M7 (in run eco-1 one net ran 107 of its 221 um on M6 and 65 um on M7). Routing the new wires on M1 to M5 does not keep every layer from V5 up, and a ``[frozen]`` hold on M6 and M7 would fail.
      - serious

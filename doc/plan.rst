@@ -1825,9 +1825,11 @@ run and gives 99.84% of lines and 99.42% of branches. It catches 27 of 30 mutant
 with the same five survivors as ``jfe`` (Design review, Surviving mutants). A fault entry of the configuration empties the RTL patch, and the regs run must fail.
 
 ``make check-spares`` and its fault target cover the spares. ``make check-spares-faults`` runs the insertion step
-alone on the base's first global placement. It expects the step to refuse ``INVx1`` as banned and ``NAND2xp5`` as
-don't-use, expects 33 islands of 12 cells and 396 cells from the mix itself, and expects the spare report to fail
-on a copy of the routed base in which a spare's output is connected (``tests/cases/spare_output_used.sed``).
+alone on the base's first global placement. It expects the step to refuse ``INVx1`` as banned, ``NAND2xp5`` as
+don't-use, ``INVx3_ASAP7_75t_SL`` as not LVT and ``DFFHQNx1`` as sequential, each with its own message. The SLVT
+inverter is on the flow's don't-use list as well, so that case looks for the LVT message. The target then expects
+33 islands of 12 cells and 396 cells from the mix itself, and expects the spare report to fail on a copy of the
+routed base in which a spare's output is connected (``tests/cases/spare_output_used.sed``).
 
 Release 1.4 is one clean ``make release`` that gives SIGNOFF PASS with ``--release`` on ``jfe``, ``jfe_eco``,
 ``jfe_eco2``, ``jfe_1g``, ``jfe_slots6`` with its new record and ``jfe_slots6_meco``, each matching its record, and

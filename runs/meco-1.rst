@@ -68,9 +68,14 @@ The changed masks lie between (120.5, 126.5) and (152.6, 141.1) um. M2 to M5 cha
 their vias run there; V1 changes at the pins that were rewired. M1, the base layers and every layer from V5 up
 are unchanged, since no changed net had wire above M5 in the base and the route was held to M2 to M5.
 
+The picture (``make meco-region-image``) shows the window from (112, 118) to (160, 143) um. The layout is drawn
+in grey, the eight changed nets that keep a wire are drawn bright by layer (M2 blue, M3 green, M4 yellow, M5
+orange, vias white), and the two rewired spares are boxed and named. It was drawn from the DEF of a rebuild of
+the base and the ECO with the same sources, whose list of changes gives the figures of the table above.
+
 .. image:: jfe_slots6_meco_region.png
    :width: 600
-   :alt: the ECO's region with only the changed nets drawn
+   :alt: the ECO's region with the layout dim, the changed nets bright and the two rewired spares boxed
 
 Timing
 ------
