@@ -314,3 +314,15 @@ MECO_ROUTE_RUN = MECO_DIR=$(abspath $(MECO_WORK)) MECO_LEFS="$(MECO_LEFS)" MECO_
 MECO_GDS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config_slots6.mk \
   WORK_HOME=$(abspath $(MECO_FLOW)) OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(THREADS) ASAP7_USE_VT="$(MECO_VTS)" \
   FLOW_VARIANT=meco do-gds
+
+# leakage recovery: one session of the stage; the phase and its files come from the environment
+LP_SESSION_THREADS ?= 2
+LP_RUN = $(PNR_TOOL) -exit -threads $(LP_SESSION_THREADS) $(CURDIR)/flow/lp.tcl
+# the GDS merge of the stock flow's final stage with both flavours' layouts, on the recovered DEF as 6_final.def of
+# the flow variant lp
+LP_GDS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(abspath $(LP_FLOW)) OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(THREADS) ASAP7_USE_VT="LVT RVT" \
+  FLOW_VARIANT=lp do-gds
+# leakage recovery checks: one session of scripts/lp_timing.tcl on the database $(2), $(1) being the phase
+# (extract, hold or power) and $(3) the session's other settings
+LP_CHECK_RUN = LP_PHASE=$(1) LP_DB=$(abspath $(2)) $(3) $(PNR_TOOL) -exit -threads $(THREADS) scripts/lp_timing.tcl
