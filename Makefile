@@ -39,6 +39,7 @@ ECO2_DIR = $(BUILD)/eco2
 ECO2_SRC = $(ECO2_DIR)/src
 MECO_DIR = $(BUILD)/meco
 MECO_SRC = $(MECO_DIR)/src
+LP_DIR = $(BUILD)/lp
 PYTHON ?= python3
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
@@ -225,21 +226,22 @@ final-1g: final $(addprefix $(ECO_DIR)/,banned_cells.txt layer_rc.tcl rcx_eco.ru
 # the whole sign-off on the final layout, then the project's own checks; all run even after a failure
 SIGNOFF_JOBS ?= 8
 # The frozen design first, then the kit-update ECO on its routed database, the functional ECO on that one's, the
-# speed grade, the derivative and the metal-only ECO on the derivative's routed base, each followed by the
-# project's own checks. SIGNOFF_FLAGS=--record renews the figures of all six in runs/signoff.csv after a change
-# that moves them. A release run compares with that record, so it cannot write it. The functional ECO, the grade,
-# the derivative and the metal-only ECO take ECO2_SIGNOFF_FLAGS, GRADE_SIGNOFF_FLAGS, SLOTS6_SIGNOFF_FLAGS and
-# MECO_SIGNOFF_FLAGS, which are the same unless named, so that a configuration with open items can run without the
-# release bars.
+# speed grade, the derivative, the metal-only ECO on the derivative's routed base and the leakage recovery on the
+# functional ECO's, each followed by the project's own checks. SIGNOFF_FLAGS=--record renews the figures of all
+# seven in runs/signoff.csv after a change that moves them. A release run compares with that record, so it cannot
+# write it. The functional ECO, the grade, the derivative, the metal-only ECO and the leakage recovery take
+# ECO2_SIGNOFF_FLAGS, GRADE_SIGNOFF_FLAGS, SLOTS6_SIGNOFF_FLAGS, MECO_SIGNOFF_FLAGS and LP_SIGNOFF_FLAGS, which are
+# the same unless named, so that a configuration with open items can run without the release bars.
 SIGNOFF_FLAGS ?=
 GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 ECO2_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 SLOTS6_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 MECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+LP_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 # The checks' make is named through a variable, because make -n runs every recipe line that names $(MAKE), and
 # here that line holds the sign-off runs too.
 CHECKS_MAKE = $(MAKE)
-signoff: final eco eco2 final-1g final-slots6 meco
+signoff: final eco eco2 final-1g final-slots6 meco lp
 	status=0; \
 	signoff run signoff/jfe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(CHECKS_MAKE) -k check-insertion check-slvt check-outline check-xprop check-scan-shift check-shadow-release || status=1; \
@@ -253,9 +255,11 @@ signoff: final eco eco2 final-1g final-slots6 meco
 	$(CHECKS_MAKE) GRADE=slots6 -k $(SLOTS6_OWN_CHECKS) || status=1; \
 	signoff run signoff/jfe_slots6_meco.toml -j $(SIGNOFF_JOBS) $(MECO_SIGNOFF_FLAGS) || status=1; \
 	$(CHECKS_MAKE) GRADE=slots6 -k check-meco-own || status=1; \
+	signoff run signoff/jfe_lp.toml -j $(SIGNOFF_JOBS) $(LP_SIGNOFF_FLAGS) || status=1; \
+	$(CHECKS_MAKE) -k check-lp-own || status=1; \
 	exit $$status
 
-# release: the six sign-off runs with the release bars, then the hand-off views of the six databases
+# release: the seven sign-off runs with the release bars, then the hand-off views of the seven databases
 # and the tables that compare each timing view with the block's own timing
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
@@ -283,7 +287,7 @@ HANDOFF_ROOT = $(BUILD)/handoff
 HANDOFF_WORK = $(BUILD)/handoff-work
 HANDOFF_FAULTS = $(HANDOFF_WORK)/faults
 HANDOFF_ARCS_FAULTS = $(HANDOFF_WORK)/arcs-faults
-HANDOFF_NAMES = jfe jfe_eco jfe_eco2 jfe_1g jfe_slots6 jfe_slots6_meco
+HANDOFF_NAMES = jfe jfe_eco jfe_eco2 jfe_1g jfe_slots6 jfe_slots6_meco jfe_lp
 HANDOFF_DB_jfe = $(ORFS_RESULTS)/6_final.odb
 HANDOFF_GDS_jfe = $(FINAL_DIR)/jfe.gds
 HANDOFF_RULES_jfe = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
@@ -313,6 +317,11 @@ HANDOFF_GDS_jfe_slots6_meco = $(MECO_DIR)/jfe.gds
 HANDOFF_RULES_jfe_slots6_meco = $(ECO_DIR)/rcx_eco.rules
 HANDOFF_FUNC_SDC_jfe_slots6_meco = flow/jfe_func.sdc
 HANDOFF_VTS_jfe_slots6_meco = LVT SLVT
+HANDOFF_DB_jfe_lp = $(LP_DIR)/jfe.odb
+HANDOFF_GDS_jfe_lp = $(LP_DIR)/jfe.gds
+HANDOFF_RULES_jfe_lp = $(ECO_DIR)/rcx_eco.rules
+HANDOFF_FUNC_SDC_jfe_lp = flow/jfe_func.sdc
+HANDOFF_VTS_jfe_lp = LVT RVT
 $(foreach name,$(HANDOFF_NAMES),$(eval $(call HANDOFF_VIEW_RULES,$(name))))
 ifneq ($(GRADE),1g)
 $(HANDOFF_GDS_jfe_1g): final-1g
@@ -360,7 +369,9 @@ HANDOFF_FAULT_MESSAGES = "jfe/jfe.gds is empty" "jfe/jfe.v has the wrong directi
   "jfe_eco2/jfe_shift_TT.lib names no clock period of clk_reg" \
   "jfe_slots6/jfe.lef has size 250.919 BY 158.324, not 229.481 BY 145.364" \
   "jfe_slots6/jfe.lef east edge: place" "jfe_slots6/jfe.lef has pin upd_ready on the north edge, jfe/jfe.lef on the west" \
-  "reg_rdata[1], upd_ready elsewhere than jfe_slots6/jfe.lef (4 in all)" "HANDOFF FAIL"
+  "reg_rdata[1], upd_ready elsewhere than jfe_slots6/jfe.lef (4 in all)" \
+  "jfe_lp/jfe.lef has pin ret_valid elsewhere than jfe_eco2/jfe.lef (1 in all)" "jfe_lp/jfe.gds has no layout of" \
+  "HANDOFF FAIL"
 check-handoff-faults:
 	rm -rf $(HANDOFF_FAULTS) && mkdir -p $(HANDOFF_FAULTS)
 	tclsh tests/cases/handoff_faults.tcl $(HANDOFF_ROOT) $(HANDOFF_WORK) $(HANDOFF_FAULTS)
@@ -987,8 +998,93 @@ meco-region-image: $(MECO_DIR)/jfe.def scripts/region_image.py
 signoff-ci-meco: meco-sources $(ECO_DIR)/rcx_eco.rules
 	signoff run signoff/jfe_slots6_meco.toml --only lock,design,bench -j $(THREADS) --out $(MECO_DIR)/signoff-ci
 
+# leakage recovery jfe_lp on a copy of the functional ECO's routed database
+# Cells go from LVT to their RVT twins where timing allows: setup at SS at least LP_SETUP_BAR in both modes, hold
+# at FF at least LP_HOLD_BAR, and capturing flops of ends within LP_CAPTURE_MARGIN of the hold bar stay LVT. The
+# bars hold 2 ps and 1 ps over the targets of +50 and +10 ps, because sign-off extracts the wires by its own run.
+# No cell moves and no wire changes; fill, taps and decaps follow their logic neighbours' flavour.
+LP_WORK = $(LP_DIR)/work
+LP_FLOW = $(LP_DIR)/flow
+LP_SETUP_BAR = 52
+LP_HOLD_BAR = 11
+LP_CAPTURE_MARGIN = 3
+LP_JOBS ?= 6
+LP_CLOCK_PORTS = clk_core clk_reg
+LP_BANNED = $(ECO_DIR)/banned_cells.txt
+LP_SLVT = *_ASAP7_75t_SL
+LP_RVT_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
+LP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(LP_RVT_LEF)
+LP_ENV = LP_DB=$(abspath $(LP_DIR))/start.odb LP_RVT_LEF=$(LP_RVT_LEF) LP_BANNED=$(abspath $(LP_BANNED)) \
+  LP_DONT_USE="$(FLOW_DONT_USE) $(LP_SLVT)" LP_CLOCK_PORTS="$(LP_CLOCK_PORTS)" \
+  LP_RULES=$(abspath $(ECO_DIR))/rcx_eco.rules LP_SPEF=$(abspath $(LP_WORK))/jfe.spef
+LP_MASTERS = $(PYTHON) scripts/lp_masters.py --def $(LP_DIR)/start.def --lefs '$(LP_LEFS)' \
+  --tt-libs '$(LIB_DIR)/asap7sc7p5t_*_[LR]VT_TT_nldm_*.lib*' --ss-libs '$(LIB_DIR)/asap7sc7p5t_*_[LR]VT_SS_nldm_*.lib*' \
+  --banned $(LP_BANNED) --dont-use $(FLOW_DONT_USE) $(LP_SLVT) --clock-tree $(LP_WORK)/clock_tree.txt
+
+.PHONY: lp
+lp: $(LP_DIR)/jfe.gds
+	cat $(LP_DIR)/summary.txt
+
+$(LP_DIR)/jfe.def: $(ECO2_DIR)/jfe.gds $(LP_BANNED) $(ECO_DIR)/rcx_eco.rules flow/lp.tcl flow/jfe_func.sdc \
+  flow/jfe_shift.sdc scripts/lp_masters.py scripts/lp_recover.py
+	rm -rf $(LP_WORK) && mkdir -p $(LP_WORK)
+	rm -f $(addprefix $(LP_DIR)/,jfe.odb jfe.v jfe.sdc jfe.gds swaps.txt physical.txt summary.txt)
+	cp $(ECO2_DIR)/jfe.odb $(LP_DIR)/start.odb
+	cp $(ECO2_DIR)/jfe.def $(LP_DIR)/start.def
+	cp $(ECO2_DIR)/jfe.sdc $(LP_DIR)/start.sdc
+	$(LP_ENV) LP_PHASE=extract LP_TREE_OUT=$(abspath $(LP_WORK))/clock_tree.txt $(LP_RUN) > $(LP_WORK)/extract.log 2>&1 \
+	  || { tail -20 $(LP_WORK)/extract.log; exit 1; }
+	$(LP_ENV) $(PYTHON) scripts/lp_recover.py --run "$(LP_RUN)" --work $(LP_WORK) --start-def $(LP_DIR)/start.def \
+	  --masters "$(LP_MASTERS)" --libs "$(call HANDOFF_LIBS,SS,jfe_lp)" "$(call HANDOFF_LIBS,TT,jfe_lp)" \
+	  "$(call HANDOFF_LIBS,FF,jfe_lp)" --sdc $(CURDIR)/flow/jfe_MODE.sdc --setup-bar $(LP_SETUP_BAR) \
+	  --hold-bar $(LP_HOLD_BAR) --capture-margin $(LP_CAPTURE_MARGIN) --jobs $(LP_JOBS) > $(LP_WORK)/passes.txt \
+	  || { cat $(LP_WORK)/passes.txt; exit 1; }
+	cat $(LP_WORK)/passes.txt
+	$(LP_ENV) LP_PHASE=final LP_APPLY=$(abspath $(LP_WORK))/state.txt LP_OUT=$(abspath $(LP_WORK))/physical.txt \
+	  LP_OUT_DB=$(abspath $(LP_WORK))/jfe.odb LP_OUT_DEF=$(abspath $(LP_WORK))/jfe.def LP_OUT_V=$(abspath $(LP_WORK))/jfe.v \
+	  $(LP_RUN) > $(LP_WORK)/final.log 2>&1 || { tail -20 $(LP_WORK)/final.log; exit 1; }
+	grep "^lp:" $(LP_WORK)/final.log
+	cp $(LP_WORK)/swaps.txt $(LP_WORK)/physical.txt $(LP_DIR)/
+	$(PYTHON) scripts/lp_compare.py $(LP_DIR)/start.def $(LP_WORK)/jfe.def > $(LP_WORK)/classes.txt \
+	  || { cat $(LP_WORK)/classes.txt; exit 1; }
+	cat $(LP_WORK)/passes.txt $(LP_WORK)/classes.txt > $(LP_DIR)/summary.txt
+	cp $(LP_WORK)/jfe.odb $(LP_WORK)/jfe.v $(LP_DIR)/
+	cp $(LP_DIR)/start.sdc $(LP_DIR)/jfe.sdc
+	cp $(LP_WORK)/jfe.def $@
+
+# The stage on swaps it must refuse, each of which must stop it with its message: a clock tree buffer, an SLVT
+# master, a banned master, a don't-use master, a master of another outline and one of other pin shapes.
+LP_REFUSALS = clock:"clkbuf_0__09641_ is a cell of the clock tree" \
+  slvt:"would become INVx2_ASAP7_75t_SL, which is not LVT or RVT" \
+  banned:"would become INVx1_ASAP7_75t_R, which is banned" \
+  dont_use:"would become SDFLx1_ASAP7_75t_R, which is on the don't-use list" \
+  outline:"would become INVx3_ASAP7_75t_R, whose outline differs from INVx2_ASAP7_75t_L" \
+  pins:"would become OR2x2_ASAP7_75t_R, whose pin shapes differ from AND2x2_ASAP7_75t_L"
+.PHONY: check-lp-refusals
+check-lp-refusals: $(LP_DIR)/jfe.def
+	rm -rf $(LP_DIR)/refusals && mkdir -p $(LP_DIR)/refusals
+	for entry in $(LP_REFUSALS); do \
+	  case=$${entry%%:*}; message=$${entry#*:}; log=$(LP_DIR)/refusals/$$case.log; \
+	  ! $(LP_ENV) LP_PHASE=apply LP_APPLY=$(CURDIR)/tests/cases/lp_refuse_$$case.txt \
+	    LP_OUT_DB=$(abspath $(LP_DIR))/refusals/$$case.odb $(LP_RUN) > $$log 2>&1 || { echo "$$case: not refused"; exit 1; }; \
+	  grep "^Error: .*lp: refused: " $$log | grep -F "$$message" || { echo "$$case: no message '$$message'"; tail -3 $$log; exit 1; }; \
+	  test ! -e $(LP_DIR)/refusals/$$case.odb || { echo "$$case: a database was written"; exit 1; }; \
+	done
+
+$(LP_DIR)/jfe.gds: $(LP_DIR)/jfe.def
+	rm -rf $(LP_FLOW) && mkdir -p $(LP_FLOW)/results/asap7/jfe/lp $(LP_FLOW)/logs/asap7/jfe/lp
+	cp $< $(LP_FLOW)/results/asap7/jfe/lp/6_final.def
+	$(LP_GDS) > $(LP_DIR)/gds.log 2>&1 || { tail -20 $(LP_DIR)/gds.log; exit 1; }
+	cp $(LP_FLOW)/results/asap7/jfe/lp/6_final.gds $@
+
+# The leakage recovery's design and testbench are the functional ECO's, which signoff-ci-eco2 runs, so CI only
+# reads its configuration.
+.PHONY: signoff-ci-lp
+signoff-ci-lp:
+	signoff validate signoff/jfe_lp.toml
+
 # what CI runs at every landing
-test: tools-check signoff-ci signoff-ci-eco2 signoff-ci-slots6 signoff-ci-meco place check-floorplan check-floorplan-faults check-place-faults equiv early
+test: tools-check signoff-ci signoff-ci-eco2 signoff-ci-slots6 signoff-ci-meco signoff-ci-lp place check-floorplan check-floorplan-faults check-place-faults equiv early
 ci: test
 
 clean:

@@ -12,7 +12,8 @@ set periods [dict create \
   jfe_eco2 [dict create func {clk_core 1250 clk_reg 10000} shift $shift_periods] \
   jfe_1g [dict create func {clk_core 1000 clk_reg 10000} shift $shift_periods] \
   jfe_slots6 [dict create func {clk_core 1250 clk_reg 10000} shift $shift_periods] \
-  jfe_slots6_meco [dict create func {clk_core 1250 clk_reg 10000} shift $shift_periods]]
+  jfe_slots6_meco [dict create func {clk_core 1250 clk_reg 10000} shift $shift_periods] \
+  jfe_lp [dict create func {clk_core 1250 clk_reg 10000} shift $shift_periods]]
 
 # the derivative's die, whose abstract keeps the edges and order of jfe's pins
 set sizes {jfe_slots6 {229.481 145.364}}
@@ -569,7 +570,7 @@ proc compare_abstract {abstracts expected name reference} {
   return $failures
 }
 
-foreach {name reference} {jfe_1g jfe jfe_eco2 jfe_eco jfe_slots6_meco jfe_slots6} {
+foreach {name reference} {jfe_1g jfe jfe_eco2 jfe_eco jfe_slots6_meco jfe_slots6 jfe_lp jfe_eco2} {
   if {$name in $configurations} {
     lappend failures {*}[compare_abstract $abstracts $expected $name $reference]
   }
@@ -624,6 +625,22 @@ dict for {name die} $sizes {
     }
     puts "$name/jfe.lef: [llength $pins] pins on the $edge edge[expr {$pins eq $reference_pins ? " in jfe's order" : ""}]"
   }
+}
+
+# every RVT master of the leakage recovery's netlist has its layout in the GDS
+foreach name {jfe_lp} {
+  if {$name ni $configurations || ![file readable $root/$name/jfe.gds] || ![file readable $root/$name/jfe.v]} continue
+  set masters [lsort -unique [regexp -all -inline {\m[A-Za-z0-9]+_ASAP7_75t_R\M} [contents $root/$name/jfe.v]]]
+  set channel [open $root/$name/jfe.gds rb]
+  set layouts [lsort -unique [regexp -all -inline {[A-Za-z0-9]+_ASAP7_75t_R} [read $channel]]]
+  close $channel
+  set missing [lmap master $masters {expr {$master in $layouts ? [continue] : $master}}]
+  if {![llength $masters]} {
+    lappend failures "$name/jfe.v uses no RVT master"
+  } elseif {[llength $missing]} {
+    lappend failures "$name/jfe.gds has no layout of [join [lrange $missing 0 2] {, }] ([llength $missing] of [llength $masters] RVT masters)"
+  }
+  puts "$name/jfe.gds: [llength $masters] RVT masters in the netlist, [llength $layouts] RVT layouts"
 }
 
 foreach text $failures {

@@ -366,16 +366,19 @@ check-meco-own:
 
 # hold at FF of every endpoint of the functional ECO's patch, on sign-off's netlist, parasitics and constraints of
 # jfe_eco2 at FF, against the 10 ps bar; and the same with the worst hold end of jfe_eco added, which must fail
-PATCH_HOLD_RUN = PATCH_HOLD_LIBS="$(FAST_LIBS)" PATCH_HOLD_NETLIST=$(BUILD)/signoff/jfe_eco2/layout/final.v \
-  PATCH_HOLD_SPEF=$(BUILD)/signoff/jfe_eco2/parasitics/FF.spef \
-  PATCH_HOLD_SDC=$(BUILD)/signoff/jfe_eco2/timing/func/FF/effective.sdc PATCH_HOLD_BAR_PS=10 \
+PATCH_HOLD_NAME ?= jfe_eco2
+PATCH_HOLD_LIBS ?= $(FAST_LIBS)
+PATCH_HOLD_RUN = PATCH_HOLD_LIBS="$(PATCH_HOLD_LIBS)" PATCH_HOLD_NETLIST=$(BUILD)/signoff/$(PATCH_HOLD_NAME)/layout/final.v \
+  PATCH_HOLD_SPEF=$(BUILD)/signoff/$(PATCH_HOLD_NAME)/parasitics/FF.spef \
+  PATCH_HOLD_SDC=$(BUILD)/signoff/$(PATCH_HOLD_NAME)/timing/func/FF/effective.sdc PATCH_HOLD_BAR_PS=10 \
   sta -no_init -exit -threads $(CHECK_THREADS) scripts/check_patch_hold.tcl
 .PHONY: check-patch-hold check-patch-hold-faults
+PATCH_HOLD_DIR ?= $(ECO2_OWN_DIR)
 check-patch-hold:
-	mkdir -p $(ECO2_OWN_DIR)
-	PATCH_HOLD_ENDPOINTS=$(ECO2_DIR)/endpoints.txt $(PATCH_HOLD_RUN) > $(ECO2_OWN_DIR)/patch_hold.log 2>&1 \
-	  || { grep "^patch hold\|FAIL" $(ECO2_OWN_DIR)/patch_hold.log; tail -3 $(ECO2_OWN_DIR)/patch_hold.log; exit 1; }
-	grep "^patch hold\|PASS" $(ECO2_OWN_DIR)/patch_hold.log
+	mkdir -p $(PATCH_HOLD_DIR)
+	PATCH_HOLD_ENDPOINTS=$(ECO2_DIR)/endpoints.txt $(PATCH_HOLD_RUN) > $(PATCH_HOLD_DIR)/patch_hold.log 2>&1 \
+	  || { grep "^patch hold\|FAIL" $(PATCH_HOLD_DIR)/patch_hold.log; tail -3 $(PATCH_HOLD_DIR)/patch_hold.log; exit 1; }
+	grep "^patch hold\|PASS" $(PATCH_HOLD_DIR)/patch_hold.log
 
 check-patch-hold-faults:
 	mkdir -p $(ECO2_OWN_DIR)
@@ -398,6 +401,58 @@ check-eco2-except-faults:
 	$(call EXPECT_FAILURE,$(ECO2_OWN_DIR)/except_faults.log,"except: _99999_ is changed by the ECO but not listed" \
 	  "EXCEPT FAIL")
 
+# threshold runs on the leakage recovery's layout, and its components against the functional ECO's layout
+LP_OWN_DIR = $(BUILD)/checks-lp
+open_paren := (
+close_paren := )
+LP_DEF ?= $(BUILD)/lp/jfe.def
+LP_BASE_DEF ?= $(ECO2_DIR)/jfe.def
+VT_RUNS_DEF ?= $(LP_DEF)
+VT_RUNS_LEFS = $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+VT_RUNS = $(PYTHON) scripts/vt_runs.py --lef $(VT_RUNS_LEFS) --
+LP_COMPARE = $(PYTHON) scripts/lp_compare.py $(LP_BASE_DEF)
+.PHONY: check-vt-runs check-vt-runs-faults check-lp-components check-lp-components-faults
+$(LP_OWN_DIR):
+	mkdir -p $@
+
+check-vt-runs:
+	$(VT_RUNS) $(VT_RUNS_DEF)
+
+check-lp-components:
+	$(LP_COMPARE) $(LP_DEF)
+
+# The broken copies are made from the functional ECO's layout, so that both fault targets run before the recovery
+# exists. A copy with a band of rows swapped whole to RVT must pass both checks and count a swap in every class.
+# One row in RVT but for its FILLERxp5 cells leaves one-site LVT islands.
+check-vt-runs-faults: | $(LP_OWN_DIR)
+	sed -f tests/cases/lp_rows_rvt.sed $(LP_BASE_DEF) > $(LP_OWN_DIR)/rows_rvt_vt.def
+	$(VT_RUNS) $(LP_OWN_DIR)/rows_rvt_vt.def > $(LP_OWN_DIR)/vt_runs_rows.log 2>&1 \
+	  || { tail -5 $(LP_OWN_DIR)/vt_runs_rows.log; exit 1; }
+	sed -f tests/cases/vt_runs_island.sed $(LP_BASE_DEF) > $(LP_OWN_DIR)/vt_island.def
+	! $(VT_RUNS) $(LP_OWN_DIR)/vt_island.def > $(LP_OWN_DIR)/vt_runs_faults.log 2>&1
+	$(call EXPECT_FAILURE,$(LP_OWN_DIR)/vt_runs_faults.log,"vt runs: L run 0.054 um wide at" \
+	  "100.440$(close_paren) in ROW_" "(FILLERxp5_ASAP7_75t_L)" "VT RUNS FAIL")
+
+LP_FAULTS = fill_moved decap_removed drive_changed other_changes
+check-lp-components-faults: | $(LP_OWN_DIR)
+	sed -f tests/cases/lp_rows_rvt.sed $(LP_BASE_DEF) > $(LP_OWN_DIR)/rows_rvt.def
+	$(LP_COMPARE) $(LP_OWN_DIR)/rows_rvt.def > $(LP_OWN_DIR)/lp_rows.log 2>&1 \
+	  || { tail -5 $(LP_OWN_DIR)/lp_rows.log; exit 1; }
+	test $$(grep -c -E '^  (combinational|sequential|physical) +[1-9]' $(LP_OWN_DIR)/lp_rows.log) -eq 3 \
+	  || { cat $(LP_OWN_DIR)/lp_rows.log; echo "a class has no swap"; exit 1; }
+	for fault in $(LP_FAULTS); do \
+	  sed -f tests/cases/lp_rows_rvt.sed -f tests/cases/lp_$$fault.sed $(LP_BASE_DEF) > $(LP_OWN_DIR)/$$fault.def; \
+	  ! $(LP_COMPARE) $(LP_OWN_DIR)/$$fault.def > $(LP_OWN_DIR)/lp_$$fault.log 2>&1 \
+	    || { echo "$$fault passed"; exit 1; }; \
+	done
+	$(call EXPECT_FAILURE,$(LP_OWN_DIR)/lp_fill_moved.log,"(FILLER_ASAP7_75t_L) moved from PLACED" \
+	  "to PLACED $(open_paren)0.999$(comma) ")
+	$(call EXPECT_FAILURE,$(LP_OWN_DIR)/lp_decap_removed.log,"(DECAPx4_ASAP7_75t_L) removed from")
+	$(call EXPECT_FAILURE,$(LP_OWN_DIR)/lp_drive_changed.log,"changed in drive: INVx2_ASAP7_75t_L to INVx3_ASAP7_75t_L")
+	$(call EXPECT_FAILURE,$(LP_OWN_DIR)/lp_other_changes.log,"(DECAPx1_ASAP7_75t_L) added at" \
+	  "(TAPCELL_ASAP7_75t_L) turned from N to FN" "changed in function: AND2x2_ASAP7_75t_L to OR2x2_ASAP7_75t_L" \
+	  "changed in flavour from L to SL: AO221x1_ASAP7_75t_L to AO221x1_ASAP7_75t_SL" "LP COMPONENTS FAIL")
+
 # setup and hold of the scan chain's pass through the lockup latch in shift, at SS and FF, on sign-off's
 # extracted parasitics of the named configuration (a report for the run record, not a check)
 LOCKUP_NAME ?= jfe
@@ -416,3 +471,162 @@ report-lockup: | $(OWN_DIR)
 
 # the derivative's testbench patch at eight slots and on the fill mutant
 include scripts/slots6_bench.mk
+
+# Leakage recovery: jfe_lp against jfe_eco2, whose routed database it starts from. Each database is extracted with
+# the scaled rules in a session of its own, and each mode is then timed at one corner in a session of its own. A
+# sign-off folder holds a run with the clocks and power checks, the whole run or one with --only clocks,power.
+LP_BEFORE_NAME ?= jfe_eco2
+LP_AFTER_NAME ?= jfe_lp
+LP_BEFORE_DB ?= $(ECO2_DIR)/jfe.odb
+LP_AFTER_DB ?= $(BUILD)/lp/jfe.odb
+LP_BEFORE_DEF ?= $(ECO2_DIR)/jfe.def
+LP_AFTER_DEF ?= $(BUILD)/lp/jfe.def
+LP_BEFORE_SIGNOFF ?= $(BUILD)/signoff/$(LP_BEFORE_NAME)
+LP_AFTER_SIGNOFF ?= $(BUILD)/signoff/$(LP_AFTER_NAME)
+LP_CHECK_DIR ?= $(BUILD)/checks-lp
+LP_MACROS = fakeram_256x128 fakeram7_256x32 fakeregfile_64x64
+LP_HOLD_BAR_PS = 10
+LP_HOLD_LIST_PS = 12
+LP_CLOCK_TOLERANCE_PS = 1
+LP_INSERTION_CAP_PS = 350
+LP_LEAKAGE_RATIO = 0.5
+LP_CLOCK = $(PYTHON) scripts/lp_clock.py
+LP_HOLD = $(PYTHON) scripts/lp_hold.py --bar $(LP_HOLD_BAR_PS) --list $(LP_HOLD_LIST_PS)
+LP_LEAKAGE = $(PYTHON) scripts/lp_leakage.py
+
+# the cells' libraries of a corner, $(1), in both flavours or those named in $(2), and the same with the macros'
+# typical-only views
+# The kit ships the RVT cells of the SIMPLE group at FF in two equal files, so one file a group is read.
+LP_CELL_LIBS = $(foreach vt,$(or $(2),LVT RVT),$(foreach group,AO INVBUF OA SIMPLE,\
+  $(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib.gz)))) \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+LP_LIBS = $(call LP_CELL_LIBS,$(1)) $(foreach macro,$(LP_MACROS),$(LIB_DIR)/$(macro).lib)
+
+# a session, $(1), logged as $(2); the extraction of a side, $(1) (before or after), from its database, $(2); and a
+# timing session of a side, $(1), on its database, $(2), in the phase $(3), mode $(4) and corner $(5), with the
+# settings $(6)
+LP_STEP = $(1) > $(LP_CHECK_DIR)/$(2).log 2>&1 || { tail -20 $(LP_CHECK_DIR)/$(2).log; exit 1; }
+LP_EXTRACT = test -f $(2) || { echo "no database $(2)"; exit 1; }; \
+  $(call LP_STEP,$(call LP_CHECK_RUN,extract,$(2),LP_RULES=$(abspath $(ECO_DIR))/rcx_eco.rules \
+  LP_OUT=$(abspath $(LP_CHECK_DIR))/$(1).spef),$(1)_extract)
+LP_SESSION = $(call LP_STEP,$(call LP_CHECK_RUN,$(3),$(2),LP_SPEF=$(abspath $(LP_CHECK_DIR))/$(1).spef LP_LIBS="$(call LP_LIBS,$(5))" \
+  LP_SDC=$(CURDIR)/flow/jfe_$(4).sdc LP_MODE=$(4) LP_CORNER=$(5) LP_OUT=$(abspath $(LP_CHECK_DIR))/$(1)_$(3)_$(4)_$(5).txt \
+  $(6)),$(1)_$(3)_$(4)_$(5))
+LP_HOLD_SESSION = $(call LP_SESSION,after,$(LP_AFTER_DB),hold,$(1),FF,LP_LIST_PS=$(LP_HOLD_LIST_PS))
+LP_POWER_SESSION = $(call LP_SESSION,$(1),$(2),power,func,SS,LP_CELLS=$(abspath $(LP_CHECK_DIR))/$(1)_cells_func_SS.txt)
+
+.PHONY: check-lp check-lp-faults check-lp-clock check-lp-clock-faults check-lp-hold check-lp-hold-faults \
+  check-lp-leakage check-lp-leakage-faults
+check-lp:
+	status=0; \
+	$(MAKE) --no-print-directory -k check-lp-clock check-lp-hold check-lp-leakage || status=1; \
+	exit $$status
+
+check-lp-faults: check-lp-clock-faults check-lp-hold-faults check-lp-leakage-faults
+
+# insertion delay, clock skew and port register skew after within the tolerance of those before, and insertion
+# under the cap; the insertion check runs on each DEF with the scaled rules
+LP_INSERTION = $(MAKE) --no-print-directory check-insertion INSERTION_SDC=flow/jfe_func.sdc \
+  INSERTION_RULES=$(ECO_DIR)/rcx_eco.rules INSERTION_LAYER_RC=$(ECO_DIR)/layer_rc.tcl
+check-lp-clock:
+	mkdir -p $(LP_CHECK_DIR)
+	$(LP_INSERTION) OWN_DIR=$(LP_CHECK_DIR)/insertion_before CHECK_DEF=$(LP_BEFORE_DEF)
+	$(LP_INSERTION) OWN_DIR=$(LP_CHECK_DIR)/insertion_after CHECK_DEF=$(LP_AFTER_DEF)
+	$(LP_CLOCK) collect --insertion $(LP_CHECK_DIR)/insertion_before/insertion.log --signoff $(LP_BEFORE_SIGNOFF)/report.json \
+	  --name $(LP_BEFORE_NAME) --out $(LP_CHECK_DIR)/clock_before.txt
+	$(LP_CLOCK) collect --insertion $(LP_CHECK_DIR)/insertion_after/insertion.log --signoff $(LP_AFTER_SIGNOFF)/report.json \
+	  --name $(LP_AFTER_NAME) --out $(LP_CHECK_DIR)/clock_after.txt
+	$(LP_CLOCK) compare --before $(LP_CHECK_DIR)/clock_before.txt --after $(LP_CHECK_DIR)/clock_after.txt \
+	  --before-name $(LP_BEFORE_NAME) --after-name $(LP_AFTER_NAME) --tolerance $(LP_CLOCK_TOLERANCE_PS) \
+	  --cap $(LP_INSERTION_CAP_PS)
+
+# figures whose port register skew moved by 1.6 ps and whose insertion delay is 352 ps
+check-lp-clock-faults:
+	mkdir -p $(LP_CHECK_DIR)
+	! $(LP_CLOCK) compare --before tests/cases/lp_clock_before.txt --after tests/cases/lp_clock_after.txt \
+	  --tolerance $(LP_CLOCK_TOLERANCE_PS) --cap $(LP_INSERTION_CAP_PS) > $(LP_CHECK_DIR)/clock_faults.log 2>&1
+	$(call EXPECT_FAILURE,$(LP_CHECK_DIR)/clock_faults.log,"port_skew_ps moved by +1.60 ps" \
+	  "insertion_latest_ps moved by +67.90 ps" "insertion delay of after is 352.00 ps" "CLOCK CHECK FAIL")
+
+# hold at FF of every endpoint after, in both modes
+check-lp-hold:
+	mkdir -p $(LP_CHECK_DIR)
+	$(call LP_EXTRACT,after,$(LP_AFTER_DB))
+	$(call LP_HOLD_SESSION,func)
+	$(call LP_HOLD_SESSION,shift)
+	$(LP_HOLD) $(LP_CHECK_DIR)/after_hold_func_FF.txt $(LP_CHECK_DIR)/after_hold_shift_FF.txt --name $(LP_AFTER_NAME) \
+	  --out $(LP_CHECK_DIR)/hold_ends.txt
+
+# lists with an end at 8.41 ps in shift and a line cut short, and a session on the database before without the
+# LVT cells' libraries
+check-lp-hold-faults:
+	mkdir -p $(LP_CHECK_DIR)
+	! $(LP_HOLD) tests/cases/lp_hold_func.txt tests/cases/lp_hold_shift_low.txt --out $(LP_CHECK_DIR)/hold_faults.txt \
+	  > $(LP_CHECK_DIR)/hold_faults.log 2>&1
+	$(call EXPECT_FAILURE,$(LP_CHECK_DIR)/hold_faults.log,"at 8.41 ps in shift$(comma) below 10 ps" "line not understood" \
+	  "HOLD ENDS FAIL")
+	$(call LP_EXTRACT,before,$(LP_BEFORE_DB))
+	! $(call LP_CHECK_RUN,hold,$(LP_BEFORE_DB),LP_SPEF=$(abspath $(LP_CHECK_DIR))/before.spef \
+	  LP_LIBS="$(call LP_CELL_LIBS,FF,RVT) $(foreach macro,$(LP_MACROS),$(LIB_DIR)/$(macro).lib)" \
+	  LP_SDC=$(CURDIR)/flow/jfe_func.sdc LP_MODE=func LP_CORNER=FF LP_LIST_PS=$(LP_HOLD_LIST_PS) \
+	  LP_OUT=$(abspath $(LP_CHECK_DIR))/hold_faults_unviewed.txt) > $(LP_CHECK_DIR)/hold_faults_unviewed.log 2>&1
+	test ! -e $(LP_CHECK_DIR)/hold_faults_unviewed.txt
+	$(call EXPECT_FAILURE,$(LP_CHECK_DIR)/hold_faults_unviewed.log,"cells have no Liberty view at FF")
+
+# leakage of the standard cells and macros before and after, at TT from sign-off and at SS and 100 C from a
+# session of each database in functional mode
+check-lp-leakage:
+	mkdir -p $(LP_CHECK_DIR)
+	$(call LP_EXTRACT,before,$(LP_BEFORE_DB))
+	$(call LP_EXTRACT,after,$(LP_AFTER_DB))
+	$(call LP_POWER_SESSION,before,$(LP_BEFORE_DB))
+	$(call LP_POWER_SESSION,after,$(LP_AFTER_DB))
+	$(LP_LEAKAGE) table --power $(LP_CHECK_DIR)/before_power_func_SS.txt --cells $(LP_CHECK_DIR)/before_cells_func_SS.txt \
+	  --out $(LP_CHECK_DIR)/before_instances_SS.tsv
+	$(LP_LEAKAGE) table --power $(LP_CHECK_DIR)/after_power_func_SS.txt --cells $(LP_CHECK_DIR)/after_cells_func_SS.txt \
+	  --out $(LP_CHECK_DIR)/after_instances_SS.tsv
+	$(LP_LEAKAGE) report --before-name $(LP_BEFORE_NAME) --after-name $(LP_AFTER_NAME) \
+	  --tt-before $(LP_BEFORE_SIGNOFF)/power/instances.tsv --tt-after $(LP_AFTER_SIGNOFF)/power/instances.tsv \
+	  --tt-before-report $(LP_BEFORE_SIGNOFF)/report.json --tt-after-report $(LP_AFTER_SIGNOFF)/report.json \
+	  --ss-before $(LP_CHECK_DIR)/before_instances_SS.tsv --ss-after $(LP_CHECK_DIR)/after_instances_SS.tsv \
+	  --ss-libs $(call LP_CELL_LIBS,SS) --ss-temperature 100 --macros $(LP_MACROS) --most $(LP_LEAKAGE_RATIO) \
+	  --out $(LP_CHECK_DIR)/leakage.txt
+
+# a pair whose cells leak 0.6 times as much after and whose total power rises, and a library at 25 C given as SS
+LP_TT_LIB = $(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_TT_nldm_*.lib.gz))
+check-lp-leakage-faults:
+	mkdir -p $(LP_CHECK_DIR)
+	! $(LP_LEAKAGE) report --before-name before --after-name after \
+	  --tt-before tests/cases/lp_leakage_before.tsv --tt-after tests/cases/lp_leakage_after.tsv \
+	  --tt-before-report tests/cases/lp_leakage_before.json --tt-after-report tests/cases/lp_leakage_after.json \
+	  --ss-before tests/cases/lp_leakage_before.tsv --ss-after tests/cases/lp_leakage_after.tsv \
+	  --ss-libs $(call LP_CELL_LIBS,SS) $(LP_TT_LIB) --ss-temperature 100 --macros $(LP_MACROS) \
+	  --most $(LP_LEAKAGE_RATIO) --out $(LP_CHECK_DIR)/leakage_faults.txt > $(LP_CHECK_DIR)/leakage_faults.log 2>&1
+	$(call EXPECT_FAILURE,$(LP_CHECK_DIR)/leakage_faults.log,"standard cells leak 0.6000 times as much after at TT" \
+	  "standard cells leak 0.6000 times as much after at SS" "total power at TT is 80.1000 mW after" \
+	  "is at 25 C$(comma) not 100 C" "LEAKAGE FAIL")
+
+# The leakage recovery's layout and netlist get the functional ECO's checks on its own files, the macros against
+# its start, the patch's endpoints from its own sign-off run, then the recovery's own checks; all run after a
+# failure. The functional ECO's [frozen] exceptions belong to that configuration and are not run here, nor is the
+# patch hold's fault case, whose end at +3.7 ps the recovery lifts.
+LP_LAYOUT_DIR = $(BUILD)/lp
+LP_OWN_CHECKS = check-vt-runs check-vt-runs-faults check-lp-components check-lp-components-faults check-lp-refusals \
+  check-lp check-lp-faults
+.PHONY: check-lp-own
+check-lp-own:
+	status=0; \
+	$(MAKE) --no-print-directory -k check-banned check-banned-list check-macros-frozen \
+	  BANNED_NETLIST=$(LP_LAYOUT_DIR)/jfe.v MACROS_START=$(LP_LAYOUT_DIR)/start.def ECO_DEF=$(LP_LAYOUT_DIR)/jfe.def \
+	  || status=1; \
+	$(MAKE) --no-print-directory -k check-insertion check-slvt check-outline check-scan-shift check-eco-rc \
+	  OWN_DIR=$(LP_OWN_DIR) CHECK_DEF=$(LP_LAYOUT_DIR)/jfe.def OUTLINE_DEF=$(LP_LAYOUT_DIR)/jfe.def \
+	  SCAN_NETLIST=$(LP_LAYOUT_DIR)/jfe.v INSERTION_RULES=$(ECO_DIR)/rcx_eco.rules \
+	  INSERTION_LAYER_RC=$(ECO_DIR)/layer_rc.tcl LAYER_CAP_DEF=$(LP_LAYOUT_DIR)/jfe.def LAYER_CAP_DIR=$(LP_OWN_DIR) \
+	  || status=1; \
+	$(MAKE) --no-print-directory eco2-sources && \
+	  $(MAKE) --no-print-directory check-xprop OWN_DIR=$(LP_OWN_DIR) DESIGN_JSON=design_eco2.json || status=1; \
+	$(MAKE) --no-print-directory -k check-patch-hold PATCH_HOLD_NAME=jfe_lp \
+	  PATCH_HOLD_LIBS="$(call LP_LIBS,FF)" PATCH_HOLD_DIR=$(LP_OWN_DIR) || status=1; \
+	$(MAKE) --no-print-directory -k $(LP_OWN_CHECKS) || status=1; \
+	exit $$status

@@ -1,4 +1,4 @@
-# broken copy of the hand-off views of the five databases, one fault or more in most files
+# broken copy of the hand-off views of the seven databases, one fault or more in most files
 lassign $argv good work broken
 
 proc copy {from to {edit {}}} {
@@ -17,7 +17,7 @@ proc copy {from to {edit {}}} {
   close $channel
 }
 
-foreach configuration {jfe jfe_eco jfe_eco2 jfe_1g jfe_slots6 jfe_slots6_meco} {
+foreach configuration {jfe jfe_eco jfe_eco2 jfe_1g jfe_slots6 jfe_slots6_meco jfe_lp} {
   file mkdir $broken/$configuration
   foreach name [glob -tails -directory $good/$configuration *] {
     copy $good/$configuration/$name $broken/$configuration/$name
@@ -92,3 +92,6 @@ copy $good/jfe_slots6/jfe.lef $broken/jfe_slots6/jfe.lef [list {\n  SIZE [^;\n]*
 # metal-only ECO: a pin moved off the base's place
 copy $good/jfe_slots6_meco/jfe.lef $broken/jfe_slots6_meco/jfe.lef \
   [list {(\n  PIN reg_rdata\[1\]\n(?:    [^\n]*\n)*?        RECT  )[^;\n]*;} {\10.000 10.000 0.084 10.024 ;}]
+
+# leakage recovery: the functional ECO's GDS, which holds no RVT cell, in place of its own
+file copy -force $good/jfe_eco2/jfe.gds $broken/jfe_lp/jfe.gds

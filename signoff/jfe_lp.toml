@@ -1,0 +1,380 @@
+include = "signoff/jfe.limits.toml"
+name = "jfe_lp"
+design = "design_eco2.json"
+
+# The leakage recovery on the functional ECO's routed database: masters swapped from LVT to their RVT twins, with
+# no cell moved and no wire changed. Function, synthesis, testbench, modes, macros, scan, power sources and
+# crossings are those of signoff/jfe_eco2.toml and must be kept in step with it.
+[files]
+synth = "build/eco2/synth/jfe.v"
+def = "build/lp/jfe.def"
+gds = "build/lp/jfe.gds"
+
+# every corner extracted with the kit's rules scaled for the new wire capacitance
+[[corner]]
+name = "SS"
+rcx = "build/eco/rcx_eco.rules"
+
+[[corner]]
+name = "TT"
+rcx = "build/eco/rcx_eco.rules"
+
+[[corner]]
+name = "FF"
+rcx = "build/eco/rcx_eco.rules"
+
+# The start is the functional ECO's final DEF, copied when the stage runs. Base layers are not held, because the
+# threshold implant is one of them and every swap changes it; the cells' places are held by placement, and fill,
+# taps and decaps by the project's component check.
+[frozen]
+start = "build/lp/start.def"
+keep = ["logic", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "leakage recovery by swaps between flavours of one footprint: masters change, every place, pin and wire stays"
+
+[[mode]]
+name = "func"
+sdc = ["flow/jfe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/jfe_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where the scan chain passes from clk_reg flops to clk_core flops"
+
+# Bumps on a 50 um grid for each rail, each fed at four points on every M9 strap of its rail under its 16 um
+# pad; written by scripts/power_sources.py from the routed DEF.
+[power]
+sources.VDD = [
+  ["M9", 32.952, 19.000],
+  ["M9", 32.952, 23.000],
+  ["M9", 32.952, 27.000],
+  ["M9", 32.952, 31.000],
+  ["M9", 24.852, 19.000],
+  ["M9", 24.852, 23.000],
+  ["M9", 24.852, 27.000],
+  ["M9", 24.852, 31.000],
+  ["M9", 81.552, 19.000],
+  ["M9", 81.552, 23.000],
+  ["M9", 81.552, 27.000],
+  ["M9", 81.552, 31.000],
+  ["M9", 73.452, 19.000],
+  ["M9", 73.452, 23.000],
+  ["M9", 73.452, 27.000],
+  ["M9", 73.452, 31.000],
+  ["M9", 130.152, 19.000],
+  ["M9", 130.152, 23.000],
+  ["M9", 130.152, 27.000],
+  ["M9", 130.152, 31.000],
+  ["M9", 122.052, 19.000],
+  ["M9", 122.052, 23.000],
+  ["M9", 122.052, 27.000],
+  ["M9", 122.052, 31.000],
+  ["M9", 178.752, 19.000],
+  ["M9", 178.752, 23.000],
+  ["M9", 178.752, 27.000],
+  ["M9", 178.752, 31.000],
+  ["M9", 170.652, 19.000],
+  ["M9", 170.652, 23.000],
+  ["M9", 170.652, 27.000],
+  ["M9", 170.652, 31.000],
+  ["M9", 227.352, 19.000],
+  ["M9", 227.352, 23.000],
+  ["M9", 227.352, 27.000],
+  ["M9", 227.352, 31.000],
+  ["M9", 219.252, 19.000],
+  ["M9", 219.252, 23.000],
+  ["M9", 219.252, 27.000],
+  ["M9", 219.252, 31.000],
+  ["M9", 32.952, 69.000],
+  ["M9", 32.952, 73.000],
+  ["M9", 32.952, 77.000],
+  ["M9", 32.952, 81.000],
+  ["M9", 24.852, 69.000],
+  ["M9", 24.852, 73.000],
+  ["M9", 24.852, 77.000],
+  ["M9", 24.852, 81.000],
+  ["M9", 81.552, 69.000],
+  ["M9", 81.552, 73.000],
+  ["M9", 81.552, 77.000],
+  ["M9", 81.552, 81.000],
+  ["M9", 73.452, 69.000],
+  ["M9", 73.452, 73.000],
+  ["M9", 73.452, 77.000],
+  ["M9", 73.452, 81.000],
+  ["M9", 130.152, 69.000],
+  ["M9", 130.152, 73.000],
+  ["M9", 130.152, 77.000],
+  ["M9", 130.152, 81.000],
+  ["M9", 122.052, 69.000],
+  ["M9", 122.052, 73.000],
+  ["M9", 122.052, 77.000],
+  ["M9", 122.052, 81.000],
+  ["M9", 178.752, 69.000],
+  ["M9", 178.752, 73.000],
+  ["M9", 178.752, 77.000],
+  ["M9", 178.752, 81.000],
+  ["M9", 170.652, 69.000],
+  ["M9", 170.652, 73.000],
+  ["M9", 170.652, 77.000],
+  ["M9", 170.652, 81.000],
+  ["M9", 227.352, 69.000],
+  ["M9", 227.352, 73.000],
+  ["M9", 227.352, 77.000],
+  ["M9", 227.352, 81.000],
+  ["M9", 219.252, 69.000],
+  ["M9", 219.252, 73.000],
+  ["M9", 219.252, 77.000],
+  ["M9", 219.252, 81.000],
+  ["M9", 32.952, 119.000],
+  ["M9", 32.952, 123.000],
+  ["M9", 32.952, 127.000],
+  ["M9", 32.952, 131.000],
+  ["M9", 24.852, 119.000],
+  ["M9", 24.852, 123.000],
+  ["M9", 24.852, 127.000],
+  ["M9", 24.852, 131.000],
+  ["M9", 81.552, 119.000],
+  ["M9", 81.552, 123.000],
+  ["M9", 81.552, 127.000],
+  ["M9", 81.552, 131.000],
+  ["M9", 73.452, 119.000],
+  ["M9", 73.452, 123.000],
+  ["M9", 73.452, 127.000],
+  ["M9", 73.452, 131.000],
+  ["M9", 130.152, 119.000],
+  ["M9", 130.152, 123.000],
+  ["M9", 130.152, 127.000],
+  ["M9", 130.152, 131.000],
+  ["M9", 122.052, 119.000],
+  ["M9", 122.052, 123.000],
+  ["M9", 122.052, 127.000],
+  ["M9", 122.052, 131.000],
+  ["M9", 178.752, 119.000],
+  ["M9", 178.752, 123.000],
+  ["M9", 178.752, 127.000],
+  ["M9", 178.752, 131.000],
+  ["M9", 170.652, 119.000],
+  ["M9", 170.652, 123.000],
+  ["M9", 170.652, 127.000],
+  ["M9", 170.652, 131.000],
+  ["M9", 227.352, 119.000],
+  ["M9", 227.352, 123.000],
+  ["M9", 227.352, 127.000],
+  ["M9", 227.352, 131.000],
+  ["M9", 219.252, 119.000],
+  ["M9", 219.252, 123.000],
+  ["M9", 219.252, 127.000],
+  ["M9", 219.252, 131.000],
+]
+sources.VSS = [
+  ["M9", 30.352, 44.000],
+  ["M9", 30.352, 48.000],
+  ["M9", 30.352, 52.000],
+  ["M9", 30.352, 56.000],
+  ["M9", 22.252, 44.000],
+  ["M9", 22.252, 48.000],
+  ["M9", 22.252, 52.000],
+  ["M9", 22.252, 56.000],
+  ["M9", 78.952, 44.000],
+  ["M9", 78.952, 48.000],
+  ["M9", 78.952, 52.000],
+  ["M9", 78.952, 56.000],
+  ["M9", 70.852, 44.000],
+  ["M9", 70.852, 48.000],
+  ["M9", 70.852, 52.000],
+  ["M9", 70.852, 56.000],
+  ["M9", 127.552, 44.000],
+  ["M9", 127.552, 48.000],
+  ["M9", 127.552, 52.000],
+  ["M9", 127.552, 56.000],
+  ["M9", 119.452, 44.000],
+  ["M9", 119.452, 48.000],
+  ["M9", 119.452, 52.000],
+  ["M9", 119.452, 56.000],
+  ["M9", 176.152, 44.000],
+  ["M9", 176.152, 48.000],
+  ["M9", 176.152, 52.000],
+  ["M9", 176.152, 56.000],
+  ["M9", 168.052, 44.000],
+  ["M9", 168.052, 48.000],
+  ["M9", 168.052, 52.000],
+  ["M9", 168.052, 56.000],
+  ["M9", 232.852, 44.000],
+  ["M9", 232.852, 48.000],
+  ["M9", 232.852, 52.000],
+  ["M9", 232.852, 56.000],
+  ["M9", 224.752, 44.000],
+  ["M9", 224.752, 48.000],
+  ["M9", 224.752, 52.000],
+  ["M9", 224.752, 56.000],
+  ["M9", 30.352, 94.000],
+  ["M9", 30.352, 98.000],
+  ["M9", 30.352, 102.000],
+  ["M9", 30.352, 106.000],
+  ["M9", 22.252, 94.000],
+  ["M9", 22.252, 98.000],
+  ["M9", 22.252, 102.000],
+  ["M9", 22.252, 106.000],
+  ["M9", 78.952, 94.000],
+  ["M9", 78.952, 98.000],
+  ["M9", 78.952, 102.000],
+  ["M9", 78.952, 106.000],
+  ["M9", 70.852, 94.000],
+  ["M9", 70.852, 98.000],
+  ["M9", 70.852, 102.000],
+  ["M9", 70.852, 106.000],
+  ["M9", 127.552, 94.000],
+  ["M9", 127.552, 98.000],
+  ["M9", 127.552, 102.000],
+  ["M9", 127.552, 106.000],
+  ["M9", 119.452, 94.000],
+  ["M9", 119.452, 98.000],
+  ["M9", 119.452, 102.000],
+  ["M9", 119.452, 106.000],
+  ["M9", 176.152, 94.000],
+  ["M9", 176.152, 98.000],
+  ["M9", 176.152, 102.000],
+  ["M9", 176.152, 106.000],
+  ["M9", 168.052, 94.000],
+  ["M9", 168.052, 98.000],
+  ["M9", 168.052, 102.000],
+  ["M9", 168.052, 106.000],
+  ["M9", 232.852, 94.000],
+  ["M9", 232.852, 98.000],
+  ["M9", 232.852, 102.000],
+  ["M9", 232.852, 106.000],
+  ["M9", 224.752, 94.000],
+  ["M9", 224.752, 98.000],
+  ["M9", 224.752, 102.000],
+  ["M9", 224.752, 106.000],
+  ["M9", 30.352, 144.000],
+  ["M9", 30.352, 148.000],
+  ["M9", 30.352, 152.000],
+  ["M9", 30.352, 156.000],
+  ["M9", 22.252, 144.000],
+  ["M9", 22.252, 148.000],
+  ["M9", 22.252, 152.000],
+  ["M9", 22.252, 156.000],
+  ["M9", 78.952, 144.000],
+  ["M9", 78.952, 148.000],
+  ["M9", 78.952, 152.000],
+  ["M9", 78.952, 156.000],
+  ["M9", 70.852, 144.000],
+  ["M9", 70.852, 148.000],
+  ["M9", 70.852, 152.000],
+  ["M9", 70.852, 156.000],
+  ["M9", 127.552, 144.000],
+  ["M9", 127.552, 148.000],
+  ["M9", 127.552, 152.000],
+  ["M9", 127.552, 156.000],
+  ["M9", 119.452, 144.000],
+  ["M9", 119.452, 148.000],
+  ["M9", 119.452, 152.000],
+  ["M9", 119.452, 156.000],
+  ["M9", 176.152, 144.000],
+  ["M9", 176.152, 148.000],
+  ["M9", 176.152, 152.000],
+  ["M9", 176.152, 156.000],
+  ["M9", 168.052, 144.000],
+  ["M9", 168.052, 148.000],
+  ["M9", 168.052, 152.000],
+  ["M9", 168.052, 156.000],
+  ["M9", 232.852, 144.000],
+  ["M9", 232.852, 148.000],
+  ["M9", 232.852, 152.000],
+  ["M9", 232.852, 156.000],
+  ["M9", 224.752, 144.000],
+  ["M9", 224.752, 148.000],
+  ["M9", 224.752, 152.000],
+  ["M9", 224.752, 156.000],
+]
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+to = ["u_core_reset.first_stage", "u_reg_reset.first_stage"]
+modes = ["func"]
+reason = "each reset pin is asserted asynchronously and reaches only the first of two plain flops of its domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.rst"]
+modes = ["func"]
+reason = "the core's synchronised reset is passed to the register clock through a two-flop synchroniser, so the registers can report and answer a core reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.config_needed", "u_regs.u_command_cdc.acknowledge", "u_regs.u_command_cdc.request", "u_regs.u_config_cdc.acknowledge", "u_regs.u_config_cdc.request", "u_regs.u_snapshot_cdc.acknowledge", "u_regs.u_snapshot_cdc.request"]
+reason = "request and acknowledge of the four-phase command, configuration and status crossings, and the flag that asks for the configuration again after a core reset, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_command_cdc.held_data", "u_regs.u_config_cdc.held_data", "u_regs.u_snapshot_cdc.held_data"]
+to = ["u_regs.u_command_cdc.dst_data", "u_regs.u_config_cdc.dst_data", "u_regs.u_snapshot_cdc.dst_data"]
+reason = "held by the source from the request until the acknowledge, and captured on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_command_cdc.result"]
+to = ["u_regs.u_command_cdc.src_result"]
+reason = "held by the destination while it acknowledges, and captured on the synchronised acknowledge"
+
+# core of the outline fixed at RTL freeze (246.834 x 153.900 um); the die's bounds are locked
+[[goal]]
+figure = "core_area_um2"
+min = 37980
+max = 37995
+
+# the stage's list of logic swaps, build/lp/swaps.txt
+[[goal]]
+figure = "cells_resized"
+min = 43092
+max = 43092
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+# setup at SS at least +50 ps in both modes
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.050
+
+# The macros' leakage (13 x 128.9 uW from their typical-only views) plus half of the standard cells' leakage of
+# jfe_eco2 at TT in its sign-off power run: MACRO mW + STD / 2 mW.
+[[goal]]
+figure = "leakage_power_mw"
+max = 1.7087
+
+# one clock tree buffer swapped to RVT in the recovered layout
+[[fault]]
+name = "clock_buffer_swapped"
+build = "sed -i -f tests/cases/lp_clock_buffer_swapped.sed build/lp/jfe.def"
+fails = "frozen"

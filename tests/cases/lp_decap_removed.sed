@@ -1,0 +1,1 @@
+0,/ DECAPx4_ASAP7_75t_L /{// d}

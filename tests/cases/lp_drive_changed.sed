@@ -1,0 +1,1 @@
+0,/ INVx2_ASAP7_75t_L /s// INVx3_ASAP7_75t_L /
