@@ -512,7 +512,7 @@ foreach configuration $configurations {
 # The ECO's rules raise wire capacitance by 10% on M1 to M4 and 6% on M5 to M7, so on the nets that both layouts
 # share the median load of each database extracted with them must lie between those factors. Nets under 1 fF are
 # left out for their rounding, and the margin of one point allows for the nets that the ECOs rerouted.
-foreach scaled [lmap name {jfe_eco jfe_eco2} {expr {$name in $configurations ? $name : [continue]}}] {
+foreach scaled [lmap name {jfe_eco jfe_eco2 jfe_lp} {expr {$name in $configurations ? $name : [continue]}}] {
   foreach corner $corners {
     if {![dict exists $loads jfe $corner] || ![dict exists $loads $scaled $corner]} {
       lappend failures "$scaled/jfe_$corner.spef: no load compared with jfe/jfe_$corner.spef"
