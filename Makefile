@@ -1077,6 +1077,14 @@ $(LP_DIR)/jfe.gds: $(LP_DIR)/jfe.def
 	$(LP_GDS) > $(LP_DIR)/gds.log 2>&1 || { tail -20 $(LP_DIR)/gds.log; exit 1; }
 	cp $(LP_FLOW)/results/asap7/jfe/lp/6_final.gds $@
 
+# the recovered layout with every cell coloured by flavour: LVT orange, RVT blue, fill, taps and decaps darker,
+# macros grey
+.PHONY: lp-image
+lp-image: $(LP_DIR)/jfe.def
+	$(PYTHON) scripts/vt_image.py --def $< --lef $(LP_LEFS) $(foreach macro,fakeram_256x128 fakeram7_256x32 \
+	  fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) --out $(LP_DIR)/vt_full.png
+	convert $(LP_DIR)/vt_full.png -resize 900x -colors 64 runs/jfe_lp_vt.png
+
 # The leakage recovery's design and testbench are the functional ECO's, which signoff-ci-eco2 runs, so CI only
 # reads its configuration.
 .PHONY: signoff-ci-lp

@@ -108,8 +108,9 @@ def main():
                     continue
                 if slack < args.hold_bar + args.capture_margin and "/" in pin:
                     capture.add(pin.rsplit("/", 1)[0].replace("\\", ""))
+                # a path's instances run from its end back to its start, so the capturing cell comes first
                 if slack < args.hold_bar:
-                    first.extend(name for name in insts[:-1] if name not in first)
+                    first.extend(name for name in insts[1:] if name not in first)
         first_path = os.path.join(work, f"{label}_first.txt")
         with open(first_path, "w") as handle:
             handle.write("".join(f"{name}\n" for name in first))
@@ -157,7 +158,7 @@ def main():
                 if kind == "hold":
                     floor = min(args.hold_bar, baseline.get((mode, corner, pin), args.hold_bar))
                     if slack < floor and "/" in pin:
-                        capture_inst = insts[-1] if insts else ""
+                        capture_inst = insts[0] if insts else ""
                         if capture_inst in state:
                             undo.add(capture_inst)
         for name in undo:
