@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work, against the requirements alone, in independent passes that each looked for one kind of failure: ordinary operation, limits, errors and mode changes, and budgets. Each finding below is a failing case worked through the plan, and rows R1 to R19 keep the numbers of that review. Rows L1 to L5 are cases found later that changed the architecture. Rows E1 to E14 come from a review of the specification's section Kit update ECO alone, against the requirements, before the ECO stage was written, and the severities of that review (high, medium, low) are given as serious, moderate and minor. Rows G1 to G19 come from a review of the section on the 1.0 GHz grade alone, against the requirements and the grade's targets, before any RTL change; its severities (must fix, should fix, note) are given the same way. Rows F1 to F8 come from a review of the plan for the early-completion correction, by reading, against the requirements and the project as released at 1.1. Rows C1 to C10 come from a review of the specification's section Early completion alone, against the requirements and the job's outcome, before the RTL patch. Rows D1 to D5 come from a review of the plan for the six-slot derivative ``jfe_slots6``, by reading, against the requirements and the project as released at 1.2, with cases taken from the code and from arithmetic. Rows P1 to P6 come from a review of the plan for spare cells and the metal-only ECO ``jfe_slots6_meco``, by reading, against the requirements and the project as released at 1.3, with cases taken from the code, the kit's cell lists and the layer table of run eco-1. Every fix is now part of the Interface and the Design specification.
+The plan was reviewed before any design work, against the requirements alone, in independent passes that each looked for one kind of failure: ordinary operation, limits, errors and mode changes, and budgets. Each finding below is a failing case worked through the plan, and rows R1 to R19 keep the numbers of that review. Rows L1 to L5 are cases found later that changed the architecture. Rows E1 to E14 come from a review of the specification's section Kit update ECO alone, against the requirements, before the ECO stage was written, and the severities of that review (high, medium, low) are given as serious, moderate and minor. Rows G1 to G19 come from a review of the section on the 1.0 GHz grade alone, against the requirements and the grade's targets, before any RTL change; its severities (must fix, should fix, note) are given the same way. Rows F1 to F8 come from a review of the plan for the early-completion correction, by reading, against the requirements and the project as released at 1.1. Rows C1 to C10 come from a review of the specification's section Early completion alone, against the requirements and the job's outcome, before the RTL patch. Rows D1 to D5 come from a review of the plan for the six-slot derivative ``jfe_slots6``, by reading, against the requirements and the project as released at 1.2, with cases taken from the code and from arithmetic. Rows P1 to P6 come from a review of the plan for spare cells and the metal-only ECO ``jfe_slots6_meco``, by reading, against the requirements and the project as released at 1.3, with cases taken from the code, the kit's cell lists and the layer table of run eco-1. Rows K1 to K5 come from a review of the plan for the leakage recovery ``jfe_lp``, by reading, against the requirements and the project as released at 1.4, with cases taken from the kit's LVT and RVT Liberty, LEF and layouts, its DRC deck and the run records. Every fix is now part of the Interface and the Design specification.
 
 A testbench run is named by its ``+test`` value (workload, latency, retire, gcmove, fill, cow, journal, checkpoint, dirtylist, stress, resets, regs). The pipeline model and the message model are the two Murphi models of the Design specification, section Verification.
 
@@ -531,8 +531,38 @@ A testbench run is named by its ``+test`` value (workload, latency, retire, gcmo
      - The ECO writes its own list of the spares rewired and the nets changed, and the run record reports it beside sign-off's figures.
      - the ECO's own list in run meco-1
      - resolved: 2 spares rewired, 10 nets changed
+   * - K1
+     - The plan left threshold-layer slivers to the first trial's DRC. In the kit's layouts an LVT cell carries the LVT implant over its outline and an RVT cell carries none, and fill, taps and decaps are LVT. The deck checks the threshold layers for overlap alone. An LVT ``FILLERxp5`` between two RVT cells leaves an island 0.054 um wide, a lone RVT cell leaves a hole, and DRC stays clean whatever the swaps do.
+     - serious
+     - Every run of one flavour in a row is at least two sites wide (0.108 um, the minimum width of the select layers). Fill, taps and decaps take the flavour of a logic cell that they abut. A project check on the final DEF reports the narrowest run of each flavour and fails below two sites, and the Integration notes say that no deck of the kit checks these runs.
+     - the threshold-run check on ``jfe_lp`` (``make check-vt-runs``), seen to fail on an LVT ``FILLERxp5`` between two RVT cells (``make check-vt-runs-faults``)
+     - resolved (run lp-1)
+   * - K2
+     - The plan lifted every end to +10 ps at FF by swaps alone. An RVT capture flop needs 1 to 3 ps more hold time at FF than its LVT twin, so a scan link at about +11.6 ps falls to about +9 ps when its capture flop is swapped. The worst end (``wd_in[114]`` of journal buffer 1, +3.7 ps) reaches the bar only with its launching flop swapped, and an undo for setup lowers hold while the plan never took the hold step again.
+     - moderate
+     - Ends below +10 ps at FF are taken first, through their launching flops and early-path gates, and again after every undo pass. A flop counts as launch and capture, and the capture flops of ends within 3 ps of the bar stay LVT. An end that swaps cannot lift stays listed with its figure.
+     - hold at FF in both modes in sign-off of ``jfe_lp``, and the project's hold-end check (every end at least +10 ps at FF in both modes)
+     - resolved (run lp-1)
+   * - K3
+     - The worst setup of ``shift`` (+1,041 ps) is a crossing between the clocks, bounded at 1,250 ps in both modes. A bar of +50 ps judged in ``func`` alone swaps its flops, whose slower clock-to-output and setup time cost about 30 ps, and the plan's rule of no loss against ``jfe_eco2`` in ``shift`` then fails.
+     - moderate
+     - Setup at SS at least +50 ps in both modes. Each swap is judged in ``func`` as it is made, the whole design is then timed in each mode and corner, one a session, and a swap on a path below the bar is undone.
+     - setup at SS in both modes in sign-off of ``jfe_lp``
+     - resolved (run lp-1)
+   * - K4
+     - Sign-off's frozen check counts only instances with signal pins. A stage that removes fill and places it again, as the rounds of the functional ECO do, or that drops a decap, passes with no change counted, against the plan's rule that no cell is added, removed or moved.
+     - minor
+     - A project check compares every component of the final DEF of ``jfe_eco2``, fill, taps and decaps included, with ``jfe_lp`` by name, place and orientation, and requires its master to be equal or its RVT twin.
+     - the component comparison on ``jfe_lp`` (``make check-lp-components``), seen to fail on a moved fill cell, a removed decap and a logic cell changed in drive (``make check-lp-components-faults``)
+     - resolved (run lp-1)
+   * - K5
+     - RVT flops load the clock less (0.448 against 0.462 fF on the clock pin of ``SDFHx1`` at SS), so a leaf with swapped flops arrives a few tenths of a ps earlier. A target of insertion delay and skew equal to those of ``jfe_eco2`` fails on a change that means nothing.
+     - minor
+     - Insertion delay, clock skew and port register skew within 1 ps of those of ``jfe_eco2``, and insertion within the cap of 350 ps.
+     - the project's clock check on ``jfe_lp`` (insertion delay, clock skew and port register skew against ``jfe_eco2``)
+     - resolved (run lp-1)
 
-The status column gives the result of the twelve testbench runs as the sign-off bench check ran them on the frozen RTL, where all twelve pass, of the shadow check, which reaches inside the design and so runs outside the sign-off bench, of the two Murphi models (``make model``, every model and every planted fault), and of the layout checks on the signoff-5 layout. For rows E1 to E14 it gives the result of the ECO stage, of sign-off's logic, timing, layout and decks checks on ``jfe_eco`` and of the project's own ECO checks, in runs eco-1 and eco-2. For rows G1 to G19 it gives the result of sign-off and the project's own checks on ``jfe_1g``. For rows F1 to F8 and C1 to C10 it gives the result of sign-off and the project's own checks on ``jfe_eco2`` (run eco2-1) and on the rebuilt ``jfe_1g`` (run 1g-signoff-2). For rows D1 to D5 it gives the result of sign-off and the project's own checks on ``jfe_slots6`` (run slots6-3). For rows P1 to P6 it gives the result of the project's own checks on the ECO's sources and on the spares, of sign-off and the project's own checks on the rebuilt base ``jfe_slots6`` (run slots6-4), and of the ECO stage, its sign-off and its own checks on ``jfe_slots6_meco`` (run meco-1).
+The status column gives the result of the twelve testbench runs as the sign-off bench check ran them on the frozen RTL, where all twelve pass, of the shadow check, which reaches inside the design and so runs outside the sign-off bench, of the two Murphi models (``make model``, every model and every planted fault), and of the layout checks on the signoff-5 layout. For rows E1 to E14 it gives the result of the ECO stage, of sign-off's logic, timing, layout and decks checks on ``jfe_eco`` and of the project's own ECO checks, in runs eco-1 and eco-2. For rows G1 to G19 it gives the result of sign-off and the project's own checks on ``jfe_1g``. For rows F1 to F8 and C1 to C10 it gives the result of sign-off and the project's own checks on ``jfe_eco2`` (run eco2-1) and on the rebuilt ``jfe_1g`` (run 1g-signoff-2). For rows D1 to D5 it gives the result of sign-off and the project's own checks on ``jfe_slots6`` (run slots6-3). For rows P1 to P6 it gives the result of the project's own checks on the ECO's sources and on the spares, of sign-off and the project's own checks on the rebuilt base ``jfe_slots6`` (run slots6-4), and of the ECO stage, its sign-off and its own checks on ``jfe_slots6_meco`` (run meco-1). For rows K1 to K5 it names the run of the leakage recovery stage, its sign-off and the project's own checks on ``jfe_lp`` that covers them (run lp-1).
 
 Surviving mutants
 -----------------

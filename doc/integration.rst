@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``jfe`` is delivered as one hard block of 250.919 x 158.324 um with 13 SRAM macros inside (SLOTS 8). The FTL complex connects on the west edge, the flash fabric on the east edge, and the register bus, clocks, resets and scan on the north edge. The six-slot derivative ``jfe_slots6`` is a smaller block with the same edges and pin order (Six-slot derivative, below), and ``jfe_slots6_meco`` is that block with spare cells and the ``CAPABILITY`` register, the database to use for six slots from release 1.4 (Moving to jfe_slots6_meco, below). Port behaviour is specified in Interface, and the internal design and floorplan in the Design specification. These notes collect what the chip team needs to place, clock, power and bring up the block, and describe the views it is delivered with.
+``jfe`` is delivered as one hard block of 250.919 x 158.324 um with 13 SRAM macros inside (SLOTS 8). The FTL complex connects on the west edge, the flash fabric on the east edge, and the register bus, clocks, resets and scan on the north edge. The six-slot derivative ``jfe_slots6`` is a smaller block with the same edges and pin order (Six-slot derivative, below), and ``jfe_slots6_meco`` is that block with spare cells and the ``CAPABILITY`` register, the database to use for six slots from release 1.4 (Moving to jfe_slots6_meco, below). From release 1.5 the database to use at 800 MHz with eight slots is ``jfe_lp``, which is ``jfe_eco2`` with part of its cells in the kit's RVT flavour (Moving to jfe_lp, below). Port behaviour is specified in Interface, and the internal design and floorplan in the Design specification. These notes collect what the chip team needs to place, clock, power and bring up the block, and describe the views it is delivered with.
 
 Clocks
 ------
@@ -150,7 +150,7 @@ The block is full scan with 16 chains of 513 to 518 flops on ``scan_in[15:0]`` a
 SLOTS
 -----
 
-``jfe`` has one parameter, SLOTS, the number of segment slots (4 to 8, planned 6). It sets the macro count, the cell count and the outline, so the hand-off views of a database are built for one value. SLOTS is 8 in ``jfe``, ``jfe_eco``, ``jfe_eco2`` and ``jfe_1g``, fixed at RTL freeze, and 6 in ``jfe_slots6`` and ``jfe_slots6_meco``. The chip takes the database whose value it needs. Only ``jfe_slots6_meco`` reports its value, in ``CAPABILITY`` (Interface, Register port). A fill packet whose slot number in ``fill_tuser`` is SLOTS or more is dropped.
+``jfe`` has one parameter, SLOTS, the number of segment slots (4 to 8, planned 6). It sets the macro count, the cell count and the outline, so the hand-off views of a database are built for one value. SLOTS is 8 in ``jfe``, ``jfe_eco``, ``jfe_eco2``, ``jfe_1g`` and ``jfe_lp``, fixed at RTL freeze, and 6 in ``jfe_slots6`` and ``jfe_slots6_meco``. The chip takes the database whose value it needs. Only ``jfe_slots6_meco`` reports its value, in ``CAPABILITY`` (Interface, Register port). A fill packet whose slot number in ``fill_tuser`` is SLOTS or more is dropped.
 
 Power
 -----
@@ -417,13 +417,13 @@ A fabric that acknowledges a write before it has taken the whole packet, for exa
      - database
      - completions
    * - 800 MHz
-     - ``jfe_eco2`` (``build/handoff/jfe_eco2``)
+     - ``jfe_lp`` from release 1.5 (Moving to jfe_lp), ``jfe_eco2`` (``build/handoff/jfe_eco2``) in releases 1.2 to 1.4
      - in any cycle after the descriptor beat
    * - 1.0 GHz
      - ``jfe_1g`` of release 1.2 (``build/handoff/jfe_1g``)
      - in any cycle after the descriptor beat
    * - 800 MHz, fabric that completes only after the CRC beat
-     - ``jfe_eco`` or ``jfe_eco2``
+     - ``jfe_eco``, ``jfe_eco2`` or ``jfe_lp``
      - in or after the cycle of the CRC beat's acceptance
 
 For the fabric, the early completion means:
@@ -480,7 +480,7 @@ kit, so it holds none of the cells that the kit update bans, and its views are e
    * - 800 MHz, eight slots
      - 1.25 ns
      - 8
-     - ``jfe_eco2`` (``build/handoff/jfe_eco2``)
+     - ``jfe_lp`` from release 1.5 (Moving to jfe_lp), ``jfe_eco2`` (``build/handoff/jfe_eco2``) up to release 1.4
    * - 1.0 GHz
      - 1.0 ns
      - 8
@@ -610,3 +610,34 @@ Only ``jfe_slots6`` of release 1.4 and ``jfe_slots6_meco`` carry spares. The bas
 fixed before spares were planned, and they build exactly as released. The ``jfe_slots6`` of release 1.3 has none
 either, and stays buildable from commit 09070ea (tag ``v1.3``). A later change to any of these databases needs new
 base layers.
+
+Moving to jfe_lp
+----------------
+
+``jfe_lp`` replaces ``jfe_eco2`` at 800 MHz with eight slots from release 1.5. It is the routed database of
+``jfe_eco2`` with many of its standard cells swapped in place to their RVT twins, which leak about a tenth as much
+(Design specification, Leakage recovery jfe_lp). Its function, ports, register map, clocks, resets, scan chains,
+port budgets and rules for flush packets and completions are those of ``jfe_eco2``. So are its abstract, every
+pin's name, edge, layer, shape and place, the supply straps on M9 and the connections of every cell. A chip laid out
+for ``jfe_eco2`` takes ``jfe_lp`` in the same place, with no change to its floorplan, its routing to the block or
+its bumps.
+
+The block's masters come in two flavours, LVT and RVT, and the chip's flows need the kit's views of both:
+
+* the RVT cell layouts for the chip's GDS merge,
+* the RVT cell netlists for the chip's LVS,
+* the RVT Liberty and Verilog models for flat timing and simulation with the block's netlist.
+
+The netlist, the SPEF, the timing views and the stand-alone SDCs come from the layout of ``jfe_lp`` and replace
+those of ``jfe_eco2``. The clock tree is that of ``jfe_eco2``, and its insertion delay, clock skew and port register
+skew are held within 1 ps of those of ``jfe_eco2``. The chip balances its tree with the mean arrivals in the headers
+of the stand-alone SDCs of ``jfe_lp``. The measured figures of ``jfe_lp`` are given with those of ``jfe_eco2`` in
+the Design specification (Leakage recovery jfe_lp, Targets and results).
+
+Where the two flavours meet in a row, a run of one flavour narrower than two sites (0.108 um, the minimum width of
+the select layers) would leave a sliver or a hole in the threshold implant. No deck of this kit checks these runs.
+The kit's deck checks the threshold layers for overlap only, and a clean DRC of the chip says nothing about them. The
+block's own check of the final layout (``make check-vt-runs``) stands for such a deck and holds every run of either
+flavour in every row of ``jfe_lp`` at least two sites wide.
+
+``jfe_eco2`` stays buildable as released, with its records and hand-off views, and so does every other database.

@@ -111,7 +111,7 @@ The first beat is held (``fill_tready`` low) until the target slot can be writte
 
 A packet is accepted at the normal rate and dropped, leaving the target slot as it was, when its slot number is SLOTS or more, when its segment is already resident in any slot, or when it names a free slot and taking it would leave fewer free slots than ``SHADOW_RESERVE``. A free slot is one that holds no segment and serves as no shadow. A packet whose ``fill_tlast`` does not come on beat 128 is a length error: the slot is left free (invalid) and the remaining beats up to ``fill_tlast`` are dropped. A packet dropped for its header does not mark any slot busy. The reserve is checked again when the fill takes the slot, and a packet dropped then leaves the slot free and no longer busy. Every dropped packet counts in ``FILL_DROPS`` and sets ``IRQ_STATUS.FILL_DROP``. A fill source must restart at a packet boundary after a core reset, since the first beat seen after the release is taken as a header, and ``fill_tready`` stays low until the configuration has reached the core.
 
-SLOTS is 8 in ``jfe``, ``jfe_eco``, ``jfe_eco2`` and ``jfe_1g``, and 6 in ``jfe_slots6`` and ``jfe_slots6_meco``. In these two a header that names slot 6 or 7 is therefore dropped for its slot number. The packet is accepted at the normal rate and marks no slot busy, ``FILL_DROPS`` counts it, and ``IRQ_STATUS.FILL_DROP`` is set.
+SLOTS is 8 in ``jfe``, ``jfe_eco``, ``jfe_eco2``, ``jfe_1g`` and ``jfe_lp``, and 6 in ``jfe_slots6`` and ``jfe_slots6_meco``. In these two a header that names slot 6 or 7 is therefore dropped for its slot number. The packet is accepted at the normal rate and marks no slot busy, ``FILL_DROPS`` counts it, and ``IRQ_STATUS.FILL_DROP`` is set.
 
 An update to the segment held in the target slot, accepted within three cycles of the first fill beat being presented, can be applied or answered miss, and both are correct. If it is applied, the slot is dirty and its update is in the eviction page.
 
@@ -173,7 +173,7 @@ Completion port (east)
 
 The fabric may complete a write in any cycle after the packet's descriptor beat has been accepted, before or after its CRC beat. A write is done when both its completion has arrived and its CRC beat has been accepted. A completion that arrives before the CRC beat is accepted is taken, checked and counted as any other: it sets the entry's error bit, marks its epoch's checkpoint failed if ``cpl_error`` is set, and makes a second completion of the same id a drop. Retire and the checkpoint's done wait for the CRC beat. A packet cut short by a core reset is never retired.
 
-Erratum: ``jfe`` and ``jfe_eco``, and ``jfe_1g`` of release 1.1, need every completion to arrive in or after the cycle in which its packet's CRC beat is accepted. An earlier completion retires the write at once, and a checkpoint completed early releases its dirty list while the list is still being read. ``jfe_eco2`` and ``jfe_1g`` of release 1.2 take completions as this section states.
+Erratum: ``jfe`` and ``jfe_eco``, and ``jfe_1g`` of release 1.1, need every completion to arrive in or after the cycle in which its packet's CRC beat is accepted. An earlier completion retires the write at once, and a checkpoint completed early releases its dirty list while the list is still being read. ``jfe_eco2``, ``jfe_1g`` of release 1.2 and ``jfe_lp`` take completions as this section states.
 
 Write ids are given out in order. Bits [5:0] are the scoreboard entry and bit 6 is the wrap phase, which toggles each time allocation wraps from entry 63 to entry 0. After a core reset the first id is 0. A completion is dropped, counted in ``CPL_DROPS`` and logged in ``CPL_DROP_ID``, and sets ``IRQ_STATUS.CPL_DROP``, when completions are not armed, when its entry is not outstanding, when its wrap phase differs from the entry's, or when the entry is already done. Completions may arrive in any order.
 
@@ -340,7 +340,7 @@ All signals are on ``clk_reg``. The handshake is four-phase: the master raises `
 
 Configuration registers (CONTROL, SHADOW_RESERVE, CLOSE_PAGES, EPOCH_START) are copied to the core within 16 ``clk_reg`` cycles of a write, and again after either domain leaves reset. A write to COMMAND completes (``reg_ack`` rises) once the core has taken the command, or at once with STATUS.NOT_EXECUTED set if the core is in reset. A command still pending when the core leaves reset is acknowledged without being run, and STATUS.NOT_EXECUTED is set. A core reset that falls between the core taking a command and ``reg_ack`` rising may leave STATUS.NOT_EXECUTED set or clear, because the command's effect is cleared by the reset in either case. A command that the core takes is run: CLOSE is queued until the close can start, ARM takes effect at once. Core counters and status (STATUS, EPOCH, the counts and the IRQ sources) reach the register domain within 64 ``clk_reg`` cycles of the event. Counters are cleared by a core reset. Each IRQ_STATUS bit is set by its event (an error completion, a dropped completion, a dropped fill packet), even when its count is saturated, and cleared by writing 1. A core reset sets no bit. Counters saturate at 0xFFFF. Further CLOSE commands taken while a close is queued merge with it. A register access cut by a register reset is abandoned, and the master starts it again after the release.
 
-ID reads 0x4A464501 in every database. CAPABILITY exists in ``jfe_slots6_meco`` alone, where it reads 0x00000006 and ignores writes. In ``jfe``, ``jfe_eco``, ``jfe_eco2``, ``jfe_1g`` and ``jfe_slots6``, 0x003C is unmapped and reads zero, like every other unmapped address.
+ID reads 0x4A464501 in every database. CAPABILITY exists in ``jfe_slots6_meco`` alone, where it reads 0x00000006 and ignores writes. In ``jfe``, ``jfe_eco``, ``jfe_eco2``, ``jfe_1g``, ``jfe_lp`` and ``jfe_slots6``, 0x003C is unmapped and reads zero, like every other unmapped address.
 
 Firmware reads CAPABILITY at start-up. A value other than zero gives the slot count in [3:0]. Zero means a database without the register. Its slot count is fixed by the database that the controller carries, and firmware takes it from the controller's own configuration. Firmware can confirm that count with one fill packet that names slot 6, sent after a core reset before any other fill and with ``SHADOW_RESERVE`` at its default. At six slots the packet is dropped, ``FILL_DROPS`` rises by one and ``IRQ_STATUS.FILL_DROP`` is set. At eight slots the segment is loaded into slot 6.
 

@@ -1,7 +1,7 @@
 Design specification
 ====================
 
-``jfe`` holds the logical-to-physical map segments of an SSD controller on chip and applies map updates to them. Each applied update is also recorded as a 64-bit delta in a journal page. Journal pages and segment pages are streamed to the flash fabric, each with a descriptor and a CRC-32C, and a commit scoreboard follows those writes until they complete. An epoch's checkpoint record is sent only after every write of that epoch has completed. The block is one flat ASAP7 layout closed at 800 MHz, planned with about 48,000 standard cells and eleven SRAM macros at six segment slots, and built with eight slots and 13 macros (RTL freeze, below). The derivative ``jfe_slots6`` of release 1.3 is built with six slots and eleven macros in an outline of its own. Release 1.4 builds the derivative again with spare cells and adds a register to it by a metal-only ECO, ``jfe_slots6_meco``.
+``jfe`` holds the logical-to-physical map segments of an SSD controller on chip and applies map updates to them. Each applied update is also recorded as a 64-bit delta in a journal page. Journal pages and segment pages are streamed to the flash fabric, each with a descriptor and a CRC-32C, and a commit scoreboard follows those writes until they complete. An epoch's checkpoint record is sent only after every write of that epoch has completed. The block is one flat ASAP7 layout closed at 800 MHz, planned with about 48,000 standard cells and eleven SRAM macros at six segment slots, and built with eight slots and 13 macros (RTL freeze, below). The derivative ``jfe_slots6`` of release 1.3 is built with six slots and eleven macros in an outline of its own. Release 1.4 builds the derivative again with spare cells and adds a register to it by a metal-only ECO, ``jfe_slots6_meco``. Release 1.5 swaps cells of the functional ECO ``jfe_eco2`` to the kit's RVT flavour where timing allows, to recover leakage, and delivers the result as ``jfe_lp``.
 
 Port and register behaviour is specified in Interface and is not repeated here. Cycle counts are in ``clk_core`` cycles. A global phase bit divides time into windows of two cycles, and the block accepts at most one update and presents at most one flush beat in each window.
 
@@ -1835,6 +1835,230 @@ Release 1.4 is one clean ``make release`` that gives SIGNOFF PASS with ``--relea
 ``jfe_eco2``, ``jfe_1g``, ``jfe_slots6`` with its new record and ``jfe_slots6_meco``, each matching its record, and
 builds and checks the hand-off views of all six.
 
+Leakage recovery jfe_lp (release 1.5)
+-------------------------------------
+
+Every database of the project is built in LVT, with SLVT only where a path needs it, and no flow has a step that
+recovers power. ``jfe_eco2``, the database that ships at 800 MHz with eight slots, has +183.6 ps of setup slack at
+SS in ``func`` (run eco2-1), and most of its cells lie on paths with far more. They pay LVT leakage for speed that
+no path uses. An RVT cell of the kit has the footprint, pins and name of its LVT twin apart from the flavour suffix
+(``_R`` for ``_L``) and leaks about a tenth as much. ``INVx2`` leaks 0.97 nW in LVT and 0.098 nW in RVT at TT, and
+12.3 and 1.9 nW at SS and 100 °C. A swap between twins on a routed database therefore changes only the threshold
+implant, and no cell moves and no wire changes. Release 1.5 makes such swaps on a copy of the routed database of
+``jfe_eco2`` and delivers the result as ``jfe_lp``, the database to use at 800 MHz with eight slots. ``jfe_eco2``
+and every other database build exactly as released.
+
+Candidates
+~~~~~~~~~~
+
+A candidate is a placed standard cell in LVT that has an RVT twin of the same function and drive, with the same size
+and pin shapes in the kit's LEF. These are not candidates:
+
+* the buffers, inverters and clock gates of the clock tree, found from the clock ports down to the registers and
+  macros, because the tree's insertion delay and skew are held to those of ``jfe_eco2``,
+* the macros,
+* the tie cells,
+* a cell whose twin the kit update bans or the flow's don't-use list bars.
+
+``jfe_eco2`` holds no SLVT cell (run eco2-1), and no swap makes one. Fill, tap and decap cells are not candidates
+either, but they follow the flavour of the logic beside them (Threshold layer, below).
+
+Hold step
+~~~~~~~~~
+
+The worst hold end of ``jfe_eco2`` at FF is the write data of journal buffer 1 (``wd_in[114]``, launched by
+``u_journal.header_word[114]`` through one inverter) at +3.7 ps in both modes, below the project's bar of +10 ps. The
+figure is that of ``jfe_eco`` (runs eco-2 and eco-3), which the functional ECO left as it was. A swap on a short path
+raises its hold, because an RVT cell is slower than its twin. The stage therefore starts with every end below +10 ps
+at FF in either mode and swaps its launching flop and the gates of its earliest path, where setup allows. On the
+worst end the launching flop gains about 7 ps and the inverter 1.3 ps, which brings it to about +12 ps. No buffer is
+added, because a buffer would change wiring that the stage keeps. An end that swaps cannot lift to +10 ps stays in
+the stage's list with its figure.
+
+A swap can also lower hold, because an RVT capture flop needs 1 to 3 ps more hold time at FF than its LVT twin. A
+scan link at about +11.6 ps falls to about +9 ps when its capture flop is swapped. Every flop counts both as a launch
+and as a capture flop, and a flop that captures an end below +13 ps at FF in either mode, within 3 ps of the bar,
+stays LVT. This is the capture rule.
+
+Order and margins
+~~~~~~~~~~~~~~~~~
+
+After the hold step the other candidates are swapped in order of the leakage that each saves per ps of setup slack
+that it spends at SS, largest first, within two margins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - margin
+     - value
+     - reason
+   * - setup at SS, ``func`` and ``shift``
+     - at least +50 ps on every path through a swapped cell
+     - ``shift`` has the same bar as ``func`` rather than the slack of ``jfe_eco2``. Its worst end (+1,041.3 ps) is
+       a crossing between the clocks, bounded at 1,250 ps in both modes, and it loses about 30 ps when its flops
+       are swapped. The bar keeps +50 ps at SS in reserve for a later change to the database.
+   * - hold at FF, ``func`` and ``shift``
+     - at least +10 ps on every end
+     - The project's own bar, above sign-off's zero. Capture flops of ends below +13 ps stay LVT, because an RVT
+       capture flop needs up to 3 ps more hold time.
+
+Judging a swap
+~~~~~~~~~~~~~~
+
+Swaps are made in one timing session at SS in ``func``, on the routed wires extracted with the scaled rules. The
+session times each swap incrementally and undoes it at once when a path through the cell falls below the stage's
+setup bar of +52 ps. Hold is not timed in that session. It is kept by the capture rule, since a swap that leaves the capture flops alone can only
+raise hold, apart from tenths of a ps from the twins' slightly different pin loads.
+
+After the swaps the whole design is timed in each mode at SS, TT and FF, one mode and corner a session, on the same
+wires. Every swapped cell on a path that falls below +52 ps of setup at SS or TT is undone, and so is a swapped
+capture flop on an end below +11 ps of hold at any corner (or below the end's own starting figure, where that is
+lower). An undo for setup makes a path faster and can lower hold. The hold step is therefore repeated after each
+undo pass, and the design is timed again. The passes end when one changes nothing.
+
+The stage's bars stand 2 ps and 1 ps above the targets of +50 and +10 ps, because sign-off extracts the wires by
+its own run. On ``jfe_eco2`` the stage's extraction reads the worst setup 0.9 ps below sign-off's (182.8 against
+183.6 ps) and the worst hold 1.2 ps above it (4.9 against 3.7 ps), and up to 1.8 ps above it on other ends. The
+hold bar therefore does not cover the whole difference. The project's hold-end check lists every end below +12 ps,
+and sign-off's own hold at FF is the figure that counts.
+
+Threshold layer
+~~~~~~~~~~~~~~~
+
+In the kit's layouts an LVT cell carries the LVT implant over its whole outline and an RVT cell carries none. Fill,
+tap and decap cells are LVT. A lone RVT cell among LVT cells leaves a hole in the implant, and an LVT
+``FILLERxp5`` between two RVT cells leaves an island one site (0.054 um) wide. The kit's DRC deck checks the
+threshold layers for overlap alone and shows neither.
+
+Every run of one flavour in a row must therefore be at least two sites wide (0.108 um), the minimum width of the
+select layers in the kit's deck. A run is a stretch of abutting cells of one flavour, ended by a cell of another
+flavour, a macro or the end of the row. Fill, tap and decap cells take the flavour of a logic cell that they abut,
+and a stretch of them between two logic cells takes the flavour of one of the two. A run that holds a logic cell is
+then at least three sites wide (0.162 um, the narrowest logic cell of the kit). Stretches of physical cells alone,
+beside a macro or at the end of a row, stay LVT as in ``jfe_eco2``.
+
+``make check-vt-runs`` reads the final DEF, reports the narrowest run of each flavour with its place, and fails on
+a run narrower than two sites. ``make check-vt-runs-faults`` gives it a DEF with an LVT ``FILLERxp5`` between two
+RVT cells, on which it must fail.
+
+Stage
+~~~~~
+
+The stage works on a copy of the routed database of ``jfe_eco2`` and writes ``jfe_lp`` in ``build/lp``. It changes
+masters alone. Every cell keeps its name, place and orientation, and every wire, the clock tree, the pins and the
+outline stay as in ``jfe_eco2``. No cell is added, removed or moved, no logic cell changes its drive, and no
+placement or routing step runs. Of the layers only the threshold implant changes, and the GDS is merged again with
+the kit's layouts of both flavours.
+
+The stage writes the list of logic swaps (``build/lp/swaps.txt``), one cell a line, with the old and new master and
+the setup slack at SS in ``func`` of the cell's worst path before and after the swap, and the list of fill, tap and
+decap cells that take the RVT flavour (``build/lp/physical.txt``). Its summary (``build/lp/summary.txt``) gives each
+pass (the cells of the hold step, the capture flops kept by the capture rule, the swaps kept and undone, and the
+worst slacks of each mode and corner) and the count of swaps in each class: combinational, sequential (flops,
+latches and clock gates) and physical (fill, taps and decaps).
+
+The stage stops without writing a database on a swap of a clock tree cell, on a new master that is SLVT, banned or
+don't-use, and on a new master whose LEF size or pin shapes differ from those of the cell that it replaces. Each
+refusal has a fault case on which the stage must stop (``make check-lp-refusals``).
+
+Sign-off
+~~~~~~~~
+
+``signoff/jfe_lp.toml`` includes the limits of ``jfe`` and names the scaled extraction rules on every corner. Its
+synthesized netlist and bench are those of ``jfe_eco2``, because the stage changes no logic, and its equivalence
+and RTL checks prove ``jfe_lp`` equal to the patched RTL. Its ``[frozen]`` table starts from the final DEF of
+``jfe_eco2`` and keeps the logic with only sizes free, the placement, the ports, the pins and their order, the
+outline, the clock tree and every metal and via layer from M1 to M9. The base layers are not held, because the
+threshold implant is one of them. Sign-off's count of resized cells must equal the count of logic swaps in the
+stage's list.
+
+Sign-off's frozen check counts no physical cell. ``make check-lp-components`` therefore compares every component
+of the final DEF of ``jfe_eco2``, fill, taps and decaps included, with ``jfe_lp`` by name, place and orientation,
+and requires its master to be equal or its RVT twin. ``make check-lp-components-faults`` gives it a DEF with a
+moved fill cell, one with a removed decap and one with a logic cell changed in drive, and each must fail.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+``jfe_lp`` is held to every locked limit of ``jfe``, as ``jfe_eco2`` is, and to the targets of the table below. Each
+SRAM view gives its macro a fixed leakage of 128.9 uW at every corner, 1.68 mW for the thirteen macros. The views are
+typical only, and the figure is an estimate. No swap touches it, and it is larger than the standard cells' leakage at
+TT. The recovery is therefore judged on the standard cells alone. Their leakage at TT is summed from sign-off's power
+per instance in the workload run, and at SS and 100 °C from the project's own report on the extracted SS corner. A
+goal of the configuration holds sign-off's total leakage to the macros' share plus half of the standard cells' share
+in ``jfe_eco2``.
+
+RVT flops load the clock less than their twins (0.448 against 0.462 fF on the clock pin of ``SDFHx1`` at SS), so a
+leaf with swapped flops arrives a few tenths of a ps earlier. The project's clock check therefore holds insertion
+delay, clock skew and port register skew within 1 ps of ``jfe_eco2``, rather than equal to it, and insertion
+within the cap of 350 ps. The project's hold-end check times every end at FF in both modes, one mode a session,
+and fails on any end below +10 ps.
+
+.. list-table:: Results of run lp-1
+   :header-rows: 1
+   :widths: 30 26 22 22
+
+   * - figure
+     - target
+     - ``jfe_eco2``
+     - ``jfe_lp``
+   * - standard-cell leakage at TT
+     - at most half of ``jfe_eco2``
+     - 66.1 uW
+     - 9.0 uW (0.136 of ``jfe_eco2``)
+   * - standard-cell leakage at SS and 100 °C
+     - at most half of ``jfe_eco2``
+     - 561.7 uW
+     - 100.9 uW (0.180)
+   * - total power at TT, workload run
+     - not above ``jfe_eco2``
+     - 87.02 mW (estimate)
+     - 86.54 mW (estimate)
+   * - setup at SS, ``func``
+     - at least +50 ps
+     - +183.6 ps
+     - +53.5 ps
+   * - setup at SS, ``shift``
+     - at least +50 ps
+     - +1,041.3 ps
+     - +970.3 ps
+   * - hold at FF, ``func``
+     - at least +10 ps on every end
+     - +3.7 ps
+     - +14.4 ps
+   * - hold at FF, ``shift``
+     - at least +10 ps on every end
+     - +3.7 ps
+     - +14.4 ps
+   * - ``clk_core`` insertion delay at SS, scaled rules
+     - within 1 ps of ``jfe_eco2``, at most 350 ps
+     - 211.8 to 284.1 ps
+     - 211.6 to 283.9 ps
+   * - clock skew and port register skew
+     - within 1 ps of ``jfe_eco2``
+     - 39.1 and 27.4 ps
+     - 39.1 and 27.5 ps
+   * - swaps (combinational, sequential, physical)
+     - logic swaps equal to sign-off's resized cells
+     - none
+     - 34,856, 8,236 and 69,384; the 43,092 logic swaps are sign-off's resized cells
+   * - narrowest run (LVT, RVT)
+     - at least 0.108 um
+     - LVT 0.918 um
+     - LVT 0.216 um, RVT 0.216 um
+
+Of 44,900 placed logic cells, 43,092 took their RVT twin and 1,808 stay LVT: the 325 cells of the clock tree, the
+88 tie cells, 1,099 cells whose twins the don't-use list bars (``xp33``, ``xp5`` and ``xp67`` sizes) and 296
+candidates whose swap broke the setup bar or the capture rule. Of the 9.0 uW that the standard cells still leak
+at TT, 6.6 uW is the RVT cells', 1.5 uW the clock tree's, 0.6 uW that of the cells with barred twins and 0.3 uW
+that of the kept candidates. The worst setup path at SS runs from ``cpl_id[0]`` to the scoreboard's
+``cpl_near[6]`` (+53.5 ps), and the worst hold end at FF is ``u_fill.beat[91]`` from ``fill_tdata[91]``
+(+14.4 ps). The journal buffer's ``wd_in[114]``, the worst end of ``jfe_eco2``, rose from +3.7 to +19.5 ps.
+
+Release 1.5 is one clean ``make release`` that gives SIGNOFF PASS with ``--release`` on the six databases of
+release 1.4 and on ``jfe_lp``, each matching its record, and builds and checks the hand-off views of all seven.
+
 Hand-off views
 --------------
 
@@ -1927,6 +2151,8 @@ fill headers for slots 6 and 7 (Derivative jfe_slots6, Tests).
 The testbench of ``jfe_slots6_meco`` is that of ``jfe_slots6`` with ``eco/jfe_slots6_meco_tb.patch`` applied after
 the derivative's patch, and keeps the twelve runs. The patch checks ``CAPABILITY`` and the addresses beside it in
 the regs run (Spare cells and the metal-only ECO jfe_slots6_meco, Tests).
+
+The testbench of ``jfe_lp`` is that of ``jfe_eco2``, unchanged, because the leakage recovery changes no logic.
 
 The epoch, flush, completion and checkpoint ordering, and the update pipeline's copy-on-write, are model-checked in Murphi, with one model of the messages and one of the pipeline cycle by cycle, each at two slots and two words. The models were completed after the RTL of these units, so what they settled was compared with the RTL as built. The models, their sizes and their findings are described in Models, and the behaviour they settled is written into the sections above and into Interface.
 

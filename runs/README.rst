@@ -26,6 +26,10 @@ The slots6 rows are of the six-slot derivative ``jfe_slots6`` of release 1.3, wi
 ran only sign-off's timing checks. handoff-1 records the hand-off views of all five databases against the
 blocks' own timing.
 
+The lp row is the leakage recovery ``jfe_lp`` of release 1.5 on the database of ``jfe_eco2``, with sign-off's
+figures; its area is that of ``jfe_eco2``, since no cell changes size.
+
 ``signoff.csv`` is written by the sign-off command with ``--record`` (signoff-5 wrote the rows of ``jfe``, eco-2
-those of ``jfe_eco``, eco2-1 those of ``jfe_eco2``, 1g-signoff-2 those of ``jfe_1g`` and slots6-3 those of
-``jfe_slots6``).
+those of ``jfe_eco``, eco2-1 those of ``jfe_eco2``, 1g-signoff-2 those of ``jfe_1g``, slots6-3 those of
+``jfe_slots6``, slots6-4 those of the rebuilt ``jfe_slots6``, meco-1 those of ``jfe_slots6_meco`` and lp-1 those
+of ``jfe_lp``).

@@ -77,6 +77,25 @@ jfe_eco2,setup_slack_ns,0.18358
 jfe_eco2,synth_cells,31400
 jfe_eco2,timed_endpoints,36750
 jfe_eco2,wire_length_um,755974
+jfe_lp,bench_ack_latency_cycles,5
+jfe_lp,bench_flush_beat_interval_close_cycles,2.127
+jfe_lp,bench_flush_beat_interval_cycles,2
+jfe_lp,bench_retire_per_cycle_max,4
+jfe_lp,bench_update_interval_close_cycles,2.325
+jfe_lp,bench_update_interval_cycles,2
+jfe_lp,cell_area_um2,6773.81
+jfe_lp,core_area_um2,37987.8
+jfe_lp,die_area_um2,39726.5
+jfe_lp,excepted_endpoints,698
+jfe_lp,exceptions,14
+jfe_lp,hold_slack_ns,0.014408
+jfe_lp,max_delays_ns,11.25
+jfe_lp,period_ns,1.25
+jfe_lp,power_mw,86.5426
+jfe_lp,setup_slack_ns,0.05348
+jfe_lp,synth_cells,31400
+jfe_lp,timed_endpoints,36750
+jfe_lp,wire_length_um,755974
 jfe_slots6,bench_ack_latency_cycles,5
 jfe_slots6,bench_flush_beat_interval_close_cycles,2.088
 jfe_slots6,bench_flush_beat_interval_cycles,2
