@@ -140,7 +140,7 @@ Flush packets
 
 Each flush packet is a descriptor beat, the payload beats and a CRC beat with ``flush_tlast``, as Interface specifies. ``flush_tuser`` is high on the descriptor beat alone. A core reset can cut a packet, which then has no ``flush_tlast``. The fabric must discard a packet that has not seen ``flush_tlast`` when a beat with ``flush_tuser`` arrives. The cut packet's write id belongs to the time before the reset, so any completion for it must come before software writes ``COMMAND.ARM``. Completions may return in any order, one a cycle at most, and ``cpl_`` has no back-pressure.
 
-When the fabric may complete a write depends on the database (Early completion, below). ``jfe_eco2``, ``jfe_1g`` of release 1.2 and ``jfe_slots6`` take a completion in any cycle after the packet's descriptor beat. ``jfe``, ``jfe_eco`` and ``jfe_1g`` of release 1.1 need each completion to arrive no earlier than the cycle in which the packet's CRC beat is accepted.
+When the fabric may complete a write depends on the database (Early completion, below). ``jfe_eco2``, ``jfe_1g`` of release 1.2, ``jfe_slots6``, ``jfe_slots6_meco`` and ``jfe_lp`` take a completion in any cycle after the packet's descriptor beat. ``jfe``, ``jfe_eco`` and ``jfe_1g`` of release 1.1 need each completion to arrive no earlier than the cycle in which the packet's CRC beat is accepted.
 
 Scan
 ----
@@ -181,7 +181,42 @@ The whole outline is blocked on every metal, so the chip reaches the block only 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of each database into a folder of its own: the frozen design into ``build/handoff/jfe``, the kit-update ECO into ``build/handoff/jfe_eco``, the functional ECO into ``build/handoff/jfe_eco2``, the speed grade into ``build/handoff/jfe_1g`` and the six-slot derivative into ``build/handoff/jfe_slots6``. The five databases give the same files, and the cell is named ``jfe`` in all of them.
+``make handoff`` builds the views of seven databases, each from its own routed database into a folder of its own.
+The chip takes the folder of the database that it uses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - database
+     - folder
+     - use
+   * - ``jfe_lp``
+     - ``build/handoff/jfe_lp``
+     - 800 MHz with eight slots, from release 1.5 (Moving to jfe_lp)
+   * - ``jfe_1g``
+     - ``build/handoff/jfe_1g``
+     - 1.0 GHz with eight slots
+   * - ``jfe_slots6_meco``
+     - ``build/handoff/jfe_slots6_meco``
+     - 800 MHz with six slots, from release 1.4 (Moving to jfe_slots6_meco)
+   * - ``jfe_eco2``
+     - ``build/handoff/jfe_eco2``
+     - 800 MHz with eight slots in releases 1.2 to 1.4. It stays buildable as released, and ``jfe_lp`` replaces it.
+   * - ``jfe_slots6``
+     - ``build/handoff/jfe_slots6``
+     - the base of ``jfe_slots6_meco``, with every spare cell unused. The derivative of release 1.3, without
+       spares, is built from tag ``v1.3``.
+   * - ``jfe_eco``
+     - ``build/handoff/jfe_eco``
+     - the kit-update ECO as released, for a fabric that completes every write in or after the cycle of its CRC
+       beat (Early completion)
+   * - ``jfe``
+     - ``build/handoff/jfe``
+     - the frozen design as released, before the kit update, for a fabric that completes every write in or after
+       the cycle of its CRC beat
+
+The seven databases give the same files, and the cell is named ``jfe`` in all of them.
 
 .. list-table::
    :header-rows: 1
@@ -193,10 +228,12 @@ Hand-off views
      - the routed layout with the cells and macros merged
      - the chip's GDS merge
    * - ``jfe.lef``
-     - the abstract above (the derivative's is smaller, with the same pins on each edge in the same order)
+     - the abstract above (that of ``jfe_slots6`` and ``jfe_slots6_meco`` is smaller, with the same pins on each
+       edge in the same order)
      - floorplan and routing of the chip
    * - ``jfe_func_SS.lib``, ``jfe_func_TT.lib``, ``jfe_func_FF.lib``
-     - timing views in functional mode, library ``jfe_func_SS`` (``jfe_eco2_func_SS`` for the functional ECO, and so on for the others)
+     - timing views in functional mode, library ``jfe_func_SS`` (``jfe_lp_func_SS`` for ``jfe_lp``, and so on,
+       the database's name first)
      - the chip's timing with the block as one cell
    * - ``jfe_shift_SS.lib``, ``jfe_shift_TT.lib``, ``jfe_shift_FF.lib``
      - timing views in scan shift, library ``jfe_shift_SS`` and so on
@@ -329,11 +366,115 @@ The table gives, for one input and one output on each edge, how far each view di
 
 The clock-to-output arcs of every view are 4.6 to 4.8% below the block's late figures and 5.1 to 5.3% above its early ones. With the chip's 5% cell derate on the instance they come within 0.8 ps of the block's, and the input checks do not move. The input checks agree with the block's within 0.6 ps, except at the register port, where the view asks up to 16.8 ps more than the block does, on the safe side. The views of ``jfe`` and ``jfe_eco`` behave in the same way, with late clock-to-output arcs up to 33.2 ps short at SS and no input check more than 0.1 ps below the block's. No port path passes through a macro (the measurement counts them at every corner and finds none), so the macros' extra derate enters no arc and the figures above rest on no SRAM view. The derivative's views behave in the same way, with late clock-to-output arcs up to 29.0 ps short at SS, 20.5 ps at TT and 15.9 ps at FF, input checks within 0.6 ps of the block's, and its outputs within 0.8 ps with the 5% cell derate (run handoff-1).
 
+``make handoff-arcs`` builds the same tables for ``jfe_slots6_meco`` and ``jfe_lp``, and releases 1.4 and 1.5 built
+them (runs release-5 and release-6), but no run record gives their figures, so none is given here.
+
 **Stand-alone SDC.** Each SDC holds the constraints of one mode at one corner and sources nothing. Port delays are numbers that include the clock arrival at the register that stands for the mean, late for an input's ``-max`` and an output's ``-min`` and early otherwise, so each port keeps its outside budget of the table above at that corner. The header names that register and its arrivals, and the clocks must be propagated. An input is timed exactly as in sign-off. An output gets no credit for the clock path that it shares with its reference register, so its slack reads lower than in sign-off, by up to 21 ps on the frozen layout, which errs on the safe side.
 
-**SPEF.** Each corner's parasitics are extracted once, in a session of their own, and both modes' timing views and SDCs of that corner read them. The frozen views are extracted with the kit's rules, and those of the ECOs, the speed grade and the derivative with the scaled rules. The kit has one set of rules, so the three files of one database hold the same parasitics to within rounding.
+**SPEF.** Each corner's parasitics are extracted once, in a session of their own, and both modes' timing views and SDCs of that corner read them. The views of ``jfe`` are extracted with the kit's rules, and those of the six other databases with the scaled rules. The kit has one set of rules, so the three files of one database hold the same parasitics to within rounding.
 
-No arc of the timing views passes through a macro, but every figure that a macro path or macro power sets inside the block rests on the typical-only SRAM views and is an estimate. ``make handoff`` ends with a check of the views of the five databases: ports and directions in the netlist, the abstract and each timing view, supply pins and obstructions, both clocks in each timing view of both modes, the mode, corner and clock periods that each view's library names (10 ns for both clocks in shift), each view's input check slower than in the same view written without derates, the corner order of a clock-to-output arc, the SPEFs' design and nets, the SDCs above with each clock's period, the ECOs' higher wire capacitance, the speed grade's abstract against the frozen one, the functional ECO's against the kit-update ECO's, and the derivative's against its die of 229.481 x 145.364 um and the edges and order of the frozen design's pins.
+No arc of the timing views passes through a macro, but every figure that a macro path or macro power sets inside
+the block rests on the typical-only SRAM views and is an estimate.
+
+**Check.** ``make handoff`` ends with ``make check-handoff``, which reads the seven folders and takes the ports of
+the synthesized netlist of ``jfe`` (``build/flow/synth/jfe.v``) as the reference, since every database has the
+same ports. The check fails at once when that netlist holds no module ``jfe``, when no database is named, or when
+it knows no clock periods for a named database. It then checks every database for the following:
+
+* each of the eighteen files of the table above is present and not empty,
+* the netlist, the abstract's signal pins and each timing view have every port of the reference, bit by bit, with
+  its direction, and no other,
+* the abstract has a power pin, a ground pin and obstructions,
+* each timing view holds the cell ``jfe`` with both clocks as clock inputs, its library is named for the database,
+  mode and corner (``jfe_lp_shift_FF`` and so on), and its comment names that mode and corner and the period of
+  each clock in that mode,
+* the setup check of ``upd_valid`` in each timing view is larger than in the same view written without derates,
+* the late arc from ``clk_core`` to ``flush_tdata[0]`` exists in each timing view and, in each mode, is slower at SS
+  than at TT and at TT than at FF,
+* each SPEF names the design ``jfe`` and holds nets,
+* each SDC starts with the line that marks it as generated, and runs in an interpreter that knows SDC commands
+  alone, so a sourced file, a variable or any other command fails it. It must create both clocks on their own
+  ports at the periods of its mode, give every delay as a number on a clock that it creates and against no
+  reference pin, match a port with every port name, and give every other port an input or output delay with
+  ``-max`` and ``-min`` or hold it by case analysis.
+
+The periods are 1250 ps for ``clk_core`` and 10,000 ps for ``clk_reg`` in ``func``, with ``clk_core`` at 1000 ps in
+``jfe_1g``, and 10,000 ps for both clocks in ``shift``. The table gives what the check adds for each database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - database
+     - further check
+   * - ``jfe``
+     - none (its SPEFs are the reference for the loads of ``jfe_eco``, ``jfe_eco2`` and ``jfe_lp``)
+   * - ``jfe_eco``
+     - the median ratio of its loads to those of ``jfe`` between 1.05 and 1.11 at SS, TT and FF, the range that
+       the scaled rules give, over the nets that both SPEFs of a corner share, leaving out nets under 1 fF in
+       ``jfe``
+   * - ``jfe_eco2``
+     - its loads against those of ``jfe`` as for ``jfe_eco``, and the abstract with the size of that of ``jfe_eco``
+       and every pin of that abstract, supply pins included, in the same shapes
+   * - ``jfe_1g``
+     - the abstract with the size of that of ``jfe`` and every pin of that abstract in the same shapes
+   * - ``jfe_slots6``
+     - the abstract's size of 229.481 x 145.364 um, each signal pin on exactly one edge of that die, the edge that it
+       has in the abstract of ``jfe``, and the pins of each edge in the order of ``jfe`` along it
+   * - ``jfe_slots6_meco``
+     - the abstract with the size of that of ``jfe_slots6`` and every pin of that abstract in the same shapes
+   * - ``jfe_lp``
+     - its loads against those of ``jfe`` as for ``jfe_eco``, the abstract with the size of that of ``jfe_eco2`` and
+       every pin of that abstract in the same shapes, and a GDS that names every RVT master (``*_ASAP7_75t_R``) of its
+       netlist, which must use at least one
+
+The GDS check of ``jfe_lp`` looks for each master's name in the GDS stream and does not read the layout under it.
+No check compares the abstract of ``jfe_eco`` with that of ``jfe``, and the loads of ``jfe_1g``, ``jfe_slots6`` and
+``jfe_slots6_meco``, whose layouts are not that of ``jfe``, are held to no ratio.
+
+``make check-handoff-faults`` copies the seven folders into ``build/handoff-work/faults``, breaks the copies
+(``tests/cases/handoff_faults.tcl``) and runs the same check on them. It passes only when the check fails with
+every message that it expects. It is not part of ``make handoff`` or ``make release``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - database
+     - faults in the broken copy
+   * - ``jfe``
+     - an empty GDS, ``reg_irq`` made an input in the netlist, the abstract without ``flush_tlast`` and with its
+       ground pin made a signal pin, the ``func`` views of SS and FF swapped, ``clk_reg`` no clock in the ``func``
+       view at TT, the ``shift`` view at SS replaced by its copy without derates, the SPEF at SS naming another
+       design, the SPEF at TT removed, the SPEF at FF cut to its first 20,000 characters, which hold no net, and SDCs
+       that source a file, use a variable, lack the generated mark, run ``expr``, give a delay that is not a number
+       and give one against a reference pin
+   * - ``jfe_eco``
+     - the abstract without ``upd_valid``, ``clk_core`` no clock in the ``func`` view at FF, the ``shift`` view at
+       TT removed, ``clk_reg`` no clock in the ``shift`` view at FF, the SPEF at SS of ``jfe`` in place of its own,
+       the SDC of ``func`` at SS without ``clk_reg``, and SDCs of ``shift`` without the ``-min`` output delay of
+       ``reg_irq`` and without the ``-max`` input delay of ``cpl_error``. Without the SPEF of ``jfe`` at TT its
+       loads at TT cannot be compared, which the check reports.
+   * - ``jfe_eco2``
+     - ``ret_valid`` moved in the abstract, the SPEF at SS of ``jfe`` in place of its own, the ``func`` view at TT
+       replaced by its copy without derates, and the ``shift`` view at TT without the period of ``clk_reg`` in its
+       comment
+   * - ``jfe_1g``
+     - ``clk_core`` no clock in the ``func`` view at TT, the ``shift`` view at SS whose comment gives ``clk_core``
+       1000 ps, the ``func`` view at FF in place of the ``shift`` view at FF, ``flush_tvalid`` moved in the
+       abstract, the SDC of ``func`` at FF with ``clk_core`` at 1250 ps, and the SDC of ``shift`` at TT removed
+   * - ``jfe_slots6``
+     - the abstract with the size of ``jfe``, ``cpl_id[0]`` and ``cpl_id[1]`` swapped, and ``upd_ready`` moved to
+       the north edge
+   * - ``jfe_slots6_meco``
+     - ``reg_rdata[1]`` moved in the abstract. Its reference is the broken abstract of ``jfe_slots6``, so the check
+       reports four pins in other places.
+   * - ``jfe_lp``
+     - the GDS of ``jfe_eco2``, which holds no RVT cell, in place of its own. Its abstract is held to the broken
+       one of ``jfe_eco2``, which shows the abstract check of ``jfe_lp`` failing on ``ret_valid``.
+
+The loads of ``jfe_lp`` have no fault case of their own. The same code fails on the SPEFs at SS of ``jfe_eco`` and
+``jfe_eco2`` in the broken copy (run release-6).
 
 Kit-update ECO
 --------------
@@ -416,13 +557,16 @@ A fabric that acknowledges a write before it has taken the whole packet, for exa
    * - ``clk_core``
      - database
      - completions
-   * - 800 MHz
+   * - 800 MHz, eight slots
      - ``jfe_lp`` from release 1.5 (Moving to jfe_lp), ``jfe_eco2`` (``build/handoff/jfe_eco2``) in releases 1.2 to 1.4
      - in any cycle after the descriptor beat
    * - 1.0 GHz
      - ``jfe_1g`` of release 1.2 (``build/handoff/jfe_1g``)
      - in any cycle after the descriptor beat
-   * - 800 MHz, fabric that completes only after the CRC beat
+   * - 800 MHz, six slots
+     - ``jfe_slots6_meco`` from release 1.4 (Moving to jfe_slots6_meco), ``jfe_slots6`` in release 1.3
+     - in any cycle after the descriptor beat
+   * - 800 MHz, eight slots, fabric that completes only after the CRC beat
      - ``jfe_eco``, ``jfe_eco2`` or ``jfe_lp``
      - in or after the cycle of the CRC beat's acceptance
 
@@ -606,10 +750,10 @@ Firmware that supports more than one database reads ``CAPABILITY`` at start-up. 
 slot count. Zero means a database without the register, and the count then comes from the controller's own
 configuration, as before (Interface, Register port).
 
-Only ``jfe_slots6`` of release 1.4 and ``jfe_slots6_meco`` carry spares. The base layers of ``jfe``, ``jfe_eco``, ``jfe_eco2`` and ``jfe_1g`` were
-fixed before spares were planned, and they build exactly as released. The ``jfe_slots6`` of release 1.3 has none
-either, and stays buildable from commit 09070ea (tag ``v1.3``). A later change to any of these databases needs new
-base layers.
+Only ``jfe_slots6`` of release 1.4 and ``jfe_slots6_meco`` carry spares. The base layers of ``jfe``, ``jfe_eco``,
+``jfe_eco2`` and ``jfe_1g`` were fixed before spares were planned, and they build exactly as released. ``jfe_lp``
+keeps every cell of ``jfe_eco2`` and has none either. The ``jfe_slots6`` of release 1.3 has none, and stays
+buildable from commit 09070ea (tag ``v1.3``). A later change to any of these databases needs new base layers.
 
 Moving to jfe_lp
 ----------------
@@ -641,3 +785,117 @@ block's own check of the final layout (``make check-vt-runs``) stands for such a
 flavour in every row of ``jfe_lp`` at least two sites wide.
 
 ``jfe_eco2`` stays buildable as released, with its records and hand-off views, and so does every other database.
+
+Build targets
+-------------
+
+The targets below build the databases and their views and run the checks, from the repository's own checkout into
+``build/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - target
+     - builds
+   * - ``make final``
+     - synthesis, floorplan, placement, clock tree, routing, fill and GDS in ``build/flow/final``
+   * - ``make final-1g``, ``make GRADE=1g`` *target*
+     - the 1.0 GHz grade in ``build/flow_1g`` (after ``make final``, whose routed DEF gives the grade's pins), and
+       any flow or check target for the grade, its own checks in ``build/checks_1g``
+   * - ``make final-slots6``, ``make GRADE=slots6`` *target*
+     - the six-slot derivative in ``build/flow_slots6`` (after ``make final``, whose routed DEF gives its pin
+       order), with its spare cells and the hold round on its routed database, and any flow or check target for
+       it, its own checks in ``build/checks_slots6`` (``check-spares`` reports the spares)
+   * - ``make slots6-sources``
+     - the derivative's sources in ``build/slots6/src``: the corrected copies, its testbench patch and the
+       package generated with ``SLOTS_DEFAULT = 6``
+   * - ``make meco-sources``, ``make meco-synth``, ``make meco-patch``, ``make meco-patch-equiv``
+     - the metal-only ECO's sources in ``build/meco/src`` (the derivative's with the ``CAPABILITY`` patches), their
+       synthesis with the base's settings, the patch on spare cells (``build/meco/patch.json``) and its proof
+   * - ``make meco``, ``make check-meco-own``, ``make meco-region-image``
+     - the metal-only ECO on a copy of the derivative's routed base: database, DEF, netlist, GDS, the list of
+       spares rewired and nets changed (``build/meco/changes.txt``), the per-mask comparison with the base
+       (``build/meco/masks.txt``) and the stage's timing; its own checks (in ``build/checks-meco``); the picture
+       of its region
+   * - ``make lp``
+     - the leakage recovery on a copy of the functional ECO's routed database, in ``build/lp``: database, DEF,
+       netlist, SDC, the GDS merged with the layouts of both flavours, the list of logic swaps (``swaps.txt``),
+       the fill, tap and decap cells that take the RVT flavour (``physical.txt``) and the summary of the passes
+       and of the swaps in each class (``summary.txt``)
+   * - ``make check-lp-own``
+     - the own checks of ``jfe_lp`` in ``build/checks-lp``: the functional ECO's checks on its netlist and layout
+       (banned cells, macros against its start, insertion delay with the scaled rules, SLVT share, outline, scan
+       shift, layer capacitance, the four-state run on the patched RTL and the hold of the patch's endpoints),
+       then ``check-vt-runs``, ``check-lp-components``, ``check-lp-refusals`` and ``check-lp``, each with its
+       fault target; every check runs after a failure
+   * - ``make check-vt-runs``, ``make check-lp-components``, ``make check-lp-refusals``
+     - the runs of each flavour in every row of ``jfe_lp``, each at least two sites wide, every component of
+       ``jfe_lp`` against the final DEF of ``jfe_eco2``, and the stage on the six swaps that it must refuse, each of
+       which must stop it
+   * - ``make check-lp``, ``make check-lp-faults``
+     - the clock, hold-end and leakage checks of ``jfe_lp`` against ``jfe_eco2``, and the same checks on broken
+       inputs, which must fail. The clock and leakage checks read the sign-off reports of both databases, so they
+       run after both sign-offs.
+   * - ``make lp-image``
+     - the picture of ``jfe_lp`` with its cells coloured by flavour (``runs/jfe_lp_vt.png``)
+   * - ``make signoff``
+     - ``final``, ``eco``, ``eco2``, ``final-1g``, ``final-slots6``, ``meco`` and ``lp``, then the whole sign-off of
+       ``jfe``, ``jfe_eco``, ``jfe_eco2``, ``jfe_1g``, ``jfe_slots6``, ``jfe_slots6_meco`` and ``jfe_lp`` in that
+       order, each followed by its own checks, every run going on after a failure. The own checks are those of
+       ``check-own`` for ``jfe`` (insertion delay, SLVT share, outline, four-state simulation, scan shift and shadow
+       release), ``check-eco-own`` and ``check-eco-rc`` for ``jfe_eco``, ``check-eco2-own`` for ``jfe_eco2`` (the
+       ECO's, its ``[frozen]`` exceptions and the hold of the patch's endpoints), the grade's for ``jfe_1g`` (those of
+       ``jfe`` with the shadow fault case, the banned cells, their list and the layer capacitance), the grade's with
+       the pin order, the macro count, the bench at eight slots, the fill mutant and the spares, with their fault
+       cases, for ``jfe_slots6``, ``check-meco-own`` for ``jfe_slots6_meco`` and ``check-lp-own`` for ``jfe_lp``.
+       ``SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv`` for all seven. The last five configurations take
+       ``ECO2_SIGNOFF_FLAGS``, ``GRADE_SIGNOFF_FLAGS``, ``SLOTS6_SIGNOFF_FLAGS``, ``MECO_SIGNOFF_FLAGS`` and
+       ``LP_SIGNOFF_FLAGS``, which are ``SIGNOFF_FLAGS`` unless named.
+   * - ``make release``
+     - ``make signoff`` with the release bars (``--release``), then ``make handoff`` and ``make handoff-arcs``
+   * - ``make report-lockup``
+     - setup and hold of the scan chain's pass through the lockup latch in shift, on sign-off's parasitics
+   * - ``make check-own-faults``
+     - each own check on a broken input, which must fail
+   * - ``make check-bench-patch``
+     - every testbench run and the ``shadowfill`` run of the testbench patch on a patched copy of the testbench,
+       and ``shadowfill`` on a copy of the RTL in which slot 6 ignores slot 5's release, which must fail
+   * - ``make eco``
+     - the kit-update ECO on a copy of the final database: database, DEF, netlist, SDC, GDS and the list of
+       changed instances in ``build/eco``
+   * - ``make check-eco-own``, ``make check-eco-rc``
+     - the project's own checks on the ECO layout, and each layer's capacitance with the scaled rules
+   * - ``make eco2-sources``
+     - copies of the RTL and the testbench with ``eco/``'s patches applied, in ``build/eco2/src``
+   * - ``make eco2``
+     - the functional ECO on a copy of ``jfe_eco``'s routed database: the patched RTL's synthesis, the cone copy
+       (``build/eco2/patch.tcl``) proved equal to it, the layout stage, GDS and the list of changed instances in
+       ``build/eco2``
+   * - ``make check-eco2-own``, ``make check-eco2-patch-faults``
+     - the project's own checks on ``jfe_eco2`` (after its sign-off, whose parasitics the patch hold check
+       reads), and the cone copy and its proof on broken inputs, which must fail
+   * - ``make model``
+     - the two Murphi models of the message protocol and the update pipeline (outside CI)
+   * - ``make handoff``, ``make handoff-``\ *database*
+     - GDS, LEF abstract, netlist, SPEF at SS, TT and FF, and Liberty views and stand-alone SDCs of each mode and
+       corner, of the seven databases in ``build/handoff/jfe``, ``build/handoff/jfe_eco``,
+       ``build/handoff/jfe_eco2``, ``build/handoff/jfe_1g``, ``build/handoff/jfe_slots6``,
+       ``build/handoff/jfe_slots6_meco`` and ``build/handoff/jfe_lp``, then the check of all seven
+       (``check-handoff``); or the views of one database alone, without the check
+   * - ``make check-handoff-faults``
+     - the hand-off check on a broken copy of the seven folders, which must fail with every expected message
+   * - ``make handoff-arcs``, ``make handoff-arcs-faults``
+     - each timing view of the seven databases against the block's own timing with the same constraints,
+       parasitics and derates, one input and one output an edge, as tables in ``build/handoff-work``; and the same
+       comparison on a view of ``jfe`` whose ``upd_valid`` has lost its checks, which must fail
+   * - ``make image``, ``make route-image``, ``make eco2-route-image``
+     - the placed and routed layout pictures in ``runs/``
+
+Required tools: ``signoff`` (the project's sign-off command, 1.6d), the synthesis, place-and-route, simulation and
+equivalence tools named with their versions in Tools (``tools/``), OpenROAD and its flow scripts (``FLOW_HOME``)
+with the ASAP7 platform, Verilator, KLayout, rumur, OpenSTA, ``patch``, the ``z3`` solver, Python with ``numpy``,
+and ImageMagick's ``convert`` for the pictures. Only SIGNOFF PASS from ``signoff run signoff/jfe.toml``,
+``signoff run signoff/jfe_eco.toml``, ``signoff run signoff/jfe_eco2.toml``, ``signoff run signoff/jfe_1g.toml``,
+``signoff run signoff/jfe_slots6.toml``, ``signoff run signoff/jfe_slots6_meco.toml`` and ``signoff run
+signoff/jfe_lp.toml`` counts as signed off.

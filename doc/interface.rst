@@ -173,7 +173,7 @@ Completion port (east)
 
 The fabric may complete a write in any cycle after the packet's descriptor beat has been accepted, before or after its CRC beat. A write is done when both its completion has arrived and its CRC beat has been accepted. A completion that arrives before the CRC beat is accepted is taken, checked and counted as any other: it sets the entry's error bit, marks its epoch's checkpoint failed if ``cpl_error`` is set, and makes a second completion of the same id a drop. Retire and the checkpoint's done wait for the CRC beat. A packet cut short by a core reset is never retired.
 
-Erratum: ``jfe`` and ``jfe_eco``, and ``jfe_1g`` of release 1.1, need every completion to arrive in or after the cycle in which its packet's CRC beat is accepted. An earlier completion retires the write at once, and a checkpoint completed early releases its dirty list while the list is still being read. ``jfe_eco2``, ``jfe_1g`` of release 1.2 and ``jfe_lp`` take completions as this section states.
+Erratum: ``jfe`` and ``jfe_eco``, and ``jfe_1g`` of release 1.1, need every completion to arrive in or after the cycle in which its packet's CRC beat is accepted. An earlier completion retires the write at once, and a checkpoint completed early releases its dirty list while the list is still being read. ``jfe_eco2``, ``jfe_1g`` of release 1.2, ``jfe_slots6``, ``jfe_slots6_meco`` and ``jfe_lp`` take completions as this section states.
 
 Write ids are given out in order. Bits [5:0] are the scoreboard entry and bit 6 is the wrap phase, which toggles each time allocation wraps from entry 63 to entry 0. After a core reset the first id is 0. A completion is dropped, counted in ``CPL_DROPS`` and logged in ``CPL_DROP_ID``, and sets ``IRQ_STATUS.CPL_DROP``, when completions are not armed, when its entry is not outstanding, when its wrap phase differs from the entry's, or when the entry is already done. Completions may arrive in any order.
 

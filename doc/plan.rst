@@ -1205,14 +1205,14 @@ has the early completion on both rules (Models).
 Derivative jfe_slots6 (release 1.3)
 -----------------------------------
 
-``jfe_slots6`` is a derivative with fewer map segments on chip, for controllers that cache less of the map. It
-has six segment slots, the size first planned, and eleven macros: six segment slots, two journal buffers, two dirty
-lists and the descriptor file. In every other respect it is the block that ships at 800 MHz, ``jfe_eco2``, with the
-same ports and register map, the same clocks, modes and scan, the same port budgets and cycle targets, and the
-early-completion correction. It is built from RTL, not by ECO, from the released RTL with the correction's patch
-and SLOTS set to 6. Like the speed grade it uses the updated kit from its first run (1.0 GHz speed grade, Kit
-rules). Its outline is its own and smaller than that of ``jfe``, and its pins stand on the same edges and in the
-same order. ``jfe``, ``jfe_eco``, ``jfe_eco2`` and ``jfe_1g`` build as released.
+``jfe_slots6`` is a derivative with fewer map segments on chip, for controllers that cache less of the map. It has
+six segment slots, the size first planned, and eleven macros: six segment slots, two journal buffers, two dirty
+lists and the descriptor file. In every other respect it is the block that shipped at 800 MHz in release 1.3,
+``jfe_eco2``, with the same ports and register map, the same clocks, modes and scan, the same port budgets and
+cycle targets, and the early-completion correction. It is built from RTL, not by ECO, from the released RTL with
+the correction's patch and SLOTS set to 6. Like the speed grade it uses the updated kit from its first run (1.0 GHz
+speed grade, Kit rules). Its outline is its own and smaller than that of ``jfe``, and its pins stand on the same
+edges and in the same order. ``jfe``, ``jfe_eco``, ``jfe_eco2`` and ``jfe_1g`` build as released.
 
 Six slots
 ~~~~~~~~~
@@ -1839,14 +1839,14 @@ Leakage recovery jfe_lp (release 1.5)
 -------------------------------------
 
 Every database of the project is built in LVT, with SLVT only where a path needs it, and no flow has a step that
-recovers power. ``jfe_eco2``, the database that ships at 800 MHz with eight slots, has +183.6 ps of setup slack at
-SS in ``func`` (run eco2-1), and most of its cells lie on paths with far more. They pay LVT leakage for speed that
-no path uses. An RVT cell of the kit has the footprint, pins and name of its LVT twin apart from the flavour suffix
-(``_R`` for ``_L``) and leaks about a tenth as much. ``INVx2`` leaks 0.97 nW in LVT and 0.098 nW in RVT at TT, and
-12.3 and 1.9 nW at SS and 100 °C. A swap between twins on a routed database therefore changes only the threshold
-implant, and no cell moves and no wire changes. Release 1.5 makes such swaps on a copy of the routed database of
-``jfe_eco2`` and delivers the result as ``jfe_lp``, the database to use at 800 MHz with eight slots. ``jfe_eco2``
-and every other database build exactly as released.
+recovers power. ``jfe_eco2``, the database that shipped at 800 MHz with eight slots up to release 1.4, has +183.6
+ps of setup slack at SS in ``func`` (run eco2-1), and most of its cells lie on paths with far more. They pay LVT
+leakage for speed that no path uses. An RVT cell of the kit has the footprint, pins and name of its LVT twin apart
+from the flavour suffix (``_R`` for ``_L``) and leaks about a tenth as much. ``INVx2`` leaks 0.97 nW in LVT and
+0.098 nW in RVT at TT, and 12.3 and 1.9 nW at SS and 100 °C. A swap between twins on a routed database therefore
+changes only the threshold implant, and no cell moves and no wire changes. Release 1.5 makes such swaps on a copy
+of the routed database of ``jfe_eco2`` and delivers the result as ``jfe_lp``, the database to use at 800 MHz with
+eight slots. ``jfe_eco2`` and every other database build exactly as released.
 
 Candidates
 ~~~~~~~~~~
@@ -2062,7 +2062,57 @@ release 1.4 and on ``jfe_lp``, each matching its record, and builds and checks t
 Hand-off views
 --------------
 
-``make handoff`` builds the same views from each routed database, the frozen design's into ``build/handoff/jfe``, the kit-update ECO's into ``build/handoff/jfe_eco``, the functional ECO's into ``build/handoff/jfe_eco2``, the speed grade's into ``build/handoff/jfe_1g`` and the six-slot derivative's into ``build/handoff/jfe_slots6``. One set of make rules serves all five, with the database, GDS, extraction rules, functional constraints and Vts as its parameters. The grade's views are made from its own build folder and its own functional constraints, with the scaled rules and the SLVT timing views. The derivative's views are made from its own build folder with the functional constraints of ``jfe``, the scaled rules and the SLVT timing views.
+``make handoff`` builds the same views from the routed database of each of seven databases, ``jfe``, ``jfe_eco``,
+``jfe_eco2``, ``jfe_1g``, ``jfe_slots6``, ``jfe_slots6_meco`` and ``jfe_lp``, into ``build/handoff/<database>``.
+One set of make rules serves all seven, with the routed database, the GDS, the extraction rules, the functional
+constraints and the cell libraries as its parameters. Every database takes ``flow/jfe_shift.sdc`` in ``shift``.
+The views of the grade and the derivative are made in a make run without ``GRADE``, so their databases are named by
+their own build folders. Integration notes (Hand-off views) say which database the chip takes for each use.
+
+.. list-table:: Parameters of the views
+   :header-rows: 1
+   :widths: 18 30 14 22 16
+
+   * - database
+     - routed database and GDS
+     - extraction rules
+     - functional constraints
+     - cell libraries
+   * - ``jfe``
+     - ``build/flow``
+     - the kit's
+     - ``flow/jfe_func.sdc``
+     - LVT
+   * - ``jfe_eco``
+     - ``build/eco``
+     - scaled
+     - ``flow/jfe_func.sdc``
+     - LVT
+   * - ``jfe_eco2``
+     - ``build/eco2``
+     - scaled
+     - ``flow/jfe_func.sdc``
+     - LVT
+   * - ``jfe_1g``
+     - ``build/flow_1g``
+     - scaled
+     - ``flow/jfe_1g_func.sdc``
+     - LVT and SLVT
+   * - ``jfe_slots6``
+     - ``build/flow_slots6``, after the hold round
+     - scaled
+     - ``flow/jfe_func.sdc``
+     - LVT and SLVT
+   * - ``jfe_slots6_meco``
+     - ``build/meco``
+     - scaled
+     - ``flow/jfe_func.sdc``
+     - LVT and SLVT
+   * - ``jfe_lp``
+     - ``build/lp``
+     - scaled
+     - ``flow/jfe_func.sdc``
+     - LVT and RVT
 
 .. list-table::
    :header-rows: 1
@@ -2079,7 +2129,7 @@ Hand-off views
    * - netlist
      - Verilog of the routed design, without taps, fill and decaps
    * - SPEF
-     - extracted parasitics, one file for each corner, those of the ECOs, the speed grade and the derivative with the scaled rules
+     - extracted parasitics, one file for each corner, with the rules of the table above
    * - SDC
      - stand-alone constraints of ``func`` and ``shift`` at each corner
 
@@ -2091,20 +2141,92 @@ The timing views are written without the ports' driving cell, which would be cou
 
 The stand-alone SDCs are generated by ``flow/handoff_sdc.tcl`` from the mode's SDC and say so in their first line. The script reads the routed database and the corner's SPEF with the mode's SDC, takes the register that sign-off's SDC procedures choose for the mean arrival of each clock, and runs the mode's SDC again with every port delay written as a number that includes that register's arrival. The arrival is late for an input's ``-max`` and an output's ``-min`` and early otherwise, as sign-off resolves it, so an input is timed exactly as in sign-off. An output loses the clock reconvergence credit that it shares with the reference register, up to 21 ps on the frozen layout, which is pessimistic. The file sources nothing, holds no variable and sets the clocks propagated.
 
-The target ends with a check of the views of the five databases:
+The target ends with ``make check-handoff`` (``scripts/check_handoff.tcl``) on the seven databases. The check takes
+its ports from the synthesized netlist of ``jfe``, and it stops when that netlist holds no module ``jfe``, when no
+database is named or when it has no clock periods for a named database. It checks every database for:
 
-* every port of the synthesized netlist, with its direction, in the routed netlist, the abstract and each timing view,
-* supply pins and obstructions in the abstract,
-* both clocks marked as clocks in each timing view of both modes, the library named for its configuration, mode and corner, and the periods of its mode in its comment (10 ns for both clocks in ``shift``),
-* each view's input setup check of ``upd_valid`` larger than in a copy written without derates,
-* the late ``clk_core`` to ``flush_tdata[0]`` arc slower at SS than at TT, and at TT than at FF,
-* the design's name and nets in each SPEF,
-* each SDC marked as generated, run without any Tcl command, file or variable, with both clocks on their ports at the mode's periods (``clk_core`` at 1000 ps in the speed grade's ``func``), a number for every delay and every other port given ``-max`` and ``-min`` delays or held by case analysis,
-* on the nets that both layouts share, a median wire load of each ECO between 1.05 and 1.11 times the frozen one at each corner, which the scaled rules give,
-* the speed grade's abstract with the size of the frozen one and every pin, supply pins included, in the frozen one's shapes, and the functional ECO's abstract likewise against that of the kit-update ECO,
-* the derivative's abstract at its own size (229.481 x 145.364 um), with every signal pin of the frozen one's abstract on the same edge and layer and in the same order along that edge.
+* its eighteen files, each present and not empty,
+* every port of the synthesized netlist, bit by bit, with its direction, and no other, in the routed netlist, the
+  abstract's signal pins and each timing view,
+* a power pin, a ground pin and obstructions in the abstract,
+* the cell ``jfe`` in each timing view, both clocks marked as clocks, the library named for its database, mode and
+  corner, and the mode, the corner and the mode's clock periods in its comment (``clk_core`` at 1250 ps and
+  ``clk_reg`` at 10,000 ps in ``func``, ``clk_core`` at 1000 ps in the speed grade's ``func``, 10,000 ps for both
+  clocks in ``shift``),
+* each view's setup check of ``upd_valid`` larger than in a copy written without derates,
+* the late ``clk_core`` to ``flush_tdata[0]`` arc in each view, slower at SS than at TT, and at TT than at FF, in
+  each mode,
+* the design's name ``jfe`` and at least one net in each SPEF,
+* each SDC marked as generated in its first line, run without any Tcl command, file or variable and with no delay
+  against a reference pin, with both clocks on their ports at the mode's periods, every port name matching a port,
+  a number for every delay on a clock that the file creates, and every other port given ``-max`` and ``-min``
+  delays or held by case analysis.
 
-``make check-handoff-faults`` runs the same check on a broken copy of the views of the five databases, which must fail on each fault.
+The table gives what the check adds for each database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - database
+     - further check
+   * - ``jfe``
+     - none (its SPEFs are the reference for the loads below)
+   * - ``jfe_eco``, ``jfe_eco2``, ``jfe_lp``
+     - a median wire load between 1.05 and 1.11 times that of ``jfe`` at each corner, which the scaled rules give,
+       over the nets that both layouts share, leaving out nets under 1 fF in ``jfe``
+   * - ``jfe_eco2``
+     - the abstract of ``jfe_eco``: its size, and every pin, supply pins included, in the same shapes
+   * - ``jfe_1g``
+     - the abstract of ``jfe`` in the same way
+   * - ``jfe_slots6``
+     - an abstract of 229.481 x 145.364 um, with every signal pin on exactly one edge, the edge that it has in the
+       abstract of ``jfe``, and in the order of ``jfe`` along that edge
+   * - ``jfe_slots6_meco``
+     - the abstract of ``jfe_slots6`` in the same way as ``jfe_eco2``
+   * - ``jfe_lp``
+     - the abstract of ``jfe_eco2`` in the same way, and a GDS that names every RVT master of its netlist, which
+       must use at least one
+
+The GDS check reads the cell names in the GDS stream, not their layouts. No check compares the abstract of
+``jfe_eco`` with that of ``jfe``, and the loads of ``jfe_1g``, ``jfe_slots6`` and ``jfe_slots6_meco`` are held to
+no ratio, because their layouts are not that of ``jfe``.
+
+``make check-handoff-faults`` runs the same check on a broken copy of the views of the seven databases
+(``tests/cases/handoff_faults.tcl``), which must fail with every expected message. It is not part of ``make
+handoff`` or ``make release``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - database
+     - faults
+   * - ``jfe``
+     - empty GDS, a port of the wrong direction in the netlist, the abstract without a pin and with its ground pin
+       made a signal pin, two timing views swapped between corners, a clock that is no clock, a view without derates,
+       a SPEF of another design, a missing SPEF, a SPEF without nets, and SDCs that source a file, use a variable,
+       lack the generated mark, run another command, give a delay that is not a number or one against a reference pin
+   * - ``jfe_eco``
+     - the abstract without a pin, clocks that are no clocks, a missing timing view, the frozen SPEF at SS in place
+       of its own, loads left without a reference at TT, and SDCs without a clock, an output delay and an input
+       delay
+   * - ``jfe_eco2``
+     - a pin moved in the abstract, the frozen SPEF at SS in place of its own, a view without derates and a view
+       without the period of ``clk_reg``
+   * - ``jfe_1g``
+     - a clock that is no clock, a view whose comment gives the wrong period, a ``func`` view in place of a ``shift``
+       view, a pin moved in the abstract, an SDC with the period of ``jfe`` and a missing SDC
+   * - ``jfe_slots6``
+     - the abstract with the size of ``jfe``, two pins swapped on the east edge and a west pin on the north edge
+   * - ``jfe_slots6_meco``
+     - a pin moved in the abstract, reported with the three pins of the broken abstract of ``jfe_slots6``
+   * - ``jfe_lp``
+     - the GDS of ``jfe_eco2``, which holds no RVT cell, in place of its own, and the moved pin of the broken
+       abstract of ``jfe_eco2``, which its abstract is held to
+
+The loads of ``jfe_lp`` have no fault case of their own. The same code fails on ``jfe_eco`` and ``jfe_eco2`` in the
+broken copy (run release-6).
 
 Verification
 ------------
