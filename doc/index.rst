@@ -7,5 +7,6 @@ jfe
    plan
    interface
    integration
+   releases
    design_review
    models

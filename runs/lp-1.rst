@@ -147,7 +147,8 @@ Every own check passed, with each fault case failing on its broken input:
 
 The hand-off views of ``jfe_lp`` were built (``make handoff-jfe_lp``) and checked with those of ``jfe``,
 ``jfe_eco`` and ``jfe_eco2``: its abstract has the size and pins of ``jfe_eco2``'s, its parasitics the scaled rules'
-factors against ``jfe``'s, and its GDS a layout for each of its 75 RVT masters. The hand-off fault cases and the
+factors against ``jfe``'s, and its GDS names each of its 75 RVT masters (the check reads the names in the stream,
+not the layouts under them). The hand-off fault cases and the
 view comparison tables ran in the release, not here.
 
 Picture
