@@ -72,7 +72,7 @@ Resets
 
 Both are active low and may be driven asynchronously to either clock. Each passes through a two-flop synchroniser of its own domain, so a reset takes effect at the second rising edge after the pin falls and ends at the second rising edge after the pin rises. The two resets need no order between them, and each can be used alone while the other domain runs.
 
-While a domain is in reset its handshake outputs (``upd_ready``, ``fill_tready``, ``flush_tvalid``, ``ack_valid``, ``ret_valid``, ``reg_ack``) are low. They change only just after a clock edge, so a neighbour on the same clock samples them safely. A completion that arrives while the core is in reset is dropped.
+While a domain is in reset its handshake outputs (``upd_ready``, ``fill_tready``, ``flush_tvalid``, ``ack_valid``, ``ret_valid``, ``reg_ack``) are low. They change only just after a clock edge, so a neighbour on the same clock samples them safely. A completion that arrives while the core is in reset is dropped without a trace, with no ``CPL_DROPS`` count, no ``CPL_DROP_ID`` and no ``IRQ_STATUS`` bit.
 
 After a core reset alone, the neighbours must expect the following:
 

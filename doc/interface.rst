@@ -27,7 +27,7 @@ Clocks and resets
 
 Each reset input passes through two ordinary flip-flops of its own domain, for assertion and for release. The output of that synchroniser is the domain's reset, and every other flip-flop of the domain resets synchronously from it. A reset pulse must last at least three cycles of its domain's clock, with the clock running. The domain's reset asserts at the second rising edge after the pin falls and releases at the second rising edge after the pin rises.
 
-Every handshake output to a neighbour (``upd_ready``, ``fill_tready``, ``flush_tvalid``, ``ack_valid``, ``ret_valid`` and ``reg_ack``) is forced low while its domain's reset is asserted. The force comes from the synchroniser's flip-flop, so these outputs change only just after a clock edge, and at every edge at which one of them is high the logic behind it is out of reset. A completion that arrives while the core is in reset is dropped.
+Every handshake output to a neighbour (``upd_ready``, ``fill_tready``, ``flush_tvalid``, ``ack_valid``, ``ret_valid`` and ``reg_ack``) is forced low while its domain's reset is asserted. The force comes from the synchroniser's flip-flop, so these outputs change only just after a clock edge, and at every edge at which one of them is high the logic behind it is out of reset. A completion that arrives while the core is in reset is dropped without a trace, with no ``CPL_DROPS`` count, no ``CPL_DROP_ID`` and no ``IRQ_STATUS`` bit.
 
 Update port (west)
 ------------------
@@ -51,6 +51,8 @@ Update port (west)
 The lpn selects segment lpn[31:10], word lpn[9:2] and the 32-bit lane lpn[1:0] of that word. Lane n is bits [32n+31:32n] of the 128-bit word. An old_ppa of ``32'hFFFF_FFFF`` marks a host update, which is applied whenever the segment is resident. Any other old_ppa marks a garbage-collection move, which is applied only if the entry still holds old_ppa.
 
 ``upd_ready`` is high for at most one cycle in every two, so at most one update is accepted in each two-cycle window. It is low while acceptance is paused: during an epoch close, while no journal record place is free, while the dirty list holds 248 entries or more, while an update waits for a shadow slot, in the window after an update to a frozen slot whose page is being read out, during a core reset, and after a core reset until the configuration registers have reached the core.
+
+The pause after an update to a frozen slot follows each update whose lookup finds its segment in that slot while the slot's words are still being read for its page, whatever the update's outcome other than miss, and also while ``flush_tready`` holds the stream. The reads can end up to four beats before the page's last payload beat is presented.
 
 Acknowledge port (west)
 -----------------------
@@ -107,13 +109,13 @@ The first beat is held (``fill_tready`` low) until the target slot can be writte
 2. The fill waits until no accepted update to that slot remains in the pipeline (at most five cycles).
 3. A slot that is frozen, or serves as a shadow, is not taken until its page has been read out.
 4. A slot dirty in the open epoch is first written back as an eviction page. The first beat waits until that page has been read out of the slot.
-5. The beats are then accepted and written, two words a window. After ``fill_tlast`` the slot holds the new segment, clean, and is no longer busy.
+5. The beats are then accepted and written, two words a window. After ``fill_tlast`` the slot holds the new segment, clean, and is no longer busy. An update to the new segment that is accepted before the edge that accepts the beat with ``fill_tlast`` is answered miss. One accepted at that edge or at one of the next three can find the segment or miss, and one accepted later finds it.
 
 A packet is accepted at the normal rate and dropped, leaving the target slot as it was, when its slot number is SLOTS or more, when its segment is already resident in any slot, or when it names a free slot and taking it would leave fewer free slots than ``SHADOW_RESERVE``. A free slot is one that holds no segment and serves as no shadow. A packet whose ``fill_tlast`` does not come on beat 128 is a length error: the slot is left free (invalid) and the remaining beats up to ``fill_tlast`` are dropped. A packet dropped for its header does not mark any slot busy. The reserve is checked again when the fill takes the slot, and a packet dropped then leaves the slot free and no longer busy. Every dropped packet counts in ``FILL_DROPS`` and sets ``IRQ_STATUS.FILL_DROP``. A fill source must restart at a packet boundary after a core reset, since the first beat seen after the release is taken as a header, and ``fill_tready`` stays low until the configuration has reached the core.
 
 SLOTS is 8 in ``jfe``, ``jfe_eco``, ``jfe_eco2``, ``jfe_1g`` and ``jfe_lp``, and 6 in ``jfe_slots6`` and ``jfe_slots6_meco``. In these two a header that names slot 6 or 7 is therefore dropped for its slot number. The packet is accepted at the normal rate and marks no slot busy, ``FILL_DROPS`` counts it, and ``IRQ_STATUS.FILL_DROP`` is set.
 
-An update to the segment held in the target slot, accepted within three cycles of the first fill beat being presented, can be applied or answered miss, and both are correct. If it is applied, the slot is dirty and its update is in the eviction page.
+An update to the segment held in the target slot that is accepted at one of the three edges after the cycle in which the first beat is first presented can be applied or answered miss, and both are correct. If it is applied, the slot is dirty and its update is in the eviction page. One accepted later is answered miss until the fill ends.
 
 Flush port (east)
 -----------------
@@ -148,7 +150,7 @@ Journal page payload: word 0 is the header {magic[31:0] = ``32'h4A46_4531``, epo
 
 Segment page payload: the 256 words of the segment. For a frozen page these are the words as they were at the epoch close.
 
-Packet order. When more than one page is ready, the next packet is chosen in this order: eviction page, journal page, frozen segment pages in slot order, checkpoint. A packet is never interrupted by another. Each packet takes one write id at its descriptor beat, and no packet starts while 64 writes are outstanding or while completions are not armed. The write is done when its completion has arrived and its CRC beat has been accepted, in either order (Completion port). The dirty list that a checkpoint reads is kept until the checkpoint is done.
+Packet order. When more than one page is ready, the next packet is chosen in this order: eviction page, journal page, frozen segment pages in slot order, checkpoint. The choice is made as soon as the CRC beat of the packet under way has entered the output queue, when up to three of that packet's beats can still be ahead of it, among the pages that are ready then, or else when the first page becomes ready. ``flush_tready`` does not change the choice, so a page that becomes ready while the stream is held goes after the packet chosen. A packet is never interrupted by another. Each packet takes one write id at its descriptor beat, and no packet starts while 64 writes are outstanding or while completions are not armed. The write is done when its completion has arrived and its CRC beat has been accepted, in either order (Completion port). The dirty list that a checkpoint reads is kept until the checkpoint is done.
 
 Page sequence counts journal pages within an epoch from 0. The epoch field of a journal page and of a frozen page is the epoch the page belongs to. That of an eviction page is the epoch that was open when the eviction was requested, and that of a checkpoint is the closed epoch it describes.
 
@@ -175,7 +177,7 @@ The fabric may complete a write in any cycle after the packet's descriptor beat 
 
 Erratum: ``jfe`` and ``jfe_eco``, and ``jfe_1g`` of release 1.1, need every completion to arrive in or after the cycle in which its packet's CRC beat is accepted. An earlier completion retires the write at once, and a checkpoint completed early releases its dirty list while the list is still being read. ``jfe_eco2``, ``jfe_1g`` of release 1.2, ``jfe_slots6``, ``jfe_slots6_meco`` and ``jfe_lp`` take completions as this section states.
 
-Write ids are given out in order. Bits [5:0] are the scoreboard entry and bit 6 is the wrap phase, which toggles each time allocation wraps from entry 63 to entry 0. After a core reset the first id is 0. A completion is dropped, counted in ``CPL_DROPS`` and logged in ``CPL_DROP_ID``, and sets ``IRQ_STATUS.CPL_DROP``, when completions are not armed, when its entry is not outstanding, when its wrap phase differs from the entry's, or when the entry is already done. Completions may arrive in any order.
+Write ids are given out in order. Bits [5:0] are the scoreboard entry and bit 6 is the wrap phase, which toggles each time allocation wraps from entry 63 to entry 0. After a core reset the first id is 0. A completion is dropped, counted in ``CPL_DROPS`` and logged in ``CPL_DROP_ID``, and sets ``IRQ_STATUS.CPL_DROP``, when completions are not armed, when its entry is not outstanding, when its wrap phase differs from the entry's, or when the entry is already done. A dropped completion counts only as a drop. Its ``cpl_error`` is ignored, with no ``ERRORS`` count, no ``IRQ_STATUS.ERROR`` and no effect on a checkpoint. Completions may arrive in any order.
 
 Completions are disarmed by a core reset and armed by ``COMMAND.ARM``. Software issues ARM once the fabric holds no write from before the reset. Until then no packet starts and every completion is dropped, so a late completion for a write sent before a reset can never match a new write.
 
@@ -206,15 +208,15 @@ Retire starts at the oldest outstanding write and takes up to four consecutive d
 Epochs and checkpoints
 ----------------------
 
-An epoch is closed by ``COMMAND.CLOSE``, by the open epoch's journal page count reaching ``CLOSE_PAGES`` (when not 0), or by its dirty list reaching 248 entries, which leaves room for the updates in flight. A close waits until the previous epoch's checkpoint is done, that is, completed and sent up to its CRC beat. The close then pauses acceptance, drains the pipeline, closes the open journal page if it holds a record, freezes every slot dirty in the closing epoch except one whose eviction is pending or being read out, and opens the next epoch with an empty dirty list. An eviction counts in the epoch that was open when it was requested.
+An epoch is closed by ``COMMAND.CLOSE``, by the open epoch's journal page count being ``CLOSE_PAGES`` or more (when not 0), or by its dirty list reaching 248 entries, which leaves room for the updates in flight. A write of ``CLOSE_PAGES`` below the open epoch's page count therefore closes it at once. A close waits until the previous epoch's checkpoint is done, that is, completed and sent up to its CRC beat. The close then pauses acceptance, drains the pipeline, closes the open journal page if it holds a record, freezes every slot dirty in the closing epoch except one whose eviction is pending or being read out, and opens the next epoch with an empty dirty list. An eviction counts in the epoch that was open when it was requested.
 
 A segment is listed in the epoch's dirty list at the first applied update to its slot in that epoch since the slot was filled. The same segment can be listed more than once if it was evicted and filled again within the epoch.
 
 The checkpoint of a closed epoch is sent after every journal page, frozen page and eviction page of that epoch has been sent, and after every one of those writes has completed. It is marked failed if any write of the epoch completed with an error, or if the previous checkpoint was marked failed or completed with an error. A failure is thus carried to every later checkpoint until a core reset.
 
-A frozen slot keeps taking the new epoch's updates. Its frozen page still holds the words as they were at the close: on the first write to a word after the freeze, the old word is saved into a shadow slot. The shadow is taken from the free slots at the lookup of the first update to the frozen slot after the close, whether that update is then applied or stale. A rejected update takes no shadow. A frozen slot is never busy with a fill, so an update to it is never answered miss. While a frozen slot's page is being read out, updates to that slot are accepted at most every other window. When a frozen slot needs a shadow and no slot is free, its page goes to the head of the frozen queue and updates wait until it has been read out.
+A frozen slot keeps taking the new epoch's updates. Its frozen page still holds the words as they were at the close: on the first write to a word after the freeze, the old word is saved into a shadow slot. The shadow is taken from the free slots at the lookup of the first update to the frozen slot after the close, whether that update is then applied or stale. A rejected update takes no shadow. A fill that names a frozen slot marks it busy two cycles after its first beat, like any other slot (Fill port, step 1), and then waits for its page (step 3), so updates to that slot are answered miss from then on. While a frozen slot's page is being read out, updates to that slot are accepted at most every other window. When a frozen slot needs a shadow and no slot is free, its page goes to the head of the frozen queue and updates wait until it has been read out.
 
-An update that waits for a shadow keeps the outcome of its first lookup. If a fill marks its slot busy while it waits, the fill waits for the update, which is applied and not answered miss. A slot that a fill has marked busy is never taken as a shadow.
+An update that waits for a shadow is looked up again in every window of its wait. It keeps the slot of its first lookup, so a fill that marks that slot busy meanwhile waits for the update, which is applied and not answered miss. If ``CONTROL.ENABLE`` 0 reaches the core during the wait, the update ends its wait and is answered rejected, and nothing changes. A slot that a fill has marked busy is never taken as a shadow.
 
 Register port (north)
 ---------------------
@@ -247,7 +249,7 @@ Register port (north)
      - out
      - level interrupt, high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero
 
-All signals are on ``clk_reg``. The handshake is four-phase: the master raises ``reg_req``, the block raises ``reg_ack``, the master drops ``reg_req``, and the block drops ``reg_ack``. A new request can start in the cycle after ``reg_ack`` falls. Unmapped addresses read as zero and ignore writes.
+All signals are on ``clk_reg``. The handshake is four-phase: the master raises ``reg_req``, the block raises ``reg_ack``, the master drops ``reg_req``, and the block drops ``reg_ack``. A new request can start in the cycle after ``reg_ack`` falls. The decode compares all 16 address bits, so every address that the table does not list is unmapped, also one that differs from a listed address only in its upper or its two low bits. Unmapped addresses read as zero and ignore writes. Bits outside a register's fields read as zero and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -338,13 +340,13 @@ All signals are on ``clk_reg``. The handshake is four-phase: the master raises `
      - SLOTS
      - [3:0] SLOTS: segment slots of the database; [31:4] zero. Only in ``jfe_slots6_meco``, unmapped elsewhere
 
-Configuration registers (CONTROL, SHADOW_RESERVE, CLOSE_PAGES, EPOCH_START) are copied to the core within 16 ``clk_reg`` cycles of a write, and again after either domain leaves reset. A write to COMMAND completes (``reg_ack`` rises) once the core has taken the command, or at once with STATUS.NOT_EXECUTED set if the core is in reset. A command still pending when the core leaves reset is acknowledged without being run, and STATUS.NOT_EXECUTED is set. A core reset that falls between the core taking a command and ``reg_ack`` rising may leave STATUS.NOT_EXECUTED set or clear, because the command's effect is cleared by the reset in either case. A command that the core takes is run: CLOSE is queued until the close can start, ARM takes effect at once. Core counters and status (STATUS, EPOCH, the counts and the IRQ sources) reach the register domain within 64 ``clk_reg`` cycles of the event. Counters are cleared by a core reset. Each IRQ_STATUS bit is set by its event (an error completion, a dropped completion, a dropped fill packet), even when its count is saturated, and cleared by writing 1. A core reset sets no bit. Counters saturate at 0xFFFF. Further CLOSE commands taken while a close is queued merge with it. A register access cut by a register reset is abandoned, and the master starts it again after the release.
+Configuration registers (CONTROL, SHADOW_RESERVE, CLOSE_PAGES, EPOCH_START) are copied to the core within 16 ``clk_reg`` cycles of a write, and again after either domain leaves reset. A write to COMMAND completes (``reg_ack`` rises) once the core has taken the command, or at once with STATUS.NOT_EXECUTED set if the core is in reset. A command still pending when the core leaves reset is acknowledged without being run, and STATUS.NOT_EXECUTED is set. A COMMAND write with neither bit set is acknowledged once the core has taken it, like any command, clears STATUS.NOT_EXECUTED and does nothing else. A core reset that falls between the core taking a command and ``reg_ack`` rising may leave STATUS.NOT_EXECUTED set or clear, because the command's effect is cleared by the reset in either case. A command that the core takes is run: CLOSE is queued until the close can start, ARM takes effect at once. Core counters and status (STATUS, EPOCH, the counts and the IRQ sources) reach the register domain within 64 ``clk_reg`` cycles of the event. Counters are cleared by a core reset. Each IRQ_STATUS bit is set by its event (an error completion, a dropped completion, a dropped fill packet), even when its count is saturated, and cleared by writing 1. A core reset sets no bit. Counters saturate at 0xFFFF. Further CLOSE commands taken while a close is queued merge with it. A register access cut by a register reset is abandoned, and the master starts it again after the release.
 
 ID reads 0x4A464501 in every database. CAPABILITY exists in ``jfe_slots6_meco`` alone, where it reads 0x00000006 and ignores writes. In ``jfe``, ``jfe_eco``, ``jfe_eco2``, ``jfe_1g``, ``jfe_lp`` and ``jfe_slots6``, 0x003C is unmapped and reads zero, like every other unmapped address.
 
 Firmware reads CAPABILITY at start-up. A value other than zero gives the slot count in [3:0]. Zero means a database without the register. Its slot count is fixed by the database that the controller carries, and firmware takes it from the controller's own configuration. Firmware can confirm that count with one fill packet that names slot 6, sent after a core reset before any other fill and with ``SHADOW_RESERVE`` at its default. At six slots the packet is dropped, ``FILL_DROPS`` rises by one and ``IRQ_STATUS.FILL_DROP`` is set. At eight slots the segment is loaded into slot 6.
 
-A register reset alone returns every register to its reset value and sends the defaults to the core, which keeps running. A command pending at a register reset may already have been run, and STATUS and the counts say whether. A core reset alone empties the pipeline, invalidates every slot, clears the journal, the scoreboard, the epoch state and the core counters, and disarms completions. The register values are applied again after the release.
+A register reset alone returns every register to its reset value and sends the defaults to the core, which keeps running. STATUS other than CORE_RESET, EPOCH and the counts read zero after the release until the core's next snapshot, and show the core's values within 64 ``clk_reg`` cycles of the release. A command pending at a register reset may already have been run, and STATUS and the counts say whether. A core reset alone empties the pipeline, invalidates every slot, clears the journal, the scoreboard, the epoch state and the core counters, and disarms completions. The register values are applied again after the release.
 
 Scan ports (north)
 ------------------

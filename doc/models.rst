@@ -250,7 +250,7 @@ The models follow the specification where it is explicit. The writer had to deci
 
 * Write id bit 6 is taken as the scoreboard's wrap phase, as Interface gives it, and not as a generation bit toggled at each core reset. Completions from before a reset are then kept out only by the arming rule, so ``COMMAND.ARM`` must not be issued while the fabric holds such writes (messages mutant 3 shows the failure).
 * A close waits for the previous checkpoint's completion before it pauses acceptance, except that a close started by a full dirty list pauses acceptance from its trigger (messages mutants 1 and 2).
-* An update that waits for a shadow keeps the outcome of its first lookup. A fill that marks the slot busy during the wait then waits for the update. Pipeline mutant 9 shows the other reading, in which an update accepted long before the fill is answered miss.
+* An update that waits for a shadow keeps the slot of its first lookup, and is looked up again in every window of its wait. A fill that marks the slot busy during the wait then waits for the update. Pipeline mutant 9 shows the other reading, in which an update accepted long before the fill is answered miss.
 * A slot marked busy by a fill is not free for a shadow, though it still counts as free for the shadow reserve. Pipeline mutant 3 shows a fill writing over saved pre-images otherwise.
 * The fill takes no decision in the cycle of a freeze. Pipeline mutant 7 shows a slot that is chosen for overwrite and frozen in the same cycle.
 * A release and a freeze of the same slot can fall on one edge, when a close starts just as the last update to a read-out frozen slot lands. The release clears the bitmap and the shadow link first, and the freeze then finds the slot clean of both.
@@ -298,7 +298,7 @@ In the design the harm needs a list long enough that its reads are still running
 
 The second trace, from ``jfe_messages_released_cut``, is shorter. An update is applied and its journal page closes, ``COMMAND.ARM`` is issued, and the page is sent as write 0. The fabric completes write 0 at once, and write 0 is retired. A core reset then cuts the packet before its last beat, and the fabric discards it, so a retired page never reaches flash. Messages mutants 11 and 12 show that both halves of the rule are needed, for pages and for the checkpoint.
 
-Reading ``rtl/jfe_ingest.sv`` beside the pipeline model showed that the RTL takes no shadow for a rejected update, where Interface then took the shadow whatever the outcome. A frozen slot is never busy with a fill, so a miss cannot meet a frozen slot, and rejected is the only outcome in question. Interface now states that a rejected update takes no shadow, as the RTL does. The pipeline model has no rejected outcome, so it is unchanged.
+Reading ``rtl/jfe_ingest.sv`` beside the pipeline model showed that the RTL takes no shadow for a rejected update, where Interface then took the shadow whatever the outcome. Interface now states that a rejected update takes no shadow, as the RTL does. A fill that names a frozen slot marks it busy two cycles after its first beat and then waits for the slot's page, so updates to that slot are answered miss from then on. The pipeline model has no rejected outcome, so it is unchanged.
 
 Cases for the testbench
 -----------------------

@@ -154,7 +154,7 @@ Updates are still accepted while a close waits in step 1, with one exception. A 
 
 The bitmap bit is set at the same edge as the save into S (A+5). A flush read that finds the bit clear reads F, and the word in F has not yet changed. One that finds it set reads S, and the save has landed. The next update to the word checks the bit at its merge stage, after that edge, and does not save again.
 
-**Shadow reserve.** A fill into a free slot is dropped when it would leave fewer free slots than ``SHADOW_RESERVE`` (default 2). With no more dirty slots at a close than free slots and than ``SHADOW_RESERVE``, no update waits. Free slots beyond the reserve are not kept for shadows, so a fill can take one after the close and leave a frozen slot to wait. A slot marked busy by a fill is not taken as a shadow, even while it holds no segment, because the fill would write over the saved words. It still counts as a free slot for the reserve. When a frozen slot needs a shadow and no slot is free, its page moves to the head of the frozen queue and the update waits at the lookup stage until the page has been read out, which takes at most two packets.
+**Shadow reserve.** A fill into a free slot is dropped when it would leave fewer free slots than ``SHADOW_RESERVE`` (default 2). With no more dirty slots at a close than free slots and than ``SHADOW_RESERVE``, no update waits. Free slots beyond the reserve are not kept for shadows, so a fill can take one after the close and leave a frozen slot to wait. A slot marked busy by a fill is not taken as a shadow, even while it holds no segment, because the fill would write over the saved words. It still counts as a free slot for the reserve. When a frozen slot needs a shadow and no slot is free, its page moves to the head of the frozen queue and the update waits at the lookup stage until the page has been read out, after the packet under way and any eviction or journal page chosen before it.
 
 **Frozen read-out.** The flush reads each word of F's page from S where its bit is set and from F elsewhere. While F's page is being read out, acceptance pauses for the window after each accepted update to F. F's port is then free for a flush read in every window, so the page takes at most twice its uncontended 260 cycles, and the update stream keeps half rate on that slot.
 
