@@ -35,8 +35,14 @@ CTS_DIR = $(FLOW_DIR)/cts
 ROUTE_DIR = $(FLOW_DIR)/route
 FINAL_DIR = $(FLOW_DIR)/final
 ECO_DIR = $(BUILD)/eco
-ECO2_DIR = $(BUILD)/eco2
+# The functional ECO's stage serves jfe_eco2 on jfe_eco's routed database and, by a make run with ECO2_NAME=eco3,
+# jfe_eco3 on jfe_eco2's. ECO2_BASE names the folder of the database that the stage starts from.
+ECO2_NAME ?= eco2
+ECO2_BASE ?= $(BUILD)/eco
+ECO2_DIR = $(BUILD)/$(ECO2_NAME)
 ECO2_SRC = $(ECO2_DIR)/src
+ECO3_DIR = $(BUILD)/eco3
+ECO3_SRC = $(ECO3_DIR)/src
 MECO_DIR = $(BUILD)/meco
 MECO_SRC = $(MECO_DIR)/src
 LP_DIR = $(BUILD)/lp
@@ -215,33 +221,35 @@ signoff-ci:
 
 # the derivative's database, by its own make run, after jfe's routed layout (which gives its pin order) and the
 # kit's derived inputs that the ECO shares
-final-slots6: final $(addprefix $(ECO_DIR)/,banned_cells.txt layer_rc.tcl rcx_eco.rules) eco2-sources
+final-slots6: final $(addprefix $(ECO_DIR)/,banned_cells.txt layer_rc.tcl rcx_eco.rules) eco3-sources
 	$(MAKE) GRADE=slots6 final
 
 # the speed grade's database, by its own make run, after jfe's routed layout (which gives the grade's pins) and
 # the kit's derived inputs that the ECO shares
-final-1g: final $(addprefix $(ECO_DIR)/,banned_cells.txt layer_rc.tcl rcx_eco.rules)
+final-1g: final $(addprefix $(ECO_DIR)/,banned_cells.txt layer_rc.tcl rcx_eco.rules) eco3-sources
 	$(MAKE) GRADE=1g final
 
 # the whole sign-off on the final layout, then the project's own checks; all run even after a failure
 SIGNOFF_JOBS ?= 8
 # The frozen design first, then the kit-update ECO on its routed database, the functional ECO on that one's, the
-# speed grade, the derivative, the metal-only ECO on the derivative's routed base and the leakage recovery on the
-# functional ECO's, each followed by the project's own checks. SIGNOFF_FLAGS=--record renews the figures of all
-# seven in runs/signoff.csv after a change that moves them. A release run compares with that record, so it cannot
-# write it. The functional ECO, the grade, the derivative, the metal-only ECO and the leakage recovery take
-# ECO2_SIGNOFF_FLAGS, GRADE_SIGNOFF_FLAGS, SLOTS6_SIGNOFF_FLAGS, MECO_SIGNOFF_FLAGS and LP_SIGNOFF_FLAGS, which are
-# the same unless named, so that a configuration with open items can run without the release bars.
+# core reset ECO on the functional ECO's, the speed grade, the derivative, the metal-only ECO on the derivative's
+# routed base and the leakage recovery on the core reset ECO's, each followed by the project's own checks.
+# SIGNOFF_FLAGS=--record renews the figures of all eight in runs/signoff.csv after a change that moves them. A
+# release run compares with that record, so it cannot write it. The configurations after jfe_eco take
+# ECO2_SIGNOFF_FLAGS, ECO3_SIGNOFF_FLAGS, GRADE_SIGNOFF_FLAGS, SLOTS6_SIGNOFF_FLAGS, MECO_SIGNOFF_FLAGS and
+# LP_SIGNOFF_FLAGS, which are the same unless named, so that a configuration with open items can run without the
+# release bars.
 SIGNOFF_FLAGS ?=
 GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 ECO2_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+ECO3_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 SLOTS6_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 MECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 LP_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 # The checks' make is named through a variable, because make -n runs every recipe line that names $(MAKE), and
 # here that line holds the sign-off runs too.
 CHECKS_MAKE = $(MAKE)
-signoff: final eco eco2 final-1g final-slots6 meco lp
+signoff: final eco eco2 eco3 final-1g final-slots6 meco lp
 	status=0; \
 	signoff run signoff/jfe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(CHECKS_MAKE) -k check-insertion check-slvt check-outline check-xprop check-scan-shift check-shadow-release || status=1; \
@@ -249,6 +257,8 @@ signoff: final eco eco2 final-1g final-slots6 meco lp
 	$(CHECKS_MAKE) -k check-eco-own check-eco-rc || status=1; \
 	signoff run signoff/jfe_eco2.toml -j $(SIGNOFF_JOBS) $(ECO2_SIGNOFF_FLAGS) || status=1; \
 	$(CHECKS_MAKE) -k check-eco2-own || status=1; \
+	signoff run signoff/jfe_eco3.toml -j $(SIGNOFF_JOBS) $(ECO3_SIGNOFF_FLAGS) || status=1; \
+	$(CHECKS_MAKE) -k check-eco3-own || status=1; \
 	signoff run signoff/jfe_1g.toml -j $(SIGNOFF_JOBS) $(GRADE_SIGNOFF_FLAGS) || status=1; \
 	$(CHECKS_MAKE) GRADE=1g -k $(GRADE_OWN_CHECKS) || status=1; \
 	signoff run signoff/jfe_slots6.toml -j $(SIGNOFF_JOBS) $(SLOTS6_SIGNOFF_FLAGS) || status=1; \
@@ -602,20 +612,29 @@ report-vt:
 	done
 endif
 
-# functional ECO of release 1.2
-# The early-completion correction is kept as patches in eco/, applied to copies of the RTL and the testbench, so
-# rtl/ and tb/ stay as released and jfe and jfe_eco build as before. jfe_eco2 and the grade name the copies.
-ECO2_PATCHES = eco/jfe_eco2_rtl.patch eco/jfe_eco2_tb.patch
+# functional ECOs of releases 1.2 and 1.6
+# The early-completion correction of jfe_eco2 and the core reset correction of jfe_eco3 are kept as patches in eco/,
+# applied to copies of the RTL and the testbench, so rtl/ and tb/ stay as released and jfe and jfe_eco build as
+# before. jfe_eco3's sources take both corrections in that order, and the grade and the derivative name them. The
+# copies are made in a folder of their own, and a file replaces the one in the sources only where its content
+# differs, so a change to a bench patch alone leaves the RTL's synthesis and layout as they are.
+ECO2_PATCHES ?= eco/jfe_eco2_rtl.patch eco/jfe_eco2_tb.patch
+ECO3_PATCHES = eco/jfe_core_reset_rtl.patch eco/jfe_core_reset_tb.patch
+ECO2_NEXT = $(ECO2_DIR)/next
 .PHONY: eco2-sources
 eco2-sources: $(ECO2_SRC)/patched
-$(ECO2_SRC)/patched: $(ECO2_PATCHES) $(wildcard rtl/*.sv tb/*.sv)
-	rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
-	cp -r rtl tb $(ECO2_SRC)/
+$(ECO2_SRC)/patched: $(ECO2_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv)
+	rm -rf $(ECO2_NEXT) && mkdir -p $(ECO2_NEXT)
+	cp -r rtl tb $(ECO2_NEXT)/
 	for patch in $(ECO2_PATCHES); do \
-	  patch -s --fuzz=0 --no-backup-if-mismatch -d $(ECO2_SRC) -p1 < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	  patch -s --fuzz=0 --no-backup-if-mismatch -d $(ECO2_NEXT) -p1 < $$patch || { echo "$$patch does not apply"; exit 1; }; \
 	done
+	mkdir -p $(ECO2_SRC)
+	cd $(ECO2_NEXT) && for file in $$(find rtl tb -type f); do \
+	  cmp -s $$file $(abspath $(ECO2_SRC))/$$file || install -D -m 644 $$file $(abspath $(ECO2_SRC))/$$file || exit 1; \
+	done
+	cd $(ECO2_SRC) && for file in $$(find rtl tb -type f); do test -e $(abspath $(ECO2_NEXT))/$$file || rm $$file; done
 	touch $@
-	touch -r $@ $(ECO2_SRC)/rtl/*.sv $(ECO2_SRC)/tb/*.sv
 $(ECO2_SRC)/rtl/%.sv: $(ECO2_SRC)/patched ;
 $(ECO2_SRC)/tb/%.sv: $(ECO2_SRC)/patched ;
 
@@ -632,14 +651,14 @@ slots6-sources: $(SLOTS6_SRC)/patched
 # The copies are made in a folder of their own, and a file replaces the one in the sources only where its content
 # differs, so a change to the bench patch alone leaves the RTL's synthesis and layout as they are.
 SLOTS6_NEXT = $(SLOTS6_DIR)/next
-$(SLOTS6_SRC)/patched: $(ECO2_SRC)/patched $(SLOTS6_PATCHES)
+$(SLOTS6_SRC)/patched: $(ECO3_SRC)/patched $(SLOTS6_PATCHES)
 	rm -rf $(SLOTS6_NEXT) && mkdir -p $(SLOTS6_NEXT)
-	cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(SLOTS6_NEXT)/
+	cp -r $(ECO3_SRC)/rtl $(ECO3_SRC)/tb $(SLOTS6_NEXT)/
 	for patch in $(SLOTS6_PATCHES); do \
 	  patch -s --fuzz=0 --no-backup-if-mismatch -d $(SLOTS6_NEXT) -p1 < $$patch || { echo "$$patch does not apply"; exit 1; }; \
 	done
 	{ echo "// generated by make from rtl/jfe_pkg.sv with SLOTS_DEFAULT = $(SLOTS6_SLOTS) for jfe_slots6; do not edit"; \
-	  sed 's/^\( *localparam int SLOTS_DEFAULT = \)8;/\1$(SLOTS6_SLOTS);/' $(ECO2_SRC)/rtl/jfe_pkg.sv; } > $(SLOTS6_NEXT)/rtl/jfe_pkg.sv
+	  sed 's/^\( *localparam int SLOTS_DEFAULT = \)8;/\1$(SLOTS6_SLOTS);/' $(ECO3_SRC)/rtl/jfe_pkg.sv; } > $(SLOTS6_NEXT)/rtl/jfe_pkg.sv
 	grep -q '^ *localparam int SLOTS_DEFAULT = $(SLOTS6_SLOTS);' $(SLOTS6_NEXT)/rtl/jfe_pkg.sv \
 	  || { echo "the package's SLOTS_DEFAULT was not set to $(SLOTS6_SLOTS)"; exit 1; }
 	mkdir -p $(SLOTS6_SRC)
@@ -755,8 +774,8 @@ ECO2_CONES = $(PYTHON) scripts/eco_cones.py --libs "$(SYNTH_LIBS)" --banned $(EC
 eco2-synth: $(ECO2_SYNTH_DIR)/jfe.v
 eco2-patch: $(ECO2_DIR)/patch.tcl
 
-$(ECO2_PATCH_FILES) &: $(ECO2_SYNTH_DIR)/jfe.v $(ECO_DIR)/jfe.gds scripts/eco_cones.py scripts/banned_cells.py
-	$(ECO2_CONES) --old $(ECO_DIR)/jfe.v --new $(ECO2_SYNTH_DIR)/jfe.v \
+$(ECO2_PATCH_FILES) &: $(ECO2_SYNTH_DIR)/jfe.v $(ECO2_BASE)/jfe.gds scripts/eco_cones.py scripts/banned_cells.py
+	$(ECO2_CONES) --old $(ECO2_BASE)/jfe.v --new $(ECO2_SYNTH_DIR)/jfe.v \
 	  --tcl $(ECO2_DIR)/patch.tcl --verilog $(ECO2_DIR)/patched.v --summary $(ECO2_DIR)/patch_summary.txt
 	grep -E "^(registers|cells|nets)" $(ECO2_DIR)/patch_summary.txt
 
@@ -797,17 +816,17 @@ check-eco2-patch-faults: $(ECO2_PATCH_FILES)
 .PHONY: eco2 eco2-route-image
 ECO2_HOLD_MARGIN = 12
 ECO2_PATCH ?= $(ECO2_DIR)/patch.tcl
-ECO2_RESULTS = $(FLOW_DIR)/results/asap7/jfe/eco2
-ECO2_LOGS = $(FLOW_DIR)/logs/asap7/jfe/eco2
+ECO2_RESULTS = $(FLOW_DIR)/results/asap7/jfe/$(ECO2_NAME)
+ECO2_LOGS = $(FLOW_DIR)/logs/asap7/jfe/$(ECO2_NAME)
 ECO2_STEP = $(call ECO2_RUN,$(1),$(2),$(3),$(4)) > $(ECO2_DIR)/$(4)_$(2).log 2>&1 \
   || { tail -20 $(ECO2_DIR)/$(4)_$(2).log; exit 1; }; grep -e "^eco2" $(ECO2_DIR)/$(4)_$(2).log
 
 eco2: $(ECO2_DIR)/jfe.gds
-$(ECO2_DIR)/jfe.gds: $(ECO_DIR)/jfe.gds $(ECO2_PATCH) $(ECO2_DIR)/patched.v tools/eco2_equiv.yaml $(addprefix $(ECO_DIR)/,banned_cells.txt layer_rc.tcl rcx_eco.rules) \
+$(ECO2_DIR)/jfe.gds: $(ECO2_BASE)/jfe.gds $(ECO2_PATCH) $(ECO2_DIR)/patched.v tools/eco2_equiv.yaml $(addprefix $(ECO_DIR)/,banned_cells.txt layer_rc.tcl rcx_eco.rules) \
   flow/eco2.tcl flow/jfe_flow.sdc flow/jfe_func.sdc flow/fastroute.tcl
 	$(call ECO2_EQUIV_RUN,$(ECO2_SYNTH_DIR)/jfe.v,$(ECO2_DIR)/patched.v,$(abspath $(ECO2_DIR))/equiv)
-	cp $(ECO_DIR)/jfe.odb $(ECO2_DIR)/start.odb
-	cp $(ECO_DIR)/jfe.def $(ECO2_DIR)/start.def
+	cp $(ECO2_BASE)/jfe.odb $(ECO2_DIR)/start.odb
+	cp $(ECO2_BASE)/jfe.def $(ECO2_DIR)/start.def
 	rm -rf $(ECO2_RESULTS) $(ECO2_LOGS) && mkdir -p $(ECO2_RESULTS) $(ECO2_LOGS)
 	rm -f $(ECO2_DIR)/timing*.txt $(ECO2_DIR)/route_drc_*.rpt $(ECO2_DIR)/*.log
 	$(call ECO2_STEP,patch,fast,$(ECO2_DIR)/start.odb,patch)
@@ -829,6 +848,28 @@ $(ECO2_DIR)/jfe.gds: $(ECO_DIR)/jfe.gds $(ECO2_PATCH) $(ECO2_DIR)/patched.v tool
 # The configuration names the scaled extraction rules on every corner, so they are derived first.
 signoff-ci-eco2: eco2-sources $(ECO_DIR)/rcx_eco.rules
 	signoff run signoff/jfe_eco2.toml --only lock,design,bench -j $(THREADS) --out $(ECO2_DIR)/signoff-ci
+
+# functional ECO jfe_eco3 of release 1.6: the core reset correction by the same stage on jfe_eco2's routed database
+ECO3_VARS = ECO2_NAME=eco3 ECO2_BASE=$(ECO2_DIR) ECO2_PATCHES="$(ECO2_PATCHES) $(ECO3_PATCHES)"
+.PHONY: eco3 eco3-sources check-eco3-own signoff-ci-eco3
+eco3: eco2
+	$(MAKE) --no-print-directory $(ECO3_VARS) eco2
+
+eco3-sources:
+	$(MAKE) --no-print-directory $(ECO3_VARS) eco2-sources
+
+# the leakage recovery names jfe_eco3's database, which its own make run keeps up to date
+ifeq ($(ECO2_NAME),eco2)
+$(ECO3_DIR)/jfe.gds $(ECO3_DIR)/jfe.odb $(ECO3_DIR)/jfe.def: $(ECO2_DIR)/jfe.gds FORCE
+	$(MAKE) --no-print-directory $(ECO3_VARS) eco2
+FORCE:
+endif
+
+check-eco3-own:
+	$(MAKE) --no-print-directory $(ECO3_VARS) check-eco2-own
+
+signoff-ci-eco3: eco3-sources $(ECO_DIR)/rcx_eco.rules
+	signoff run signoff/jfe_eco3.toml --only lock,design,bench -j $(THREADS) --out $(ECO3_DIR)/signoff-ci
 
 # the derivative's sources on every landing: lock, file list and its testbench on its six-slot RTL
 .PHONY: signoff-ci-slots6
@@ -1025,13 +1066,13 @@ LP_MASTERS = $(PYTHON) scripts/lp_masters.py --def $(LP_DIR)/start.def --lefs '$
 lp: $(LP_DIR)/jfe.gds
 	cat $(LP_DIR)/summary.txt
 
-$(LP_DIR)/jfe.def: $(ECO2_DIR)/jfe.gds $(LP_BANNED) $(ECO_DIR)/rcx_eco.rules flow/lp.tcl flow/jfe_func.sdc \
+$(LP_DIR)/jfe.def: $(ECO3_DIR)/jfe.gds $(LP_BANNED) $(ECO_DIR)/rcx_eco.rules flow/lp.tcl flow/jfe_func.sdc \
   flow/jfe_shift.sdc scripts/lp_masters.py scripts/lp_recover.py
 	rm -rf $(LP_WORK) && mkdir -p $(LP_WORK)
 	rm -f $(addprefix $(LP_DIR)/,jfe.odb jfe.v jfe.sdc jfe.gds swaps.txt physical.txt summary.txt)
-	cp $(ECO2_DIR)/jfe.odb $(LP_DIR)/start.odb
-	cp $(ECO2_DIR)/jfe.def $(LP_DIR)/start.def
-	cp $(ECO2_DIR)/jfe.sdc $(LP_DIR)/start.sdc
+	cp $(ECO3_DIR)/jfe.odb $(LP_DIR)/start.odb
+	cp $(ECO3_DIR)/jfe.def $(LP_DIR)/start.def
+	cp $(ECO3_DIR)/jfe.sdc $(LP_DIR)/start.sdc
 	$(LP_ENV) LP_PHASE=extract LP_TREE_OUT=$(abspath $(LP_WORK))/clock_tree.txt $(LP_RUN) > $(LP_WORK)/extract.log 2>&1 \
 	  || { tail -20 $(LP_WORK)/extract.log; exit 1; }
 	$(LP_ENV) $(PYTHON) scripts/lp_recover.py --run "$(LP_RUN)" --work $(LP_WORK) --start-def $(LP_DIR)/start.def \
@@ -1092,7 +1133,7 @@ signoff-ci-lp:
 	signoff validate signoff/jfe_lp.toml
 
 # what CI runs at every landing
-test: tools-check signoff-ci signoff-ci-eco2 signoff-ci-slots6 signoff-ci-meco signoff-ci-lp place check-floorplan check-floorplan-faults check-place-faults equiv early
+test: tools-check signoff-ci signoff-ci-eco2 signoff-ci-eco3 signoff-ci-slots6 signoff-ci-meco signoff-ci-lp place check-floorplan check-floorplan-faults check-place-faults equiv early
 ci: test
 
 clean:

@@ -316,7 +316,8 @@ proc slack_of {end kind} {
     return ""
   }
   set slack [get_property $object [expr {$kind eq "setup" ? "slack_max" : "slack_min"}]]
-  if {![string is double -strict $slack]} {
+  # an endpoint behind a false path alone, such as a synchroniser's first stage, has an infinite slack
+  if {![string is double -strict $slack] || abs($slack) > 1e20} {
     return ""
   }
   return $slack

@@ -325,8 +325,9 @@ check-eco-rc-faults:
 
 # The functional ECO's layout and netlist get the same checks, the macros against its own start, the four-state run
 # on the patched RTL, the layer capacitance on its layout, its [frozen] exceptions and the hold of the patch's
-# endpoints, which reads sign-off's output and so runs after it; all run after a failure.
-ECO2_OWN_DIR = $(BUILD)/checks-eco2
+# endpoints, which reads sign-off's output and so runs after it; all run after a failure. With ECO2_NAME=eco3 the
+# same checks take jfe_eco3's files.
+ECO2_OWN_DIR = $(BUILD)/checks-$(ECO2_NAME)
 .PHONY: check-eco2-own
 check-eco2-own:
 	status=0; \
@@ -337,7 +338,7 @@ check-eco2-own:
 	  INSERTION_RULES=$(ECO_DIR)/rcx_eco.rules INSERTION_LAYER_RC=$(ECO_DIR)/layer_rc.tcl \
 	  LAYER_CAP_DEF=$(ECO2_DIR)/jfe.def LAYER_CAP_DIR=$(ECO2_OWN_DIR) || status=1; \
 	$(MAKE) --no-print-directory eco2-sources && \
-	  $(MAKE) --no-print-directory check-xprop OWN_DIR=$(ECO2_OWN_DIR) DESIGN_JSON=design_eco2.json || status=1; \
+	  $(MAKE) --no-print-directory check-xprop OWN_DIR=$(ECO2_OWN_DIR) DESIGN_JSON=design_$(ECO2_NAME).json || status=1; \
 	$(MAKE) --no-print-directory -k check-eco2-except check-eco2-except-faults check-patch-hold check-patch-hold-faults \
 	  || status=1; \
 	exit $$status
@@ -365,8 +366,8 @@ check-meco-own:
 	exit $$status
 
 # hold at FF of every endpoint of the functional ECO's patch, on sign-off's netlist, parasitics and constraints of
-# jfe_eco2 at FF, against the 10 ps bar; and the same with the worst hold end of jfe_eco added, which must fail
-PATCH_HOLD_NAME ?= jfe_eco2
+# the ECO at FF, against the 10 ps bar; and the same with the worst hold end of jfe_eco added, which must fail
+PATCH_HOLD_NAME ?= jfe_$(ECO2_NAME)
 PATCH_HOLD_LIBS ?= $(FAST_LIBS)
 PATCH_HOLD_RUN = PATCH_HOLD_LIBS="$(PATCH_HOLD_LIBS)" PATCH_HOLD_NETLIST=$(BUILD)/signoff/$(PATCH_HOLD_NAME)/layout/final.v \
   PATCH_HOLD_SPEF=$(BUILD)/signoff/$(PATCH_HOLD_NAME)/parasitics/FF.spef \
@@ -387,9 +388,9 @@ check-patch-hold-faults:
 	$(call EXPECT_FAILURE,$(ECO2_OWN_DIR)/patch_hold_faults.log,"u_journal.g_buffer[1].u_sram.u_ram/wd_in[114] at" \
 	  "PATCH HOLD FAIL")
 
-# the [frozen] exceptions of jfe_eco2 against the stage's list of changes, and a list with one more removed cell,
+# the [frozen] exceptions of the ECO against the stage's list of changes, and a list with one more removed cell,
 # which must fail
-FROZEN_EXCEPT = $(PYTHON) scripts/frozen_except.py --check signoff/jfe_eco2.toml
+FROZEN_EXCEPT = $(PYTHON) scripts/frozen_except.py --check signoff/jfe_$(ECO2_NAME).toml
 .PHONY: check-eco2-except check-eco2-except-faults
 check-eco2-except:
 	$(FROZEN_EXCEPT) --changes $(ECO2_DIR)/changes.csv
@@ -406,7 +407,7 @@ LP_OWN_DIR = $(BUILD)/checks-lp
 open_paren := (
 close_paren := )
 LP_DEF ?= $(BUILD)/lp/jfe.def
-LP_BASE_DEF ?= $(ECO2_DIR)/jfe.def
+LP_BASE_DEF ?= $(ECO3_DIR)/jfe.def
 VT_RUNS_DEF ?= $(LP_DEF)
 VT_RUNS_LEFS = $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 VT_RUNS = $(PYTHON) scripts/vt_runs.py --lef $(VT_RUNS_LEFS) --
@@ -421,7 +422,7 @@ check-vt-runs:
 check-lp-components:
 	$(LP_COMPARE) $(LP_DEF)
 
-# The broken copies are made from the functional ECO's layout, so that both fault targets run before the recovery
+# The broken copies are made from jfe_eco3's layout, so that both fault targets run before the recovery
 # exists. A copy with a band of rows swapped whole to RVT must pass both checks and count a swap in every class.
 # One row in RVT but for its FILLERxp5 cells leaves one-site LVT islands.
 check-vt-runs-faults: | $(LP_OWN_DIR)
@@ -472,14 +473,14 @@ report-lockup: | $(OWN_DIR)
 # the derivative's testbench patch at eight slots and on the fill mutant
 include scripts/slots6_bench.mk
 
-# Leakage recovery: jfe_lp against jfe_eco2, whose routed database it starts from. Each database is extracted with
+# Leakage recovery: jfe_lp against jfe_eco3, whose routed database it starts from. Each database is extracted with
 # the scaled rules in a session of its own, and each mode is then timed at one corner in a session of its own. A
 # sign-off folder holds a run with the clocks and power checks, the whole run or one with --only clocks,power.
-LP_BEFORE_NAME ?= jfe_eco2
+LP_BEFORE_NAME ?= jfe_eco3
 LP_AFTER_NAME ?= jfe_lp
-LP_BEFORE_DB ?= $(ECO2_DIR)/jfe.odb
+LP_BEFORE_DB ?= $(ECO3_DIR)/jfe.odb
 LP_AFTER_DB ?= $(BUILD)/lp/jfe.odb
-LP_BEFORE_DEF ?= $(ECO2_DIR)/jfe.def
+LP_BEFORE_DEF ?= $(ECO3_DIR)/jfe.def
 LP_AFTER_DEF ?= $(BUILD)/lp/jfe.def
 LP_BEFORE_SIGNOFF ?= $(BUILD)/signoff/$(LP_BEFORE_NAME)
 LP_AFTER_SIGNOFF ?= $(BUILD)/signoff/$(LP_AFTER_NAME)
@@ -607,8 +608,8 @@ check-lp-leakage-faults:
 	  "is at 25 C$(comma) not 100 C" "LEAKAGE FAIL")
 
 # The leakage recovery's layout and netlist get the functional ECO's checks on its own files, the macros against
-# its start, the patch's endpoints from its own sign-off run, then the recovery's own checks; all run after a
-# failure. The functional ECO's [frozen] exceptions belong to that configuration and are not run here, nor is the
+# its start, the endpoints of both functional patches from its own sign-off run, then the recovery's own checks;
+# all run after a failure. The functional ECO's [frozen] exceptions belong to that configuration and are not run here, nor is the
 # patch hold's fault case, whose end at +3.7 ps the recovery lifts.
 LP_LAYOUT_DIR = $(BUILD)/lp
 LP_OWN_CHECKS = check-vt-runs check-vt-runs-faults check-lp-components check-lp-components-faults check-lp-refusals \
@@ -624,9 +625,11 @@ check-lp-own:
 	  SCAN_NETLIST=$(LP_LAYOUT_DIR)/jfe.v INSERTION_RULES=$(ECO_DIR)/rcx_eco.rules \
 	  INSERTION_LAYER_RC=$(ECO_DIR)/layer_rc.tcl LAYER_CAP_DEF=$(LP_LAYOUT_DIR)/jfe.def LAYER_CAP_DIR=$(LP_OWN_DIR) \
 	  || status=1; \
-	$(MAKE) --no-print-directory eco2-sources && \
-	  $(MAKE) --no-print-directory check-xprop OWN_DIR=$(LP_OWN_DIR) DESIGN_JSON=design_eco2.json || status=1; \
+	$(MAKE) --no-print-directory eco3-sources && \
+	  $(MAKE) --no-print-directory check-xprop OWN_DIR=$(LP_OWN_DIR) DESIGN_JSON=design_eco3.json || status=1; \
 	$(MAKE) --no-print-directory -k check-patch-hold PATCH_HOLD_NAME=jfe_lp \
 	  PATCH_HOLD_LIBS="$(call LP_LIBS,FF)" PATCH_HOLD_DIR=$(LP_OWN_DIR) || status=1; \
+	$(MAKE) --no-print-directory -k check-patch-hold ECO2_NAME=eco3 PATCH_HOLD_NAME=jfe_lp \
+	  PATCH_HOLD_LIBS="$(call LP_LIBS,FF)" PATCH_HOLD_DIR=$(LP_OWN_DIR)/eco3 || status=1; \
 	$(MAKE) --no-print-directory -k $(LP_OWN_CHECKS) || status=1; \
 	exit $$status

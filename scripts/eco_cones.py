@@ -706,6 +706,7 @@ class Patch:
         self.counters = collections.Counter()
         self.checks = collections.Counter()
         self.changed = []
+        self.forced = set()
         self.added = []
         self.removed = []
         self.used_names = set(old.netlist.instances) | set(old.driver) | set(old.loads)
@@ -760,16 +761,38 @@ class Patch:
                 return candidate
         return None
 
+    def register_output(self, net):
+        """the database's output of the register that drives a net of the new netlist, where both hold it"""
+        source = self.new.driver.get(net)
+        if source is None or source[0] == "port":
+            return None
+        owner = source[0]
+        if not self.new.cell(owner).sequential or owner not in self.old.connections:
+            return None
+        value = self.new.value(net)
+        old_cell = self.old.cell(owner)
+        for pin, old_net in sorted(self.old.connections[owner].items()):
+            if old_cell.direction.get(pin) != "output" or is_constant(old_net):
+                continue
+            old_value = self.old.value(old_net)
+            if old_value in (value, value ^ self.new.mask) and self.proved(net, old_net, old_value != value):
+                return old_net
+        return None
+
     def realize(self, net):
         if net in self.mapped:
             return self.mapped[net]
         value = self.new.value(net)
-        match = self.match(net, value)
+        # Reset and other low-activity registers share their pattern values with many nets, so a register's own
+        # output is taken before the search by value.
+        own = self.register_output(net)
+        own_inverted = own is not None and self.old.value(own) != value
+        match = own if own is not None and not own_inverted else self.match(net, value)
         if match:
             self.reused.add(match)
             self.mapped[net] = match
             return match
-        complement = self.match(net, value ^ self.new.mask)
+        complement = own if own_inverted else self.match(net, value ^ self.new.mask)
         if complement:
             gate = self.fresh("g")
             output = self.fresh("n")
@@ -884,7 +907,7 @@ class Patch:
                      if result is None or not (fanouts[key[0]] | {key[0]}) & stale and not result[2] & reached}
 
         self.substitutions = chosen
-        self.fixed = {name for name in self.changed if current[name] == wanted[name]}
+        self.fixed = {name for name in self.changed if current[name] == wanted[name]} - self.forced
         self.region = set(touched) | {net for net, _ in chosen}
         for value in list(self.by_value):
             kept = [entry for entry in self.by_value[value] if entry[1] not in self.region]
@@ -892,6 +915,26 @@ class Patch:
                 self.by_value[value] = kept
             else:
                 del self.by_value[value]
+
+    def reads_added(self, name, added):
+        """whether a register's data in the new netlist reads a register that the database lacks"""
+        # The patterns can miss such a change, where the new register only counts under rare values of others
+        # (a state counter at one value, say), so the register is patched whatever they show.
+        data = self.new.data_net(name)
+        for net in self.new.fanin([data]) | {data}:
+            source = self.new.driver.get(net)
+            if source is None or source[0] == "port":
+                continue
+            owner, bit = source
+            if owner in added:
+                return True
+            if not self.new.combinational(owner):
+                continue
+            for pin in self.new.cell(owner).compiled[bit][0]:
+                input_source = self.new.driver.get(self.new.connections[owner].get(pin))
+                if input_source is not None and input_source[0] in added:
+                    return True
+        return False
 
     def build(self, substitute=True, barred=()):
         old_registers = set(self.old.registers())
@@ -911,10 +954,13 @@ class Patch:
 
         self.index_old()
 
+        added = set(new_registers) - old_registers
         for name in new_registers:
             if name in old_registers:
                 if self.old.next_state(name) == self.new.next_state(name):
-                    continue
+                    if not self.reads_added(name, added):
+                        continue
+                    self.forced.add(name)
                 if self.old.inverting(self.old.cell(name)) != self.new.inverting(self.new.cell(name)):
                     raise PatchError(f"register {name} changes polarity")
                 self.changed.append(name)

@@ -56,12 +56,12 @@ def main():
 
     if not args.check:
         print("except = [")
-        print("  # removed by the patch: the old fan-in cones of the changed scoreboard registers, whose logic the")
-        print("  # synthesized cones replace")
+        print("  # removed by the patch: the old fan-in cones of the changed registers, whose logic the synthesized")
+        print("  # cones replace")
         for name in removed:
             print(f'  "{name}",')
-        print("  # added by the patch: the new scoreboard registers, scan flops on existing ungated clk_core leaves, which")
-        print("  # are new sinks of the tree")
+        print("  # added by the patch: the new registers, scan flops on existing ungated clk_core leaves, which are new")
+        print("  # sinks of the tree")
         for name in flops:
             print(f'  "{name}",')
         print("]")

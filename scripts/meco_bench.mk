@@ -16,7 +16,7 @@ MECO_EIGHT_RUNS ?= $(MECO_RUNS)
 MECO_EIGHT_SED ?=
 MECO_EIGHT_RTL_PATCHES ?= eco/jfe_slots6_meco_rtl.patch
 MECO_EIGHT_TB = $(addprefix $(MECO_EIGHT_DIR)/patched/tb/,$(notdir $(MECO_TB)))
-check-meco-bench-eight: eco2-sources meco-sources
+check-meco-bench-eight: eco3-sources meco-sources
 	rm -rf $(MECO_EIGHT_DIR) && mkdir -p $(MECO_EIGHT_DIR)/patched/rtl $(MECO_EIGHT_DIR)/patched/tb $(MECO_EIGHT_DIR)/eco2
 	cp $(ECO2_RTL) $(MECO_EIGHT_DIR)/patched/rtl/
 	for patch in $(MECO_EIGHT_RTL_PATCHES); do \
@@ -59,7 +59,7 @@ check-meco-bench-eight: eco2-sources meco-sources
 # The comparison must fail when a CAPABILITY read is added to the start of every run, which shifts each run by the
 # access, and when the CAPABILITY RTL patch is left out, so that the regs run reads zero at 0x003C.
 MECO_EIGHT_FAULT_DIR = $(MECO_BENCH_DIR)/eight_faults
-check-meco-bench-eight-faults: eco2-sources meco-sources
+check-meco-bench-eight-faults: eco3-sources meco-sources
 	rm -rf $(MECO_EIGHT_FAULT_DIR) && mkdir -p $(MECO_EIGHT_FAULT_DIR)
 	! $(MAKE) --no-print-directory check-meco-bench-eight MECO_EIGHT_DIR=$(MECO_EIGHT_FAULT_DIR)/start_read \
 	  MECO_EIGHT_RUNS=+test=latency$(comma)+seed=1 MECO_EIGHT_SED=tests/cases/meco_bench_start_read.sed \

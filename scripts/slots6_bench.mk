@@ -1,6 +1,6 @@
 SLOTS6_BENCH_DIR = $(BUILD)/slots6/bench
 SLOTS6_JSON = design_slots6.json
-ECO2_JSON = design_eco2.json
+ECO2_JSON = design_eco3.json
 BENCH_MODELS = $(wildcard tb/models/*.sv)
 
 # file lists of the derivative and of the functional ECO: $(call JSON_FILES,DESIGN,KEYS)

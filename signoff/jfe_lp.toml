@@ -1,12 +1,12 @@
 include = "signoff/jfe.limits.toml"
 name = "jfe_lp"
-design = "design_eco2.json"
+design = "design_eco3.json"
 
-# The leakage recovery on the functional ECO's routed database: masters swapped from LVT to their RVT twins, with
-# no cell moved and no wire changed. Function, synthesis, testbench, modes, macros, scan, power sources and
-# crossings are those of signoff/jfe_eco2.toml and must be kept in step with it.
+# The leakage recovery on jfe_eco3's routed database: masters swapped from LVT to their RVT twins, with no cell
+# moved and no wire changed. Function, synthesis, testbench, modes, macros, scan, power sources and crossings are
+# those of signoff/jfe_eco3.toml and must be kept in step with it.
 [files]
-synth = "build/eco2/synth/jfe.v"
+synth = "build/eco3/synth/jfe.v"
 def = "build/lp/jfe.def"
 gds = "build/lp/jfe.gds"
 
@@ -23,7 +23,7 @@ rcx = "build/eco/rcx_eco.rules"
 name = "FF"
 rcx = "build/eco/rcx_eco.rules"
 
-# The start is the functional ECO's final DEF, copied when the stage runs. Base layers are not held, because the
+# The start is jfe_eco3's final DEF, copied when the stage runs. Base layers are not held, because the
 # threshold implant is one of them and every swap changes it; the cells' places are held by placement, and fill,
 # taps and decaps by the project's component check.
 [frozen]
@@ -315,15 +315,14 @@ sources.VSS = [
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
-to = ["u_core_reset.first_stage", "u_reg_reset.first_stage"]
+to = ["u_core_reset.first_stage", "u_reg_reset.first_stage", "u_reg_reset_core.first_stage"]
 modes = ["func"]
-reason = "each reset pin is asserted asynchronously and reaches only the first of two plain flops of its domain"
+reason = "each reset pin is asserted asynchronously and reaches only the first of two plain flops of a domain. The register reset pin also has such a pair on the core clock, for the event flags that only a reset of both domains clears."
 
 [[crossing]]
-scheme = "reset"
-from = ["u_core_reset.rst"]
-modes = ["func"]
-reason = "the core's synchronised reset is passed to the register clock through a two-flop synchroniser, so the registers can report and answer a core reset"
+scheme = "synchroniser"
+from = ["u_regs.core_reset_report"]
+reason = "the core reset report is a flop that is high from the core's synchronised reset until 48 clk_core cycles after its release, longer than four clk_reg cycles at 800 MHz and at 1.0 GHz, so its two-flop synchroniser sees every core reset of the three-cycle minimum pulse at any phase. The report also holds off the command crossing's core side, so a command that the register side starts before it sees the reset reaches that side while it is held and is answered as not run."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -351,8 +350,8 @@ max = 37995
 # the stage's list of logic swaps, build/lp/swaps.txt
 [[goal]]
 figure = "cells_resized"
-min = 43092
-max = 43092
+min = 43164
+max = 43164
 
 [[goal]]
 figure = "cells_added"

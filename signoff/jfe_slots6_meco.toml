@@ -270,15 +270,14 @@ sources.VSS = [
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
-to = ["u_core_reset.first_stage", "u_reg_reset.first_stage"]
+to = ["u_core_reset.first_stage", "u_reg_reset.first_stage", "u_reg_reset_core.first_stage"]
 modes = ["func"]
-reason = "each reset pin is asserted asynchronously and reaches only the first of two plain flops of its domain"
+reason = "each reset pin is asserted asynchronously and reaches only the first of two plain flops of a domain. The register reset pin also has such a pair on the core clock, for the event flags that only a reset of both domains clears."
 
 [[crossing]]
-scheme = "reset"
-from = ["u_core_reset.rst"]
-modes = ["func"]
-reason = "the core's synchronised reset is passed to the register clock through a two-flop synchroniser, so the registers can report and answer a core reset"
+scheme = "synchroniser"
+from = ["u_regs.core_reset_report"]
+reason = "the core reset report is a flop that is high from the core's synchronised reset until 48 clk_core cycles after its release, longer than four clk_reg cycles at 800 MHz and at 1.0 GHz, so its two-flop synchroniser sees every core reset of the three-cycle minimum pulse at any phase. The report also holds off the command crossing's core side, so a command that the register side starts before it sees the reset reaches that side while it is held and is answered as not run."
 
 [[crossing]]
 scheme = "synchroniser"
