@@ -25,13 +25,14 @@ $(SYNTH_DIR)/jfe.v: tools/synth.tcl $(FUNC_SDC) $(RTL_FILES) $(KIT_BANNED) | $(S
 	grep -E "FLOW-040|FLOW-046" $(SYNTH_DIR)/synth.log
 
 # synthesis of the functional ECO's patched sources, as the grade's: LVT at 800 MHz with the kit's banned cells barred
-ECO2_SYNTH_DIR = $(BUILD)/eco2/synth
-ECO2_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design_eco2.json"))["files"]))')
+ECO2_SYNTH_DIR = $(BUILD)/$(ECO2_NAME)/synth
+ECO2_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design_$(ECO2_NAME).json"))["files"]))')
 ECO2_SYNTH_RTL = $(addprefix $(ECO2_SYNTH_DIR)/rtl/,$(notdir $(ECO2_RTL_FILES)))
 ECO2_SYNTH_SDC = flow/jfe_func.sdc
 ECO2_BANNED = $(BUILD)/eco/banned_cells.txt
-# The patched copies are named by the stamp of the step that writes them, which is newer than they are.
-$(ECO2_SYNTH_DIR)/jfe.v: tools/synth.tcl $(ECO2_SYNTH_SDC) $(BUILD)/eco2/src/patched $(ECO2_BANNED)
+# The patched copies keep their dates while their content stays, so a change to a bench patch alone starts no
+# synthesis.
+$(ECO2_SYNTH_DIR)/jfe.v: tools/synth.tcl $(ECO2_SYNTH_SDC) $(ECO2_RTL_FILES) $(ECO2_BANNED)
 	rm -rf $(ECO2_SYNTH_DIR) && mkdir -p $(ECO2_SYNTH_DIR)/rtl && cp $(ECO2_RTL_FILES) $(ECO2_SYNTH_DIR)/rtl/
 	slots=$$($(call PACKAGE_SLOTS,$(ECO2_SYNTH_DIR)/rtl/jfe_pkg.sv)) || exit 1; \
 	JFE_FUNC_SDC=$(ECO2_SYNTH_SDC) KIT_BANNED_CELLS=$(ECO2_BANNED) $(SYNTH_TOOL) --run-record $(ECO2_SYNTH_DIR)/record.json \
@@ -46,7 +47,7 @@ MECO_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(op
 MECO_SYNTH_RTL = $(addprefix $(MECO_SYNTH_DIR)/rtl/,$(notdir $(MECO_RTL_FILES)))
 MECO_SYNTH_SDC = flow/jfe_func.sdc
 MECO_BANNED = $(BUILD)/eco/banned_cells.txt
-$(MECO_SYNTH_DIR)/jfe.v: tools/synth.tcl $(MECO_SYNTH_SDC) $(BUILD)/meco/src/patched $(MECO_BANNED)
+$(MECO_SYNTH_DIR)/jfe.v: tools/synth.tcl $(MECO_SYNTH_SDC) $(MECO_RTL_FILES) $(MECO_BANNED)
 	rm -rf $(MECO_SYNTH_DIR) && mkdir -p $(MECO_SYNTH_DIR)/rtl && cp $(MECO_RTL_FILES) $(MECO_SYNTH_DIR)/rtl/
 	slots=$$($(call PACKAGE_SLOTS,$(MECO_SYNTH_DIR)/rtl/jfe_pkg.sv)) || exit 1; \
 	JFE_FUNC_SDC=$(MECO_SYNTH_SDC) KIT_BANNED_CELLS=$(MECO_BANNED) $(SYNTH_TOOL) --run-record $(MECO_SYNTH_DIR)/record.json \
@@ -275,7 +276,7 @@ ECO2_RUN = ECO2_PHASE=$(1) ECO2_CORNER=$(2) ECO2_LIBS="$(if $(filter slow,$(2)),
   ECO2_SETUP_MARGIN=$(call flow_setting,SETUP_SLACK_MARGIN) ECO2_HOLD_MARGIN=$(ECO2_HOLD_MARGIN) \
   ECO2_BANNED=$(abspath $(ECO_DIR))/banned_cells.txt ECO2_DONT_USE="$(FLOW_DONT_USE)" \
   $(PNR_TOOL) -exit -threads $(THREADS) flow/eco2.tcl
-ECO2_GDS = $(ORFS) FLOW_VARIANT=eco2 do-gds
+ECO2_GDS = $(ORFS) FLOW_VARIANT=$(ECO2_NAME) do-gds
 
 # derivative's hold round: one session of the stage, $(1) the phase (list, setup, repair or report), $(2) the corner
 # (slow or fast) whose libraries alone are loaded, $(3) the database that it reads, $(4) the label of a report
