@@ -357,15 +357,20 @@ diff -ru a/tb/jfe_tb.sv b/tb/jfe_tb.sv
    task automatic test_regs();
      logic [31:0] value;
      logic [15:0] unmapped [6] = '{16'h003C, 16'h0040, 16'h0080, 16'h0100, 16'h4000, 16'hFFFC};
-@@ -3139,6 +3488,7 @@
+@@ -3138,7 +3487,11 @@
+       end
        "early": test_early();
        "retire": test_retire();
-       "resets": test_resets();
+-      "resets": test_resets();
++      "resets": begin
++        test_resets();
++        test_corereset();
++      end
 +      "corereset": test_corereset();
        "regs": test_regs();
        "workload": test_workload();
        "stress": test_stress();
-@@ -3156,7 +3506,7 @@
+@@ -3156,7 +3509,7 @@
          tb_fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle_limit));
          finish_run();
        end

@@ -388,9 +388,10 @@ max = 37995
 figure = "eco_cells_changed"
 value = "cells_added + cells_removed + cells_resized"
 
-# The core reset run on jfe_eco2's RTL: the core reset correction's RTL patch is emptied, so the patched testbench
-# meets a register block that runs a command pending across a short core reset and loses events before one.
+# The core reset trials of the resets run on jfe_eco2's RTL: the core reset correction's RTL patch is emptied, so the
+# patched testbench meets a register block that runs a command pending across a short core reset and loses events
+# before one.
 [[fault]]
 patch = "tests/cases/core_reset_rtl_patch_emptied.patch"
 build = "make eco3-sources"
-fails = "bench:run/test=corereset,seed=1"
+fails = "bench:run/test=resets,seed=1"
