@@ -176,13 +176,14 @@ diff -ru a/rtl/jfe_regs.sv b/rtl/jfe_regs.sv
      .dst_valid  (command_valid),
      .dst_data   (command_data),
      .dst_stale  (command_stale),
-@@ -360,6 +389,26 @@
+@@ -360,6 +389,27 @@
      end
    end
  
 +  // Events that a core reset cuts are held for the first snapshot after it:
-+  // those not yet sent, and those of a snapshot in flight, which the reset
-+  // withdraws. Only a reset of both domains clears them.
++  // those not yet sent, those of a snapshot in flight, which the reset
++  // withdraws, and one registered at the edge before the reset. Only a reset
++  // of both domains clears them.
 +  assign event_seen = {fill_drop_seen, cpl_drop_seen, error_seen};
 +
 +  always_ff @(posedge clk_core) begin
@@ -190,7 +191,7 @@ diff -ru a/rtl/jfe_regs.sv b/rtl/jfe_regs.sv
 +      event_held <= '0;
 +      event_sent <= '0;
 +    end else if (rst_core) begin
-+      event_held <= event_held | event_seen | event_sent;
++      event_held <= event_held | event_seen | event_sent | {ev_fill_drop, ev_cpl_drop, ev_error};
 +      event_sent <= '0;
 +    end else if (snapshot_start) begin
 +      event_held <= '0;
@@ -203,7 +204,7 @@ diff -ru a/rtl/jfe_regs.sv b/rtl/jfe_regs.sv
    // status snapshot to the register side
    jfe_cdc_handshake #(
      .WIDTH         (SNAPSHOT_BITS),
-@@ -368,12 +417,13 @@
+@@ -368,12 +418,13 @@
      .src_clk    (clk_core),
      .src_rst    (rst_core),
      .src_valid  (1'b1),

@@ -1,7 +1,7 @@
 diff -ru a/tb/jfe_tb.sv b/tb/jfe_tb.sv
 --- a/tb/jfe_tb.sv
 +++ b/tb/jfe_tb.sv
-@@ -2773,6 +2773,355 @@
+@@ -2773,6 +2773,358 @@
      drain_and_check();
    endtask
  
@@ -270,7 +270,8 @@ diff -ru a/tb/jfe_tb.sv b/tb/jfe_tb.sv
 +    if (value !== '0)
 +      trial_error(trial, $sformatf("IRQ_STATUS %08h after clearing, before the event", value));
 +
-+    // event taken at edge C, pin low from edge C + distance
++    // event taken at edge C, pin low from edge C + distance, or just before
++    // edge C at distance 0
 +    case (irq_bit)
 +      0: complete_id(m.writes.size() > 0 ? m.writes[0].id : 7'h0, 1);
 +      1: complete_id(7'h55, 0);
@@ -282,8 +283,10 @@ diff -ru a/tb/jfe_tb.sv b/tb/jfe_tb.sv
 +      #(core_period * 0.25);
 +      guard++;
 +    end while (!(irq_bit == 2 ? fill_tvalid && fill_tready === 1'b1 : cpl_valid) && guard < 2000);
-+    repeat (distance) @(posedge clk_core);
-+    #(core_period * 0.5);
++    if (distance > 0) begin
++      repeat (distance) @(posedge clk_core);
++      #(core_period * 0.5);
++    end
 +    rst_core_n = 0;
 +    repeat (10) @(posedge clk_core);
 +    #(core_period * 0.5);
@@ -332,7 +335,7 @@ diff -ru a/tb/jfe_tb.sv b/tb/jfe_tb.sv
 +    set_reserve(15);
 +    clean_core_reset();
 +    for (int irq_bit = 0; irq_bit < 3; irq_bit++)
-+      for (int distance = 1; distance <= 70; distance++) begin
++      for (int distance = 0; distance <= 70; distance++) begin
 +        segment++;
 +        event_trial(irq_bit, distance, segment);
 +      end
@@ -357,7 +360,7 @@ diff -ru a/tb/jfe_tb.sv b/tb/jfe_tb.sv
    task automatic test_regs();
      logic [31:0] value;
      logic [15:0] unmapped [6] = '{16'h003C, 16'h0040, 16'h0080, 16'h0100, 16'h4000, 16'hFFFC};
-@@ -3138,7 +3487,11 @@
+@@ -3138,7 +3490,11 @@
        end
        "early": test_early();
        "retire": test_retire();
@@ -370,7 +373,7 @@ diff -ru a/tb/jfe_tb.sv b/tb/jfe_tb.sv
        "regs": test_regs();
        "workload": test_workload();
        "stress": test_stress();
-@@ -3156,7 +3509,7 @@
+@@ -3156,7 +3512,7 @@
          tb_fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle_limit));
          finish_run();
        end

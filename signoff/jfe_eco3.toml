@@ -36,9 +36,7 @@ except = [
   # cones replace
   "_38420_",
   "_38421_",
-  "_38422_",
   "_38423_",
-  "_38424_",
   "_38425_",
   "_38426_",
   "_38583_",

@@ -350,8 +350,8 @@ max = 37995
 # the stage's list of logic swaps, build/lp/swaps.txt
 [[goal]]
 figure = "cells_resized"
-min = 43164
-max = 43164
+min = 43163
+max = 43163
 
 [[goal]]
 figure = "cells_added"
