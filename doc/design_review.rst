@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work, against the requirements alone, in independent passes that each looked for one kind of failure: ordinary operation, limits, errors and mode changes, and budgets. Each finding below is a failing case worked through the plan, and rows R1 to R19 keep the numbers of that review. Rows L1 to L5 are cases found later that changed the architecture. Rows E1 to E14 come from a review of the specification's section Kit update ECO alone, against the requirements, before the ECO stage was written, and the severities of that review (high, medium, low) are given as serious, moderate and minor. Rows G1 to G19 come from a review of the section on the 1.0 GHz grade alone, against the requirements and the grade's targets, before any RTL change; its severities (must fix, should fix, note) are given the same way. Rows F1 to F8 come from a review of the plan for the early-completion correction, by reading, against the requirements and the project as released at 1.1. Rows C1 to C10 come from a review of the specification's section Early completion alone, against the requirements and the job's outcome, before the RTL patch. Rows D1 to D5 come from a review of the plan for the six-slot derivative ``jfe_slots6``, by reading, against the requirements and the project as released at 1.2, with cases taken from the code and from arithmetic. Rows P1 to P6 come from a review of the plan for spare cells and the metal-only ECO ``jfe_slots6_meco``, by reading, against the requirements and the project as released at 1.3, with cases taken from the code, the kit's cell lists and the layer table of run eco-1. Rows K1 to K5 come from a review of the plan for the leakage recovery ``jfe_lp``, by reading, against the requirements and the project as released at 1.4, with cases taken from the kit's LVT and RVT Liberty, LEF and layouts, its DRC deck and the run records. Every fix is now part of the Interface and the Design specification.
+The plan was reviewed before any design work, against the requirements alone, in independent passes that each looked for one kind of failure: ordinary operation, limits, errors and mode changes, and budgets. Each finding below is a failing case worked through the plan, and rows R1 to R19 keep the numbers of that review. Rows L1 to L7 are cases found later that changed the architecture, L6 and L7 after release 1.5. Rows E1 to E14 come from a review of the specification's section Kit update ECO alone, against the requirements, before the ECO stage was written, and the severities of that review (high, medium, low) are given as serious, moderate and minor. Rows G1 to G19 come from a review of the section on the 1.0 GHz grade alone, against the requirements and the grade's targets, before any RTL change; its severities (must fix, should fix, note) are given the same way. Rows F1 to F8 come from a review of the plan for the early-completion correction, by reading, against the requirements and the project as released at 1.1. Rows C1 to C10 come from a review of the specification's section Early completion alone, against the requirements and the job's outcome, before the RTL patch. Rows D1 to D5 come from a review of the plan for the six-slot derivative ``jfe_slots6``, by reading, against the requirements and the project as released at 1.2, with cases taken from the code and from arithmetic. Rows P1 to P6 come from a review of the plan for spare cells and the metal-only ECO ``jfe_slots6_meco``, by reading, against the requirements and the project as released at 1.3, with cases taken from the code, the kit's cell lists and the layer table of run eco-1. Rows K1 to K5 come from a review of the plan for the leakage recovery ``jfe_lp``, by reading, against the requirements and the project as released at 1.4, with cases taken from the kit's LVT and RVT Liberty, LEF and layouts, its DRC deck and the run records. Rows V1 to V3 come from a review of the core reset correction (Design specification, Core reset correction) and its RTL patch, by reading and by simulation of the patched RTL, against the requirements and the fault report behind rows L6 and L7. Every fix is now part of the Interface and the Design specification.
 
 A testbench run is named by its ``+test`` value (workload, latency, retire, gcmove, fill, cow, journal, checkpoint, dirtylist, stress, resets, regs). The pipeline model and the message model are the two Murphi models of the Design specification, section Verification.
 
@@ -159,6 +159,18 @@ A testbench run is named by its ``+test`` value (workload, latency, retire, gcmo
      - A shadow slot and the frozen slot's bitmap are released only when the page has been read out and no accepted update to the frozen slot, nor a pre-image save from one, remains in the pipeline.
      - cow (fill waiting for a shadow slot whose frozen slot is read out under a stream of pre-image saves, pages whose last words are read from the shadow slot in the lookup cycle of an update that still saves its pre-image, then the slots' next frozen pages), shadow check bound into every slot in the cow run (``make check-shadow-release``), pipeline model
      - passes (cow, shadow check); pipeline model passes. On a copy of the RTL whose release does not wait for the save (``make check-shadow-release-fault``), the shadow check reports a save written into a slot that serves as no shadow, and the cow run also fails at the flush port, on a later frozen page of the slot.
+   * - L6
+     - A core reset of 3 to 12 cycles reached the register side through a two-flop ``clk_reg`` synchroniser alone, which samples a 3.75 ns pulse about a third of the time. ARM written just before the reset was started after the core had left it and ran, so a late completion of write 0 from before the reset retired the new write 0 on ``ret_``, and a CLOSE closed the new epoch. Even a reset that was seen could meet a command started before STATUS.CORE_RESET rose.
+     - serious
+     - A report flop outlasts the core's reset by 48 cycles and crosses in its place, and it holds the command crossing's core side, so a command started before the register side sees the reset is answered stale and the write is acknowledged with STATUS.NOT_EXECUTED set.
+     - resets (core reset trials: ARM and CLOSE pending across resets of 3 to 12 cycles at every offset, late completions of ids 0 and 1, STATUS.CORE_RESET polled), the fault of the configuration of ``jfe_eco3``
+     - passes (resets, run eco3-1)
+   * - L7
+     - An error completion, dropped completion or dropped fill packet 1 to about 65 cycles before a core reset left its IRQ_STATUS bit clear in about a third of the cases. The core reset cleared the flags not yet sent, withdrew a snapshot in flight whose flags were cleared at its start, and the register side ignored snapshots while it saw the core in reset.
+     - moderate
+     - The flags not yet sent and those of a snapshot in flight move into held flags at a core reset, which only a reset of both domains clears, and the register side takes every snapshot. A snapshot that the reset withdraws and the register side still takes can set its bit once more, within about 100 ns of the reset.
+     - resets (core reset trials: each event 1 to 70 cycles before a core reset)
+     - passes (resets, run eco3-1)
    * - E1
      - The kit writes every AOI and OAI function as an expanded sum of complemented literals (AOI211xp5 is ``(!A1 * !B * !C) + (!A2 * !B * !C)``), so no function as written uses each input once. Read literally, the rule bans none of the 32 complex gates of a Vt, and the count of banned cells in the ECO netlist still reads 0.
      - serious
@@ -562,7 +574,26 @@ A testbench run is named by its ``+test`` value (workload, latency, retire, gcmo
      - the project's clock check on ``jfe_lp`` (insertion delay, clock skew and port register skew against ``jfe_eco2``)
      - resolved (run lp-1)
 
-The status column gives the result of the twelve testbench runs as the sign-off bench check ran them on the frozen RTL, where all twelve pass, of the shadow check, which reaches inside the design and so runs outside the sign-off bench, of the two Murphi models (``make model``, every model and every planted fault), and of the layout checks on the signoff-5 layout. For rows E1 to E14 it gives the result of the ECO stage, of sign-off's logic, timing, layout and decks checks on ``jfe_eco`` and of the project's own ECO checks, in runs eco-1 and eco-2. For rows G1 to G19 it gives the result of sign-off and the project's own checks on ``jfe_1g``. For rows F1 to F8 and C1 to C10 it gives the result of sign-off and the project's own checks on ``jfe_eco2`` (run eco2-1) and on the rebuilt ``jfe_1g`` (run 1g-signoff-2). For rows D1 to D5 it gives the result of sign-off and the project's own checks on ``jfe_slots6`` (run slots6-3). For rows P1 to P6 it gives the result of the project's own checks on the ECO's sources and on the spares, of sign-off and the project's own checks on the rebuilt base ``jfe_slots6`` (run slots6-4), and of the ECO stage, its sign-off and its own checks on ``jfe_slots6_meco`` (run meco-1). For rows K1 to K5 it names the run of the leakage recovery stage, its sign-off and the project's own checks on ``jfe_lp`` that covers them (run lp-1).
+   * - V1
+     - The held and in-flight event flags are cleared only while both resets are asserted at a ``clk_core`` edge. A power-up that releases ``rst_reg_n`` before ``rst_core_n`` falls, or before ``clk_core`` starts, never clears them, and a four-state run then reads IRQ_STATUS unknown and ``reg_irq`` unknown after the release (from a random start, a bit set that no event set).
+     - moderate
+     - No RTL mend was found: the core runs unreset in between, so any flag kept across a core reset takes its power-up state. The Interface and the Integration notes now require the two resets to overlap at power-up for three ``clk_core`` cycles with ``clk_core`` running.
+     - the four-state check (``make check-xprop``), which starts with both resets overlapping
+     - documented, not tested in the other order
+   * - V2
+     - A dropped completion sampled at the edge just before the core's reset asserts left IRQ_STATUS clear: its event pulse and the reset rise together, the reset cleared the pending flag before it was set, and the held flags copied it still clear.
+     - minor
+     - The held flags also take the event pulses in the reset's first cycle.
+     - resets (event trials at distance 0, seen to fail on the first patch)
+     - passes (resets, run eco3-1)
+   * - V3
+     - A snapshot that a core reset withdraws can still be taken by the register side up to about 33 ns later, and its flags are sent again after the reset. In 28 of 90 trials a master that cleared the bit at once saw it set a second time for one event.
+     - minor
+     - No mend: the core cannot know whether the withdrawn snapshot was taken. The Interface and the Integration notes state the second set within about 100 ns of the reset.
+     - none in the testbench
+     - documented
+
+The status column gives the result of the twelve testbench runs as the sign-off bench check ran them on the frozen RTL, where all twelve pass, of the shadow check, which reaches inside the design and so runs outside the sign-off bench, of the two Murphi models (``make model``, every model and every planted fault), and of the layout checks on the signoff-5 layout. For rows E1 to E14 it gives the result of the ECO stage, of sign-off's logic, timing, layout and decks checks on ``jfe_eco`` and of the project's own ECO checks, in runs eco-1 and eco-2. For rows G1 to G19 it gives the result of sign-off and the project's own checks on ``jfe_1g``. For rows F1 to F8 and C1 to C10 it gives the result of sign-off and the project's own checks on ``jfe_eco2`` (run eco2-1) and on the rebuilt ``jfe_1g`` (run 1g-signoff-2). For rows D1 to D5 it gives the result of sign-off and the project's own checks on ``jfe_slots6`` (run slots6-3). For rows P1 to P6 it gives the result of the project's own checks on the ECO's sources and on the spares, of sign-off and the project's own checks on the rebuilt base ``jfe_slots6`` (run slots6-4), and of the ECO stage, its sign-off and its own checks on ``jfe_slots6_meco`` (run meco-1). For rows K1 to K5 it names the run of the leakage recovery stage, its sign-off and the project's own checks on ``jfe_lp`` that covers them (run lp-1). For rows L6, L7 and V1 to V3 it gives the result of the bench and sign-off of ``jfe_eco3`` (run eco3-1), whose configuration's fault case shows the trials failing on the RTL of ``jfe_eco2``.
 
 Surviving mutants
 -----------------

@@ -70,7 +70,7 @@ Resets
      - 3 cycles (30 ns), clock running
      - registers, to their reset values
 
-Both are active low and may be driven asynchronously to either clock. Each passes through a two-flop synchroniser of its own domain, so a reset takes effect at the second rising edge after the pin falls and ends at the second rising edge after the pin rises. The two resets need no order between them, and each can be used alone while the other domain runs.
+Both are active low and may be driven asynchronously to either clock. Each passes through a two-flop synchroniser of its own domain, so a reset takes effect at the second rising edge after the pin falls and ends at the second rising edge after the pin rises. The two resets need no order between them, and each can be used alone while the other domain runs. At power-up they must overlap: ``rst_reg_n`` low for at least three ``clk_core`` cycles, with ``clk_core`` running, while ``rst_core_n`` is low. In ``jfe_eco3`` and the release 1.6 builds only that overlap clears the held event flags (Design specification, Core reset correction), and without it ``IRQ_STATUS`` can show a bit that no event set.
 
 While a domain is in reset its handshake outputs (``upd_ready``, ``fill_tready``, ``flush_tvalid``, ``ack_valid``, ``ret_valid``, ``reg_ack``) are low. They change only just after a clock edge, so a neighbour on the same clock samples them safely. A completion that arrives while the core is in reset is dropped without a trace, with no ``CPL_DROPS`` count, no ``CPL_DROP_ID`` and no ``IRQ_STATUS`` bit.
 
@@ -81,6 +81,10 @@ After a core reset alone, the neighbours must expect the following:
 * A flush packet in progress is cut without ``flush_tlast``.
 * A fill packet in progress is abandoned. The first fill beat after the reset is read as the first beat of a packet, so the fill source must restart at a packet boundary.
 * The core accepts no update or fill until its configuration has crossed from the register block after the release, at most 16 ``clk_reg`` cycles.
+* ``STATUS.CORE_RESET`` reads 1 from at most three ``clk_reg`` cycles after the reset until about 48 ``clk_core`` cycles and two ``clk_reg`` cycles after the release, however short the pulse. A COMMAND written in that time, or pending when it began, is acknowledged without being run, with ``STATUS.NOT_EXECUTED`` set.
+* An error completion, dropped completion or dropped fill packet shortly before the reset still sets its ``IRQ_STATUS`` bit after the release. If software clears the bit within about 100 ns of the reset, the same event can set it once more.
+
+``jfe``, ``jfe_eco`` and ``jfe_eco2``, and the builds of ``jfe_1g``, ``jfe_slots6``, ``jfe_slots6_meco`` and ``jfe_lp`` before release 1.6, keep the two faults of the Interface erratum (Register port): a core reset shorter than about 13 ``clk_core`` cycles can leave ``STATUS.CORE_RESET`` clear and let a pending command run after the release, and an event shortly before a core reset can leave its bit clear. A chip that uses one of them keeps each core reset pulse at least four ``clk_reg`` cycles long, so that the register side sees the reset before the core leaves it. The lost event bit has no way round.
 
 Arming after a core reset
 -------------------------
@@ -89,7 +93,7 @@ A core reset, including the one at power-up, disarms completions. While disarmed
 
 1. Release ``rst_core_n`` (and ``rst_reg_n`` at power-up) and write the configuration registers as needed.
 2. Make sure that the flash fabric holds no write sent before the reset, either completed or abandoned. The block gives no signal for this, and the chip provides it.
-3. Write ``COMMAND.ARM``. ``STATUS.ARMED`` reads 1 within 64 ``clk_reg`` cycles of that.
+3. Wait until ``STATUS.CORE_RESET`` reads 0, then write ``COMMAND.ARM``. ``STATUS.ARMED`` reads 1 within 64 ``clk_reg`` cycles of that. A COMMAND written while ``STATUS.CORE_RESET`` reads 1 is acknowledged without being run and sets ``STATUS.NOT_EXECUTED``.
 
 Completions dropped while disarmed raise ``IRQ_STATUS.CPL_DROP``, which is not enabled in ``IRQ_ENABLE`` by default.
 
@@ -140,7 +144,7 @@ Flush packets
 
 Each flush packet is a descriptor beat, the payload beats and a CRC beat with ``flush_tlast``, as Interface specifies. ``flush_tuser`` is high on the descriptor beat alone. A core reset can cut a packet, which then has no ``flush_tlast``. The fabric must discard a packet that has not seen ``flush_tlast`` when a beat with ``flush_tuser`` arrives. The cut packet's write id belongs to the time before the reset, so any completion for it must come before software writes ``COMMAND.ARM``. Completions may return in any order, one a cycle at most, and ``cpl_`` has no back-pressure.
 
-When the fabric may complete a write depends on the database (Early completion, below). ``jfe_eco2``, ``jfe_1g`` of release 1.2, ``jfe_slots6``, ``jfe_slots6_meco`` and ``jfe_lp`` take a completion in any cycle after the packet's descriptor beat. ``jfe``, ``jfe_eco`` and ``jfe_1g`` of release 1.1 need each completion to arrive no earlier than the cycle in which the packet's CRC beat is accepted.
+When the fabric may complete a write depends on the database (Early completion, below). ``jfe_eco2``, ``jfe_eco3``, ``jfe_1g`` of release 1.2 and later, ``jfe_slots6``, ``jfe_slots6_meco`` and ``jfe_lp`` take a completion in any cycle after the packet's descriptor beat. ``jfe``, ``jfe_eco`` and ``jfe_1g`` of release 1.1 need each completion to arrive no earlier than the cycle in which the packet's CRC beat is accepted.
 
 Scan
 ----
@@ -150,7 +154,7 @@ The block is full scan with 16 chains of 513 to 518 flops on ``scan_in[15:0]`` a
 SLOTS
 -----
 
-``jfe`` has one parameter, SLOTS, the number of segment slots (4 to 8, planned 6). It sets the macro count, the cell count and the outline, so the hand-off views of a database are built for one value. SLOTS is 8 in ``jfe``, ``jfe_eco``, ``jfe_eco2``, ``jfe_1g`` and ``jfe_lp``, fixed at RTL freeze, and 6 in ``jfe_slots6`` and ``jfe_slots6_meco``. The chip takes the database whose value it needs. Only ``jfe_slots6_meco`` reports its value, in ``CAPABILITY`` (Interface, Register port). A fill packet whose slot number in ``fill_tuser`` is SLOTS or more is dropped.
+``jfe`` has one parameter, SLOTS, the number of segment slots (4 to 8, planned 6). It sets the macro count, the cell count and the outline, so the hand-off views of a database are built for one value. SLOTS is 8 in ``jfe``, ``jfe_eco``, ``jfe_eco2``, ``jfe_eco3``, ``jfe_1g`` and ``jfe_lp``, fixed at RTL freeze, and 6 in ``jfe_slots6`` and ``jfe_slots6_meco``. The chip takes the database whose value it needs. Only ``jfe_slots6_meco`` reports its value, in ``CAPABILITY`` (Interface, Register port). A fill packet whose slot number in ``fill_tuser`` is SLOTS or more is dropped.
 
 Power
 -----
@@ -750,21 +754,23 @@ Firmware that supports more than one database reads ``CAPABILITY`` at start-up. 
 slot count. Zero means a database without the register, and the count then comes from the controller's own
 configuration, as before (Interface, Register port).
 
-Only ``jfe_slots6`` of release 1.4 and ``jfe_slots6_meco`` carry spares. The base layers of ``jfe``, ``jfe_eco``,
-``jfe_eco2`` and ``jfe_1g`` were fixed before spares were planned, and they build exactly as released. ``jfe_lp``
-keeps every cell of ``jfe_eco2`` and has none either. The ``jfe_slots6`` of release 1.3 has none, and stays
+Only ``jfe_slots6`` of releases 1.4 and 1.6 and ``jfe_slots6_meco`` carry spares. The base layers of ``jfe``,
+``jfe_eco`` and ``jfe_eco2`` were fixed before spares were planned, and they build exactly as released.
+``jfe_1g`` is built again from release 1.6 sources without spares. ``jfe_eco3`` and ``jfe_lp`` keep every cell of
+``jfe_eco2`` but for those that the core reset patch removes, and have none either. The ``jfe_slots6`` of release 1.3 has none, and stays
 buildable from commit 09070ea (tag ``v1.3``). A later change to any of these databases needs new base layers.
 
 Moving to jfe_lp
 ----------------
 
-``jfe_lp`` replaces ``jfe_eco2`` at 800 MHz with eight slots from release 1.5. It is the routed database of
-``jfe_eco2`` with many of its standard cells swapped in place to their RVT twins, which leak about a tenth as much
-(Design specification, Leakage recovery jfe_lp). Its function, ports, register map, clocks, resets, scan chains,
-port budgets and rules for flush packets and completions are those of ``jfe_eco2``. So are its abstract, every
-pin's name, edge, layer, shape and place, the supply straps on M9 and the connections of every cell. A chip laid out
-for ``jfe_eco2`` takes ``jfe_lp`` in the same place, with no change to its floorplan, its routing to the block or
-its bumps.
+``jfe_lp`` replaces ``jfe_eco2`` at 800 MHz with eight slots from release 1.5. From release 1.6 it is the routed
+database of ``jfe_eco3``, which is ``jfe_eco2`` with the core reset correction (Design specification, Core reset
+correction), with many of its standard cells swapped in place to their RVT twins, which leak about a tenth as much
+(Design specification, Leakage recovery jfe_lp). Its ports, clocks, resets, scan chains, port budgets and rules for
+flush packets and completions are those of ``jfe_eco2``, and its function and register map those of ``jfe_eco3``.
+So are its abstract, every pin's name, edge, layer, shape and place, the supply straps on M9 and the connections of
+every cell. A chip laid out for ``jfe_eco2`` takes ``jfe_lp`` in the same place, with no change to its floorplan,
+its routing to the block or its bumps.
 
 The block's masters come in two flavours, LVT and RVT, and the chip's flows need the kit's views of both:
 
@@ -773,10 +779,10 @@ The block's masters come in two flavours, LVT and RVT, and the chip's flows need
 * the RVT Liberty and Verilog models for flat timing and simulation with the block's netlist.
 
 The netlist, the SPEF, the timing views and the stand-alone SDCs come from the layout of ``jfe_lp`` and replace
-those of ``jfe_eco2``. The clock tree is that of ``jfe_eco2``, and its insertion delay, clock skew and port register
-skew are held within 1 ps of those of ``jfe_eco2``. The chip balances its tree with the mean arrivals in the headers
-of the stand-alone SDCs of ``jfe_lp``. The measured figures of ``jfe_lp`` are given with those of ``jfe_eco2`` in
-the Design specification (Leakage recovery jfe_lp, Targets and results).
+those of ``jfe_eco2``. The clock tree is that of ``jfe_eco3``, which is that of ``jfe_eco2`` with the patch's 16 new
+sinks, and its insertion delay, clock skew and port register skew are held within 1 ps of those of ``jfe_eco3``. The
+chip balances its tree with the mean arrivals in the headers of the stand-alone SDCs of ``jfe_lp``. The measured
+figures of ``jfe_lp`` are in the release notes (Results).
 
 Where the two flavours meet in a row, a run of one flavour narrower than two sites (0.108 um, the minimum width of
 the select layers) would leave a sliver or a hole in the threshold implant. No deck of this kit checks these runs.
@@ -784,7 +790,9 @@ The kit's deck checks the threshold layers for overlap only, and a clean DRC of 
 block's own check of the final layout (``make check-vt-runs``) stands for such a deck and holds every run of either
 flavour in every row of ``jfe_lp`` at least two sites wide.
 
-``jfe_eco2`` stays buildable as released, with its records and hand-off views, and so does every other database.
+``jfe_eco2`` stays buildable as released, with its records and hand-off views, and so do ``jfe`` and ``jfe_eco``.
+``jfe_1g``, ``jfe_slots6``, ``jfe_slots6_meco`` and ``jfe_lp`` as released in 1.5 are built from commit 3c84c23
+(tag ``v1.5``).
 
 Build targets
 -------------
@@ -819,38 +827,40 @@ The targets below build the databases and their views and run the checks, from t
        (``build/meco/masks.txt``) and the stage's timing; its own checks (in ``build/checks-meco``); the picture
        of its region
    * - ``make lp``
-     - the leakage recovery on a copy of the functional ECO's routed database, in ``build/lp``: database, DEF,
+     - the leakage recovery on a copy of ``jfe_eco3``'s routed database, in ``build/lp``: database, DEF,
        netlist, SDC, the GDS merged with the layouts of both flavours, the list of logic swaps (``swaps.txt``),
        the fill, tap and decap cells that take the RVT flavour (``physical.txt``) and the summary of the passes
        and of the swaps in each class (``summary.txt``)
    * - ``make check-lp-own``
      - the own checks of ``jfe_lp`` in ``build/checks-lp``: the functional ECO's checks on its netlist and layout
        (banned cells, macros against its start, insertion delay with the scaled rules, SLVT share, outline, scan
-       shift, layer capacitance, the four-state run on the patched RTL and the hold of the patch's endpoints),
+       shift, layer capacitance, the four-state run on the patched RTL and the hold of the endpoints of both
+       functional patches),
        then ``check-vt-runs``, ``check-lp-components``, ``check-lp-refusals`` and ``check-lp``, each with its
        fault target; every check runs after a failure
    * - ``make check-vt-runs``, ``make check-lp-components``, ``make check-lp-refusals``
      - the runs of each flavour in every row of ``jfe_lp``, each at least two sites wide, every component of
-       ``jfe_lp`` against the final DEF of ``jfe_eco2``, and the stage on the six swaps that it must refuse, each of
+       ``jfe_lp`` against the final DEF of ``jfe_eco3``, and the stage on the six swaps that it must refuse, each of
        which must stop it
    * - ``make check-lp``, ``make check-lp-faults``
-     - the clock, hold-end and leakage checks of ``jfe_lp`` against ``jfe_eco2``, and the same checks on broken
+     - the clock, hold-end and leakage checks of ``jfe_lp`` against ``jfe_eco3``, and the same checks on broken
        inputs, which must fail. The clock and leakage checks read the sign-off reports of both databases, so they
        run after both sign-offs.
    * - ``make lp-image``
      - the picture of ``jfe_lp`` with its cells coloured by flavour (``runs/jfe_lp_vt.png``)
    * - ``make signoff``
-     - ``final``, ``eco``, ``eco2``, ``final-1g``, ``final-slots6``, ``meco`` and ``lp``, then the whole sign-off of
-       ``jfe``, ``jfe_eco``, ``jfe_eco2``, ``jfe_1g``, ``jfe_slots6``, ``jfe_slots6_meco`` and ``jfe_lp`` in that
-       order, each followed by its own checks, every run going on after a failure. The own checks are those of
+     - ``final``, ``eco``, ``eco2``, ``eco3``, ``final-1g``, ``final-slots6``, ``meco`` and ``lp``, then the whole
+       sign-off of ``jfe``, ``jfe_eco``, ``jfe_eco2``, ``jfe_eco3``, ``jfe_1g``, ``jfe_slots6``, ``jfe_slots6_meco``
+       and ``jfe_lp`` in that order, each followed by its own checks, every run going on after a failure. The own checks are those of
        ``check-own`` for ``jfe`` (insertion delay, SLVT share, outline, four-state simulation, scan shift and shadow
        release), ``check-eco-own`` and ``check-eco-rc`` for ``jfe_eco``, ``check-eco2-own`` for ``jfe_eco2`` (the
-       ECO's, its ``[frozen]`` exceptions and the hold of the patch's endpoints), the grade's for ``jfe_1g`` (those of
+       ECO's, its ``[frozen]`` exceptions and the hold of the patch's endpoints), ``check-eco3-own`` for ``jfe_eco3`` (the
+       same checks on its files), the grade's for ``jfe_1g`` (those of
        ``jfe`` with the shadow fault case, the banned cells, their list and the layer capacitance), the grade's with
        the pin order, the macro count, the bench at eight slots, the fill mutant and the spares, with their fault
        cases, for ``jfe_slots6``, ``check-meco-own`` for ``jfe_slots6_meco`` and ``check-lp-own`` for ``jfe_lp``.
-       ``SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv`` for all seven. The last five configurations take
-       ``ECO2_SIGNOFF_FLAGS``, ``GRADE_SIGNOFF_FLAGS``, ``SLOTS6_SIGNOFF_FLAGS``, ``MECO_SIGNOFF_FLAGS`` and
+       ``SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv`` for all eight. The last six configurations take
+       ``ECO2_SIGNOFF_FLAGS``, ``ECO3_SIGNOFF_FLAGS``, ``GRADE_SIGNOFF_FLAGS``, ``SLOTS6_SIGNOFF_FLAGS``, ``MECO_SIGNOFF_FLAGS`` and
        ``LP_SIGNOFF_FLAGS``, which are ``SIGNOFF_FLAGS`` unless named.
    * - ``make release``
      - ``make signoff`` with the release bars (``--release``), then ``make handoff`` and ``make handoff-arcs``
@@ -866,8 +876,9 @@ The targets below build the databases and their views and run the checks, from t
        changed instances in ``build/eco``
    * - ``make check-eco-own``, ``make check-eco-rc``
      - the project's own checks on the ECO layout, and each layer's capacitance with the scaled rules
-   * - ``make eco2-sources``
-     - copies of the RTL and the testbench with ``eco/``'s patches applied, in ``build/eco2/src``
+   * - ``make eco2-sources``, ``make eco3-sources``
+     - copies of the RTL and the testbench with the early-completion patches applied, in ``build/eco2/src``, and
+       with the core reset patches after them, in ``build/eco3/src``
    * - ``make eco2``
      - the functional ECO on a copy of ``jfe_eco``'s routed database: the patched RTL's synthesis, the cone copy
        (``build/eco2/patch.tcl``) proved equal to it, the layout stage, GDS and the list of changed instances in
@@ -875,6 +886,10 @@ The targets below build the databases and their views and run the checks, from t
    * - ``make check-eco2-own``, ``make check-eco2-patch-faults``
      - the project's own checks on ``jfe_eco2`` (after its sign-off, whose parasitics the patch hold check
        reads), and the cone copy and its proof on broken inputs, which must fail
+   * - ``make eco3``, ``make check-eco3-own``
+     - the core reset correction by the same stage on a copy of ``jfe_eco2``'s routed database, in ``build/eco3``,
+       and the project's own checks on ``jfe_eco3`` (after its sign-off). ``jfe_eco3`` has no hand-off views, and
+       ``jfe_lp`` is built from it.
    * - ``make model``
      - the two Murphi models of the message protocol and the update pipeline (outside CI)
    * - ``make handoff``, ``make handoff-``\ *database*
@@ -896,6 +911,7 @@ Required tools: ``signoff`` (the project's sign-off command, 1.6d), the synthesi
 equivalence tools named with their versions in Tools (``tools/``), OpenROAD and its flow scripts (``FLOW_HOME``)
 with the ASAP7 platform, Verilator, KLayout, rumur, OpenSTA, ``patch``, the ``z3`` solver, Python with ``numpy``,
 and ImageMagick's ``convert`` for the pictures. Only SIGNOFF PASS from ``signoff run signoff/jfe.toml``,
-``signoff run signoff/jfe_eco.toml``, ``signoff run signoff/jfe_eco2.toml``, ``signoff run signoff/jfe_1g.toml``,
+``signoff run signoff/jfe_eco.toml``, ``signoff run signoff/jfe_eco2.toml``, ``signoff run signoff/jfe_eco3.toml``,
+``signoff run signoff/jfe_1g.toml``,
 ``signoff run signoff/jfe_slots6.toml``, ``signoff run signoff/jfe_slots6_meco.toml`` and ``signoff run
 signoff/jfe_lp.toml`` counts as signed off.

@@ -25,7 +25,7 @@ Clocks and resets
      - in
      - register reset, active low, asynchronous to both clocks
 
-Each reset input passes through two ordinary flip-flops of its own domain, for assertion and for release. The output of that synchroniser is the domain's reset, and every other flip-flop of the domain resets synchronously from it. A reset pulse must last at least three cycles of its domain's clock, with the clock running. The domain's reset asserts at the second rising edge after the pin falls and releases at the second rising edge after the pin rises.
+Each reset input passes through two ordinary flip-flops of its own domain, for assertion and for release. The output of that synchroniser is the domain's reset, and every other flip-flop of the domain resets synchronously from it. A reset pulse must last at least three cycles of its domain's clock, with the clock running. At power-up the two resets must overlap, with ``rst_reg_n`` low for at least three ``clk_core`` cycles while ``rst_core_n`` is low and ``clk_core`` runs. The domain's reset asserts at the second rising edge after the pin falls and releases at the second rising edge after the pin rises.
 
 Every handshake output to a neighbour (``upd_ready``, ``fill_tready``, ``flush_tvalid``, ``ack_valid``, ``ret_valid`` and ``reg_ack``) is forced low while its domain's reset is asserted. The force comes from the synchroniser's flip-flop, so these outputs change only just after a clock edge, and at every edge at which one of them is high the logic behind it is out of reset. A completion that arrives while the core is in reset is dropped without a trace, with no ``CPL_DROPS`` count, no ``CPL_DROP_ID`` and no ``IRQ_STATUS`` bit.
 
@@ -113,7 +113,7 @@ The first beat is held (``fill_tready`` low) until the target slot can be writte
 
 A packet is accepted at the normal rate and dropped, leaving the target slot as it was, when its slot number is SLOTS or more, when its segment is already resident in any slot, or when it names a free slot and taking it would leave fewer free slots than ``SHADOW_RESERVE``. A free slot is one that holds no segment and serves as no shadow. A packet whose ``fill_tlast`` does not come on beat 128 is a length error: the slot is left free (invalid) and the remaining beats up to ``fill_tlast`` are dropped. A packet dropped for its header does not mark any slot busy. The reserve is checked again when the fill takes the slot, and a packet dropped then leaves the slot free and no longer busy. Every dropped packet counts in ``FILL_DROPS`` and sets ``IRQ_STATUS.FILL_DROP``. A fill source must restart at a packet boundary after a core reset, since the first beat seen after the release is taken as a header, and ``fill_tready`` stays low until the configuration has reached the core.
 
-SLOTS is 8 in ``jfe``, ``jfe_eco``, ``jfe_eco2``, ``jfe_1g`` and ``jfe_lp``, and 6 in ``jfe_slots6`` and ``jfe_slots6_meco``. In these two a header that names slot 6 or 7 is therefore dropped for its slot number. The packet is accepted at the normal rate and marks no slot busy, ``FILL_DROPS`` counts it, and ``IRQ_STATUS.FILL_DROP`` is set.
+SLOTS is 8 in ``jfe``, ``jfe_eco``, ``jfe_eco2``, ``jfe_eco3``, ``jfe_1g`` and ``jfe_lp``, and 6 in ``jfe_slots6`` and ``jfe_slots6_meco``. In these two a header that names slot 6 or 7 is therefore dropped for its slot number. The packet is accepted at the normal rate and marks no slot busy, ``FILL_DROPS`` counts it, and ``IRQ_STATUS.FILL_DROP`` is set.
 
 An update to the segment held in the target slot that is accepted at one of the three edges after the cycle in which the first beat is first presented can be applied or answered miss, and both are correct. If it is applied, the slot is dirty and its update is in the eviction page. One accepted later is answered miss until the fill ends.
 
@@ -175,7 +175,7 @@ Completion port (east)
 
 The fabric may complete a write in any cycle after the packet's descriptor beat has been accepted, before or after its CRC beat. A write is done when both its completion has arrived and its CRC beat has been accepted. A completion that arrives before the CRC beat is accepted is taken, checked and counted as any other: it sets the entry's error bit, marks its epoch's checkpoint failed if ``cpl_error`` is set, and makes a second completion of the same id a drop. Retire and the checkpoint's done wait for the CRC beat. A packet cut short by a core reset is never retired.
 
-Erratum: ``jfe`` and ``jfe_eco``, and ``jfe_1g`` of release 1.1, need every completion to arrive in or after the cycle in which its packet's CRC beat is accepted. An earlier completion retires the write at once, and a checkpoint completed early releases its dirty list while the list is still being read. ``jfe_eco2``, ``jfe_1g`` of release 1.2, ``jfe_slots6``, ``jfe_slots6_meco`` and ``jfe_lp`` take completions as this section states.
+Erratum: ``jfe`` and ``jfe_eco``, and ``jfe_1g`` of release 1.1, need every completion to arrive in or after the cycle in which its packet's CRC beat is accepted. An earlier completion retires the write at once, and a checkpoint completed early releases its dirty list while the list is still being read. ``jfe_eco2``, ``jfe_eco3``, ``jfe_1g`` of release 1.2 and later, ``jfe_slots6``, ``jfe_slots6_meco`` and ``jfe_lp`` take completions as this section states.
 
 Write ids are given out in order. Bits [5:0] are the scoreboard entry and bit 6 is the wrap phase, which toggles each time allocation wraps from entry 63 to entry 0. After a core reset the first id is 0. A completion is dropped, counted in ``CPL_DROPS`` and logged in ``CPL_DROP_ID``, and sets ``IRQ_STATUS.CPL_DROP``, when completions are not armed, when its entry is not outstanding, when its wrap phase differs from the entry's, or when the entry is already done. A dropped completion counts only as a drop. Its ``cpl_error`` is ignored, with no ``ERRORS`` count, no ``IRQ_STATUS.ERROR`` and no effect on a checkpoint. Completions may arrive in any order.
 
@@ -293,7 +293,7 @@ All signals are on ``clk_reg``. The handshake is four-phase: the master raises `
      - STATUS
      - RO
      -
-     - [0] CORE_RESET: the core is in reset; [1] NOT_EXECUTED: the last command was acknowledged without being run; [2] ARMED; [3] FAILED: the last checkpoint sent was marked failed
+     - [0] CORE_RESET: the core is in reset or has just left it (below); [1] NOT_EXECUTED: the last command was acknowledged without being run; [2] ARMED; [3] FAILED: the last checkpoint sent was marked failed
    * - 0x001C
      - EPOCH
      - RO
@@ -340,13 +340,15 @@ All signals are on ``clk_reg``. The handshake is four-phase: the master raises `
      - SLOTS
      - [3:0] SLOTS: segment slots of the database; [31:4] zero. Only in ``jfe_slots6_meco``, unmapped elsewhere
 
-Configuration registers (CONTROL, SHADOW_RESERVE, CLOSE_PAGES, EPOCH_START) are copied to the core within 16 ``clk_reg`` cycles of a write, and again after either domain leaves reset. A write to COMMAND completes (``reg_ack`` rises) once the core has taken the command, or at once with STATUS.NOT_EXECUTED set if the core is in reset. A command still pending when the core leaves reset is acknowledged without being run, and STATUS.NOT_EXECUTED is set. A COMMAND write with neither bit set is acknowledged once the core has taken it, like any command, clears STATUS.NOT_EXECUTED and does nothing else. A core reset that falls between the core taking a command and ``reg_ack`` rising may leave STATUS.NOT_EXECUTED set or clear, because the command's effect is cleared by the reset in either case. A command that the core takes is run: CLOSE is queued until the close can start, ARM takes effect at once. Core counters and status (STATUS, EPOCH, the counts and the IRQ sources) reach the register domain within 64 ``clk_reg`` cycles of the event. Counters are cleared by a core reset. Each IRQ_STATUS bit is set by its event (an error completion, a dropped completion, a dropped fill packet), even when its count is saturated, and cleared by writing 1. A core reset sets no bit. Counters saturate at 0xFFFF. Further CLOSE commands taken while a close is queued merge with it. A register access cut by a register reset is abandoned, and the master starts it again after the release.
+Configuration registers (CONTROL, SHADOW_RESERVE, CLOSE_PAGES, EPOCH_START) are copied to the core within 16 ``clk_reg`` cycles of a write, and again after either domain leaves reset. STATUS.CORE_RESET is set within three ``clk_reg`` cycles after the core's reset asserts, however short the reset, and is cleared two to three ``clk_reg`` cycles after the 48th cycle that follows the core's release. A write to COMMAND completes (``reg_ack`` rises) once the core has taken the command, or at once with STATUS.NOT_EXECUTED set while STATUS.CORE_RESET is set. A command still pending when STATUS.CORE_RESET rises is acknowledged without being run, STATUS.NOT_EXECUTED is set, and the command is not run after the release either. A COMMAND write with neither bit set is acknowledged once the core has taken it, like any command, clears STATUS.NOT_EXECUTED and does nothing else. A core reset that falls between the core taking a command and ``reg_ack`` rising may leave STATUS.NOT_EXECUTED set or clear, because the command's effect is cleared by the reset in either case. A command that the core takes is run: CLOSE is queued until the close can start, ARM takes effect at once. Core counters and status (STATUS, EPOCH, the counts and the IRQ sources) reach the register domain within 64 ``clk_reg`` cycles of the event. Counters are cleared by a core reset. Each IRQ_STATUS bit is set by its event (an error completion, a dropped completion, a dropped fill packet), also by one that comes just before a core reset, and even when its count is saturated. It is cleared by writing 1. A core reset sets no bit. An event in the last cycles before a core reset can set its bit a second time if IRQ_STATUS is cleared within about 100 ns of the reset. Counters saturate at 0xFFFF. Further CLOSE commands taken while a close is queued merge with it. A register access cut by a register reset is abandoned, and the master starts it again after the release.
 
-ID reads 0x4A464501 in every database. CAPABILITY exists in ``jfe_slots6_meco`` alone, where it reads 0x00000006 and ignores writes. In ``jfe``, ``jfe_eco``, ``jfe_eco2``, ``jfe_1g``, ``jfe_lp`` and ``jfe_slots6``, 0x003C is unmapped and reads zero, like every other unmapped address.
+ID reads 0x4A464501 in every database. CAPABILITY exists in ``jfe_slots6_meco`` alone, where it reads 0x00000006 and ignores writes. In ``jfe``, ``jfe_eco``, ``jfe_eco2``, ``jfe_eco3``, ``jfe_1g``, ``jfe_lp`` and ``jfe_slots6``, 0x003C is unmapped and reads zero, like every other unmapped address.
 
 Firmware reads CAPABILITY at start-up. A value other than zero gives the slot count in [3:0]. Zero means a database without the register. Its slot count is fixed by the database that the controller carries, and firmware takes it from the controller's own configuration. Firmware can confirm that count with one fill packet that names slot 6, sent after a core reset before any other fill and with ``SHADOW_RESERVE`` at its default. At six slots the packet is dropped, ``FILL_DROPS`` rises by one and ``IRQ_STATUS.FILL_DROP`` is set. At eight slots the segment is loaded into slot 6.
 
-A register reset alone returns every register to its reset value and sends the defaults to the core, which keeps running. STATUS other than CORE_RESET, EPOCH and the counts read zero after the release until the core's next snapshot, and show the core's values within 64 ``clk_reg`` cycles of the release. A command pending at a register reset may already have been run, and STATUS and the counts say whether. A core reset alone empties the pipeline, invalidates every slot, clears the journal, the scoreboard, the epoch state and the core counters, and disarms completions. The register values are applied again after the release.
+A register reset alone returns every register to its reset value and sends the defaults to the core, which keeps running. STATUS other than CORE_RESET, EPOCH and the counts read zero after the release until the core's next snapshot, and show the core's values within 64 ``clk_reg`` cycles of the release. An event that the core saw before the register reset can still set its IRQ_STATUS bit after the release. A command pending at a register reset may already have been run, and STATUS and the counts say whether. A core reset alone empties the pipeline, invalidates every slot, clears the journal, the scoreboard, the epoch state and the core counters, and disarms completions. The register values are applied again after the release.
+
+Erratum: in ``jfe``, ``jfe_eco`` and ``jfe_eco2``, and in the builds of ``jfe_1g``, ``jfe_slots6``, ``jfe_slots6_meco`` and ``jfe_lp`` before release 1.6, STATUS.CORE_RESET follows the core's reset through a synchroniser alone and can miss a reset shorter than about 13 cycles. A command pending at such a reset can then be run after the release, and an event in about the last 65 cycles before a core reset can leave its IRQ_STATUS bit clear. ``jfe_eco3`` and the release 1.6 builds of the others behave as this section states.
 
 Scan ports (north)
 ------------------

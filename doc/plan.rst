@@ -198,7 +198,7 @@ Registers and crossings
 * a command (CLOSE, ARM), sent to the core on a write to COMMAND, whose ``reg_ack`` waits for the core's acknowledge,
 * a snapshot of the core's status and counters, sent continually, so that a change reaches the register domain within 64 ``clk_reg`` cycles.
 
-The core's synchronised reset also crosses to ``clk_reg`` through a two-flop synchroniser. It gives STATUS.CORE_RESET and lets a COMMAND write during a core reset be acknowledged at once. IRQ_STATUS bits are set in the register domain from event flags that the core collects between snapshots and sends with them. A saturated count therefore still raises its interrupt, and the clearing of the counts by a core reset raises none.
+The core's synchronised reset also crosses to ``clk_reg`` through a two-flop synchroniser. It gives STATUS.CORE_RESET and lets a COMMAND write during a core reset be acknowledged at once. From release 1.6 a report that outlasts the reset by 48 cycles crosses in its place (Core reset correction). IRQ_STATUS bits are set in the register domain from event flags that the core collects between snapshots and sends with them. A saturated count therefore still raises its interrupt, and the clearing of the counts by a core reset raises none.
 
 Resets
 ------
@@ -209,7 +209,7 @@ Each reset pin passes through ``jfe_reset_sync``, two plain flops of its own dom
 
 **Register reset alone.** Every register returns to its reset value and the defaults are sent to the core, which keeps running and takes them when they arrive. ``reg_ack`` is low during the reset. A command that was pending at the register reset may already have run, and STATUS and the counts show whether it did.
 
-**Both resets.** At power-up both domains are reset. The core starts once the register domain has left reset and its configuration has crossed. No packet is sent until software writes ``COMMAND.ARM``.
+**Both resets.** At power-up both domains are reset, and from release 1.6 the two resets must overlap for three ``clk_core`` cycles with ``clk_core`` running (Core reset correction). The core starts once the register domain has left reset and its configuration has crossed. No packet is sent until software writes ``COMMAND.ARM``.
 
 Clocks and modes
 ----------------
@@ -2058,6 +2058,106 @@ that of the kept candidates. The worst setup path at SS runs from ``cpl_id[0]`` 
 
 Release 1.5 is one clean ``make release`` that gives SIGNOFF PASS with ``--release`` on the six databases of
 release 1.4 and on ``jfe_lp``, each matching its record, and builds and checks the hand-off views of all seven.
+
+Core reset correction jfe_eco3 (release 1.6)
+--------------------------------------------
+
+Two faults of ``jfe_regs`` meet a core reset of the minimum pulse, three ``clk_core`` cycles (3.75 ns), which is
+shorter than one ``clk_reg`` cycle. In ``jfe``, ``jfe_eco`` and ``jfe_eco2`` the register side sees the core's
+reset through its two-flop synchroniser alone, which samples such a pulse only about a third of the time. A
+COMMAND write pending at the reset then starts its crossing after the core has left reset, the core side takes it
+as a new command, and an ARM written before the reset arms completions again, so a late completion of a write sent
+before the reset can retire a new write that the fabric never completed. Even when the pulse is seen, the command
+can start at a ``clk_reg`` edge after the core has left reset and before STATUS.CORE_RESET rises. The event flags
+that the core collects for IRQ_STATUS are cleared by the core reset before they are sent, a core reset withdraws a
+snapshot in flight whose flags were cleared when it started, and the register side ignores a snapshot while it sees
+the core in reset. An event up to about 65 cycles before a core reset can therefore leave its bit clear. The
+three-cycle minimum stays, and both are mended in the RTL.
+
+Core reset report
+~~~~~~~~~~~~~~~~~
+
+The core side keeps a report flop that is set by the core's synchronised reset and stays set for 48 cycles after
+the release, counted by a six-bit counter. It rises one cycle after the core's reset and falls at the 49th edge
+after the release, so it lasts at least 51 cycles, 51 ns at 1.0 GHz and 64 ns at 800 MHz. The report, not the
+reset, crosses to ``clk_reg`` through the two-flop synchroniser that gives STATUS.CORE_RESET, so the register side
+sees every reset within three ``clk_reg`` edges, at most 31 ns after the reset asserts.
+
+The report also holds the command crossing's core side: while it is high that side takes no request, and a request
+that it sees before it has seen its line low after the hold is stale and is answered as not run. The last command
+that the register side can start before STATUS.CORE_RESET rises raises its request at that third edge at the
+latest, 20 ns or more before the hold ends, so the core side finds the request high when the hold ends and answers
+it as stale. The register side meanwhile sees STATUS.CORE_RESET, acknowledges the pending write and sets
+STATUS.NOT_EXECUTED, and the stale answer keeps it set. A command started after STATUS.CORE_RESET clears comes two
+``clk_reg`` edges or more after the hold ends, when the core side has seen its line low. The configuration
+crossing needs no hold, because the core asks for the configuration again by a flag that stays set until a
+configuration arrives. ``jfe_cdc_handshake`` gains a hold input for this, tied low on the configuration and status
+crossings.
+
+Event flags
+~~~~~~~~~~~
+
+The core's flags of events not yet sent, and those of a snapshot in flight, are kept across a core reset. At each
+snapshot start the flags that it carries are recorded as in flight, and they are dropped when the snapshot
+completes. While the core is in reset, the flags not yet sent and those in flight are moved into held flags, which
+the first snapshot after the reset carries with any new event. An event registered at the edge before the reset
+asserts is taken into the held flags in the reset's first cycle, because its pulse and the reset rise together. The held and in-flight flags are cleared only while
+both domains are in reset, so the register reset pin passes through a third ``jfe_reset_sync`` on ``clk_core``
+(``u_reg_reset_core``) for them. At power-up the two resets must therefore overlap for three ``clk_core`` cycles
+with ``clk_core`` running. Without that, for example with the register reset released before the core's first
+reset or before ``clk_core`` starts, the held flags keep their power-up state and a four-state simulation shows
+IRQ_STATUS unknown. The register side sets IRQ_STATUS from every snapshot, also while it sees the core
+in reset. A core reset sets no flag, because the event pulses are flops of the units that the reset clears.
+
+A snapshot that the reset withdraws can still be taken by the register side up to about 33 ns later, and its flags
+are then sent again by the first snapshot after the reset. An event can thus set its bit a second time if software
+clears IRQ_STATUS in between, within about 100 ns of the reset. The counts are not affected.
+
+Sources and databases
+~~~~~~~~~~~~~~~~~~~~~
+
+The change is ``eco/jfe_core_reset_rtl.patch`` with the bench patch ``eco/jfe_core_reset_tb.patch``. ``make``
+applies both after the early-completion patches to copies of ``rtl/`` and ``tb/`` under ``build/eco3/src``, and
+``design_eco3.json`` names the copies. These are the sources of release 1.6 at eight slots: ``jfe_1g`` and the
+derivative's sources are made from them. ``jfe``, ``jfe_eco`` and ``jfe_eco2`` keep their sources and records and
+carry the faults (Interface, Register port, erratum).
+
+``jfe_eco3`` is the correction applied to the routed database of ``jfe_eco2`` by ``make eco3``, which runs the
+functional ECO's stage (Early completion, Functional ECO) with ``jfe_eco2`` as its start. Its cone copy takes a
+register's own output from the database where both netlists hold the register, since reset and other registers of
+low activity share their pattern values with many nets. A register whose new next state reads a register that the
+database lacks is patched whatever the patterns show, because the held flags change the snapshot's data only when
+the snapshot starts, which random patterns seldom reach. The patched netlist is proved equal to the new synthesis
+as before. ``jfe_lp`` is the leakage recovery of ``jfe_eco3`` from this release, by the same stage and bars, and
+its leakage target stays at half of that of ``jfe_eco2``. ``jfe_1g`` and ``jfe_slots6`` are built again from the
+new sources by their own flows, and ``jfe_slots6_meco`` is the metal-only ECO on the new ``jfe_slots6``.
+
+Tests
+~~~~~
+
+The bench patch adds core reset trials, which the ``resets`` run takes after its own cases, so the bench keeps
+twelve runs (``+test=corereset`` runs them alone). A polling master reads STATUS back to back around core resets of
+3 to 12 cycles at every ``clk_core`` offset within one ``clk_reg`` period and must see STATUS.CORE_RESET within 16
+``clk_reg`` cycles of the release. ARM and then CLOSE are written just after a ``clk_reg`` edge, with writes 0 and
+1 sent and not completed, and the core reset falls 0 to 2 cycles later for 3 to 12 cycles, at every start offset.
+Each trial then needs ``reg_ack``, STATUS.CORE_RESET read after it, STATUS.NOT_EXECUTED set and ARMED clear, EPOCH
+equal to EPOCH_START, and, after late completions of ids 0 and 1, no flush packet and no retire until the next ARM
+and ``CPL_DROPS`` at 2. Each of the three IRQ events comes 0 to 70 cycles before a ten-cycle core reset, 0 being a
+pin that falls just before the edge that takes the event, and IRQ_STATUS must show exactly its bit after the
+release. The trials fail on the RTL of ``jfe_eco2`` (every ARM and CLOSE trial, and 41 to 44 of the 70 trials of
+each event from 1 to 70 cycles at 800 MHz), which sign-off shows as a fault of the configuration of ``jfe_eco3``,
+and pass on the patched RTL at 800 MHz and at 1.0 GHz. The bench steps the reset in
+whole ``clk_core`` cycles, so phases within a cycle and metastability are not exercised.
+
+Sign-off
+~~~~~~~~
+
+``signoff/jfe_eco3.toml`` includes the limits of ``jfe`` and names the scaled extraction rules on every corner.
+Its ``[frozen]`` table starts from the routed DEF of ``jfe_eco2`` and keeps the ports, the pins and their order,
+the outline, the placement and the clock tree, with the removed cells and the added flops listed as exceptions.
+Its crossings replace the entry of the core's synchronised reset by the report, a synchroniser whose reason gives
+the rule above, and add ``u_reg_reset_core`` to the reset pins' first stages. ``jfe_1g``, ``jfe_slots6``,
+``jfe_slots6_meco`` and ``jfe_lp`` take the same crossings, and every configuration keeps its limits.
 
 Hand-off views
 --------------
