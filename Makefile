@@ -139,7 +139,7 @@ report-route: $(ORFS_RESULTS)/5_route.odb
 
 # final database, DEF, netlist and the GDS merged with the cells' layouts
 final: $(FINAL_DIR)/jfe.gds
-ifneq ($(GRADE),slots6)
+ifeq ($(filter 1g slots6,$(GRADE)),)
 $(FINAL_DIR)/jfe.gds: $(ORFS_RESULTS)/5_route.odb flow/final_prepare.tcl
 	rm -f $(ORFS_RESULTS)/6_*
 	$(ORFS) $(ORFS_KEEP) finish
@@ -149,11 +149,11 @@ $(FINAL_DIR)/jfe.gds: $(ORFS_RESULTS)/5_route.odb flow/final_prepare.tcl
 	cp $(ORFS_RESULTS)/6_final.sdc $(FINAL_DIR)/jfe.sdc
 	cp $(ORFS_RESULTS)/6_final.gds $(FINAL_DIR)/jfe.gds
 else
-# The derivative's routed database gets a hold round on its extracted wires before its final views: each
-# endpoint below the margin at the fast corner alone takes a delay buffer in front of it, as far as its setup
-# at the slow corner allows, with every other cell locked, and only the changed nets are routed again. The
+# The grade's and the derivative's routed databases get a hold round on their extracted wires before their final
+# views: each endpoint below the margin at the fast corner alone takes a delay buffer in front of it, as far as its
+# setup at the slow corner allows, with every other cell locked, and only the changed nets are routed again. The
 # stage's worst end read 6.7 ps at FF where sign-off read 6.4 ps (run slots6-2), so a margin of 12 ps, as for the
-# functional ECO, leaves the 10 ps bar.
+# functional ECO, leaves the 10 ps bar. The grade takes the round from release 1.6, whose build read +9.8 ps.
 HOLD_DIR = $(FLOW_DIR)/hold
 HOLD_RESULTS = $(FLOW_DIR)/results/asap7/jfe/hold
 HOLD_LOGS = $(FLOW_DIR)/logs/asap7/jfe/hold
@@ -312,7 +312,7 @@ HANDOFF_RULES_jfe_eco2 = $(ECO_DIR)/rcx_eco.rules
 HANDOFF_FUNC_SDC_jfe_eco2 = flow/jfe_func.sdc
 # the grade's and the derivative's views are made in a make run without GRADE, so their databases are named by
 # their own folders
-HANDOFF_DB_jfe_1g = $(BUILD)/flow_1g/results/asap7/jfe/base/6_final.odb
+HANDOFF_DB_jfe_1g = $(BUILD)/flow_1g/results/asap7/jfe/hold/6_final.odb
 HANDOFF_GDS_jfe_1g = $(BUILD)/flow_1g/final/jfe.gds
 HANDOFF_RULES_jfe_1g = $(ECO_DIR)/rcx_eco.rules
 HANDOFF_FUNC_SDC_jfe_1g = flow/jfe_1g_func.sdc
