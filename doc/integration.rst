@@ -809,7 +809,8 @@ The targets below build the databases and their views and run the checks, from t
    * - ``make final``
      - synthesis, floorplan, placement, clock tree, routing, fill and GDS in ``build/flow/final``
    * - ``make final-1g``, ``make GRADE=1g`` *target*
-     - the 1.0 GHz grade in ``build/flow_1g`` (after ``make final``, whose routed DEF gives the grade's pins), and
+     - the 1.0 GHz grade in ``build/flow_1g`` (after ``make final``, whose routed DEF gives the grade's pins), with
+       the hold round on its routed database, and
        any flow or check target for the grade, its own checks in ``build/checks_1g``
    * - ``make final-slots6``, ``make GRADE=slots6`` *target*
      - the six-slot derivative in ``build/flow_slots6`` (after ``make final``, whose routed DEF gives its pin

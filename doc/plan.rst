@@ -1001,7 +1001,8 @@ of estimate read 2.4 ps above sign-off, and on the grade 3.1 ps (+14.0 ps at glo
 router's own extraction, +10.9 ps at sign-off, run 1g-route-1), so the margin of 14 ps, the same as for ``jfe``,
 leaves the 10 ps bar. Should a build read less, the fix that run eco-3 tested applies: a hold round after
 detailed routing on wires extracted with the scaled rules, timed with the fast corner alone, to 11 ps, repeated
-until every endpoint meets it.
+until every endpoint meets it. The build of release 1.6 read +9.8 ps at sign-off, so from that release the grade's
+flow ends with the derivative's hold round (Derivative jfe_slots6, Hold round), with its margin of 12 ps.
 
 Early completion (release 1.2)
 ------------------------------

@@ -245,6 +245,36 @@ The run record lp-1 now says that the hand-off check of ``jfe_lp``'s GDS finds e
 the open items of ``jfe_lp`` give that weakness. No build or check changes, so the databases, figures and release
 record of release 1.5.1 are those of release 1.5 (commit 3c84c23, run release-6).
 
+Release 1.6
+-----------
+
+Release 1.6 is the commit tagged ``v1.6``. It mends two faults of the register block around a core reset of the documented
+minimum of three ``clk_core`` cycles, in every database offered for use (Errata). A COMMAND write pending at a
+core reset of 3 to 12 cycles could run after the release, because the register side saw such a reset only about a
+third of the time, and an ARM so run let a late completion of a write from before the reset retire a new write. An
+IRQ event shortly before a core reset could leave its IRQ_STATUS bit clear. The core now reports its reset for 48
+cycles after the release and holds the command crossing's core side for as long, and the event flags that a core
+reset would cut are held for the first snapshot after it (Design specification, Core reset correction). The
+three-cycle minimum stays. At power-up the two resets must now overlap for three ``clk_core`` cycles with
+``clk_core`` running.
+
+The change is the RTL patch ``eco/jfe_core_reset_rtl.patch`` with the bench patch ``eco/jfe_core_reset_tb.patch``,
+whose core reset trials run inside the ``resets`` run. ``jfe_eco3`` is the correction as a functional ECO on the
+routed database of ``jfe_eco2`` (run eco3-1: 12 registers changed, 16 added, 89 instances changed), and ``jfe_lp``
+is now the leakage recovery of ``jfe_eco3`` (run lp-2). ``jfe_1g`` and ``jfe_slots6`` are new runs of their flows
+on the corrected sources (runs 1g-signoff-3 and slots6-5), and ``jfe_slots6_meco`` is the metal-only ECO on the new
+``jfe_slots6`` (run meco-2). ``jfe``, ``jfe_eco`` and ``jfe_eco2`` build as released and keep the faults. The
+scripts of the metal-only ECO and of the leakage recovery are all used again, so none is left out of the build.
+
+Each of the five new databases gave SIGNOFF PASS in a whole sign-off run with ``--record`` and the same limits as
+before. Their own checks passed but for three misses of the rebuilt six-slot base, in both databases built on it, which
+stand in ``signoff/pending`` (Open items, jfe_slots6 and jfe_slots6_meco). The grade's build read +9.8 ps of hold at FF,
+under the project's bar of +10 ps, so its flow now ends with the derivative's hold round (run 1g-signoff-3). A first pass of the builds ran on an earlier form of the patch, which a review
+of the change then showed to lose an event registered at the edge before the reset (Design review, rows V1 to V3);
+every figure here is from the builds of the mended patch. No ``make release`` ran from a clean checkout, and no
+hand-off view of the release was built or checked, so the release bars and the hand-off check of release 1.6 are
+open (Open items, Release 1.6).
+
 Results
 -------
 
@@ -257,7 +287,9 @@ with ``--record``, and the project's own checks on the same layouts (``runs/sign
 ``runs/meco-1.rst``; release 1.3's derivative is in ``runs/slots6-3.rst``). Those of ``jfe_lp`` are from run lp-1,
 with ``--record`` and its own checks (``runs/lp-1.rst``), on commit 91b274e, whose stage gives the same DEF as the
 signed-off one. Every figure that an SRAM path or SRAM power sets rests on the typical-only macro views and
-is an estimate.
+is an estimate. The table gives the builds of release 1.5. Those of release 1.6, ``jfe_eco3`` and the rebuilt
+``jfe_lp``, ``jfe_1g``, ``jfe_slots6`` and ``jfe_slots6_meco``, are in their run records (``runs/eco3-1.rst``,
+``runs/lp-2.rst``, ``runs/1g-signoff-3.rst``, ``runs/slots6-5.rst`` and ``runs/meco-2.rst``) and in the README.
 
 .. list-table::
    :header-rows: 1
@@ -480,7 +512,11 @@ and changed 10 nets, none of them left without pins (run meco-1). The masks M2, 
 changed, and no held mask did. Sign-off counts 0 cells added, removed, resized and moved and 10 nets rerouted. Its
 count of changed cells reads 0 for a rewired spare, so the stage's list gives the two spares.
 
-The leakage recovery swapped 43,092 logic cells to their RVT twins, 34,856 combinational and 8,236 sequential,
+The core reset ECO changed 86 instances: 56 logic cells and 16 scan flops added, 3 hold buffers added at the
+patch's endpoints and 11 cells removed, none resized or moved (``build/eco3/changes.csv``; sign-off counts 75
+added, 11 removed and 186 nets rerouted, run eco3-1).
+
+The leakage recovery of release 1.5 swapped 43,092 logic cells to their RVT twins, 34,856 combinational and 8,236 sequential,
 and 69,384 physical cells (fill, taps and decaps) took the RVT flavour of their logic neighbours (run lp-1). No cell
 was added, removed or moved, and no net was routed again. Sign-off's figures line gives the 43,092 logic swaps as
 resized cells::
@@ -502,11 +538,22 @@ done when both its completion has arrived and its CRC beat has been accepted, an
 release follow from done (Interface, Completion port and Retire port; Design specification, Early completion).
 ``jfe`` and ``jfe_eco`` stay as released, with their records, for the fabric that completes after the CRC beat.
 
+Up to release 1.5 the register side learnt of a core reset only through a two-flop ``clk_reg`` synchroniser of the
+core's reset, which samples a reset of the three-cycle minimum about a third of the time. In ``jfe``, ``jfe_eco``
+and ``jfe_eco2``, and in the builds of ``jfe_1g``, ``jfe_slots6``, ``jfe_slots6_meco`` and ``jfe_lp`` before release
+1.6, a COMMAND pending at a core reset of 3 to about 12 cycles can run after the release. An ARM so run arms
+completions with write ids restarted at 0, so a late completion of a write from before the reset can retire a new
+write that the fabric never completed, and a CLOSE so run closes the new epoch. An error completion, dropped
+completion or dropped fill packet in about the last 65 cycles before a core reset can leave its IRQ_STATUS bit
+clear. ``jfe_eco3`` and the release 1.6 builds of the other four behave as the Interface states (Register port),
+A chip that keeps one of the older databases avoids the first fault by holding each core reset for at least four
+``clk_reg`` cycles, and has no way round the second.
+
 Open items
 ----------
 
-Nothing is listed in ``signoff/pending``, and no locked limit misstates the requirements, as the release sections
-above record.
+``signoff/pending`` lists three misses of the project's own targets on each of the two release 1.6 six-slot databases
+(jfe_slots6 and jfe_slots6_meco, below), and no locked limit misstates the requirements.
 
 Every database
 ~~~~~~~~~~~~~~
@@ -583,19 +630,25 @@ jfe_eco2
 jfe_1g
 ~~~~~~
 
-- The grade's clock tree meets the 350 ps cap but not the 300 ps aim: its latest sinks, the capture registers
-  of journal buffer 1, are reached at 310.8 ps (run 1g-signoff-2; the 1.1 build reached the flush gather
-  registers at 313.1 ps).
-- The grade's hold at FF is +11.6 ps, 1.6 ps above the project's bar, and its port register skew at SS is 46.0 ps
-  against sign-off's 50 ps (23.2 ps in release 1.1's build). The rebuilt netlist placed differently, and the
-  journal buffer's capture registers, which take a west port, came out late. The hold round on extracted wires
-  that run eco-3 tested is not in the grade's flow, since the rebuild did not need it.
+- The grade's build of release 1.6 read +9.8 ps of hold at FF at sign-off, under the project's bar of +10 ps, on
+  ``u_fill.beat[1]`` from ``fill_tdata[1]``. Its flow now ends with the hold round on extracted wires that the
+  derivative runs, which added two buffers (run 1g-signoff-3). Its latest sinks are reached at 290.8 ps, within the
+  300 ps aim that the builds of releases 1.1 and 1.2 missed (313.1 and 310.8 ps).
 - No RTL change of the grade's own was made, so the changes that the specification plans from release 1.0's
   layout were built only as a draft, outside the repository.
 
 jfe_slots6 and jfe_slots6_meco
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+- The base of release 1.6 reads +8.9 ps of hold at FF at sign-off, and ``jfe_slots6_meco`` the same, against the
+  project's bar of +10 ps (sign-off's bar of 0 is met). The worst end is the scan link from
+  ``u_flush.gather_word[11]`` to ``g_slot[5].u_slot.capture[8]`` between two gated leaves, which the hold round's
+  own extraction read at about +13 ps, above its margin of 12 ps (runs slots6-5 and meco-2). A round with a larger
+  margin, and the metal-only ECO again on its result, were not run in this release.
+- On the same base the layer capacitance check reads M2 at 1.1191 of the kit's capacitance on the one long net that
+  it measures (``_07511_``), against 1.10 within 0.5%, while the same scaled rules pass it on every other database;
+  and the spare check finds a row 35.7 um and the cell ``rebuffer1705`` 35.6 um from the nearest spare island,
+  above its bar of 30 um. Both stand in ``signoff/pending`` with the hold misses.
 - Release 1.3's ``jfe_slots6`` needed a hold round on its routed database: the flow's own repair before detailed
   routing read the port paths behind the fill's and the ingest's clock gates 7.6 ps above sign-off, because it
   reads the constraints on estimated wires, where the port budgets count from another register than sign-off's
@@ -639,7 +692,7 @@ jfe_lp
 - ``jfe_lp`` keeps 1,808 logic cells in LVT: the clock tree (325), the tie cells (88), 1,099 cells whose RVT twins
   are on the flow's don't-use list (the ``xp33``, ``xp5`` and ``xp67`` sizes that the kit-update ECO left), and 296
   candidates that broke the setup bar or the capture rule. The barred twins are a rule of the project, not of the
-  kit, and cost 0.6 uW at TT (run lp-1).
+  kit, and cost 0.6 uW at TT (run lp-1). On ``jfe_eco3`` 1,801 logic cells stay LVT (run lp-2).
 - The leakage recovery judges each swap on the paths through the cell alone. A swap also changes the load on its
   drivers, which can slow other paths, and the pass's timing of every mode and corner catches those (7 cells
   undone in the first pass of run lp-1).
@@ -649,7 +702,7 @@ jfe_lp
 - The threshold-run check measures runs along each row. Where rows abut, an implant edge of one row meets the next
   row's, which the rule as written does not judge. The component check judges masters by name, and the stage's
   refusals check the LEF outline and pin shapes.
-- The fault cases of the threshold-run and component checks are edits of the functional ECO's DEF (a given row, given
+- The fault cases of the threshold-run and component checks are edits of ``jfe_eco3``'s DEF (a given row, given
   masters), so a change of that database can make them fail for the wrong reason, loudly.
 - Sign-off's fault case of ``jfe_lp`` swaps one clock tree buffer, which its frozen check of the clock tree
   catches. The hand-off fault case of ``jfe_lp`` gives it the functional ECO's GDS, which holds no RVT layout.
@@ -658,3 +711,27 @@ jfe_lp
   outside the check, the GDS of ``jfe_lp``'s hand-off views in the working build of release 1.5 holds a cell with
   shapes for each of the 75 RVT masters of its netlist. The loads of ``jfe_lp`` have no hand-off fault case of their
   own (Integration notes, Hand-off views).
+
+Release 1.6 and jfe_eco3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- No ``make release`` ran for release 1.6. Its five new databases were each signed off in a whole run with
+  ``--record`` in the project's folder (runs eco3-1, lp-2, 1g-signoff-3, slots6-5 and meco-2), not from a clean
+  clone with ``--release``, and their hand-off views were neither built nor checked. The Makefile builds the views
+  of the seven databases as before, and ``jfe_eco3``, the base of ``jfe_lp``, has none.
+- At power-up the two resets must overlap for three ``clk_core`` cycles with ``clk_core`` running, because only a
+  reset of both domains clears the held event flags. Without that overlap a four-state simulation reads
+  IRQ_STATUS unknown, and a real start can show a bit that no event set (Design review, V1). The project's
+  four-state check starts with both resets overlapping and does not try the other orders.
+- An event in the last cycles before a core reset can set its IRQ_STATUS bit a second time, when the register side
+  takes the snapshot that the reset withdraws and software clears the bit before the first snapshot after the
+  reset, within about 100 ns (Design review, V3). No bench case reaches it.
+- The core reset trials step the reset in whole ``clk_core`` cycles against a ``clk_reg`` of fixed phase, so phases
+  within a cycle and metastability of the synchronisers are not exercised. The events are tried with one stimulus
+  each and a ten-cycle reset, and the late completions use ids 0 and 1 only.
+- The cone copy now takes a register's own output from the database where both netlists hold it, and patches every
+  register whose new next state reads an added register. Both rest, as before, on the whole-netlist proof that
+  follows the copy (run eco3-1).
+- Hold at FF in ``jfe_eco3`` stays +3.7 ps at the journal buffer's ``wd_in[114]``, an end of ``jfe_eco`` that the
+  patch does not touch, as in ``jfe_eco2``.
+- ``jfe``, ``jfe_eco`` and ``jfe_eco2`` keep the core reset faults (Errata).

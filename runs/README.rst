@@ -29,6 +29,10 @@ blocks' own timing.
 The lp row is the leakage recovery ``jfe_lp`` of release 1.5 on the database of ``jfe_eco2``, with sign-off's
 figures; its area is that of ``jfe_eco2``, since no cell changes size.
 
+The rows of release 1.6 are the core reset correction: eco3-1 is the functional ECO ``jfe_eco3`` on the database of
+``jfe_eco2``, lp-2 the leakage recovery on ``jfe_eco3``, and 1g-signoff-3, slots6-5 and meco-2 the grade, the
+derivative and the metal-only ECO built again on the corrected sources, all with sign-off's figures.
+
 ``signoff.csv`` is written by the sign-off command with ``--record`` (signoff-5 wrote the rows of ``jfe``, eco-2
 those of ``jfe_eco``, eco2-1 those of ``jfe_eco2``, 1g-signoff-2 those of ``jfe_1g``, slots6-3 those of
 ``jfe_slots6``, slots6-4 those of the rebuilt ``jfe_slots6``, meco-1 those of ``jfe_slots6_meco`` and lp-1 those

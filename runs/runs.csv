@@ -41,3 +41,7 @@ meco-1,d37bf95 (CAPABILITY as a metal-only ECO),6,ECO stage on the base of slots
 release-5,699c108,8 and 6,clean checkout: six databases with the derivative's spares and the metal-only ECO; six whole sign-offs (--release) and hand-off,186.2 and 183.6 and 50.3 and 161.3 and 161.3,0.0,3.7 and 11.6 and 11.7,not reported,0,21396.3 and 21736.7 and 21754.9 and 21884.7 and 17992.7 and 17992.7
 lp-1,91b274e (leakage recovery),8,leakage recovery on the routed database of jfe_eco2 and whole sign-off of jfe_lp (--record) with own checks,53.5,0.0,14.4,not reported,0,21754.9
 release-6,3c84c23,8 and 6,clean checkout: seven databases with the leakage recovery jfe_lp; seven whole sign-offs (--release) and hand-off,186.2 and 183.6 and 50.3 and 161.3 and 161.3 and 53.5,0.0,3.7 and 11.6 and 11.7 and 14.4,not reported,0,21396.3 and 21736.7 and 21754.9 and 21884.7 and 17992.7 and 17992.7 and 21754.9
+eco3-1,930cc62 (core reset correction),8,functional ECO on the routed database of jfe_eco2 and whole sign-off of jfe_eco3 (--record) with own checks,184.3,0.0,3.7,not reported,0,21765.5
+lp-2,930cc62 (core reset correction),8,leakage recovery on the routed database of jfe_eco3 and whole sign-off of jfe_lp (--record) with own checks,54.5,0.0,14.1,not reported,0,21765.5
+slots6-5,930cc62 (core reset correction),6,flow with spares and hold round on the corrected sources and whole sign-off of jfe_slots6 (--record) with own checks,157.2,0.0,8.9,not reported,0,18162.4
+meco-2,930cc62 (core reset correction),6,metal-only ECO on the base of slots6-5 and whole sign-off of jfe_slots6_meco (--record) with own checks,157.2,0.0,8.9,not reported,0,18162.4
