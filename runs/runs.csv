@@ -45,3 +45,4 @@ eco3-1,930cc62 (core reset correction),8,functional ECO on the routed database o
 lp-2,930cc62 (core reset correction),8,leakage recovery on the routed database of jfe_eco3 and whole sign-off of jfe_lp (--record) with own checks,54.5,0.0,14.1,not reported,0,21765.5
 slots6-5,930cc62 (core reset correction),6,flow with spares and hold round on the corrected sources and whole sign-off of jfe_slots6 (--record) with own checks,157.2,0.0,8.9,not reported,0,18162.4
 meco-2,930cc62 (core reset correction),6,metal-only ECO on the base of slots6-5 and whole sign-off of jfe_slots6_meco (--record) with own checks,157.2,0.0,8.9,not reported,0,18162.4
+1g-signoff-3,930cc62 (core reset correction),8,grade flow at 1.0 GHz on the corrected sources with the hold round and whole sign-off of jfe_1g (--record) with own checks,52.5,0.0,11.3,not reported,0,21648.5
